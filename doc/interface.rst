@@ -1,0 +1,346 @@
+==========================================================
+Gated delta-rule state engine: ports and registers
+==========================================================
+
+1 Overview
+==========
+
+``gdr_engine`` computes one attention head of the gated delta rule per
+16-token chunk and keeps the 128 x 128 FP32 state of the running head on
+chip. Chunks arrive on a 256-bit valid/ready input, output tiles leave on
+a 256-bit valid/ready output, whole head states move to and from device
+memory over a credited 256-bit swap port, and software reaches the
+registers over APB. The arithmetic is specified in the plan (Plan,
+section 3). This document specifies what is seen at the ports, at the
+registers and at the boundary of the hardened partition ``gdr_slice``.
+
+All data ports are on ``clk`` and sampled on its rising edge. APB is on
+``pclk``, asynchronous to ``clk``. Every multi-bit word is little-endian:
+element ``e`` of a word of 16-bit elements sits in bits ``[16e+15:16e]``,
+element ``e`` of a word of 32-bit elements in bits ``[32e+31:32e]``.
+
+2 Top-level ports
+=================
+
+The table lists every port of ``gdr_engine``.
+
+============================  ====  =====  =========================================
+Port                          Dir   Width  Use
+============================  ====  =====  =========================================
+``clk``                       in    1      core clock, 900 MHz
+``rst_n``                     in    1      core reset, active low, asynchronous assert
+``pclk``                      in    1      APB clock, 200 MHz
+``presetn``                   in    1      APB reset, active low, asynchronous assert
+``chunk_valid``               in    1      chunk beat valid
+``chunk_ready``               out   1      chunk beat accepted when both are high
+``chunk_data``                in    256    chunk beat
+``out_valid``                 out   1      output word valid
+``out_ready``                 in    1      output word taken when both are high
+``out_data``                  out   256    output word (one BF16 value column)
+``swap_out_valid``            out   1      swap-out word valid (no ready: credited)
+``swap_out_data``             out   256    swap-out word
+``swap_out_credit``           in    1      one pulse returns one swap-out word of window
+``swap_in_valid``             in    1      swap-in word valid
+``swap_in_data``              in    256    swap-in word
+``swap_in_credit``            out   1      one pulse grants the partner one swap-in word
+``swap_link``                 out   1      swap port is up; low in core reset
+``apb_psel``                  in    1      APB select
+``apb_penable``               in    1      APB enable
+``apb_pwrite``                in    1      APB write
+``apb_paddr``                 in    12     APB byte address
+``apb_pwdata``                in    32     APB write data
+``apb_prdata``                out   32     APB read data
+``apb_pready``                out   1      APB ready
+``apb_pslverr``               out   1      APB error
+``scan_en``                   in    1      scan shift enable
+``test_mode``                 in    1      test mode: bypasses the reset synchronizers
+``scan_in``                   in    6      scan chain inputs
+``scan_out``                  out   6      scan chain outputs
+============================  ====  =====  =========================================
+
+Scan chains 0 to 3 run through the four chains of every slice in slice
+order. Chain 4 holds the top's ``clk`` flops and chain 5 its ``pclk``
+flops. Chains are stitched in the layout, so the RTL ties ``scan_out`` low
+(chains 4 and 5) or passes the slices' tied-low outputs through.
+
+3 Chunk input
+=============
+
+3.1 Transfer
+------------
+
+A beat moves when ``chunk_valid`` and ``chunk_ready`` are both high at a
+rising edge of ``clk``. ``chunk_valid`` may rise at any time and, once
+high, must hold with its data until the beat moves. ``chunk_ready`` can
+fall at any beat, for example while Q and K beats are written (at most one
+Q or K beat every two cycles) or while both chunk slots are full. The
+engine accepts no beat while the core is in reset, and the first beat can
+move in the first cycle after the core reset ends.
+
+3.2 Chunk format
+----------------
+
+Every chunk is exactly 421 beats in this order.
+
+=========  =========================================================================
+Beats      Contents
+=========  =========================================================================
+0          header: bits ``[15:0]`` head number, bit 16 ``zero``, bit 17 ``last``,
+           bits ``[255:18]`` reserved, sent as zero
+1 to 2     log-decays of tokens 0 to 7, then 8 to 15, FP32
+3 to 4     write strengths beta of tokens 0 to 7, then 8 to 15, FP32
+5 to 20    row i of Q K^T (beat 5 + i), element j = (Q K^T)[i][j], BF16
+21 to 36   row i of K K^T (beat 21 + i), BF16
+37 to 164  Q: beat 37 + 8i + u holds Q[i][16u .. 16u + 15], BF16
+165 to 292 K: beat 165 + 8i + u holds K[i][16u .. 16u + 15], BF16
+293 to 420 V: beat 293 + v holds value column v, element i = V[i][v], BF16
+=========  =========================================================================
+
+``zero`` starts the head from zero state, with no swap-in. It is read only
+when the head is not already on chip (section 5.3). ``last`` swaps the
+head's state out after this chunk, so that device memory holds it. A head
+number is any 16-bit value.
+
+4 Output
+========
+
+Every chunk gives exactly 128 output words, in chunk order, one per value
+column: word v holds O[i][v] in element i (BF16). ``out_valid`` never falls
+while ``out_ready`` is low, and ``out_data`` holds while ``out_valid`` is
+high and ``out_ready`` is low. Output has no header. The engine may hold
+back the next chunk's phase A while output words of the previous chunk
+wait for ``out_ready``, so long back-pressure slows the engine but loses
+nothing. No word is offered while the core is in reset.
+
+5 State swap
+============
+
+5.1 Words and framing
+---------------------
+
+The swap port moves words of 256 bits. A header word has its kind in bits
+``[255:248]`` and a head number in bits ``[15:0]``. All other bits are zero.
+
+=======  ===========  ===================================================
+Kind     Direction    Meaning
+=======  ===========  ===================================================
+8'h01    both         STATE: exactly 2,048 state words of the head follow
+8'h02    out          REQUEST: the engine asks for the head's state on swap-in
+=======  ===========  ===================================================
+
+State word w (0 to 2047) of a head is made of four 64-bit lanes. With
+w = 8a + 4g + p, lane j holds the word at address a of state SRAM p of
+slice 4g + j. That SRAM word holds S[k][16s + c] in bits ``[31:0]`` and
+S[k + 1][16s + c] in bits ``[63:32]``, FP32, for slice s, key k = 8kb + 2p
+and a = 16kb + c. The partner stores the words as it gets them and
+returns them in the same order.
+
+5.2 Flow control and link
+-------------------------
+
+``swap_link`` is low while the core is in reset and rises in the first
+cycle after the core reset ends. While it is low, the partner discards its
+credit counts and sends nothing, and any word or credit pulse on the port
+is ignored by the engine.
+
+Swap-out uses a window of 32 words. After ``swap_link`` rises, the engine
+may have up to 32 words (headers included) sent and not yet credited. The
+partner pulses ``swap_out_credit`` once for each word when it has committed
+that word, so a head is committed when its header and its 2,048 words are
+all credited. The partner must commit a head's state atomically: it
+collects the state in a spare buffer and replaces the stored state only
+when the last word has arrived. A REQUEST word is credited like any other.
+
+Swap-in uses credits granted by the engine. After ``swap_link`` rises the
+engine pulses ``swap_in_credit`` once for each of its 8 buffer entries,
+then once more each time an entry frees. The partner sends one word on
+``swap_in_valid`` for each credit it holds. A word that arrives without a
+credit is dropped and sets ``ERRORS.overrun``.
+
+5.3 State sets and heads
+------------------------
+
+The engine has two state sets, each with a head tag, a valid flag and a
+dirty flag. One set is active. For each chunk header the engine decides in
+this order:
+
+1. The head equals the active set's tag: the chunk runs on the active set
+   with no transfer. With ``zero`` set, the state reads as zero.
+2. The head equals the other set's valid tag: once that set's swap-out (if
+   any) has been committed, it becomes active with no swap-in. With
+   ``zero`` set, the state reads as zero.
+3. Otherwise the other set is taken. Its swap-out, if its head is dirty,
+   must be committed first. With ``zero`` set the head starts from zero
+   state. Otherwise the engine sends a REQUEST for the head and loads the
+   STATE that comes back. A STATE header for another head sets
+   ``ERRORS.head`` and the words are loaded all the same.
+
+When a set stops being active while its head is dirty, or after a chunk
+with ``last``, the engine sends that set's state as STATE with its head
+number. A set's swap-out starts only after the last state write of its
+head's last chunk has landed. A REQUEST is sent only after the swap-out of
+the set it loads has been committed, so device memory never serves a
+stale head. A head that runs on a set clears a matching tag on the other.
+
+A head of one chunk that needs a swap-in stalls the chunk stream for the
+swap-in that the free broadcast slots of one chunk cannot hide, about 260
+cycles when the partner keeps up. Heads of two chunks or more hide their
+swaps.
+
+5.4 After a core reset
+----------------------
+
+A core reset clears both sets, so every state that was on chip is lost,
+and outputs of chunks not fully sent are lost. Device memory holds, for
+each head, the state of its last committed swap-out. The host sends again,
+for each head, every chunk after that head's last committed swap-out.
+
+6 APB registers
+===============
+
+6.1 Access
+----------
+
+Accesses follow APB with wait states. Every register is in the core
+domain, so each access waits for a handshake into the core and back. An
+access while the core is in reset, or pending when a core reset starts,
+ends with ``apb_pslverr`` high and no effect. An address with no register
+ends with ``apb_pslverr``. A reset of the APB domain alone aborts a
+pending access without effect on the core, and the core keeps running.
+
+6.2 Register map
+----------------
+
+The table lists the registers. Reserved bits read as zero.
+
+=======  ============  ======  ==========  ============================================
+Offset   Name          Access  Reset       Fields
+=======  ============  ======  ==========  ============================================
+0x000    ID            RO      0x47445201  constant
+0x004    CONTROL       RW      0x00000001  bit 0 ``enable``: accept new chunk headers
+0x008    STATUS        RO      0           bit 0 busy, bit 1 link, bit 2 active set,
+                                           bits 3 and 4 set 0 and set 1 valid,
+                                           bits 5 and 6 set 0 and set 1 dirty
+0x00C    ERRORS        W1C     0           bit 0 ``head``, bit 1 ``overrun``
+0x010    CHUNKS        RO      0           chunks completed (all output words sent)
+0x014    SWAPS_OUT     RO      0           heads whose swap-out was committed
+0x018    SWAPS_IN      RO      0           heads loaded by swap-in
+0x01C    TAG0          RO      0           bits 15:0 head tag of set 0
+0x020    TAG1          RO      0           bits 15:0 head tag of set 1
+=======  ============  ======  ==========  ============================================
+
+With ``enable`` low the engine finishes the chunk in progress and holds
+``chunk_ready`` low at the next header. A write of ``enable`` that meets a
+header in the same cycle takes effect from the next header.
+
+7 Resets
+========
+
+Each reset asserts asynchronously and is released through a synchronizer
+in its own domain, followed by two plain flip-flops whose last stage alone
+drives synchronous resets and clock-gate enables, so that assertion is
+synchronous too. Each reset is also brought into the other domain through
+its own synchronizer. ``test_mode`` bypasses the synchronizers. A core
+reset lasts at least 16 cycles of ``clk``, and an APB reset at least 4
+cycles of ``pclk``.
+
+8 Slice boundary
+================
+
+8.1 Ports
+---------
+
+``gdr_slice`` has all its ports on its spine-facing edge. It has no
+back-pressure input: the top decides every cycle, and all eight slices
+see each beat in the same cycle.
+
+=================  ===  =====  ===============================================
+Port               Dir  Width  Use
+=================  ===  =====  ===============================================
+``clk``            in   1      core clock
+``rst_n``          in   1      synchronous reset, pipelined with the broadcast
+``slice_id``       in   3      slice number, tied at the top
+``bcast_valid``    in   1      broadcast beat valid
+``bcast_ctrl``     in   24     broadcast control (section 8.2)
+``bcast_data``     in   256    broadcast payload
+``result_valid``   out  1      output column piece valid
+``result_data``    out  64     output column piece
+``swap_valid``     out  1      state piece valid
+``swap_data``      out  64     state piece
+``scan_en``        in   1      scan shift enable
+``test_mode``      in   1      test mode
+``scan_in``        in   4      scan chain inputs
+``scan_out``       out  4      scan chain outputs, tied low in the RTL
+=================  ===  =====  ===============================================
+
+Every input is caught in a port register and every output leaves from a
+register.
+
+8.2 Broadcast control
+---------------------
+
+A beat with ``bcast_valid`` low is ignored. The control word has three
+independent fields: a data operation that uses ``bcast_data``, a phase C
+step, and a side command.
+
+=========  ==========  ===================================================
+Bits       Field       Meaning
+=========  ==========  ===================================================
+[2:0]      dop         data operation (table below)
+[3]        cstep       one phase C step
+[4]        cset        active state set
+[5]        zero        the active set reads as zero (phase A rows, C steps)
+[6]        slot        value slot of the running chunk (A and T rows)
+[18:7]     darg        operation arguments (table below)
+[20:19]    sop         side command: 0 none, 1 DRAIN, 2 SWAP_OUT
+[23:21]    sslice      DRAIN: slice; SWAP_OUT: bit 23 is the group
+=========  ==========  ===================================================
+
+The data operations are listed below with their arguments.
+
+======  ==========  ==================================  ================================
+dop     Name        darg                                bcast_data
+======  ==========  ==================================  ================================
+0       NONE        none                                ignored
+1       A_ROW       [18:15] c, [14:11] kb, [10:7] i     lanes 0-7 gamma_i K[i][8kb..8kb+7],
+                                                        lanes 8-15 gamma_i Q[i][8kb..8kb+7]
+2       T_ROW       [14:11] c, [10:7] i                 T row i
+3       MQ_ROW      [14:11] c, [10:7] i                 Mq row i
+4       KD_COL      [13:7] k                            lane i = (gamma_C / gamma_i) K[i][k]
+5       GAMMA_C     none                                bits [31:0] gamma_C, FP32
+6       V_COL       [18:16] slice, [11] slot, [10:7] c  V column c of that slice, element i = token i
+7       SWAP_IN     [18] group, [17:16] p, [14:7] a     lane j to SRAM p, address a of slice 4g + j
+======  ==========  ==================================  ================================
+
+A C step uses the two columns of decayed keys most recently loaded by
+KD_COL (even k and k + 1). A KD_COL with even k restarts the step count.
+Steps run column c = 0 to 15 and, within a column, key k then k + 1; step
+2c + e computes S'[k + e][c] from address 16(k/8) + c of state SRAM
+(k mod 8)/2 of the active set.
+
+A DRAIN reads the slice's next output column (0 to 15, wrapping) and a
+SWAP_OUT makes each slice of the group read its next address (0 to 255,
+wrapping) of all four SRAMs of the inactive set. Both counters clear in
+reset. The four 64-bit pieces (bits [63:0] first) leave on
+``result_data`` or ``swap_data`` in the third to sixth cycles after the
+beat is in the port register, with the valid high.
+
+8.3 Rules the top keeps
+-----------------------
+
+The slice checks each rule with an assertion.
+
+* A V_COL beat carries no C step.
+* SWAP_IN and SWAP_OUT address the set that ``cset`` does not name, and a
+  set is never written by SWAP_IN while its swap-out is in progress.
+* No DRAIN from the first A row of a chunk until 24 cycles after its last
+  A row, nor from the first Mq row until 24 cycles after the last.
+* DRAIN commands are at least 4 cycles apart, and so are SWAP_OUT commands.
+* The first A row of a chunk comes at least 24 cycles after the last C
+  step of the previous chunk on the same set, and a set's swap-out starts
+  at least 24 cycles after its last C step.
+* GAMMA_C comes before the first C step of the chunk and not during its
+  C steps.
+
+All compute results of a beat land in the slice's SRAMs within 24 cycles
+of the beat being in the port register.
