@@ -82,19 +82,19 @@ move in the first cycle after the core reset ends.
 
 Every chunk is exactly 421 beats in this order.
 
-=========  =========================================================================
-Beats      Contents
-=========  =========================================================================
-0          header: bits ``[15:0]`` head number, bit 16 ``zero``, bit 17 ``last``,
-           bits ``[255:18]`` reserved, sent as zero
-1 to 2     log-decays of tokens 0 to 7, then 8 to 15, FP32
-3 to 4     write strengths beta of tokens 0 to 7, then 8 to 15, FP32
-5 to 20    row i of Q K^T (beat 5 + i), element j = (Q K^T)[i][j], BF16
-21 to 36   row i of K K^T (beat 21 + i), BF16
-37 to 164  Q: beat 37 + 8i + u holds Q[i][16u .. 16u + 15], BF16
-165 to 292 K: beat 165 + 8i + u holds K[i][16u .. 16u + 15], BF16
-293 to 420 V: beat 293 + v holds value column v, element i = V[i][v], BF16
-=========  =========================================================================
+==========  =========================================================================
+Beats       Contents
+==========  =========================================================================
+0           header: bits ``[15:0]`` head number, bit 16 ``zero``, bit 17 ``last``,
+            bits ``[255:18]`` reserved, sent as zero
+1 to 2      log-decays of tokens 0 to 7, then 8 to 15, FP32
+3 to 4      write strengths beta of tokens 0 to 7, then 8 to 15, FP32
+5 to 20     row i of Q K^T (beat 5 + i), element j = (Q K^T)[i][j], BF16
+21 to 36    row i of K K^T (beat 21 + i), BF16
+37 to 164   Q: beat 37 + 8i + u holds Q[i][16u .. 16u + 15], BF16
+165 to 292  K: beat 165 + 8i + u holds K[i][16u .. 16u + 15], BF16
+293 to 420  V: beat 293 + v holds value column v, element i = V[i][v], BF16
+==========  =========================================================================
 
 ``zero`` starts the head from zero state, with no swap-in. It is read only
 when the head is not already on chip (section 5.3). ``last`` swaps the

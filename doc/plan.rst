@@ -179,3 +179,45 @@ in words 16 to 31 (each overwritten by its T row once consumed), the
 log-decays in words 32 and 33, beta in 34 and 35, gamma_i in 36 and 37,
 c_i in 38 and 39, and the FP32 working rows of the substitution in words
 40 to 63.
+
+5 Heads and state sets
+======================
+
+The engine keeps two state sets in every slice. The active set serves the
+running head, and the other set is swapped out to device memory and then
+loaded with the next head, hidden behind the chunks of the running head.
+The rules that decide which set a chunk runs on, when a swap starts and
+what the partner must do are those of the interface document, section 5.
+The rules follow from three hazards that the design review found:
+
+* A set must never be reused before its swap-out is committed, or device
+  memory loses the only copy of a head.
+* A head that follows itself must stay on its set, or it waits for a
+  whole swap and later runs from a stale copy.
+* The swap port must name the head of every state it moves, or the partner
+  stores and serves states under the wrong heads.
+
+A head of two or more chunks hides both transfers. The swap-out of a set
+takes 2,048 cycles at one port word a cycle and rides on the side field of
+any beat. The swap-in takes a data beat for each word and rides on the
+2,048 C steps of a chunk, so the next head's state is loaded during the
+running head's last phase C.
+
+6 Resets and clock domains
+==========================
+
+The core domain runs on ``clk`` and the APB domain on ``pclk``. Each reset
+is synchronized in its own domain (asynchronous assertion, synchronous
+release) and then passes two plain flip-flops, so that the synchronous
+resets and the clock-gate enables of a running domain change only on its
+own clock edges. Each reset is also brought into the other domain through
+a synchronizer of its own. All APB registers live in the core domain and
+are reached through a four-phase handshake whose two ends are cleared while
+either reset is asserted. The core reset is pipelined to the slices with
+the broadcast, so every slice leaves reset in the same cycle.
+
+All flip-flops are scan flip-flops except the first two stages of the reset
+synchronizers, which need an asynchronous clear that no kit scan flop has.
+``test_mode`` bypasses the synchronizers. Clock gates are integrated clock
+gates behind one wrapper whose test enable is ``scan_en`` and which is held
+open while its domain is in reset.
