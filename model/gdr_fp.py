@@ -350,7 +350,26 @@ def v_mul(a, b):
 
 
 def v_pmul(a, b):
-    return v_mul(_array(a) << 16, _array(b) << 16)
+    # the 16-bit significand product is exact, so only the range is checked
+    a = _array(a)
+    b = _array(b)
+    sign = ((a ^ b) >> 15) & 1
+    biased_a = (a >> 7) & 0xFF
+    biased_b = (b >> 7) & 0xFF
+    product = ((a & 0x7F) | 0x80) * ((b & 0x7F) | 0x80)
+    carry = product >> 15
+    biased = biased_a + biased_b - 127 + carry
+    fraction = (product << (9 - carry)) & 0x7FFFFF
+    signed = sign << 31
+    result = signed | (np.clip(biased, 0, 255) << 23) | fraction
+    result = np.where(biased >= 255, signed | INF32, result)
+    result = np.where(biased <= 0, signed, result)
+    zero = (biased_a == 0) | (biased_b == 0)
+    inf = (biased_a == 255) | (biased_b == 255)
+    result = np.where(zero, signed, result)
+    result = np.where(inf, signed | INF32, result)
+    nan = ((a & 0x7FFF) > 0x7F80) | ((b & 0x7FFF) > 0x7F80) | (zero & inf)
+    return np.where(nan, QNAN32, result)
 
 
 def v_bmul(a, b):
