@@ -418,10 +418,6 @@ def bf16_to_float(bits):
     return to_float(bits << 16)
 
 
-def bf16_from_float(value):
-    return bf16(from_float(value))
-
-
 # ----------------------------------------------------------------------------
 # Random operands
 # ----------------------------------------------------------------------------

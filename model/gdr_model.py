@@ -11,16 +11,12 @@ import gdr_fp as fp
 TOKENS = 16
 KEYS = 128
 VALUES = 128
-SLICES = 8
-SLICE_COLUMNS = VALUES // SLICES
 KEY_BLOCKS = KEYS // 8
 CHUNK_BEATS = 421
 OUT_BEATS = 128
 STATE_WORDS = 2048
 
 MINUS128 = 0xC3000000
-SWAP_STATE = 0x01
-SWAP_REQUEST = 0x02
 
 
 # ----------------------------------------------------------------------------
