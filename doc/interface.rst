@@ -164,7 +164,7 @@ The engine has two state sets, each with a head tag, a valid flag and a
 dirty flag. One set is active. For each chunk header the engine decides in
 this order:
 
-1. The head equals the active set's tag: the chunk runs on the active set
+1. The head equals the valid tag of the active set: the chunk runs on it
    with no transfer. With ``zero`` set, the state reads as zero.
 2. The head equals the other set's valid tag: once that set's swap-out (if
    any) has been committed, it becomes active with no swap-in. With
@@ -175,9 +175,10 @@ this order:
    STATE that comes back. A STATE header for another head sets
    ``ERRORS.head`` and the words are loaded all the same.
 
-When a set stops being active while its head is dirty, or after a chunk
-with ``last``, the engine sends that set's state as STATE with its head
-number. A set's swap-out starts only after the last state write of its
+Both sets are invalid after reset. When a set stops being active while its
+head is dirty, or after a chunk with ``last``, the engine sends that set's
+state as STATE with its head number. The set then stays valid and tagged
+but clean, so a later chunk of that head runs on it without a swap-in. A set's swap-out starts only after the last state write of its
 head's last chunk has landed. A REQUEST is sent only after the swap-out of
 the set it loads has been committed, so device memory never serves a
 stale head. A head that runs on a set clears a matching tag on the other.

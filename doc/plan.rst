@@ -46,7 +46,9 @@ Q, K, V, the Gram tiles, T, Mq, V_new, D, O and every broadcast row are
 BF16. beta, the log-decays, the prefixes, the decay factors, the state and
 all sums are FP32. Every operation rounds to nearest, ties to even, and
 flushes subnormal inputs and results to zero of the same sign. A result
-whose magnitude after rounding is 2^128 or more becomes an infinity. The
+whose magnitude after rounding is 2^128 or more becomes an infinity.
+Rounding works on the 24-bit significand with an unbounded exponent, and
+the result is flushed when its rounded magnitude is below 2^-126. The
 engine is specified for finite inputs only: an infinite or NaN value in Q,
 K, V, the Gram tiles or beta gives unspecified results for that head,
 while the log-decays are clamped (section 3.3). The reference model
@@ -83,15 +85,21 @@ The primitives are:
    to 2^24 gives 2^23 and n + 1.
 8. The result is significand * 2^(n - 23).
 
-exp(0) is exactly 1. The relative error is below 3 * 10^-8 plus the error
-of step 1, which the model reports.
+exp(0) is exactly 1, and the function is monotonic. Steps 2 to 8 are
+within 1.3 * 10^-7 of 2^y (the table and polynomial within 2.9 * 10^-8,
+the cut of y to 24 fraction bits 4.1 * 10^-8 and the final rounding
+6.0 * 10^-8). The rounding of y in step 1 adds up to 7.3 * 10^-8 * abs(x),
+so the error against exp(x) measured by the model check is 9.8 * 10^-8 for
+x >= -1 and 3.8 * 10^-6 over [-87, 0]. Factors that small carry no weight
+in the result.
 
 3.3 Decay
 ---------
 
-Each log-decay l_t is clamped at ingress: a NaN or a value below -128
-(minus infinity included) becomes -128, a zero or positive value becomes
-+0, a subnormal becomes +0, and other values pass. The prefix is
+Each log-decay l_t is clamped at ingress: a NaN of either sign or a value
+below -128 (minus infinity included) becomes -128, a zero of either sign, a
+positive value (plus infinity included) or a subnormal becomes +0, and
+other values pass, -128 itself included. The prefix is
 g_0 = l_0 and g_i = add(g_(i-1), l_i). Then:
 
 * gamma_i = exp(g_i), and gamma_C = gamma_15 (FP32, never rounded).
