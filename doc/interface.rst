@@ -177,8 +177,9 @@ this order:
 
 Both sets are invalid after reset. When a set stops being active while its
 head is dirty, or after a chunk with ``last``, the engine sends that set's
-state as STATE with its head number. The set then stays valid and tagged
-but clean, so a later chunk of that head runs on it without a swap-in. A set's swap-out starts only after the last state write of its
+state as STATE with its head number. After a chunk with ``last`` the set
+stops being active. It stays valid and tagged but clean, so a later chunk
+of that head runs on it under rule 2 without a swap-in. A set's swap-out starts only after the last state write of its
 head's last chunk has landed. A REQUEST is sent only after the swap-out of
 the set it loads has been committed, so device memory never serves a
 stale head. A head that runs on a set clears a matching tag on the other.
