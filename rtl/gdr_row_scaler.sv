@@ -1,0 +1,133 @@
+// ============================================================================
+// gdr_row_scaler.sv : BF16 scaling of broadcast rows
+// ============================================================================
+module gdr_row_scaler (
+  input  logic         clk,
+
+  // Operand controls, one cycle after the Q and K read
+  input  logic [127:0] q_rdata,
+  input  logic [127:0] k_rdata,
+  input  logic         kd_select,
+  input  logic         kd_odd,
+  input  logic [3:0]   token,
+  input  logic         gather_shift,
+  input  logic [1:0]   gather_lane,
+
+  // Scale load from a registered Gram word
+  input  logic         scale_load,
+  input  logic [1:0]   scale_index,
+  input  logic [255:0] gram_word,
+
+  output logic [255:0] row,
+  output logic [31:0]  gamma_c
+);
+
+  logic [127:0] q_word;
+  logic [127:0] k_word;
+  logic         kd_mode;
+  logic         kd_second;
+  logic         shift_now;
+  logic [1:0]   shift_lane;
+  logic [15:0]  gamma_scale [16];
+  logic [15:0]  column_scale [16];
+  logic [15:0]  operand_b [16];
+  logic [15:0]  operand_a [16];
+  logic [15:0]  gather_even [16];
+  logic [15:0]  gather_odd [16];
+  logic [15:0]  loaded [8];
+  logic [31:0]  product [16];
+
+  // --------------------------------------------------------------------------
+  // Operand registers
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    q_word     <= q_rdata;
+    k_word     <= k_rdata;
+    kd_mode    <= kd_select;
+    kd_second  <= kd_odd;
+    shift_now  <= gather_shift;
+    shift_lane <= gather_lane;
+  end
+
+  // Phase A takes bf16(gamma_i) in every lane, a KD_COL takes bf16(c_i) in lane i
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 16; lane++) begin
+      if (kd_select) begin
+        operand_b[lane] <= column_scale[lane];
+      end else begin
+        operand_b[lane] <= gamma_scale[token];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++) begin
+      if (kd_mode) begin
+        operand_a[lane] = kd_second ? gather_odd[lane] : gather_even[lane];
+      end else if (lane < 8) begin
+        operand_a[lane] = k_word[16*lane +: 16];
+      end else begin
+        operand_a[lane] = q_word[16*(lane-8) +: 16];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Two-column gather
+  // --------------------------------------------------------------------------
+  // Tokens are read in order, so after 16 shifts entry i holds token i.
+  always_ff @(posedge clk) begin
+    if (shift_now) begin
+      for (int token_index = 0; token_index < 15; token_index++) begin
+        gather_even[token_index] <= gather_even[token_index+1];
+        gather_odd[token_index]  <= gather_odd[token_index+1];
+      end
+      gather_even[15] <= k_word[32*shift_lane +: 16];
+      gather_odd[15]  <= k_word[32*shift_lane+16 +: 16];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Scale load
+  // --------------------------------------------------------------------------
+  for (genvar lane = 0; lane < 8; lane++) begin : g_round_scale
+    gdr_bf16_round u_round (
+      .value   (gram_word[32*lane +: 32]),
+      .rounded (loaded[lane])
+    );
+  end
+
+  // Words 36 and 37 hold gamma_0..15, words 38 and 39 hold c_0..15
+  always_ff @(posedge clk) begin
+    if (scale_load) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (!scale_index[1]) begin
+          gamma_scale[8*scale_index[0] + lane] <= loaded[lane];
+        end else begin
+          column_scale[8*scale_index[0] + lane] <= loaded[lane];
+        end
+      end
+      if (scale_index == 2'd1) begin
+        gamma_c <= gram_word[255:224];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Products
+  // --------------------------------------------------------------------------
+  for (genvar lane = 0; lane < 16; lane++) begin : g_lane
+    gdr_bf16_product u_product (
+      .clk     (clk),
+      .a       (operand_a[lane]),
+      .b       (operand_b[lane]),
+      .product (product[lane])
+    );
+
+    gdr_bf16_round u_round (
+      .value   (product[lane]),
+      .rounded (row[16*lane +: 16])
+    );
+  end
+
+endmodule
