@@ -1,0 +1,34 @@
+# =============================================================================
+# Makefile : build, check and sign off the engine
+# =============================================================================
+
+SHELL   := /bin/bash
+BUILD   := build
+THREADS := 4
+PYTHON  ?= python3
+STAGE   := $(PYTHON) flow/common/stage.py
+
+include $(sort $(wildcard flow/common/*.mk))
+include $(sort $(wildcard tools/*.mk))
+include $(sort $(filter-out flow/common/%,$(wildcard flow/*/*.mk)))
+
+.PHONY: all synth floorplan place ci signoff clean-slice
+
+all: place
+
+# -----------------------------------------------------------------------------
+# Levels in order, slice first
+# -----------------------------------------------------------------------------
+synth: slice-synth
+floorplan: slice-floorplan
+place: slice-place
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+ci:
+	bash flow/common/ci.sh
+
+signoff:
+	signoff run signoff/gdr_slice.toml
+	signoff run signoff/gdr_engine.toml

@@ -1,0 +1,101 @@
+# =============================================================================
+# slice.mk : slice stages from RTL to placement
+# =============================================================================
+
+include flow/slice/config.mk
+
+# The design file of the slice gives the RTL list, as sign-off reads it.
+SLICE_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/gdr_slice.json"))["files"]))' 2>/dev/null)
+
+SB         := $(SLICE_BUILD)
+SLICE_LOGS := $(SB)/logs
+SLICE_PNR_ENV = env FLOW_COMMON=flow/common FLOW_LIBS="$(LIBS_SLOW)" FLOW_LEFS="$(ALL_LEFS)" \
+                STAGE_TOP=$(SLICE_TOP) STAGE_SDC="$(SLICE_SDC)" STAGE_LAYERS=$(SLICE_MIN_LAYER)-$(SLICE_MAX_LAYER) \
+                REPORTS=$(SB)/reports
+SLICE_SETTINGS := flow/slice/config.mk flow/common/open.tcl
+
+.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-gpl slice-place slice-equiv
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+slice-synth:
+	@test -n "$(SLICE_RTL)" || { echo "slice-synth: no RTL list (designs/gdr_slice.json)"; exit 1; }
+	@mkdir -p $(SB)/synth
+	@$(STAGE) --name slice-synth --stamp $(SB)/synth/stamp --log $(SLICE_LOGS)/1_synth.log \
+	  --inputs $(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT) flow/common/platform.mk \
+	  --outputs $(SB)/synth/$(SLICE_TOP).v \
+	  -- env SYNTH_TOP=$(SLICE_TOP) SYNTH_OUT=$(SB)/synth SYNTH_THREADS=$(THREADS) \
+	     SYNTH_FILES="$(SLICE_RTL)" SYNTH_SDC="$(SLICE_SDC)" SYNTH_LIBS="$(LIBS_SLOW)" \
+	     SYNTH_LEFS="$(ALL_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	     $(SYNTH) $(SYNTH_SCRIPT)
+	@grep -E "FLOW-040|^cells|^registers|^area" $(SLICE_LOGS)/1_synth.log | head -4
+
+# -----------------------------------------------------------------------------
+# Floorplan: query the netlist, plan in Python, build in the router
+# -----------------------------------------------------------------------------
+slice-floorplan: slice-synth
+	@$(STAGE) --name slice-query --stamp $(SB)/2_1_query.stamp --log $(SLICE_LOGS)/2_1_query.log \
+	  --inputs $(SB)/synth/$(SLICE_TOP).v flow/slice/query.tcl $(SLICE_SDC) $(SLICE_SETTINGS) \
+	  --outputs $(SB)/2_1_query.json \
+	  -- $(SLICE_PNR_ENV) STAGE_NETLIST=$(SB)/synth/$(SLICE_TOP).v QUERY_JSON=$(SB)/2_1_query.json \
+	     $(PNR) flow/slice/query.tcl
+	@$(STAGE) --name slice-plan --stamp $(SB)/2_2_plan.stamp --log $(SLICE_LOGS)/2_2_plan.log \
+	  --inputs $(SB)/2_1_query.json flow/slice/floorplan.py flow/slice/pins.py flow/slice/config.mk \
+	  --outputs $(SB)/2_2_floorplan.tcl $(SB)/2_2_plan.json \
+	  -- $(PYTHON) flow/slice/floorplan.py --query $(SB)/2_1_query.json --tcl $(SB)/2_2_floorplan.tcl \
+	     --plan $(SB)/2_2_plan.json --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+	@tail -1 $(SLICE_LOGS)/2_2_plan.log
+	@$(STAGE) --name slice-floorplan --stamp $(SB)/2_floorplan.stamp --log $(SLICE_LOGS)/2_3_floorplan.log \
+	  --inputs $(SB)/synth/$(SLICE_TOP).v $(SB)/2_2_floorplan.tcl flow/slice/floorplan.tcl $(SLICE_SDC) $(SLICE_SETTINGS) \
+	  --outputs $(SB)/2_floorplan.odb $(SB)/2_floorplan.def \
+	  -- $(SLICE_PNR_ENV) STAGE_NETLIST=$(SB)/synth/$(SLICE_TOP).v FLOORPLAN_TCL=$(SB)/2_2_floorplan.tcl \
+	     STAGE_OUT=$(SB)/2_floorplan $(PNR) flow/slice/floorplan.tcl
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+slice-pdn: slice-floorplan
+	@$(STAGE) --name slice-pdn --stamp $(SB)/3_pdn.stamp --log $(SLICE_LOGS)/3_pdn.log \
+	  --inputs $(SB)/2_floorplan.odb flow/slice/pdn.tcl $(SLICE_SDC) $(SLICE_SETTINGS) \
+	  --outputs $(SB)/3_pdn.odb \
+	  -- $(SLICE_PNR_ENV) STAGE_DB=$(SB)/2_floorplan.odb STAGE_OUT=$(SB)/3_pdn $(PNR) flow/slice/pdn.tcl
+
+# -----------------------------------------------------------------------------
+# Scan flops
+# -----------------------------------------------------------------------------
+slice-scan: slice-pdn
+	@$(STAGE) --name slice-scan --stamp $(SB)/4_scan.stamp --log $(SLICE_LOGS)/4_scan.log \
+	  --inputs $(SB)/3_pdn.odb flow/common/scan_swap.tcl $(SLICE_SDC) $(SLICE_SETTINGS) \
+	  --outputs $(SB)/4_scan.odb \
+	  -- $(SLICE_PNR_ENV) STAGE_DB=$(SB)/3_pdn.odb STAGE_OUT=$(SB)/4_scan $(PNR) flow/common/scan_swap.tcl
+
+# -----------------------------------------------------------------------------
+# Global placement, with the chains stitched after a first pass
+# -----------------------------------------------------------------------------
+slice-gpl: slice-scan
+	@$(STAGE) --name slice-gpl --stamp $(SB)/5_gpl.stamp --log $(SLICE_LOGS)/5_gpl.log \
+	  --inputs $(SB)/4_scan.odb flow/slice/gpl.tcl flow/common/scan_stitch.tcl flow/common/checks.tcl \
+	           $(SLICE_SDC) $(SLICE_SETTINGS) \
+	  --outputs $(SB)/5_gpl.odb $(SB)/5_gpl.def $(SB)/5_gpl.v \
+	  -- $(SLICE_PNR_ENV) STAGE_DB=$(SB)/4_scan.odb STAGE_OUT=$(SB)/5_gpl $(PNR) flow/slice/gpl.tcl
+
+# -----------------------------------------------------------------------------
+# Detailed placement
+# -----------------------------------------------------------------------------
+slice-place: slice-gpl
+	@$(STAGE) --name slice-place --stamp $(SB)/6_place.stamp --log $(SLICE_LOGS)/6_place.log \
+	  --inputs $(SB)/5_gpl.odb flow/slice/place.tcl $(SLICE_SDC) $(SLICE_SETTINGS) \
+	  --outputs $(SB)/6_place.odb $(SB)/6_place.def $(SB)/6_place.v \
+	  -- $(SLICE_PNR_ENV) STAGE_DB=$(SB)/5_gpl.odb STAGE_OUT=$(SB)/6_place $(PNR) flow/slice/place.tcl
+	@grep -E "^(wns|tns|worst)" $(SB)/reports/6_place_timing.rpt | head -3
+
+# -----------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# -----------------------------------------------------------------------------
+slice-equiv: slice-gpl
+	@$(STAGE) --name slice-equiv --stamp $(SB)/equiv.stamp --log $(SLICE_LOGS)/equiv.log \
+	  --inputs $(SB)/5_gpl.v $(SLICE_RTL) $(EQUIV_SCRIPT) \
+	  -- env EQUIV_TOP=$(SLICE_TOP) EQUIV_NETLIST=$(SB)/5_gpl.v EQUIV_DIR=$(SB)/equiv \
+	     EQUIV_RTL="$(SLICE_RTL)" EQUIV_LIBS="$(LIBS_SLOW)" EQUIV_SCAN_OUT=scan_out EQUIV_THREADS=$(THREADS) \
+	     bash $(EQUIV_SCRIPT)
