@@ -1,0 +1,46 @@
+// ============================================================================
+// gdr_accumulator_file.sv : phase A accumulators for D and P_Q
+// ============================================================================
+module gdr_accumulator_file
+  import gdr_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   difference_write,
+  input  logic [3:0]             difference_write_token,
+  input  logic [31:0]            difference_write_value,
+  input  logic [3:0]             difference_read_token,
+  output logic [31:0]            difference_read_value,
+  input  logic                   partial_write,
+  input  logic [3:0]             partial_write_token,
+  input  logic [31:0]            partial_write_value,
+  input  logic [3:0]             partial_read_token,
+  output logic [31:0]            partial_read_value,
+  output logic [32*TOKENS-1:0]   partial_column
+);
+
+  logic [31:0] difference [TOKENS];
+  logic [31:0] partial    [TOKENS];
+
+  // ----------------------------------------------------------------------------
+  // Entries
+  // ----------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (difference_write) begin
+      difference[difference_write_token] <= difference_write_value;
+    end
+    if (partial_write) begin
+      partial[partial_write_token] <= partial_write_value;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Reads
+  // ----------------------------------------------------------------------------
+  assign difference_read_value = difference[difference_read_token];
+  assign partial_read_value    = partial[partial_read_token];
+
+  for (genvar token = 0; token < TOKENS; token++) begin : gen_column
+    assign partial_column[32*token +: 32] = partial[token];
+  end
+
+endmodule
