@@ -52,10 +52,13 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # A pair station in the top launches every input. Late arrival is its
-# clock-to-output (60 ps), the wire to the pin edge (30 ps) and the skew
-# allowed outside the slice (60 ps), rounded up to 200 ps.
-# Early arrival is the station's fastest clock-to-output (20 ps) less that
-# skew, so the slice pads its own input paths to cover -40 ps and its hold.
+# clock-to-output at SS with derate (80 ps), the wire and buffer from the
+# station to the pin edge (40 ps) and the skew allowed outside the slice
+# (60 ps, the top's 40 ps window and 20 ps for mirrored copies and OCV),
+# rounded up to 200 ps.
+# Early arrival is the station's fastest clock-to-output at FF (33 ps) less
+# that skew and 10 ps kept for flat timing, rounded down to -40 ps, so the
+# slice pads its own input paths for hold.
 set broadcast_inputs [get_ports {rst_n slice_id* bcast_valid bcast_ctrl* bcast_data*}]
 set_input_delay {*}$outside -max 200 $broadcast_inputs
 set_input_delay {*}$outside -min -40 $broadcast_inputs
@@ -64,9 +67,9 @@ set_input_delay {*}$outside -min -40 $broadcast_inputs
 # Result and swap outputs
 # -----------------------------------------------------------------------------
 # A pair station in the top catches every output. It needs its setup time
-# (30 ps), the wire (30 ps) and the outside skew (60 ps), rounded up to
-# 150 ps. Hold at the station is the top's to pad, so the slice only
-# guarantees that outputs change after the mean clock edge.
+# at SS (30 ps), the wire and buffer (40 ps) and the outside skew (60 ps),
+# rounded up to 150 ps. Hold at the station is padded in the top, so the
+# slice only guarantees that outputs change after the mean clock edge.
 set result_outputs [get_ports {result_valid result_data* swap_valid swap_data*}]
 set_output_delay {*}$outside -max 150 $result_outputs
 set_output_delay {*}$outside -min 0 $result_outputs
@@ -74,8 +77,8 @@ set_output_delay {*}$outside -min 0 $result_outputs
 # -----------------------------------------------------------------------------
 # Test ports
 # -----------------------------------------------------------------------------
-# Scan ports are static or shifting at speed only in the flow, which times
-# them at the shift budget of 4 ns against the functional clock.
+# Test ports are static in this mode. They take the broadcast budgets, so
+# the flow, which leaves scan_en free, also repairs hold on the chains.
 set test_inputs [get_ports {scan_en test_mode scan_in*}]
 set_input_delay {*}$outside -max 200 $test_inputs
 set_input_delay {*}$outside -min -40 $test_inputs

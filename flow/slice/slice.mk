@@ -97,5 +97,5 @@ slice-equiv: slice-gpl
 	@$(STAGE) --name slice-equiv --stamp $(SB)/equiv.stamp --log $(SLICE_LOGS)/equiv.log \
 	  --inputs $(SB)/5_gpl.v $(SLICE_RTL) $(EQUIV_SCRIPT) \
 	  -- env EQUIV_TOP=$(SLICE_TOP) EQUIV_NETLIST=$(SB)/5_gpl.v EQUIV_DIR=$(SB)/equiv \
-	     EQUIV_RTL="$(SLICE_RTL)" EQUIV_LIBS="$(LIBS_SLOW)" EQUIV_SCAN_OUT=scan_out EQUIV_THREADS=$(THREADS) \
+	     EQUIV_RTL="$(SLICE_RTL)" EQUIV_LIBS="$(LIBS_SLOW)" EQUIV_HINTS=$(SB)/synth/stages EQUIV_SCAN_OUT=scan_out EQUIV_THREADS=$(THREADS) \
 	     bash $(EQUIV_SCRIPT)

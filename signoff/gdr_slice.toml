@@ -1,0 +1,80 @@
+# gdr_slice: implementation settings of the hardened slice
+include = "signoff/gdr_slice.limits.toml"
+design = "designs/gdr_slice.json"
+
+[files]
+synth = "build/slice/synth/gdr_slice.v"
+def = "build/slice/final.def"
+gds = "build/slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gdr_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gdr_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]           # the kit ships an empty stub
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Port budgets against the top's pair stations, derived in constraints/gdr_slice.sdc
+[[timing.port]]
+name = "bcast_*"
+modes = ["func"]
+input_ns = [-0.04, 0.2]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [-0.04, 0.2]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "slice_id*"
+modes = ["func"]
+input_ns = [-0.04, 0.2]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "result_*"
+modes = ["func"]
+output_ns = [0.0, 0.15]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "swap_*"
+modes = ["func"]
+output_ns = [0.0, 0.15]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
