@@ -133,7 +133,7 @@ module gdr_sequencer
   plan_t       state;
   logic [11:0] count;
   logic [5:0]  pair;
-  logic [1:0]  gap;
+  logic        gap;
   logic [4:0]  quiet;
   beat_t       plan;
   beat_t       stage1;
@@ -230,7 +230,8 @@ module gdr_sequencer
   // Planner
   // --------------------------------------------------------------------------
   // count holds {c, kb, i} in phase A, {c, i} in T and Mq rows, the scale
-  // word in LOAD, the step in a key pair and the V beats before a pair.
+  // word in LOAD and the step in a key pair. A V beat may stand before each
+  // KD_COL of a pair, because the ingress offers a column every second cycle.
   assign chunk_start = (state == PLAN_IDLE) & chunk_ready;
   assign chunk_end   = (state == PLAN_STEP) & (count[4:0] == 5'd31) & (pair == 6'd63);
   assign cstep_write = state == PLAN_STEP;
@@ -240,7 +241,7 @@ module gdr_sequencer
       state <= PLAN_IDLE;
       count <= 12'd0;
       pair  <= 6'd0;
-      gap   <= 2'd0;
+      gap   <= 1'b0;
     end else begin
       case (state)
         PLAN_IDLE: begin
@@ -282,20 +283,25 @@ module gdr_sequencer
           if (count[7:0] == 8'd255) begin
             state <= PLAN_GAP;
             pair  <= 6'd0;
-            gap   <= 2'd0;
+            gap   <= 1'b0;
           end
         end
         PLAN_GAP: begin
-          // Up to two V beats stand before each key pair
-          if (v_valid & (gap != 2'd2)) begin
-            gap <= gap + 2'd1;
+          if (v_valid & ~gap) begin
+            gap <= 1'b1;
           end else begin
             state <= PLAN_KD;
+            gap   <= 1'b0;
           end
         end
         PLAN_KD: begin
-          state <= PLAN_STEP;
-          count <= 12'd0;
+          if (v_valid & ~gap) begin
+            gap <= 1'b1;
+          end else begin
+            state <= PLAN_STEP;
+            gap   <= 1'b0;
+            count <= 12'd0;
+          end
         end
         PLAN_STEP: begin
           count <= count + 12'd1;
@@ -305,7 +311,6 @@ module gdr_sequencer
             end else begin
               state <= PLAN_GAP;
               pair  <= pair + 6'd1;
-              gap   <= 2'd0;
             end
           end
         end
@@ -379,22 +384,16 @@ module gdr_sequencer
         plan.gram_read = 1'b1;
         plan.gram_addr = {2'b00, count[3:0]};
       end
-      PLAN_GAP: begin
-        if (v_valid & (gap != 2'd2)) begin
+      PLAN_GAP, PLAN_KD: begin
+        if (v_valid & ~gap) begin
           plan.free = 1'b1;
         end else begin
           plan.dop       = DOP_KD_COL;
           plan.chunk     = 1'b1;
-          plan.darg      = {5'd0, pair, 1'b0};
+          plan.darg      = {5'd0, pair, state == PLAN_KD};
           plan.kd_select = 1'b1;
+          plan.kd_odd    = state == PLAN_KD;
         end
-      end
-      PLAN_KD: begin
-        plan.dop       = DOP_KD_COL;
-        plan.chunk     = 1'b1;
-        plan.darg      = {5'd0, pair, 1'b1};
-        plan.kd_select = 1'b1;
-        plan.kd_odd    = 1'b1;
       end
       PLAN_STEP: begin
         plan.cstep = 1'b1;

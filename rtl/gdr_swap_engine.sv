@@ -108,15 +108,16 @@ module gdr_swap_engine
   // --------------------------------------------------------------------------
   // Four words are reserved when a SWAP_OUT is launched, one for a header.
   // A header goes out only while no state word is on its way, and a take
-  // that is seen late still counts against the window in that cycle.
+  // that is seen late still counts against the window in that cycle. A
+  // REQUEST never splits a STATE from its words.
   assign available    = WINDOW - outstanding;
   assign emit_ready   = (inflight == 5'd0) & ~state_valid & (available > (out_cmd_take ? 6'd4 : 6'd0));
-  assign emit_request = request_pending & emit_ready;
+  assign emit_request = request_pending & emit_ready & (out_state != OUT_COMMANDS);
   assign emit_header  = (out_state == OUT_HEADER) & ~request_pending & emit_ready;
   assign reserve      = (out_cmd_take ? 6'd4 : 6'd0) + {5'd0, emit_request | emit_header};
   assign outstanding_next = outstanding + reserve - {5'd0, swap_out_credit};
 
-  assign out_cmd_request = (out_state == OUT_COMMANDS) & ~request_pending & (available >= 6'd4);
+  assign out_cmd_request = (out_state == OUT_COMMANDS) & (available >= 6'd4);
   assign out_cmd_group   = commands[0];
 
   always_ff @(posedge clk) begin
