@@ -1,0 +1,161 @@
+// ============================================================================
+// gdr_apb_registers.sv : core end of the handshake and register file
+// ============================================================================
+module gdr_apb_registers (
+  input  logic        clk,
+  input  logic        core_rst_n,
+  input  logic        apb_rst_n,
+  input  logic        request_seen,
+  input  logic [3:0]  request_register,
+  input  logic        request_write,
+  input  logic [1:0]  request_data,
+  output logic        acknowledge,
+  output logic [31:0] response_data,
+  output logic        control_enable,
+  input  logic        status_busy,
+  input  logic        status_link,
+  input  logic        status_active_set,
+  input  logic [1:0]  status_valid,
+  input  logic [1:0]  status_dirty,
+  input  logic        error_head,
+  input  logic        error_overrun,
+  input  logic        chunk_done,
+  input  logic        swap_out_done,
+  input  logic        swap_in_done,
+  input  logic [15:0] tag0,
+  input  logic [15:0] tag1
+);
+
+  typedef enum logic [1:0] {
+    CORE_ARM,
+    CORE_IDLE,
+    CORE_EXECUTE
+  } core_state_t;
+
+  localparam logic [31:0] ID_VALUE = 32'h4744_5201;
+
+  localparam logic [3:0] REG_ID        = 4'd0;
+  localparam logic [3:0] REG_CONTROL   = 4'd1;
+  localparam logic [3:0] REG_STATUS    = 4'd2;
+  localparam logic [3:0] REG_ERRORS    = 4'd3;
+  localparam logic [3:0] REG_CHUNKS    = 4'd4;
+  localparam logic [3:0] REG_SWAPS_OUT = 4'd5;
+  localparam logic [3:0] REG_SWAPS_IN  = 4'd6;
+  localparam logic [3:0] REG_TAG0      = 4'd7;
+  localparam logic [3:0] REG_TAG1      = 4'd8;
+
+  core_state_t state;
+  logic        link_clear;
+  logic [3:0]  access_register;
+  logic        access_write;
+  logic [1:0]  access_data;
+  logic        execute;
+  logic        enable;
+  logic [1:0]  errors;
+  logic [1:0]  errors_cleared;
+  logic [31:0] chunks;
+  logic [31:0] swaps_out;
+  logic [31:0] swaps_in;
+  logic [31:0] read_value;
+
+  // --------------------------------------------------------------------------
+  // Handshake
+  // --------------------------------------------------------------------------
+  // This end is held clear while either reset is asserted and then waits
+  // for the request to fall, so a request still high from before the reset
+  // is never executed twice.
+  assign link_clear = ~core_rst_n | ~apb_rst_n;
+  assign execute    = (state == CORE_EXECUTE);
+
+  always_ff @(posedge clk) begin
+    if (link_clear) begin
+      state       <= CORE_ARM;
+      acknowledge <= 1'b0;
+    end else begin
+      case (state)
+        CORE_ARM: begin
+          if (!request_seen) begin
+            state       <= CORE_IDLE;
+            acknowledge <= 1'b0;
+          end
+        end
+        CORE_IDLE: begin
+          if (request_seen) begin
+            state <= CORE_EXECUTE;
+          end
+        end
+        CORE_EXECUTE: begin
+          state       <= CORE_ARM;
+          acknowledge <= 1'b1;
+        end
+        default: begin
+          state <= CORE_ARM;
+        end
+      endcase
+    end
+  end
+
+  // Request payload, stable since before the request rose
+  always_ff @(posedge clk) begin
+    if (state == CORE_IDLE && request_seen) begin
+      access_register <= request_register;
+      access_write    <= request_write;
+      access_data     <= request_data;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Register file
+  // --------------------------------------------------------------------------
+  // A set pulse wins over a clear in the same cycle, so no event is lost.
+  assign errors_cleared = (execute && access_write && access_register == REG_ERRORS) ? access_data : 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      enable    <= 1'b1;
+      errors    <= 2'b00;
+      chunks    <= 32'd0;
+      swaps_out <= 32'd0;
+      swaps_in  <= 32'd0;
+    end else begin
+      if (execute && access_write && access_register == REG_CONTROL) begin
+        enable <= access_data[0];
+      end
+      errors <= (errors & ~errors_cleared) | {error_overrun, error_head};
+      if (chunk_done) begin
+        chunks <= chunks + 32'd1;
+      end
+      if (swap_out_done) begin
+        swaps_out <= swaps_out + 32'd1;
+      end
+      if (swap_in_done) begin
+        swaps_in <= swaps_in + 32'd1;
+      end
+    end
+  end
+
+  // Read
+  always_comb begin
+    case (access_register)
+      REG_ID:        read_value = ID_VALUE;
+      REG_CONTROL:   read_value = {31'd0, enable};
+      REG_STATUS:    read_value = {25'd0, status_dirty, status_valid, status_active_set, status_link, status_busy};
+      REG_ERRORS:    read_value = {30'd0, errors};
+      REG_CHUNKS:    read_value = chunks;
+      REG_SWAPS_OUT: read_value = swaps_out;
+      REG_SWAPS_IN:  read_value = swaps_in;
+      REG_TAG0:      read_value = {16'd0, tag0};
+      REG_TAG1:      read_value = {16'd0, tag1};
+      default:       read_value = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (execute) begin
+      response_data <= read_value;
+    end
+  end
+
+  assign control_enable = enable;
+
+endmodule
