@@ -6,7 +6,6 @@ SLICE_TOP          := gdr_slice
 SLICE_BUILD        := build/slice
 SLICE_SDC          := constraints/gdr_slice.sdc
 SLICE_SHIFT_SDC    := constraints/gdr_slice_shift.sdc
-SLICE_RTL          := rtl/gdr_pkg.sv $(filter-out rtl/gdr_pkg.sv rtl/gdr_engine%.sv rtl/gdr_sram_256x128.sv,$(wildcard rtl/*.sv))
 
 # -----------------------------------------------------------------------------
 # Floorplan

@@ -27,6 +27,10 @@ def snap_up(value, step):
     return math.ceil(round(value / step, 6)) * step
 
 
+def snap_near(value, step):
+    return round(value / step) * step
+
+
 def union_area(boxes):
     """Area covered by a set of (x0, y0, x1, y1) boxes."""
     xs = sorted({x for box in boxes for x in (box[0], box[2])})
@@ -118,8 +122,8 @@ def solve(query, settings):
         core_area = cell_area / settings["utilization"] + blocked
         core_width = math.sqrt(core_area / settings["aspect"])
         core_width = max(core_width, least_height / settings["aspect"])
-        die_width = snap_up(core_width + 2 * margin, WIDTH_STEP)
-        die_height = snap_up(settings["aspect"] * die_width, ROW_HEIGHT)
+        die_width = snap_near(core_width + 2 * margin, WIDTH_STEP)
+        die_height = snap_near(settings["aspect"] * die_width, ROW_HEIGHT)
         core = (margin, margin, die_width - margin, die_height - margin)
         places, strip = place_macros(query["macros"], core, halo, settings["channel"])
         places = snap_places(places, site)

@@ -5,7 +5,9 @@
 include flow/slice/config.mk
 
 # The design file of the slice gives the RTL list, as sign-off reads it.
-SLICE_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/gdr_slice.json"))["files"]))' 2>/dev/null)
+# Without it every RTL file is read, and elaboration keeps what the top uses.
+SLICE_RTL ?= $(or $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/gdr_slice.json"))["files"]))' 2>/dev/null), \
+               rtl/gdr_pkg.sv $(filter-out rtl/gdr_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
 SB         := $(SLICE_BUILD)
 SLICE_LOGS := $(SB)/logs
