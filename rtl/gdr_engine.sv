@@ -619,17 +619,17 @@ module gdr_engine (
   // Assertions
   // --------------------------------------------------------------------------
   for (genvar slot = 0; slot < 2; slot++) begin : g_sram_check
-    q_single_user : assert property (@(posedge clk) disable iff (!core_rst_n)
+    q_single_user : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
       !(q_we[slot] && qk_read && qk_read_slot == slot));
-    k_single_user : assert property (@(posedge clk) disable iff (!core_rst_n)
+    k_single_user : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
       !(k_we[slot] && qk_read && qk_read_slot == slot));
-    gram_single_user : assert property (@(posedge clk) disable iff (!core_rst_n)
+    gram_single_user : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
       $onehot0({prep_owner && prep_owner_slot == slot,
                 ingress_gram_we && ingress_gram_slot == slot,
                 gram_read && gram_read_slot == slot}));
   end
 
-  one_result_source : assert property (@(posedge clk) disable iff (!core_rst_n)
+  one_result_source : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
     $onehot0(slice_result_valid));
 
 endmodule

@@ -154,6 +154,9 @@ module gdr_sequencer
   logic        sets_busy;
   logic        v_complete;
 
+  logic        drain_room;
+  logic        out_wanted;
+  logic        out_group;
   logic        drains_pending;
   logic [6:0]  drain_index;
   logic [2:0]  drain_gap;
@@ -448,14 +451,29 @@ module gdr_sequencer
   // --------------------------------------------------------------------------
   // Fill
   // --------------------------------------------------------------------------
+  // The egress and the swap engine sit at the south end, so their requests
+  // are registered here. Side commands are four cycles apart, which covers
+  // the extra cycle before a launch is seen in their counts.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_room <= 1'b0;
+      out_wanted <= 1'b0;
+      out_group  <= 1'b0;
+    end else begin
+      drain_room <= drain_ok;
+      out_wanted <= out_cmd_request;
+      out_group  <= out_cmd_group;
+    end
+  end
+
   // V columns and swap-in words take the beats the planner left free, and
   // DRAIN and SWAP_OUT ride in the side field of any beat.
   assign v_fill     = stage4.free & v_valid;
   assign in_fill    = (stage4.dop == DOP_NONE) & ~v_fill & in_valid & ~(stage4.chunk & (stage4.set == in_set));
   assign cset_fixed = stage4.chunk | in_fill;
   assign cset_value = stage4.chunk ? stage4.set : ~in_set;
-  assign drain_fill = drains_pending & stage4.drain_window & drain_ok & (drain_gap == SIDE_GAP);
-  assign out_fill   = ~drain_fill & out_cmd_request & (out_gap == SIDE_GAP) & ~(cset_fixed & (cset_value == out_set));
+  assign drain_fill = drains_pending & stage4.drain_window & drain_room & (drain_gap == SIDE_GAP);
+  assign out_fill   = ~drain_fill & out_wanted & (out_gap == SIDE_GAP) & ~(cset_fixed & (cset_value == out_set));
   assign v_take     = v_fill;
   assign in_take    = in_fill;
   assign v_complete = v_fill & (v_column == 7'd127);
@@ -482,7 +500,7 @@ module gdr_sequencer
 
   assign cset   = cset_fixed ? cset_value : (out_fill ? ~out_set : stage4.set);
   assign sop    = drain_fill ? SOP_DRAIN : (out_fill ? SOP_SWAP_OUT : SOP_NONE);
-  assign sslice = drain_fill ? drain_index[6:4] : {out_cmd_group, 2'b00};
+  assign sslice = drain_fill ? drain_index[6:4] : {out_group, 2'b00};
 
   // --------------------------------------------------------------------------
   // Launch register
@@ -589,21 +607,21 @@ module gdr_sequencer
   end
 
   // Interface 8.3, checked on the launch register
-  v_col_no_step : assert property (@(posedge clk) disable iff (!rst_n)
+  v_col_no_step : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     bcast_valid && bcast_ctrl[2:0] == DOP_V_COL |-> !bcast_ctrl[3]);
-  drain_outside_rows : assert property (@(posedge clk) disable iff (!rst_n)
+  drain_outside_rows : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     launched_drain |-> last_a_gap >= 5'd24 && last_mq_gap >= 5'd24);
-  drain_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+  drain_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     launched_drain |-> launch_drain_gap == SIDE_GAP);
-  swap_out_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+  swap_out_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     launched_swap_out |-> launch_out_gap == SIDE_GAP);
-  gamma_before_steps : assert property (@(posedge clk) disable iff (!rst_n)
+  gamma_before_steps : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     bcast_valid && bcast_ctrl[3] |-> !gamma_seen);
-  swap_in_other_set : assert property (@(posedge clk) disable iff (!rst_n)
+  swap_in_other_set : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     in_fill |-> cset == ~in_set);
-  swap_out_other_set : assert property (@(posedge clk) disable iff (!rst_n)
+  swap_out_other_set : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     out_fill |-> cset == ~out_set);
-  first_row_after_carry : assert property (@(posedge clk) disable iff (!rst_n)
+  first_row_after_carry : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     state == PLAN_CARRY && carry_done && !drains_pending |=> plan.dop == DOP_A_ROW);
 
 endmodule

@@ -377,17 +377,17 @@ module gdr_sequencer_sets (
   // --------------------------------------------------------------------------
   // Interface 8.3: SWAP_IN never writes a set whose swap-out is in progress,
   // and a swap never meets a chunk on its own set.
-  swap_in_after_commit : assert property (@(posedge clk) disable iff (!rst_n)
+  swap_in_after_commit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     in_start |-> !(out_active && out_set == in_set) && !out_due[in_set]);
-  swap_in_not_running : assert property (@(posedge clk) disable iff (!rst_n)
+  swap_in_not_running : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     in_start |-> !(run_active && run_set == in_set));
-  chunk_not_swapping : assert property (@(posedge clk) disable iff (!rst_n)
+  chunk_not_swapping : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     chunk_start |-> !(out_reading && out_set == decided_set));
-  one_swap_out : assert property (@(posedge clk) disable iff (!rst_n)
+  one_swap_out : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     out_start |-> !out_active);
-  one_swap_in : assert property (@(posedge clk) disable iff (!rst_n)
+  one_swap_in : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     decide && !hit_active && !hit_other && !slot_zero[decide_slot] |-> !in_due && !in_active);
-  prep_one_at_a_time : assert property (@(posedge clk) disable iff (!rst_n)
+  prep_one_at_a_time : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     prep_start |-> !prep_running);
 
 endmodule

@@ -336,19 +336,19 @@ module gdr_swap_engine
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
-  window_kept : assert property (@(posedge clk) disable iff (!rst_n)
+  window_kept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     outstanding <= WINDOW);
-  credit_owed : assert property (@(posedge clk) disable iff (!rst_n)
+  credit_owed : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     swap_out_credit |-> outstanding != 6'd0);
-  words_expected : assert property (@(posedge clk) disable iff (!rst_n)
+  words_expected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     state_valid |-> inflight != 5'd0);
-  take_requested : assert property (@(posedge clk) disable iff (!rst_n)
+  take_requested : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     out_cmd_take |-> out_state == OUT_COMMANDS);
-  buffer_kept : assert property (@(posedge clk) disable iff (!rst_n)
+  buffer_kept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     count <= DEPTH && held <= DEPTH && partner_credits <= DEPTH);
-  buffer_room : assert property (@(posedge clk) disable iff (!rst_n)
+  buffer_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     landing_valid |-> count != DEPTH || pop);
-  take_offered : assert property (@(posedge clk) disable iff (!rst_n)
+  take_offered : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     in_take |-> in_valid);
 
 endmodule
