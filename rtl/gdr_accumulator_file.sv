@@ -5,6 +5,7 @@ module gdr_accumulator_file
   import gdr_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   scan_en,
   input  logic                   difference_write,
   input  logic [3:0]             difference_write_token,
   input  logic [31:0]            difference_write_value,
@@ -24,13 +25,28 @@ module gdr_accumulator_file
   // ----------------------------------------------------------------------------
   // Entries
   // ----------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (difference_write) begin
-      difference[difference_write_token] <= difference_write_value;
-    end
-    if (partial_write) begin
-      partial[partial_write_token] <= partial_write_value;
-    end
+  for (genvar token = 0; token < TOKENS; token++) begin : gen_entry
+    gdr_slice_hold #(
+      .WIDTH (32)
+    ) u_difference (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .load    (difference_write & (difference_write_token == 4'(token))),
+      .d       (difference_write_value),
+      .q       (difference[token])
+    );
+
+    gdr_slice_hold #(
+      .WIDTH (32)
+    ) u_partial (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .load    (partial_write & (partial_write_token == 4'(token))),
+      .d       (partial_write_value),
+      .q       (partial[token])
+    );
+
+    assign partial_column[32*token +: 32] = partial[token];
   end
 
   // ----------------------------------------------------------------------------
@@ -38,9 +54,5 @@ module gdr_accumulator_file
   // ----------------------------------------------------------------------------
   assign difference_read_value = difference[difference_read_token];
   assign partial_read_value    = partial[partial_read_token];
-
-  for (genvar token = 0; token < TOKENS; token++) begin : gen_column
-    assign partial_column[32*token +: 32] = partial[token];
-  end
 
 endmodule

@@ -234,7 +234,7 @@ module gdr_slice
       partial_tag_valid <= 1'b0;
     end else if (partial_fetch) begin
       partial_tag_valid <= 1'b1;
-    end else if (partial_late_valid & (partial_late_word == partial_tag_word)) begin
+    end else if (drain | (partial_late_valid & (partial_late_word == partial_tag_word))) begin
       partial_tag_valid <= 1'b0;
     end
   end
@@ -322,25 +322,47 @@ module gdr_slice
   logic [31:0]          gamma_next;
   logic [31:0]          gamma_step;
 
-  always_ff @(posedge compute_clk) begin
-    if (kd_col & !darg[0]) begin
-      key_even <= data_q;
-    end
-    if (kd_col & darg[0]) begin
-      key_odd <= data_q;
-    end
-    if (gamma_c) begin
-      gamma_next <= data_q[31:0];
-    end
-  end
+  gdr_slice_hold #(
+    .WIDTH (BEAT_BITS)
+  ) u_key_even (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (kd_col & !darg[0]),
+    .d       (data_q),
+    .q       (key_even)
+  );
+
+  gdr_slice_hold #(
+    .WIDTH (BEAT_BITS)
+  ) u_key_odd (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (kd_col & darg[0]),
+    .d       (data_q),
+    .q       (key_odd)
+  );
+
+  gdr_slice_hold #(
+    .WIDTH (32)
+  ) u_gamma_next (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (gamma_c),
+    .d       (data_q[31:0]),
+    .q       (gamma_next)
+  );
 
   // The step holds its own copy of gamma_C, because the next chunk's GAMMA_C
   // may follow the last step while that step is still in the pipeline.
-  always_ff @(posedge compute_clk) begin
-    if (c_step) begin
-      gamma_step <= gamma_next;
-    end
-  end
+  gdr_slice_hold #(
+    .WIDTH (32)
+  ) u_gamma_step (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (c_step),
+    .d       (gamma_next),
+    .q       (gamma_step)
+  );
 
   // ----------------------------------------------------------------------------
   // Row operand delay
@@ -368,6 +390,8 @@ module gdr_slice
   // ----------------------------------------------------------------------------
   logic [3:0]   drain_count;
   logic [7:0]   swap_count;
+  logic [1:0]   drain_stage;
+  logic [1:0]   swap_stage;
   logic [255:0] block_data;
   logic [63:0]  word_data;
   logic [255:0] swap_word;
@@ -380,6 +404,7 @@ module gdr_slice
   gdr_state_bank u_state_bank (
     .clk                (clk),
     .rst_n              (rst_q),
+    .scan_en            (scan_en),
     .block_read_valid   (block_fetch),
     .block_read_set     (cset),
     .block_read_address (block_address),
@@ -410,7 +435,6 @@ module gdr_slice
   logic [255:0] value_late_data;
   logic [255:0] partial_late_data;
   logic         value_pending;
-  logic         partial_pending;
   logic         partial_read_valid;
   logic [5:0]   partial_read_word;
 
@@ -423,6 +447,7 @@ module gdr_slice
   gdr_tile_bank u_tile_bank (
     .clk                (clk),
     .rst_n              (rst_q),
+    .scan_en            (scan_en),
     .value_access_valid (tile_fetch | v_col),
     .value_access_write (v_col),
     .value_access_word  (v_col ? v_col_word : tile_word),
@@ -437,8 +462,7 @@ module gdr_slice
     .partial_late_valid (partial_late_valid),
     .partial_late_word  (partial_late_word),
     .partial_late_data  (partial_late_data),
-    .partial_rdata      (partial_rdata),
-    .partial_pending    (partial_pending)
+    .partial_rdata      (partial_rdata)
   );
 
   // ----------------------------------------------------------------------------
@@ -449,20 +473,46 @@ module gdr_slice
   logic [63:0]  state_word;
   logic [255:0] partial_read;
 
-  always_ff @(posedge compute_clk) begin
-    if (live[2] & (stage[2].op == OP_A) & stage[2].fetch) begin
-      state_block <= block_data;
-    end
-    if (live[2] & stage[2].tile_fetch) begin
-      tile_read <= value_rdata;
-    end
-    if (live[WORD_READ_STAGE+2] & (stage[WORD_READ_STAGE+2].op == OP_C) & stage[WORD_READ_STAGE+2].fetch) begin
-      state_word <= word_data;
-    end
-    if (live[PARTIAL_READ_STAGE+2] & (stage[PARTIAL_READ_STAGE+2].op == OP_MQ) & stage[PARTIAL_READ_STAGE+2].fetch) begin
-      partial_read <= partial_rdata;
-    end
-  end
+  gdr_slice_hold #(
+    .WIDTH (256)
+  ) u_state_block (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (live[2] & (stage[2].op == OP_A) & stage[2].fetch),
+    .d       (block_data),
+    .q       (state_block)
+  );
+
+  gdr_slice_hold #(
+    .WIDTH (256)
+  ) u_tile_read (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (live[2] & stage[2].tile_fetch),
+    .d       (value_rdata),
+    .q       (tile_read)
+  );
+
+  gdr_slice_hold #(
+    .WIDTH (64)
+  ) u_state_word (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (live[WORD_READ_STAGE+2] & (stage[WORD_READ_STAGE+2].op == OP_C) & stage[WORD_READ_STAGE+2].fetch),
+    .d       (word_data),
+    .q       (state_word)
+  );
+
+  // DRAIN and phase B2 never overlap, so they share the partial capture.
+  gdr_slice_hold #(
+    .WIDTH (256)
+  ) u_partial_read (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (drain_stage[1] | (live[PARTIAL_READ_STAGE+2] & (stage[PARTIAL_READ_STAGE+2].op == OP_MQ) & stage[PARTIAL_READ_STAGE+2].fetch)),
+    .d       (partial_rdata),
+    .q       (partial_read)
+  );
 
   // ----------------------------------------------------------------------------
   // Array operands
@@ -530,7 +580,8 @@ module gdr_slice
   );
 
   gdr_accumulator_file u_accumulator_file (
-    .clk                    (compute_clk),
+    .clk                    (clk),
+    .scan_en                (scan_en),
     .difference_write       (live[DOT_STAGE] & (dot_beat.op == OP_A)),
     .difference_write_token (dot_beat.token),
     .difference_write_value (level_sum),
@@ -603,11 +654,15 @@ module gdr_slice
     .sum (post_sum)
   );
 
-  always_ff @(posedge compute_clk) begin
-    if (live[POST_STAGE] & (post_beat.op == OP_C) & !post_beat.odd) begin
-      low_hold <= post_sum;
-    end
-  end
+  gdr_slice_hold #(
+    .WIDTH (32)
+  ) u_low_hold (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (live[POST_STAGE] & (post_beat.op == OP_C) & !post_beat.odd),
+    .d       (post_sum),
+    .q       (low_hold)
+  );
 
   // ----------------------------------------------------------------------------
   // Column gather and late writes
@@ -635,14 +690,22 @@ module gdr_slice
   assign post_column = live[POST_STAGE] & (post_beat.op == OP_MQ);
   assign partial_end = live[POST_STAGE] & (post_beat.op == OP_A) & post_beat.last & (post_beat.token == 4'd15);
 
-  always_ff @(posedge compute_clk) begin
-    for (int token = 0; token < TOKENS - 1; token++) begin
-      if (dot_column & (dot_beat.token == 4'(token))) begin
-        gather[16*token +: 16] <= dot_rounded;
-      end else if (post_column & (post_beat.token == 4'(token))) begin
-        gather[16*token +: 16] <= post_rounded;
-      end
-    end
+  for (genvar token = 0; token < TOKENS - 1; token++) begin : gen_gather
+    logic from_dot;
+    logic from_post;
+
+    assign from_dot  = dot_column & (dot_beat.token == 4'(token));
+    assign from_post = post_column & (post_beat.token == 4'(token));
+
+    gdr_slice_hold #(
+      .WIDTH (16)
+    ) u_lane (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .load    (from_dot | from_post),
+      .d       (from_dot ? dot_rounded : post_rounded),
+      .q       (gather[16*token +: 16])
+    );
   end
 
   // D goes over the V column that it was formed from, V_new to words 32 to 47.
@@ -682,9 +745,6 @@ module gdr_slice
   // ----------------------------------------------------------------------------
   // Drain and swap-out
   // ----------------------------------------------------------------------------
-  logic [1:0] drain_stage;
-  logic [1:0] swap_stage;
-
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       drain_count <= 4'd0;
@@ -700,23 +760,70 @@ module gdr_slice
   end
 
   gdr_slice_serializer u_result_serializer (
+    .clk         (clk),
+    .rst_n       (rst_q),
+    .scan_en     (scan_en),
+    .load        (drain_stage[1]),
+    .first_piece (partial_rdata[63:0]),
+    .held_pieces (partial_read[255:64]),
+    .valid       (result_valid),
+    .data        (result_data)
+  );
+
+  logic [191:0] swap_hold;
+
+  gdr_slice_hold #(
+    .WIDTH (192)
+  ) u_swap_hold (
     .clk     (clk),
-    .rst_n   (rst_q),
     .scan_en (scan_en),
-    .load    (drain_stage[1]),
-    .word    (partial_rdata),
-    .valid   (result_valid),
-    .data    (result_data)
+    .load    (swap_stage[1]),
+    .d       (swap_word[255:64]),
+    .q       (swap_hold)
   );
 
   gdr_slice_serializer u_swap_serializer (
-    .clk     (clk),
-    .rst_n   (rst_q),
-    .scan_en (scan_en),
-    .load    (swap_stage[1]),
-    .word    (swap_word),
-    .valid   (swap_valid),
-    .data    (swap_data)
+    .clk         (clk),
+    .rst_n       (rst_q),
+    .scan_en     (scan_en),
+    .load        (swap_stage[1]),
+    .first_piece (swap_word[63:0]),
+    .held_pieces (swap_hold),
+    .valid       (swap_valid),
+    .data        (swap_data)
+  );
+
+  // ----------------------------------------------------------------------------
+  // Checks
+  // ----------------------------------------------------------------------------
+  logic carry_hazard;
+
+  always_comb begin
+    carry_hazard = 1'b0;
+    for (int n = 1; n <= POST_STAGE; n++) begin
+      if (live[n] && stage[n].op == OP_C && stage[n].set == cset && {stage[n].pair[5:2], stage[n].column} == block_address) begin
+        carry_hazard = 1'b1;
+      end
+    end
+  end
+
+  gdr_slice_checks u_checks (
+    .clk               (clk),
+    .rst_n             (rst_q),
+    .slice_id          (slice_q),
+    .valid             (valid_q),
+    .ctrl              (ctrl_q),
+    .swap_count        (swap_count),
+    .block_fetch       (block_fetch),
+    .carry_hazard      (carry_hazard),
+    .tile_fetch        (tile_fetch),
+    .tile_word         (tile_word),
+    .value_late_valid  (value_late_valid),
+    .value_late_word   (value_late_word),
+    .value_pending     (value_pending),
+    .column_from_dot   (dot_column),
+    .column_from_post  (post_column),
+    .partial_beat_read (live[PARTIAL_READ_STAGE] & (partial_read_beat.op == OP_MQ) & partial_read_beat.fetch)
   );
 
 endmodule

@@ -6,15 +6,15 @@ module gdr_slice_serializer (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         load,
-  input  logic [255:0] word,
+  input  logic [63:0]  first_piece,
+  input  logic [191:0] held_pieces,
   output logic         valid,
   output logic [63:0]  data
 );
 
-  logic [1:0]   remaining;
-  logic [191:0] held;
-  logic         busy;
-  logic         gated_clk;
+  logic [1:0] remaining;
+  logic       busy;
+  logic       gated_clk;
 
   assign busy = remaining != 2'd0;
 
@@ -32,7 +32,7 @@ module gdr_slice_serializer (
   end
 
   // ----------------------------------------------------------------------------
-  // Pieces
+  // Output piece
   // ----------------------------------------------------------------------------
   gdr_clock_gate u_gate (
     .clk          (clk),
@@ -42,15 +42,18 @@ module gdr_slice_serializer (
     .gated_clk    (gated_clk)
   );
 
-  // Piece 0 goes straight from the macro to the output flops, so that it
-  // leaves in the third cycle after the command.
+  // Piece 0 goes from the macro straight to the output flops, so that it
+  // leaves in the third cycle after the command. The others come from the
+  // word's capture register.
   always_ff @(posedge gated_clk) begin
     if (load) begin
-      data <= word[63:0];
-      held <= word[255:64];
+      data <= first_piece;
     end else begin
-      data <= held[63:0];
-      held <= {held[191:128], held[191:64]};
+      case (remaining)
+        2'd3:    data <= held_pieces[63:0];
+        2'd2:    data <= held_pieces[127:64];
+        default: data <= held_pieces[191:128];
+      endcase
     end
   end
 

@@ -6,6 +6,7 @@ module gdr_slice_tile_port #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         access_valid,
   input  logic         access_write,
   input  logic [5:0]   access_word,
@@ -52,12 +53,17 @@ module gdr_slice_tile_port #(
     if (late_valid) begin
       pending_word <= late_word;
     end
-    if (access_valid & access_write) begin
-      wdata <= access_data;
-    end else if (late_valid) begin
-      wdata <= late_data;
-    end
   end
+
+  gdr_slice_hold #(
+    .WIDTH (256)
+  ) u_wdata (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    ((access_valid & access_write) | late_valid),
+    .d       (late_valid ? late_data : access_data),
+    .q       (wdata)
+  );
 
   // ----------------------------------------------------------------------------
   // Checks

@@ -4,6 +4,7 @@
 module gdr_state_bank (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Key block reads of phase A, all four SRAMs of a set
   input  logic         block_read_valid,
@@ -61,7 +62,9 @@ module gdr_state_bank (
   logic [1:0] word_sram;
   logic [7:0] word_address;
 
-  // A phase C write waits one cycle when its SRAM is read in that cycle.
+  // A phase C write waits one cycle when a phase C read takes its SRAM. Key
+  // block and swap accesses never meet it, because they keep 24 cycles away
+  // from the C steps of their set.
   assign word_pending = deferred | word_write_valid;
   assign word_set     = deferred ? deferred_set : word_write_set;
   assign word_sram    = deferred ? deferred_sram : word_write_sram;
@@ -101,13 +104,21 @@ module gdr_state_bank (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (swap_write_valid && swap_write_set == 1'(set)) begin
-        wdata[set] <= swap_write_data;
-      end else if (word_write_valid && word_write_set == 1'(set)) begin
-        wdata[set] <= word_write_data;
-      end
-    end
+    logic swap_load;
+    logic word_load;
+
+    assign swap_load = swap_write_valid & (swap_write_set == 1'(set));
+    assign word_load = word_write_valid & (word_write_set == 1'(set));
+
+    gdr_slice_hold #(
+      .WIDTH (64)
+    ) u_wdata (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .load    (swap_load | word_load),
+      .d       (swap_load ? swap_write_data : word_write_data),
+      .q       (wdata[set])
+    );
   end
 
   // ----------------------------------------------------------------------------
@@ -117,7 +128,7 @@ module gdr_state_bank (
     if (!rst_n) begin
       deferred <= 1'b0;
     end else begin
-      deferred <= word_pending & taken[word_set][word_sram];
+      deferred <= word_pending & word_read_valid & (word_read_set == word_set) & (word_read_sram == word_sram);
     end
   end
 
@@ -255,6 +266,8 @@ module gdr_state_bank (
 
   always @(posedge clk) begin
     if (rst_n) begin
+      assert (!(word_pending && (block_read_valid && block_read_set == word_set || swap_read_valid && swap_read_set == word_set)))
+        else $error("state bank: key block or swap read meets a phase C write");
       assert (!(deferred && word_write_valid))
         else $error("state bank: phase C write while another one waits");
       assert (!(word_pending && swap_write_valid && swap_write_set == word_set))

@@ -4,6 +4,7 @@
 module gdr_tile_bank (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Value tile
   input  logic         value_access_valid,
@@ -22,8 +23,7 @@ module gdr_tile_bank (
   input  logic         partial_late_valid,
   input  logic [5:0]   partial_late_word,
   input  logic [255:0] partial_late_data,
-  output logic [255:0] partial_rdata,
-  output logic         partial_pending
+  output logic [255:0] partial_rdata
 );
 
   // ----------------------------------------------------------------------------
@@ -39,6 +39,7 @@ module gdr_tile_bank (
   ) u_value_port (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .access_valid (value_access_valid),
     .access_write (value_access_write),
     .access_word  (value_access_word),
@@ -75,6 +76,7 @@ module gdr_tile_bank (
   ) u_partial_port (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .access_valid (partial_read_valid),
     .access_write (1'b0),
     .access_word  (partial_read_word),
@@ -86,7 +88,7 @@ module gdr_tile_bank (
     .we           (partial_we),
     .addr         (partial_addr),
     .wdata        (partial_wdata),
-    .pending      (partial_pending)
+    .pending      ()
   );
 
   gdr_sram_64x256 u_partial_tile (
