@@ -41,7 +41,11 @@ module gdr_apb (
   logic [3:0]  request_register;
   logic        request_write;
   logic [1:0]  request_data;
+  logic [3:0]  access_register;
+  logic        access_write;
+  logic [1:0]  access_data;
   logic [31:0] response_data;
+  logic [31:0] response_seen;
 
   // --------------------------------------------------------------------------
   // Resets
@@ -70,16 +74,30 @@ module gdr_apb (
   // --------------------------------------------------------------------------
   // Handshake synchronizers
   // --------------------------------------------------------------------------
+  // Payload and read data are held while the handshake is up and cross in
+  // synchronizers of their own beside the request and the acknowledge.
   gdr_sync #(.WIDTH(1)) u_request_sync (
     .clk (clk),
     .d   (request),
     .q   (request_seen)
   );
 
+  gdr_sync #(.WIDTH(7)) u_payload_sync (
+    .clk (clk),
+    .d   ({request_register, request_write, request_data}),
+    .q   ({access_register, access_write, access_data})
+  );
+
   gdr_sync #(.WIDTH(1)) u_acknowledge_sync (
     .clk (pclk),
     .d   (acknowledge),
     .q   (acknowledge_seen)
+  );
+
+  gdr_sync #(.WIDTH(32)) u_response_sync (
+    .clk (pclk),
+    .d   (response_data),
+    .q   (response_seen)
   );
 
   // --------------------------------------------------------------------------
@@ -102,7 +120,7 @@ module gdr_apb (
     .request_write    (request_write),
     .request_data     (request_data),
     .acknowledge_seen (acknowledge_seen),
-    .response_data    (response_data)
+    .response_data    (response_seen)
   );
 
   gdr_apb_registers u_registers (
@@ -110,9 +128,9 @@ module gdr_apb (
     .core_rst_n        (core_rst_n),
     .apb_rst_n         (apb_rst_n_core),
     .request_seen      (request_seen),
-    .request_register  (request_register),
-    .request_write     (request_write),
-    .request_data      (request_data),
+    .access_register   (access_register),
+    .access_write      (access_write),
+    .access_data       (access_data),
     .acknowledge       (acknowledge),
     .response_data     (response_data),
     .control_enable    (control_enable),

@@ -34,7 +34,6 @@ module gdr_apb_bridge (
   logic          start;
   logic          ready;
   logic          error;
-  logic [31:0]   read_data;
 
   // --------------------------------------------------------------------------
   // Address decode
@@ -102,17 +101,12 @@ module gdr_apb_bridge (
     end
   end
 
-  // Response data, stable while the acknowledge is high
-  always_ff @(posedge pclk) begin
-    if (state == BRIDGE_WAIT && acknowledge_seen) begin
-      read_data <= response_data;
-    end
-  end
-
   // --------------------------------------------------------------------------
   // Outputs
   // --------------------------------------------------------------------------
-  assign apb_prdata  = read_data;
+  // The read data settles in its synchronizer no later than the acknowledge,
+  // because a pclk period is longer than the crossing bound.
+  assign apb_prdata  = response_data;
   assign apb_pready  = ready;
   assign apb_pslverr = error;
 

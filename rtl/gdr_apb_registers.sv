@@ -6,9 +6,9 @@ module gdr_apb_registers (
   input  logic        core_rst_n,
   input  logic        apb_rst_n,
   input  logic        request_seen,
-  input  logic [3:0]  request_register,
-  input  logic        request_write,
-  input  logic [1:0]  request_data,
+  input  logic [3:0]  access_register,
+  input  logic        access_write,
+  input  logic [1:0]  access_data,
   output logic        acknowledge,
   output logic [31:0] response_data,
   output logic        control_enable,
@@ -29,6 +29,7 @@ module gdr_apb_registers (
   typedef enum logic [1:0] {
     CORE_ARM,
     CORE_IDLE,
+    CORE_SETTLE,
     CORE_EXECUTE
   } core_state_t;
 
@@ -46,9 +47,6 @@ module gdr_apb_registers (
 
   core_state_t state;
   logic        link_clear;
-  logic [3:0]  access_register;
-  logic        access_write;
-  logic [1:0]  access_data;
   logic        execute;
   logic        enable;
   logic [1:0]  errors;
@@ -63,7 +61,8 @@ module gdr_apb_registers (
   // --------------------------------------------------------------------------
   // This end is held clear while either reset is asserted and then waits
   // for the request to fall, so a request still high from before the reset
-  // is never executed twice.
+  // is never executed twice. The payload is read one cycle after the
+  // request is seen, when its own synchronizer has surely settled.
   assign link_clear = ~core_rst_n | ~apb_rst_n;
   assign execute    = (state == CORE_EXECUTE);
 
@@ -81,26 +80,17 @@ module gdr_apb_registers (
         end
         CORE_IDLE: begin
           if (request_seen) begin
-            state <= CORE_EXECUTE;
+            state <= CORE_SETTLE;
           end
+        end
+        CORE_SETTLE: begin
+          state <= CORE_EXECUTE;
         end
         CORE_EXECUTE: begin
           state       <= CORE_ARM;
           acknowledge <= 1'b1;
         end
-        default: begin
-          state <= CORE_ARM;
-        end
       endcase
-    end
-  end
-
-  // Request payload, stable since before the request rose
-  always_ff @(posedge clk) begin
-    if (state == CORE_IDLE && request_seen) begin
-      access_register <= request_register;
-      access_write    <= request_write;
-      access_data     <= request_data;
     end
   end
 
