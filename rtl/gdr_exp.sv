@@ -5,6 +5,7 @@ module gdr_exp #(
   parameter int TAG_BITS = 1
 ) (
   input  logic                clk,
+  input  logic                rst_n,
   input  logic [31:0]         argument,
   input  logic [TAG_BITS-1:0] tag_in,
   output logic [31:0]         result,
@@ -23,9 +24,15 @@ module gdr_exp #(
   logic [TAG_BITS-1:0] tags [LATENCY];
 
   always_ff @(posedge clk) begin
-    tags[0] <= tag_in;
-    for (int stage = 1; stage < LATENCY; stage++) begin
-      tags[stage] <= tags[stage-1];
+    if (!rst_n) begin
+      for (int stage = 0; stage < LATENCY; stage++) begin
+        tags[stage] <= '0;
+      end
+    end else begin
+      tags[0] <= tag_in;
+      for (int stage = 1; stage < LATENCY; stage++) begin
+        tags[stage] <= tags[stage-1];
+      end
     end
   end
 
