@@ -21,8 +21,9 @@ module gdr_slice
 );
 
   // ----------------------------------------------------------------------------
-  // Pipeline stages, counted from the cycle a beat is in the port registers
+  // Pipeline stages
   // ----------------------------------------------------------------------------
+  // Stage n is the nth cycle after the beat is in the port registers.
   localparam int TREE_LEVELS        = $clog2(DOT_WIDTH);
   localparam int OPERAND_STAGE      = 4;
   localparam int HALF_STAGE         = OPERAND_STAGE + BF16_PRODUCT_LATENCY + (TREE_LEVELS - 1) * FP32_ADD_LATENCY;
@@ -41,15 +42,15 @@ module gdr_slice
     logic [1:0] op;
     logic [3:0] token;
     logic [3:0] column;
-    logic       first;
-    logic       last;
+    logic       first;       // key block 0
+    logic       last;        // key block 15
     logic       slot;
     logic       set;
     logic       zero;
-    logic       odd;
-    logic [5:0] pair;
-    logic       fetch;
-    logic       tile_fetch;
+    logic       odd;         // key k + 1 of the pair
+    logic [5:0] pair;        // k / 2
+    logic       fetch;       // state or partial word read
+    logic       tile_fetch;  // value tile read
   } beat_t;
 
   assign scan_out = 4'd0;
@@ -76,13 +77,13 @@ module gdr_slice
   // ----------------------------------------------------------------------------
   // Broadcast decode
   // ----------------------------------------------------------------------------
-  data_op_t   dop;
-  side_op_t   sop;
-  logic [2:0] sslice;
+  data_op_t    dop;
+  side_op_t    sop;
+  logic [2:0]  sslice;
   logic [11:0] darg;
-  logic       cset;
-  logic       zero;
-  logic       slot;
+  logic        cset;
+  logic        zero;
+  logic        slot;
 
   assign dop    = data_op_t'(ctrl_q[CTRL_DOP_LSB +: 3]);
   assign sop    = side_op_t'(ctrl_q[CTRL_SOP_LSB +: 2]);
@@ -252,12 +253,12 @@ module gdr_slice
   logic       compute_enable;
   logic       compute_clk;
 
-  assign compute_enable = compute | kd_col | gamma_c | (active_count != 5'd0);
+  assign compute_enable = compute | (active_count != 5'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       active_count <= 5'd0;
-    end else if (compute | kd_col | gamma_c) begin
+    end else if (compute) begin
       active_count <= 5'(ACTIVE_CYCLES);
     end else if (active_count != 5'd0) begin
       active_count <= active_count - 5'd1;
@@ -543,17 +544,17 @@ module gdr_slice
   // ----------------------------------------------------------------------------
   // Dot-product array and accumulators
   // ----------------------------------------------------------------------------
-  beat_t       accumulator_beat;
-  beat_t       half_beat;
-  beat_t       dot_beat;
-  beat_t       post_beat;
-  logic [31:0] accumulator;
-  logic [31:0] difference_value;
-  logic [31:0] partial_value;
+  beat_t        accumulator_beat;
+  beat_t        half_beat;
+  beat_t        dot_beat;
+  beat_t        post_beat;
+  logic [31:0]  accumulator;
+  logic [31:0]  difference_value;
+  logic [31:0]  partial_value;
   logic [511:0] partial_column;
-  logic [31:0] half0;
-  logic [31:0] half1;
-  logic [31:0] level_sum;
+  logic [31:0]  half0;
+  logic [31:0]  half1;
+  logic [31:0]  level_sum;
 
   assign accumulator_beat = stage[HALF_STAGE-1];
   assign half_beat        = stage[HALF_STAGE];
@@ -823,6 +824,7 @@ module gdr_slice
     .value_pending     (value_pending),
     .column_from_dot   (dot_column),
     .column_from_post  (post_column),
+    .partial_clash     ((partial_end | partial_second) & post_column & (post_beat.token == 4'd15)),
     .partial_beat_read (live[PARTIAL_READ_STAGE] & (partial_read_beat.op == OP_MQ) & partial_read_beat.fetch)
   );
 

@@ -19,6 +19,7 @@ module gdr_slice_checks
   input  logic                 value_pending,
   input  logic                 column_from_dot,
   input  logic                 column_from_post,
+  input  logic                 partial_clash,
   input  logic                 partial_beat_read
 );
 
@@ -204,6 +205,8 @@ module gdr_slice_checks
         else $error("slice %0d: value tile read of a column whose write has not landed", slice_id);
       assert (!(column_from_dot && column_from_post))
         else $error("slice %0d: column gather written by two phases in one cycle", slice_id);
+      assert (!partial_clash)
+        else $error("slice %0d: P_Q and O column writes in one cycle", slice_id);
       assert (!(drain && partial_beat_read))
         else $error("slice %0d: DRAIN read meets a phase B2 read", slice_id);
     end
