@@ -39,7 +39,10 @@ module gdr_apb_bridge (
   // Address decode
   // --------------------------------------------------------------------------
   assign mapped = (apb_paddr[1:0] == 2'b00) & (apb_paddr[11:2] <= LAST_REGISTER);
-  assign start  = apb_psel & ~ready & (state == BRIDGE_IDLE);
+
+  // A transfer is taken in its setup phase, or in its access phase when the
+  // bridge was still busy, but never in the cycle that completes it.
+  assign start = apb_psel & ~(apb_penable & ready) & (state == BRIDGE_IDLE);
 
   // --------------------------------------------------------------------------
   // Access sequence

@@ -51,6 +51,9 @@ module gdr_apb_registers (
   logic        enable;
   logic [1:0]  errors;
   logic [1:0]  errors_cleared;
+  logic        chunk_event;
+  logic        swap_out_event;
+  logic        swap_in_event;
   logic [31:0] chunks;
   logic [31:0] swaps_out;
   logic [31:0] swaps_in;
@@ -100,25 +103,33 @@ module gdr_apb_registers (
   // A set pulse wins over a clear in the same cycle, so no event is lost.
   assign errors_cleared = (execute && access_write && access_register == REG_ERRORS) ? access_data : 2'b00;
 
+  // Counter pulses are registered first, so a whole cycle is left for the
+  // 32-bit increment.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      enable    <= 1'b1;
-      errors    <= 2'b00;
-      chunks    <= 32'd0;
-      swaps_out <= 32'd0;
-      swaps_in  <= 32'd0;
+      enable         <= 1'b1;
+      errors         <= 2'b00;
+      chunk_event    <= 1'b0;
+      swap_out_event <= 1'b0;
+      swap_in_event  <= 1'b0;
+      chunks         <= 32'd0;
+      swaps_out      <= 32'd0;
+      swaps_in       <= 32'd0;
     end else begin
       if (execute && access_write && access_register == REG_CONTROL) begin
         enable <= access_data[0];
       end
-      errors <= (errors & ~errors_cleared) | {error_overrun, error_head};
-      if (chunk_done) begin
+      errors         <= (errors & ~errors_cleared) | {error_overrun, error_head};
+      chunk_event    <= chunk_done;
+      swap_out_event <= swap_out_done;
+      swap_in_event  <= swap_in_done;
+      if (chunk_event) begin
         chunks <= chunks + 32'd1;
       end
-      if (swap_out_done) begin
+      if (swap_out_event) begin
         swaps_out <= swaps_out + 32'd1;
       end
-      if (swap_in_done) begin
+      if (swap_in_event) begin
         swaps_in <= swaps_in + 32'd1;
       end
     end
