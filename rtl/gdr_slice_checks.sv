@@ -65,6 +65,8 @@ module gdr_slice_checks
   logic [7:0]  next_mq_row;
   logic        a_open;
   logic        mq_open;
+  logic        t_open;
+  logic [4:0]  since_t_row;
   logic [4:0]  since_a_row;
   logic [4:0]  since_mq_row;
   logic [1:0]  since_drain;
@@ -84,6 +86,8 @@ module gdr_slice_checks
       next_mq_row    <= 8'd0;
       a_open         <= 1'b0;
       mq_open        <= 1'b0;
+      t_open         <= 1'b0;
+      since_t_row    <= 5'd31;
       since_a_row    <= 5'd31;
       since_mq_row   <= 5'd31;
       since_drain    <= 2'd3;
@@ -114,6 +118,7 @@ module gdr_slice_checks
       end
       if (t_row) begin
         next_t_row <= darg[7:0] + 8'd1;
+        t_open     <= darg[7:0] != 8'hff;
       end
       if (mq_row) begin
         next_mq_row <= darg[7:0] + 8'd1;
@@ -121,6 +126,7 @@ module gdr_slice_checks
       end
       since_a_row    <= a_row ? 5'd0 : since_a_row + 5'(since_a_row != 5'd31);
       since_mq_row   <= mq_row ? 5'd0 : since_mq_row + 5'(since_mq_row != 5'd31);
+      since_t_row    <= t_row ? 5'd0 : since_t_row + 5'(since_t_row != 5'd31);
       since_drain    <= drain ? 2'd0 : since_drain + 2'(since_drain != 2'd3);
       since_swap_out <= swap_out ? 2'd0 : since_swap_out + 2'(since_swap_out != 2'd3);
       drain_seen     <= drain_seen | drain;
@@ -161,6 +167,8 @@ module gdr_slice_checks
         else $error("slice %0d: SWAP_OUT changed sets in the middle of a swap-out", slice_id);
       assert (!(drain_any && (a_open || since_a_row < 5'd23 || mq_open || since_mq_row < 5'd23)))
         else $error("slice %0d: DRAIN within the A or Mq rows of a chunk or 24 cycles after them", slice_id);
+      assert (!(v_col && (a_open || since_a_row < 5'd23 || t_open || since_t_row < 5'd23)))
+        else $error("slice %0d: V_COL within the A or T rows of a chunk or 24 cycles after them", slice_id);
       assert (!(drain && drain_seen && since_drain != 2'd3))
         else $error("slice %0d: DRAIN commands less than 4 cycles apart", slice_id);
       assert (!(swap_out && swap_out_seen && since_swap_out != 2'd3))
