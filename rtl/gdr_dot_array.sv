@@ -50,8 +50,8 @@ module gdr_dot_array
   // ----------------------------------------------------------------------------
   // Last level
   // ----------------------------------------------------------------------------
-  // In phase A the last adder is free, so it takes the D accumulator and
-  // subtracts half0 from it instead of forming the full dot.
+  // Phase A leaves the last adder free. It then subtracts half0 from the D
+  // accumulator instead of forming the full dot.
   logic [31:0] last_a;
   logic [31:0] last_b;
 

@@ -353,8 +353,8 @@ module gdr_slice
     .q       (gamma_next)
   );
 
-  // The step holds its own copy of gamma_C, because the next chunk's GAMMA_C
-  // may follow the last step while that step is still in the pipeline.
+  // Every step takes a copy of gamma_C, because the next chunk's GAMMA_C may
+  // follow the last step while that step is still in the pipeline.
   gdr_slice_hold #(
     .WIDTH (32)
   ) u_gamma_step (
@@ -504,7 +504,8 @@ module gdr_slice
     .q       (state_word)
   );
 
-  // DRAIN and phase B2 never overlap, so they share the partial capture.
+  // DRAIN and phase B2 share the partial capture, because the DRAIN rules
+  // keep them apart.
   gdr_slice_hold #(
     .WIDTH (256)
   ) u_partial_read (

@@ -13,7 +13,7 @@ module gdr_slice_hold #(
 
   logic gated_clk;
 
-  // Data only, so the gate need not open in reset.
+  // The gate stays shut in reset, since these flops carry data only.
   gdr_clock_gate u_gate (
     .clk          (clk),
     .enable       (load),

@@ -24,7 +24,7 @@ module gdr_slice_tile_port #(
   logic [5:0] pending_word;
   logic       issue_late;
 
-  // Reads and port writes own their cycle, so a late column write waits.
+  // A late column write waits for a cycle without a read or port write.
   assign issue_late = (pending | late_valid) & !access_valid;
 
   // ----------------------------------------------------------------------------
