@@ -606,7 +606,7 @@ module gdr_sequencer
     end
   end
 
-  // Interface 8.3, checked on the launch register
+  // Broadcast rules on the launch register
   v_col_no_step : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     bcast_valid && bcast_ctrl[2:0] == DOP_V_COL |-> !bcast_ctrl[3]);
   drain_outside_rows : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

@@ -320,9 +320,13 @@ module gdr_sequencer_sets (
   // --------------------------------------------------------------------------
   // A swap-out starts 28 cycles after the set's last C step, which puts its
   // first SWAP_OUT at least 24 cycles behind that step on the broadcast.
+  // The slices keep one swap-out counter for both sets, so the reads of one
+  // set and the swap-in of the other are kept apart. The swap-in goes first,
+  // because a chunk waits for it.
   always_comb begin
     for (int set = 0; set < 2; set++) begin
-      out_eligible[set] = out_due[set] & ~(run_active & (run_set == 1'(set))) & (carry[set] >= CARRY_SWAP);
+      out_eligible[set] = out_due[set] & ~(run_active & (run_set == 1'(set))) & (carry[set] >= CARRY_SWAP)
+                        & ~((in_due | in_active) & (in_set != 1'(set)));
     end
   end
 
@@ -350,7 +354,7 @@ module gdr_sequencer_sets (
     end
   end
 
-  assign in_start = in_due & ~in_active & ~out_due[in_set] & ~(out_active & (out_set == in_set));
+  assign in_start = in_due & ~in_active & ~out_due[in_set] & ~(out_active & (out_set == in_set)) & ~out_reading;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -375,8 +379,8 @@ module gdr_sequencer_sets (
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
-  // Interface 8.3: SWAP_IN never writes a set whose swap-out is in progress,
-  // and a swap never meets a chunk on its own set.
+  // SWAP_IN never writes a set whose swap-out is in progress, and a swap
+  // never meets a chunk on its own set.
   swap_in_after_commit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     in_start |-> !(out_active && out_set == in_set) && !out_due[in_set]);
   swap_in_not_running : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
