@@ -29,40 +29,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# Port budgets against the top's pair stations, derived in constraints/gdr_slice.sdc
+# Port budgets against the top's pair stations, derived in constraints/gdr_slice.sdc.
+# Functional ports keep their budgets in shift mode too.
 [[timing.port]]
-name = "bcast_*"
-modes = ["func"]
-input_ns = [-0.04, 0.2]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10
-
-[[timing.port]]
-name = "rst_n"
-modes = ["func"]
-input_ns = [-0.04, 0.2]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10
-
-[[timing.port]]
-name = "slice_id*"
-modes = ["func"]
-input_ns = [-0.04, 0.2]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10
-
-[[timing.port]]
-name = "result_*"
-modes = ["func"]
-output_ns = [0.0, 0.15]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10
-
-[[timing.port]]
-name = "swap_*"
-modes = ["func"]
-output_ns = [0.0, 0.15]
-driver = "BUFx2_ASAP7_75t_L"
+name = "clk"
+driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
@@ -76,5 +47,49 @@ load_ff = 10
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [-0.04, 0.2]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.15]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "bcast_*"
+input_ns = [-0.04, 0.2]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [-0.04, 0.2]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "slice_id*"
+input_ns = [-0.04, 0.2]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "result_*"
+output_ns = [0.0, 0.15]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "swap_*"
+output_ns = [0.0, 0.15]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10

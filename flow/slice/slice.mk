@@ -16,14 +16,14 @@ SLICE_PNR_ENV = env FLOW_COMMON=flow/common FLOW_LIBS="$(LIBS_SLOW)" FLOW_LEFS="
                 REPORTS=$(SB)/reports
 SLICE_SETTINGS := flow/slice/config.mk flow/common/open.tcl
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-gpl slice-place slice-equiv
+.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-gpl slice-place slice-equiv slice-check
 
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
 slice-synth:
 	@test -n "$(SLICE_RTL)" || { echo "slice-synth: no RTL list (designs/gdr_slice.json)"; exit 1; }
-	@mkdir -p $(SB)/synth
+	@mkdir -p $(SB)/synth $(SB)/reports $(SLICE_LOGS)
 	@$(STAGE) --name slice-synth --stamp $(SB)/synth/stamp --log $(SLICE_LOGS)/1_synth.log \
 	  --inputs $(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT) flow/common/platform.mk \
 	  --outputs $(SB)/synth/$(SLICE_TOP).v \
@@ -101,3 +101,10 @@ slice-equiv: slice-gpl
 	  -- env EQUIV_TOP=$(SLICE_TOP) EQUIV_NETLIST=$(SB)/5_gpl.v EQUIV_DIR=$(SB)/equiv \
 	     EQUIV_RTL="$(SLICE_RTL)" EQUIV_LIBS="$(LIBS_SLOW)" EQUIV_HINTS=$(SB)/synth/stages EQUIV_SCAN_OUT=scan_out EQUIV_THREADS=$(THREADS) \
 	     bash $(EQUIV_SCRIPT)
+
+# -----------------------------------------------------------------------------
+# Floorplan and scan targets on the placed slice
+# -----------------------------------------------------------------------------
+slice-check: slice-gpl
+	$(PYTHON) scripts/check_floorplan.py --def $(SB)/5_gpl.def --plan $(SB)/2_2_plan.json \
+	  --chains $(SB)/reports/scan_chains.txt --settings flow/slice/config.mk
