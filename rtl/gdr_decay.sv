@@ -7,6 +7,10 @@ module gdr_decay (
   input  logic [1:0]   load,
   input  logic [255:0] read_word,
   input  logic         begin_prefix,
+  output logic         adding,
+  output logic [31:0]  add_a,
+  output logic [31:0]  add_b,
+  input  logic [31:0]  sum,
   output logic         stream_valid,
   output logic [1:0]   stream_kind,
   output logic [3:0]   stream_row,
@@ -47,7 +51,6 @@ module gdr_decay (
   endfunction
 
   logic [31:0] prefix [16];
-  logic [31:0] sum;
 
   // ----------------------------------------------------------------------------
   // Sequence
@@ -167,21 +170,23 @@ module gdr_decay (
   end
 
   // ----------------------------------------------------------------------------
-  // Adder with registered operands
+  // Adder operands
   // ----------------------------------------------------------------------------
-  logic [31:0] operand_a;
-  logic [31:0] operand_b;
-  logic [10:0] operand_tag;
-  logic [10:0] sum_tags [3];
-  logic [10:0] stream_tag;
+  // The adder is shared with the solve and registers its operands, so a sum
+  // returns four cycles after its operands.
+  logic [2:0] operand_tag;
+  logic [2:0] sum_tags [3];
+  logic [2:0] stream_tag;
 
-  always_ff @(posedge clk) begin
+  assign adding = state != IDLE;
+
+  always_comb begin
     if (prefix_issue) begin
-      operand_a <= (row == 4'd1) ? prefix[0] : sum;
-      operand_b <= prefix[row];
+      add_a = (row == 4'd1) ? prefix[0] : sum;
+      add_b = prefix[row];
     end else begin
-      operand_a <= prefix[row];
-      operand_b <= (state == DECAY) ? (prefix[column] ^ MINUS_0) : MINUS_0;
+      add_a = prefix[row];
+      add_b = (state == DECAY) ? (prefix[column] ^ MINUS_0) : MINUS_0;
     end
   end
 
@@ -192,25 +197,18 @@ module gdr_decay (
       sum_tags[1] <= '0;
       sum_tags[2] <= '0;
     end else begin
-      operand_tag <= {issue, issue_kind, row, column};
+      operand_tag <= {issue, issue_kind};
       sum_tags[0] <= operand_tag;
       sum_tags[1] <= sum_tags[0];
       sum_tags[2] <= sum_tags[1];
     end
   end
 
-  gdr_fp32_add u_add (
-    .clk (clk),
-    .a   (operand_a),
-    .b   (operand_b),
-    .sum (sum)
-  );
-
   // ----------------------------------------------------------------------------
   // Exponential
   // ----------------------------------------------------------------------------
   gdr_exp #(
-    .TAG_BITS (11)
+    .TAG_BITS (3)
   ) u_exp (
     .clk      (clk),
     .rst_n    (rst_n),
@@ -220,9 +218,34 @@ module gdr_decay (
     .tag_out  (stream_tag)
   );
 
-  assign stream_valid  = stream_tag[10];
-  assign stream_kind   = stream_tag[9:8];
-  assign stream_row    = stream_tag[7:4];
-  assign stream_column = stream_tag[3:0];
+  assign stream_valid = stream_tag[2];
+  assign stream_kind  = stream_tag[1:0];
+
+  // ----------------------------------------------------------------------------
+  // Stream position
+  // ----------------------------------------------------------------------------
+  // Results come back in issue order, so counting them gives row and column.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_row    <= 4'd0;
+      stream_column <= 4'd0;
+    end else if (stream_valid) begin
+      case (stream_kind)
+        KIND_START: begin
+          stream_row <= 4'd0;
+        end
+        KIND_GAMMA: begin
+          stream_column <= 4'd0;
+        end
+        default: begin
+          if (stream_column == stream_row) begin
+            stream_row <= stream_row + 4'd1;
+          end else begin
+            stream_column <= stream_column + 4'd1;
+          end
+        end
+      endcase
+    end
+  end
 
 endmodule

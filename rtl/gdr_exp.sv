@@ -15,7 +15,7 @@ module gdr_exp #(
   localparam logic [31:0] LOG2_E     = 32'h3fb8aa3b;
   localparam logic [30:0] MINUS_126  = 31'h42fc0000;
   localparam logic [29:0] LINEAR     = 30'h2c5c85fe;
-  localparam logic [27:0] QUADRATIC  = 28'h0f5fdf00;
+  localparam logic [19:0] QUADRATIC  = 20'h0f5fdf;
   localparam int          LATENCY    = 11;
 
   // ----------------------------------------------------------------------------
@@ -90,28 +90,21 @@ module gdr_exp #(
   end
 
   // ----------------------------------------------------------------------------
-  // Stage 5: table and partial products of r K1 and r^2
+  // Stage 5: partial products of r K1 and r^2
   // ----------------------------------------------------------------------------
-  logic [30:0] table_value;
-
   logic        flush_5;
   logic [7:0]  whole_5;
-  logic [30:0] table_5;
+  logic [6:0]  index_5;
   logic [37:0] linear_high_5;
   logic [38:0] linear_low_5;
   logic [15:0] square_high_5;
   logic [16:0] square_middle_5;
   logic [17:0] square_low_5;
 
-  gdr_exp_table u_table (
-    .index (index_4),
-    .value (table_value)
-  );
-
   always_ff @(posedge clk) begin
     flush_5         <= flush_4;
     whole_5         <= whole_4;
-    table_5         <= table_value;
+    index_5         <= index_4;
     linear_high_5   <= rest_4[16:9] * LINEAR;
     linear_low_5    <= rest_4[8:0] * LINEAR;
     square_high_5   <= rest_4[16:9] * rest_4[16:9];
@@ -126,7 +119,7 @@ module gdr_exp #(
 
   logic        flush_6;
   logic [7:0]  whole_6;
-  logic [30:0] table_6;
+  logic [6:0]  index_6;
   logic [22:0] linear_6;
   logic [33:0] square_6;
 
@@ -135,7 +128,7 @@ module gdr_exp #(
   always_ff @(posedge clk) begin
     flush_6  <= flush_5;
     whole_6  <= whole_5;
-    table_6  <= table_5;
+    index_6  <= index_5;
     linear_6 <= linear_full[46:24];
     square_6 <= {square_high_5, 18'd0} + {7'd0, square_middle_5, 10'd0} + {16'd0, square_low_5};
   end
@@ -143,41 +136,48 @@ module gdr_exp #(
   // ----------------------------------------------------------------------------
   // Stage 7: partial products of r^2 K2
   // ----------------------------------------------------------------------------
+  // K2 has eight trailing zero bits, which the sum below puts back.
   logic        flush_7;
   logic [7:0]  whole_7;
-  logic [30:0] table_7;
+  logic [6:0]  index_7;
   logic [22:0] linear_7;
-  logic [44:0] quadratic_high_7;
-  logic [44:0] quadratic_low_7;
+  logic [36:0] quadratic_high_7;
+  logic [36:0] quadratic_low_7;
 
   always_ff @(posedge clk) begin
     flush_7          <= flush_6;
     whole_7          <= whole_6;
-    table_7          <= table_6;
+    index_7          <= index_6;
     linear_7         <= linear_6;
     quadratic_high_7 <= square_6[33:17] * QUADRATIC;
     quadratic_low_7  <= square_6[16:0] * QUADRATIC;
   end
 
   // ----------------------------------------------------------------------------
-  // Stage 8: P - 2^30, both floors taken in one sum
+  // Stage 8: P - 2^30, both floors taken in one sum, and the table
   // ----------------------------------------------------------------------------
   // floor(a / 2^48) + b equals floor((a + b 2^48) / 2^48) for an integer b.
   logic [70:0] polynomial_full;
+  logic [30:0] table_value;
 
   logic        flush_8;
   logic [7:0]  whole_8;
   logic [30:0] table_8;
   logic [22:0] polynomial_8;
 
-  assign polynomial_full = {9'd0, quadratic_high_7, 17'd0}
-                         + {26'd0, quadratic_low_7}
+  assign polynomial_full = {9'd0, quadratic_high_7, 25'd0}
+                         + {26'd0, quadratic_low_7, 8'd0}
                          + {linear_7, 48'd0};
+
+  gdr_exp_table u_table (
+    .index (index_7),
+    .value (table_value)
+  );
 
   always_ff @(posedge clk) begin
     flush_8      <= flush_7;
     whole_8      <= whole_7;
-    table_8      <= table_7;
+    table_8      <= table_value;
     polynomial_8 <= polynomial_full[70:48];
   end
 

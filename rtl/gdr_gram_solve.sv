@@ -10,6 +10,9 @@ module gdr_gram_solve (
   input  logic [3:0]   stream_column,
   input  logic [31:0]  stream_value,
   input  logic [255:0] read_word,
+  output logic [31:0]  add_a,
+  output logic [31:0]  add_b,
+  input  logic [31:0]  sum,
   output logic         request_read,
   output logic         request_write,
   output logic [5:0]   request_address,
@@ -24,12 +27,10 @@ module gdr_gram_solve (
   localparam logic [1:0] KIND_DECAY = 2'd2;
 
   // Read destinations, acted on when the word reaches read_word
-  localparam logic [2:0] TO_NONE  = 3'd0;
-  localparam logic [2:0] TO_QUERY = 3'd1;
-  localparam logic [2:0] TO_BETA  = 3'd2;
-  localparam logic [2:0] TO_KEY   = 3'd3;
-  localparam logic [2:0] TO_LOW   = 3'd4;
-  localparam logic [2:0] TO_HIGH  = 3'd5;
+  localparam logic [1:0] TO_NONE     = 2'd0;
+  localparam logic [1:0] TO_QUERY    = 2'd1;
+  localparam logic [1:0] TO_BETA     = 2'd2;
+  localparam logic [1:0] TO_STRENGTH = 2'd3;
 
   // Multiplier results
   localparam logic [1:0] MUL_NONE     = 2'd0;
@@ -39,8 +40,8 @@ module gdr_gram_solve (
 
   typedef enum logic [3:0] {
     SOLVE_IDLE,
-    SOLVE_READ_LOW,
-    SOLVE_READ_HIGH,
+    SOLVE_BETA,
+    SOLVE_FETCH,
     SOLVE_OPERATE,
     SOLVE_PAD,
     SOLVE_WAIT,
@@ -58,16 +59,16 @@ module gdr_gram_solve (
     end
   endfunction
 
+  // work holds the A row during the mask and the W row during the solve.
+  // The K K^T row stays in read_word through its row of the mask.
   logic [15:0] query_row [16];
-  logic [15:0] key_row [16];
-  logic [31:0] strength_row [16];
   logic [31:0] work [16];
   logic [31:0] scale [8];
   logic [31:0] beta;
+  logic [31:0] strength;
   logic [31:0] decay_held;
 
   logic [31:0] product;
-  logic [31:0] sum;
 
   // ----------------------------------------------------------------------------
   // Mask stream events
@@ -156,50 +157,47 @@ module gdr_gram_solve (
       case (solve_state)
         SOLVE_IDLE: begin
           if (mask_finished) begin
-            solve_state <= SOLVE_READ_LOW;
+            solve_state <= SOLVE_BETA;
             solve_row   <= 4'd0;
           end
         end
 
-        SOLVE_READ_LOW: begin
+        SOLVE_BETA: begin
           sweep <= 4'd0;
-          lane  <= 4'd0;
           count <= 4'd10;
-          if (solve_row[3]) begin
-            solve_state <= SOLVE_READ_HIGH;
-          end else if (solve_row == 4'd0) begin
+          if (solve_row == 4'd0) begin
             solve_state <= SOLVE_WAIT;
           end else begin
-            solve_state <= SOLVE_OPERATE;
+            solve_state <= SOLVE_FETCH;
           end
         end
 
-        SOLVE_READ_HIGH: begin
+        SOLVE_FETCH: begin
           solve_state <= SOLVE_OPERATE;
+          lane        <= 4'd0;
         end
 
-        // Each W[i][m] chain waits five cycles between updates, so short sweeps pad.
+        // Each W[i][m] waits five cycles between updates, so short sweeps pad.
         SOLVE_OPERATE: begin
           if (lane != sweep) begin
             lane <= lane + 4'd1;
           end else if (sweep == solve_row - 4'd1) begin
             solve_state <= SOLVE_WAIT;
             count       <= 4'd10;
-          end else if (sweep < 4'd4) begin
+          end else if (sweep < 4'd3) begin
             solve_state <= SOLVE_PAD;
-            count       <= 4'd3 - sweep;
+            count       <= 4'd2 - sweep;
           end else begin
-            sweep <= sweep + 4'd1;
-            lane  <= 4'd0;
+            solve_state <= SOLVE_FETCH;
+            sweep       <= sweep + 4'd1;
           end
         end
 
         SOLVE_PAD: begin
           count <= count - 4'd1;
           if (count == 4'd0) begin
-            solve_state <= SOLVE_OPERATE;
+            solve_state <= SOLVE_FETCH;
             sweep       <= sweep + 4'd1;
-            lane        <= 4'd0;
           end
         end
 
@@ -220,7 +218,7 @@ module gdr_gram_solve (
 
         SOLVE_WRITE_T: begin
           solve_row   <= solve_row + 4'd1;
-          solve_state <= (solve_row == 4'd15) ? SOLVE_IDLE : SOLVE_READ_LOW;
+          solve_state <= (solve_row == 4'd15) ? SOLVE_IDLE : SOLVE_BETA;
         end
 
         default: begin
@@ -233,49 +231,49 @@ module gdr_gram_solve (
   assign finished = (solve_state == SOLVE_WRITE_T) && (solve_row == 4'd15);
 
   // ----------------------------------------------------------------------------
-  // Requests
+  // Request words
   // ----------------------------------------------------------------------------
-  logic [255:0] mask_word;
+  // A slot holds A[i][j] (j < i) after the mask and W[i][m] (m <= i) after
+  // the solve. Lanes above i are never read back. query_row holds the Mq
+  // row during the mask and the T row during the solve.
+  logic [3:0]   row_limit;
+  logic [255:0] row_word;
   logic [255:0] scale_word;
-  logic [255:0] strength_word [2];
-  logic [31:0]  solved [16];
-  logic [255:0] solved_word [2];
-  logic [255:0] t_word;
-  logic [2:0]   destination;
+  logic [31:0]  slot_lane [16];
+  logic [255:0] slot_word [2];
+
+  assign row_limit = (solve_state == SOLVE_IDLE) ? done_row : solve_row;
 
   always_comb begin
     for (int index = 0; index < 16; index++) begin
-      mask_word[16*index +: 16] = (4'(index) <= done_row) ? query_row[index] : 16'd0;
-      strength_word[index / 8][32*(index % 8) +: 32] = strength_row[index];
-      if (4'(index) < solve_row) begin
-        solved[index] = work[index];
-      end else if (4'(index) == solve_row) begin
-        solved[index] = strength_row[index];
+      row_word[16*index +: 16] = (4'(index) <= row_limit) ? query_row[index] : 16'd0;
+      if ((solve_state == SOLVE_IDLE) || (4'(index) < solve_row)) begin
+        slot_lane[index] = work[index];
       end else begin
-        solved[index] = 32'd0;
+        slot_lane[index] = beta;
       end
-      solved_word[index / 8][32*(index % 8) +: 32] = solved[index];
+      slot_word[index / 8][32*(index % 8) +: 32] = slot_lane[index];
     end
     for (int index = 0; index < 8; index++) begin
       scale_word[32*index +: 32] = scale[index];
     end
   end
 
-  for (genvar index = 0; index < 16; index++) begin : g_t_round
-    gdr_bf16_round u_round (
-      .value   (solved[index]),
-      .rounded (t_word[16*index +: 16])
-    );
-  end
+  // ----------------------------------------------------------------------------
+  // Requests
+  // ----------------------------------------------------------------------------
+  logic [1:0] destination;
+  logic [2:0] destination_lane;
 
   always_comb begin
-    request_read    = 1'b0;
-    request_write   = 1'b0;
-    request_address = 6'd0;
-    request_data    = scale_word;
-    destination     = TO_NONE;
+    request_read     = 1'b0;
+    request_write    = 1'b0;
+    request_address  = 6'd0;
+    request_data     = scale_word;
+    destination      = TO_NONE;
+    destination_lane = next_row[2:0];
 
-    // Mask phase, at fixed steps after each row boundary
+    // Mask, at fixed steps after each row boundary
     if (write_scale_low) begin
       request_write   = 1'b1;
       request_address = 6'd38;
@@ -305,14 +303,13 @@ module gdr_gram_solve (
         if (!next_row[4]) begin
           request_read    = 1'b1;
           request_address = {2'b01, next_row[3:0]};
-          destination     = TO_KEY;
         end
       end
       4'd5: begin
         if (next_row != 5'd0) begin
           request_write   = 1'b1;
           request_address = {2'b00, done_row};
-          request_data    = mask_word;
+          request_data    = row_word;
         end
       end
       4'd6: begin
@@ -322,34 +319,36 @@ module gdr_gram_solve (
         end
       end
       4'd7: begin
-        if (next_row != 5'd0) begin
+        if (next_row > 5'd1) begin
           request_write   = 1'b1;
           request_address = slot_address(done_row, 1'b0);
-          request_data    = strength_word[0];
+          request_data    = slot_word[0];
         end
       end
       4'd8: begin
-        if (next_row > 5'd8) begin
+        if (next_row > 5'd9) begin
           request_write   = 1'b1;
           request_address = slot_address(done_row, 1'b1);
-          request_data    = strength_word[1];
+          request_data    = slot_word[1];
         end
       end
       default: begin
       end
     endcase
 
-    // Solve phase
+    // Solve
     case (solve_state)
-      SOLVE_READ_LOW: begin
-        request_read    = 1'b1;
-        request_address = slot_address(solve_row, 1'b0);
-        destination     = TO_LOW;
+      SOLVE_BETA: begin
+        request_read     = 1'b1;
+        request_address  = {5'b10001, solve_row[3]};
+        destination      = TO_BETA;
+        destination_lane = solve_row[2:0];
       end
-      SOLVE_READ_HIGH: begin
-        request_read    = 1'b1;
-        request_address = slot_address(solve_row, 1'b1);
-        destination     = TO_HIGH;
+      SOLVE_FETCH: begin
+        request_read     = 1'b1;
+        request_address  = slot_address(solve_row, sweep[3]);
+        destination      = TO_STRENGTH;
+        destination_lane = sweep[2:0];
       end
       SOLVE_OPERATE: begin
         request_read    = (lane == 4'd0) || (lane == 4'd8);
@@ -358,17 +357,17 @@ module gdr_gram_solve (
       SOLVE_WRITE_LOW: begin
         request_write   = 1'b1;
         request_address = slot_address(solve_row, 1'b0);
-        request_data    = solved_word[0];
+        request_data    = slot_word[0];
       end
       SOLVE_WRITE_HIGH: begin
         request_write   = 1'b1;
         request_address = slot_address(solve_row, 1'b1);
-        request_data    = solved_word[1];
+        request_data    = slot_word[1];
       end
       SOLVE_WRITE_T: begin
         request_write   = 1'b1;
         request_address = {2'b01, solve_row};
-        request_data    = t_word;
+        request_data    = row_word;
       end
       default: begin
       end
@@ -379,8 +378,8 @@ module gdr_gram_solve (
   // Read returns
   // ----------------------------------------------------------------------------
   // A read word reaches read_word three cycles after its request.
-  logic [2:0] return_to [3];
-  logic [3:0] return_row [3];
+  logic [1:0] return_to [3];
+  logic [2:0] return_lane [3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -395,9 +394,9 @@ module gdr_gram_solve (
   end
 
   always_ff @(posedge clk) begin
-    return_row[0] <= next_row[3:0];
-    return_row[1] <= return_row[0];
-    return_row[2] <= return_row[1];
+    return_lane[0] <= destination_lane;
+    return_lane[1] <= return_lane[0];
+    return_lane[2] <= return_lane[1];
   end
 
   // ----------------------------------------------------------------------------
@@ -458,11 +457,11 @@ module gdr_gram_solve (
       multiplier   = decay_held;
     end else if (strength_valid[1]) begin
       multiplicand = product;
-      multiplier   = {key_row[strength_lane[1]], 16'd0};
+      multiplier   = {read_word[16*strength_lane[1] +: 16], 16'd0};
       issue_kind   = MUL_STRENGTH;
       issue_lane   = strength_lane[1];
     end else if (operate[2]) begin
-      multiplicand = strength_row[operate_sweep[2]];
+      multiplicand = strength;
       multiplier   = read_word[32*operate_lane[2][2:0] +: 32];
       issue_kind   = MUL_WORK;
       issue_lane   = operate_lane[2];
@@ -507,15 +506,13 @@ module gdr_gram_solve (
   // ----------------------------------------------------------------------------
   // Adder
   // ----------------------------------------------------------------------------
-  logic [31:0] add_a;
-  logic [31:0] add_b;
-  logic        add_valid [4];
-  logic [3:0]  add_lane [4];
+  // The adder and its operand registers sit in the prep unit, shared with
+  // the decay unit, which is idle by the time the solve starts.
+  logic       add_valid [4];
+  logic [3:0] add_lane [4];
 
-  always_ff @(posedge clk) begin
-    add_a <= mul_first[3] ? 32'd0 : work[mul_lane[3]];
-    add_b <= product ^ SIGN;
-  end
+  assign add_a = mul_first[3] ? 32'd0 : work[mul_lane[3]];
+  assign add_b = product ^ SIGN;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -537,63 +534,62 @@ module gdr_gram_solve (
     end
   end
 
-  gdr_fp32_add u_add (
-    .clk (clk),
-    .a   (add_a),
-    .b   (add_b),
-    .sum (sum)
-  );
-
   // ----------------------------------------------------------------------------
   // Row registers
   // ----------------------------------------------------------------------------
-  logic [15:0] mask_rounded;
+  // Every W update also lands rounded in query_row, so each lane ends with
+  // T[i][m] from the last update. beta_i goes in while the W row is written.
+  logic [31:0] round_input;
+  logic [15:0] rounded;
+  logic [3:0]  round_lane;
+  logic        round_write;
 
-  gdr_bf16_round u_mask_round (
-    .value   (product),
-    .rounded (mask_rounded)
+  always_comb begin
+    if (add_valid[3]) begin
+      round_input = sum;
+      round_lane  = add_lane[3];
+    end else if (solve_state == SOLVE_WRITE_LOW) begin
+      round_input = beta;
+      round_lane  = solve_row;
+    end else begin
+      round_input = product;
+      round_lane  = mul_lane[3];
+    end
+  end
+
+  assign round_write = add_valid[3] || (solve_state == SOLVE_WRITE_LOW) || (mul_kind[3] == MUL_MASK);
+
+  gdr_bf16_round u_round (
+    .value   (round_input),
+    .rounded (rounded)
   );
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < 16; index++) begin
       if (return_to[2] == TO_QUERY) begin
         query_row[index] <= read_word[16*index +: 16];
-      end
-      if (return_to[2] == TO_KEY) begin
-        key_row[index] <= read_word[16*index +: 16];
+      end else if (round_write && (round_lane == 4'(index))) begin
+        query_row[index] <= rounded;
       end
     end
-    if ((mul_kind[3] == MUL_MASK) && !(return_to[2] == TO_QUERY)) begin
-      query_row[mul_lane[3]] <= mask_rounded;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 16; index++) begin
+      if (add_valid[3] && (add_lane[3] == 4'(index))) begin
+        work[index] <= sum;
+      end else if ((mul_kind[3] == MUL_STRENGTH) && (mul_lane[3] == 4'(index))) begin
+        work[index] <= product;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (return_to[2] == TO_BETA) begin
-      beta <= read_word[32*return_row[2][2:0] +: 32];
+      beta <= read_word[32*return_lane[2] +: 32];
     end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < 8; index++) begin
-      if (return_to[2] == TO_LOW) begin
-        strength_row[index] <= read_word[32*index +: 32];
-      end
-      if (return_to[2] == TO_HIGH) begin
-        strength_row[8+index] <= read_word[32*index +: 32];
-      end
-    end
-    if (return_to[2] == TO_BETA) begin
-      strength_row[return_row[2]] <= read_word[32*return_row[2][2:0] +: 32];
-    end
-    if (mul_kind[3] == MUL_STRENGTH) begin
-      strength_row[mul_lane[3]] <= product;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (add_valid[3]) begin
-      work[add_lane[3]] <= sum;
+    if (return_to[2] == TO_STRENGTH) begin
+      strength <= read_word[32*return_lane[2] +: 32];
     end
   end
 

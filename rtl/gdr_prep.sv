@@ -27,6 +27,15 @@ module gdr_prep (
   logic [1:0]   load;
   logic         begin_prefix;
 
+  logic         decay_adding;
+  logic [31:0]  decay_a;
+  logic [31:0]  decay_b;
+  logic [31:0]  solve_a;
+  logic [31:0]  solve_b;
+  logic [31:0]  add_a;
+  logic [31:0]  add_b;
+  logic [31:0]  sum;
+
   logic         stream_valid;
   logic [1:0]   stream_kind;
   logic [3:0]   stream_row;
@@ -106,6 +115,21 @@ module gdr_prep (
   end
 
   // ----------------------------------------------------------------------------
+  // Shared adder
+  // ----------------------------------------------------------------------------
+  always_ff @(posedge gated_clk) begin
+    add_a <= decay_adding ? decay_a : solve_a;
+    add_b <= decay_adding ? decay_b : solve_b;
+  end
+
+  gdr_fp32_add u_add (
+    .clk (gated_clk),
+    .a   (add_a),
+    .b   (add_b),
+    .sum (sum)
+  );
+
+  // ----------------------------------------------------------------------------
   // Units
   // ----------------------------------------------------------------------------
   gdr_decay u_decay (
@@ -114,6 +138,10 @@ module gdr_prep (
     .load          (load),
     .read_word     (read_word),
     .begin_prefix  (begin_prefix),
+    .adding        (decay_adding),
+    .add_a         (decay_a),
+    .add_b         (decay_b),
+    .sum           (sum),
     .stream_valid  (stream_valid),
     .stream_kind   (stream_kind),
     .stream_row    (stream_row),
@@ -130,6 +158,9 @@ module gdr_prep (
     .stream_column   (stream_column),
     .stream_value    (stream_value),
     .read_word       (read_word),
+    .add_a           (solve_a),
+    .add_b           (solve_b),
+    .sum             (sum),
     .request_read    (request_read),
     .request_write   (request_write),
     .request_address (request_address),
