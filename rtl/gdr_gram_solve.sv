@@ -593,4 +593,24 @@ module gdr_gram_solve (
     end
   end
 
+  // ----------------------------------------------------------------------------
+  // Schedule checks
+  // ----------------------------------------------------------------------------
+  // The mask runs on fixed offsets from the decay stream, so these hold by
+  // construction; they catch a latency change in any pipeline.
+  // Row 0 follows the start marker after its reads, while the later steps
+  // of that sequence have nothing to do.
+  boundary_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    boundary |-> ((boundary_step == 4'd0) || ((next_row == 5'd0) && (boundary_step > 4'd4))) && !write_scale_low);
+  scale_write_alone : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    write_scale_low |-> (boundary_step == 4'd0));
+  phases_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (solve_state != SOLVE_IDLE) |-> (boundary_step == 4'd0) && !stream_valid && !write_scale_low);
+  one_multiply : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $onehot0({decay_arrives, weight_issue, strength_valid[1], operate[2]}));
+  one_rounding : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $onehot0({add_valid[3], solve_state == SOLVE_WRITE_LOW, mul_kind[3] == MUL_MASK}));
+  query_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (return_to[2] == TO_QUERY) |-> !round_write);
+
 endmodule

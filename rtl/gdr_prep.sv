@@ -168,4 +168,12 @@ module gdr_prep (
     .finished        (finished)
   );
 
+  // ----------------------------------------------------------------------------
+  // Checks
+  // ----------------------------------------------------------------------------
+  start_when_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    start |-> !busy);
+  one_port_user : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(load_read && (request_read || request_write)));
+
 endmodule
