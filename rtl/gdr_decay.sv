@@ -93,6 +93,9 @@ module gdr_decay (
           end
         end
 
+        // Arguments leave three cycles apart, with four idle cycles before
+        // each gamma, to match the multiplier slots and the boundary SRAM
+        // accesses of the mask.
         START: begin
           state <= GAP;
           count <= 2'd0;

@@ -49,7 +49,7 @@ module gdr_prep (
   logic         finished;
 
   // ----------------------------------------------------------------------------
-  // Control on the free clock
+  // Control on the ungated clock
   // ----------------------------------------------------------------------------
   // The unit does not use slot: the top routes the port to that Gram SRAM.
   always_ff @(posedge clk) begin
