@@ -10,6 +10,7 @@ SLICE_SHIFT_SDC    := constraints/gdr_slice_shift.sdc
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
+SLICE_OUTLINE      := flow/slice/outline.json
 SLICE_UTILIZATION  := 0.53
 SLICE_ASPECT       := 1.2
 SLICE_MACRO_HALO   := 2.0

@@ -107,7 +107,7 @@ def snap_places(places, site):
     return snapped
 
 
-def solve(query, settings):
+def solve(query, settings, frozen=None):
     site = query["site"]
     margin = settings["margin"]
     halo = settings["halo"]
@@ -124,6 +124,8 @@ def solve(query, settings):
         core_width = max(core_width, least_height / settings["aspect"])
         die_width = snap_near(core_width + 2 * margin, WIDTH_STEP)
         die_height = snap_near(settings["aspect"] * die_width, ROW_HEIGHT)
+        if frozen:
+            die_width, die_height = frozen
         core = (margin, margin, die_width - margin, die_height - margin)
         places, strip = place_macros(query["macros"], core, halo, settings["channel"])
         places = snap_places(places, site)
@@ -182,6 +184,8 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--tracks", required=True)
+    parser.add_argument("--outline", required=True)
+    parser.add_argument("--freeze", action="store_true")
     args = parser.parse_args()
 
     settings = {
@@ -195,7 +199,13 @@ def main():
     with open(args.query) as handle:
         query = json.load(handle)
 
-    plan = solve(query, settings)
+    # A committed outline holds the die still for the top; --freeze derives
+    # it afresh from the netlist and writes it.
+    frozen = None
+    if os.path.exists(args.outline) and not args.freeze:
+        with open(args.outline) as handle:
+            frozen = json.load(handle)["die"][2:4]
+    plan = solve(query, settings, frozen)
     tracks = pins.read_tracks(args.tracks)
     names = [port["name"] for port in query["ports"]]
     core = plan["core"]
@@ -205,6 +215,11 @@ def main():
     write_tcl(plan, pin_places, settings, args.tcl)
     with open(args.plan, "w") as handle:
         json.dump(plan, handle, indent=1)
+    if args.freeze:
+        outline = {key: plan[key] for key in ("die", "core", "macros", "pins")}
+        with open(args.outline, "w") as handle:
+            json.dump(outline, handle, indent=1)
+            handle.write("\n")
     die = plan["die"]
     print(f"outline {die[2]:.3f} x {die[3]:.3f} um, cells {plan['cell_area']:.1f} um2, "
           f"placeable {plan['placeable_area']:.1f} um2, utilization {100 * plan['utilization']:.1f}%, "

@@ -16,7 +16,7 @@ SLICE_PNR_ENV = env FLOW_COMMON=flow/common FLOW_LIBS="$(LIBS_SLOW)" FLOW_LEFS="
                 REPORTS=$(SB)/reports
 SLICE_SETTINGS := flow/slice/config.mk flow/common/open.tcl
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-gpl slice-place slice-equiv slice-check
+.PHONY: slice-outline slice-synth slice-floorplan slice-pdn slice-scan slice-gpl slice-place slice-equiv slice-check
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -43,16 +43,21 @@ slice-floorplan: slice-synth
 	  -- $(SLICE_PNR_ENV) STAGE_NETLIST=$(SB)/synth/$(SLICE_TOP).v QUERY_JSON=$(SB)/2_1_query.json \
 	     $(PNR) flow/slice/query.tcl
 	@$(STAGE) --name slice-plan --stamp $(SB)/2_2_plan.stamp --log $(SLICE_LOGS)/2_2_plan.log \
-	  --inputs $(SB)/2_1_query.json flow/slice/floorplan.py flow/slice/pins.py flow/slice/config.mk \
+	  --inputs $(SB)/2_1_query.json flow/slice/floorplan.py flow/slice/pins.py flow/slice/config.mk $(wildcard $(SLICE_OUTLINE)) \
 	  --outputs $(SB)/2_2_floorplan.tcl $(SB)/2_2_plan.json \
 	  -- $(PYTHON) flow/slice/floorplan.py --query $(SB)/2_1_query.json --tcl $(SB)/2_2_floorplan.tcl \
-	     --plan $(SB)/2_2_plan.json --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+	     --plan $(SB)/2_2_plan.json --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl --outline $(SLICE_OUTLINE)
 	@tail -1 $(SLICE_LOGS)/2_2_plan.log
 	@$(STAGE) --name slice-floorplan --stamp $(SB)/2_floorplan.stamp --log $(SLICE_LOGS)/2_3_floorplan.log \
 	  --inputs $(SB)/synth/$(SLICE_TOP).v $(SB)/2_2_floorplan.tcl flow/slice/floorplan.tcl $(SLICE_SDC) $(SLICE_SETTINGS) \
 	  --outputs $(SB)/2_floorplan.odb $(SB)/2_floorplan.def \
 	  -- $(SLICE_PNR_ENV) STAGE_NETLIST=$(SB)/synth/$(SLICE_TOP).v FLOORPLAN_TCL=$(SB)/2_2_floorplan.tcl \
 	     STAGE_OUT=$(SB)/2_floorplan $(PNR) flow/slice/floorplan.tcl
+
+# The committed outline and pins, for the top. Derive them again on purpose only.
+slice-outline: slice-floorplan
+	$(PYTHON) flow/slice/floorplan.py --query $(SB)/2_1_query.json --tcl $(SB)/2_2_floorplan.tcl \
+	  --plan $(SB)/2_2_plan.json --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl --outline $(SLICE_OUTLINE) --freeze
 
 # -----------------------------------------------------------------------------
 # Power grid
