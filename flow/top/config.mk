@@ -1,0 +1,29 @@
+# =============================================================================
+# config.mk : top flow settings by stage
+# =============================================================================
+
+TOP_NAME           := gdr_engine
+TOP_BUILD          := build/top
+TOP_SDC            := constraints/gdr_engine.sdc
+TOP_SHIFT_SDC      := constraints/gdr_engine_shift.sdc
+
+# Slice views as the slice flow publishes them
+TOP_SLICE_LEF      ?= build/slice/gdr_slice.lef
+TOP_SLICE_LIB      ?= build/slice/gdr_slice_slow.lib
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+TOP_SPINE_WIDTH    := 64.0
+TOP_CHANNEL        := 4.8
+TOP_SOUTH_HEIGHT   := 21.6
+TOP_NORTH_MARGIN   := 5.4
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+TOP_PLACE_DENSITY  := 0.55
+TOP_MIN_LAYER      := M2
+TOP_MAX_LAYER      := M7
+
+export TOP_PLACE_DENSITY

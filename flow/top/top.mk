@@ -1,0 +1,105 @@
+# =============================================================================
+# top.mk : engine top stages from RTL to placement
+# =============================================================================
+
+include flow/top/config.mk
+
+# The design file of the top gives the RTL list, as sign-off reads it.
+# Without it every RTL file is read, and the slice stays a black box.
+TOP_RTL ?= $(or $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/gdr_engine.json"))["files"]))' 2>/dev/null), \
+             rtl/gdr_pkg.sv $(filter-out rtl/gdr_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+
+TB         := $(TOP_BUILD)
+TOP_LOGS   := $(TB)/logs
+TOP_LIBS    = $(LIBS_SLOW) $(wildcard $(TOP_SLICE_LIB))
+TOP_LEFS    = $(ALL_LEFS) $(TOP_SLICE_LEF)
+TOP_PNR_ENV = env FLOW_COMMON=flow/common FLOW_LIBS="$(TOP_LIBS)" FLOW_LEFS="$(TOP_LEFS)" \
+              STAGE_TOP=$(TOP_NAME) STAGE_SDC="$(TOP_SDC)" STAGE_LAYERS=$(TOP_MIN_LAYER)-$(TOP_MAX_LAYER) \
+              REPORTS=$(TB)/reports
+TOP_SETTINGS := flow/top/config.mk flow/common/open.tcl
+
+.PHONY: top-synth top-floorplan top-pdn top-scan top-gpl top-place top-picture
+
+# -----------------------------------------------------------------------------
+# Synthesis of the top's own logic, slices as hard blocks
+# -----------------------------------------------------------------------------
+top-synth:
+	@mkdir -p $(TB)/synth $(TB)/reports $(TOP_LOGS)
+	@$(STAGE) --name top-synth --stamp $(TB)/synth/stamp --log $(TOP_LOGS)/1_synth.log \
+	  --inputs $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) flow/common/platform.mk $(wildcard $(TOP_SLICE_LIB)) \
+	  --outputs $(TB)/synth/$(TOP_NAME).v \
+	  -- env SYNTH_TOP=$(TOP_NAME) SYNTH_OUT=$(TB)/synth SYNTH_THREADS=$(THREADS) \
+	     SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC="$(TOP_SDC)" SYNTH_LIBS="$(TOP_LIBS)" \
+	     SYNTH_LEFS="$(ALL_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	     $(TOP_SYNTH)
+	@grep -E "FLOW-040" $(TOP_LOGS)/1_synth.log | head -1
+
+# -----------------------------------------------------------------------------
+# Floorplan: plan and pins in Python, built in the router
+# -----------------------------------------------------------------------------
+top-floorplan: top-synth
+	@$(STAGE) --name top-plan --stamp $(TB)/2_1_plan.stamp --log $(TOP_LOGS)/2_1_plan.log \
+	  --inputs $(TOP_SLICE_LEF) $(SRAM_LEFS) $(TB)/synth/$(TOP_NAME).v flow/top/floorplan.py flow/top/pins.py flow/top/config.mk \
+	  --outputs $(TB)/2_1_sites.tcl $(TB)/2_1_pins.tcl \
+	  -- bash -c '$(PYTHON) flow/top/floorplan.py --slice-lef $(TOP_SLICE_LEF) \
+	       $(foreach lef,$(SRAM_LEFS),--macro-lef $(lef)) --spine-width $(TOP_SPINE_WIDTH) \
+	       --channel $(TOP_CHANNEL) --south-height $(TOP_SOUTH_HEIGHT) --north-margin $(TOP_NORTH_MARGIN) \
+	       --output $(TB)/2_1_sites.tcl --summary $(TB)/reports/floorplan.txt && \
+	     $(PYTHON) flow/top/pins.py --netlist $(TB)/synth/$(TOP_NAME).v --sites $(TB)/2_1_sites.tcl \
+	       --output $(TB)/2_1_pins.tcl'
+	@cat $(TB)/reports/floorplan.txt
+	@$(STAGE) --name top-floorplan --stamp $(TB)/2_floorplan.stamp --log $(TOP_LOGS)/2_2_floorplan.log \
+	  --inputs $(TB)/synth/$(TOP_NAME).v $(TB)/2_1_sites.tcl $(TB)/2_1_pins.tcl flow/top/floorplan.tcl \
+	           $(TOP_SDC) $(TOP_SETTINGS) \
+	  --outputs $(TB)/2_floorplan.odb $(TB)/2_floorplan.def \
+	  -- $(TOP_PNR_ENV) STAGE_NETLIST=$(TB)/synth/$(TOP_NAME).v SITES_TCL=$(TB)/2_1_sites.tcl \
+	     PINS_TCL=$(TB)/2_1_pins.tcl STAGE_OUT=$(TB)/2_floorplan $(PNR) flow/top/floorplan.tcl
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+top-pdn: top-floorplan
+	@$(STAGE) --name top-pdn --stamp $(TB)/3_pdn.stamp --log $(TOP_LOGS)/3_pdn.log \
+	  --inputs $(TB)/2_floorplan.odb flow/top/pdn.tcl $(TOP_SDC) $(TOP_SETTINGS) \
+	  --outputs $(TB)/3_pdn.odb \
+	  -- $(TOP_PNR_ENV) STAGE_DB=$(TB)/2_floorplan.odb STAGE_OUT=$(TB)/3_pdn $(PNR) flow/top/pdn.tcl
+
+# -----------------------------------------------------------------------------
+# Scan flops
+# -----------------------------------------------------------------------------
+top-scan: top-pdn
+	@$(STAGE) --name top-scan --stamp $(TB)/4_scan.stamp --log $(TOP_LOGS)/4_scan.log \
+	  --inputs $(TB)/3_pdn.odb flow/common/scan_swap.tcl $(TOP_SDC) $(TOP_SETTINGS) \
+	  --outputs $(TB)/4_scan.odb \
+	  -- $(TOP_PNR_ENV) STAGE_DB=$(TB)/3_pdn.odb STAGE_OUT=$(TB)/4_scan $(PNR) flow/common/scan_swap.tcl
+
+# -----------------------------------------------------------------------------
+# Global placement, with the chains stitched after a first pass
+# -----------------------------------------------------------------------------
+top-gpl: top-scan
+	@$(STAGE) --name top-gpl --stamp $(TB)/5_gpl.stamp --log $(TOP_LOGS)/5_gpl.log \
+	  --inputs $(TB)/4_scan.odb flow/top/gpl.tcl flow/top/scan_stitch.tcl flow/common/checks.tcl \
+	           $(TOP_SDC) $(TOP_SETTINGS) \
+	  --outputs $(TB)/5_gpl.odb $(TB)/5_gpl.def $(TB)/5_gpl.v \
+	  -- $(TOP_PNR_ENV) STAGE_DB=$(TB)/4_scan.odb STAGE_OUT=$(TB)/5_gpl $(PNR) flow/top/gpl.tcl
+
+# -----------------------------------------------------------------------------
+# Repair and detailed placement
+# -----------------------------------------------------------------------------
+top-place: top-gpl
+	@$(STAGE) --name top-place --stamp $(TB)/6_place.stamp --log $(TOP_LOGS)/6_place.log \
+	  --inputs $(TB)/5_gpl.odb flow/top/place.tcl $(TOP_SDC) $(TOP_SETTINGS) \
+	  --outputs $(TB)/6_place.odb $(TB)/6_place.def $(TB)/6_place.v \
+	  -- $(TOP_PNR_ENV) STAGE_DB=$(TB)/5_gpl.odb STAGE_OUT=$(TB)/6_place $(PNR) flow/top/place.tcl
+	@grep -E "^(wns|tns)" $(TB)/reports/6_place_timing.rpt
+
+# -----------------------------------------------------------------------------
+# Pictures of the floorplan and the placement
+# -----------------------------------------------------------------------------
+top-picture: top-place
+	@for stage in 2_floorplan 6_place; do \
+	  env QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TB)/$$stage.def \
+	    PICTURE_PNG=$(TB)/reports/$$stage.png openroad -exit -no_init -no_splash flow/top/picture.tcl \
+	    > $(TOP_LOGS)/picture_$$stage.log 2>&1 || exit 1; \
+	  echo "top-picture: $(TB)/reports/$$stage.png"; \
+	done
