@@ -165,7 +165,6 @@ module gdr_engine (
   logic [PAIR_RETURN_WIDTH-1:0] pair_return_out [4];
   logic [RETURN_WIDTH-1:0] trunk_return_in;
   logic [RETURN_WIDTH-1:0] trunk_return_out;
-  logic [RETURN_WIDTH-1:0] south_out;
   logic         piece_valid;
   logic [63:0]  piece_data;
   logic         state_valid;
@@ -493,18 +492,12 @@ module gdr_engine (
     .q   (trunk_return_out)
   );
 
-  gdr_spine_station #(
-    .WIDTH (RETURN_WIDTH)
-  ) u_south_station (
-    .clk (clk),
-    .d   (trunk_return_out),
-    .q   (south_out)
-  );
-
-  assign piece_valid = south_out[321];
-  assign piece_data  = south_out[320:257];
-  assign state_valid = south_out[256];
-  assign state_word  = south_out[255:0];
+  // The egress assembly register and the swap port register stand at the
+  // south end as the third return register.
+  assign piece_valid = trunk_return_out[321];
+  assign piece_data  = trunk_return_out[320:257];
+  assign state_valid = trunk_return_out[256];
+  assign state_word  = trunk_return_out[255:0];
 
   // --------------------------------------------------------------------------
   // Slices

@@ -99,6 +99,8 @@ module gdr_sequencer_sets (
   logic        in_active;
 
   // Decision
+  logic        candidate;
+  logic        compared;
   logic        decide;
   logic [15:0] head;
   logic        other;
@@ -113,13 +115,26 @@ module gdr_sequencer_sets (
   // Header decision
   // --------------------------------------------------------------------------
   // A header is decided only once the chunk before it has started, so the
-  // dirty flag of the set it leaves is already up to date.
-  assign decide     = undecided[decide_slot] & ~decided;
-  assign head       = slot_head[decide_slot];
-  assign other      = ~active;
-  assign hit_active = valid[active] & (tag[active] == head);
-  assign hit_other  = valid[other] & (tag[other] == head);
-  assign take_set   = hit_active ? active : other;
+  // dirty flag of the set it leaves is already up to date. The tag compares
+  // are registered one cycle ahead, as tags and heads hold while a header waits.
+  assign candidate = undecided[decide_slot] & ~decided;
+  assign decide    = candidate & compared;
+  assign head      = slot_head[decide_slot];
+  assign other     = ~active;
+  assign take_set  = hit_active ? active : other;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compared <= 1'b0;
+    end else begin
+      compared <= candidate & ~decide;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hit_active <= valid[active] & (tag[active] == head);
+    hit_other  <= valid[other] & (tag[other] == head);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -82,8 +82,6 @@ module gdr_swap_engine
   logic [3:0]  partner_credits;
   logic [3:0]  held;
   logic        grant;
-  logic        landing_valid;
-  logic [255:0] landing_data;
   logic [255:0] buffer [8];
   logic [2:0]  write_pointer;
   logic [2:0]  read_pointer;
@@ -245,14 +243,6 @@ module gdr_swap_engine
     arrival_data <= swap_in_data;
   end
 
-  // Words travel north to the buffer beside the launch register
-  gdr_spine_station #(
-    .WIDTH (257)
-  ) u_swap_in_station (
-    .clk (clk),
-    .d   ({accept, arrival_data}),
-    .q   ({landing_valid, landing_data})
-  );
 
   // --------------------------------------------------------------------------
   // Swap-in buffer
@@ -261,8 +251,8 @@ module gdr_swap_engine
   assign pop       = header_pop | in_take;
 
   always_ff @(posedge clk) begin
-    if (landing_valid) begin
-      buffer[write_pointer] <= landing_data;
+    if (accept) begin
+      buffer[write_pointer] <= arrival_data;
     end
   end
 
@@ -272,13 +262,13 @@ module gdr_swap_engine
       read_pointer  <= 3'd0;
       count         <= 4'd0;
     end else begin
-      if (landing_valid) begin
+      if (accept) begin
         write_pointer <= write_pointer + 3'd1;
       end
       if (pop) begin
         read_pointer <= read_pointer + 3'd1;
       end
-      count <= count + {3'd0, landing_valid} - {3'd0, pop};
+      count <= count + {3'd0, accept} - {3'd0, pop};
     end
   end
 
@@ -347,7 +337,7 @@ module gdr_swap_engine
   buffer_kept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     count <= DEPTH && held <= DEPTH && partner_credits <= DEPTH);
   buffer_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    landing_valid |-> count != DEPTH || pop);
+    accept |-> count != DEPTH || pop);
   take_offered : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     in_take |-> in_valid);
 
