@@ -12,7 +12,7 @@ include $(sort $(wildcard flow/common/*.mk))
 include $(sort $(wildcard tools/*.mk))
 include $(sort $(filter-out flow/common/%,$(wildcard flow/*/*.mk)))
 
-.PHONY: all synth floorplan place ci signoff clean-slice
+.PHONY: all synth floorplan place ci signoff
 
 all: place
 

@@ -5,8 +5,23 @@
 foreach lef $::env(FLOW_LEFS) {
     read_lef $lef
 }
-foreach lib $::env(FLOW_LIBS) {
-    read_liberty $lib
+# Stages that repair hold read the fast corner as well.
+if {[info exists ::env(FLOW_LIBS_FAST)]} {
+    define_corners slow fast
+    foreach lib $::env(FLOW_LIBS) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FLOW_LIBS_FAST) {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib $::env(FLOW_LIBS) {
+        read_liberty $lib
+    }
+}
+
+if {[info exists ::env(FLOW_DONT_USE)]} {
+    set_dont_use [get_lib_cells $::env(FLOW_DONT_USE)]
 }
 
 if {[info exists ::env(STAGE_DB)]} {

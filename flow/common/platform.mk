@@ -42,4 +42,8 @@ ALL_LEFS     := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
 # Delay cells (HB*) and the small x1p/xp variants are left for hold repair.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* HB*
 
+# Layout repairs keep to the same cells, but for the scan flops that the
+# flow itself puts in. Hold repair frees the delay cells.
+PNR_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
 export FLOW_HOME PLATFORM_DIR

@@ -11,12 +11,12 @@ SLICE_RTL ?= $(or $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(op
 
 SB         := $(SLICE_BUILD)
 SLICE_LOGS := $(SB)/logs
-SLICE_PNR_ENV = env FLOW_COMMON=flow/common FLOW_LIBS="$(LIBS_SLOW)" FLOW_LEFS="$(ALL_LEFS)" \
+SLICE_PNR_ENV = env FLOW_COMMON=flow/common FLOW_LIBS="$(LIBS_SLOW)" FLOW_LEFS="$(ALL_LEFS)" FLOW_DONT_USE="$(PNR_DONT_USE)" \
                 STAGE_TOP=$(SLICE_TOP) STAGE_SDC="$(SLICE_SDC)" STAGE_LAYERS=$(SLICE_MIN_LAYER)-$(SLICE_MAX_LAYER) \
                 REPORTS=$(SB)/reports
 SLICE_SETTINGS := flow/slice/config.mk flow/common/open.tcl
 
-.PHONY: slice-outline slice-synth slice-floorplan slice-pdn slice-scan slice-gpl slice-place slice-equiv slice-check
+.PHONY: slice-outline slice-synth slice-floorplan slice-pdn slice-scan slice-gpl slice-place slice-equiv slice-check slice-cts
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -113,3 +113,14 @@ slice-equiv: slice-gpl
 slice-check: slice-gpl
 	$(PYTHON) scripts/check_floorplan.py --def $(SB)/5_gpl.def --plan $(SB)/2_2_plan.json \
 	  --chains $(SB)/reports/scan_chains.txt --settings flow/slice/config.mk
+
+# -----------------------------------------------------------------------------
+# Clock tree, setup and hold repair at both corners
+# -----------------------------------------------------------------------------
+slice-cts: slice-place
+	@$(STAGE) --name slice-cts --stamp $(SB)/7_cts.stamp --log $(SLICE_LOGS)/7_cts.log \
+	  --inputs $(SB)/6_place.odb flow/slice/cts.tcl $(SLICE_SDC) $(SLICE_SETTINGS) \
+	  --outputs $(SB)/7_cts.odb $(SB)/7_cts.def $(SB)/7_cts.v \
+	  -- $(SLICE_PNR_ENV) FLOW_LIBS_FAST="$(LIBS_FAST)" STAGE_DB=$(SB)/6_place.odb STAGE_OUT=$(SB)/7_cts \
+	     $(PNR) flow/slice/cts.tcl
+	@grep -E "^(latency|setup|hold)" $(SB)/reports/7_cts_timing.rpt
