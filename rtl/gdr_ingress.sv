@@ -74,8 +74,8 @@ module gdr_ingress (
   // --------------------------------------------------------------------------
   // Handshake
   // --------------------------------------------------------------------------
-  // Ready is held low while the upper half of a Q or K beat is written and
-  // while a V column waits, and a header also needs its slot and enable.
+  // Ready is held low while a Q or K beat still has its upper half to write
+  // and while a V column waits. A header also needs its slot and enable.
   assign header_open = enable & slot_free[fill_slot];
   assign chunk_ready = rst_n & ~qk_split & ~column_held & ((part != PART_HEADER) | header_open);
   assign accept      = chunk_valid & chunk_ready;
