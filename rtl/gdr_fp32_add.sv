@@ -104,8 +104,8 @@ module gdr_fp32_add (
   // ----------------------------------------------------------------------------
   // Stage 3: normalize, round and pack
   // ----------------------------------------------------------------------------
-  // Sums that keep their top bit at 27, 26 or 25 round; deeper cancellation
-  // is exact and only shifts left. The two paths run side by side.
+  // Sums with their top bit at 27, 26 or 25 are rounded. Deeper cancellation
+  // is exact and only shifts left, so the two paths run side by side.
   logic [23:0] kept;
   logic        guard;
   logic        sticky;

@@ -596,8 +596,8 @@ module gdr_gram_solve (
   // ----------------------------------------------------------------------------
   // Schedule checks
   // ----------------------------------------------------------------------------
-  // The mask runs on fixed offsets from the decay stream, so these hold by
-  // construction; they catch a latency change in any pipeline.
+  // The mask runs on fixed offsets from the decay stream. These checks catch
+  // a latency change in any of its pipelines.
   // Row 0 follows the start marker after its reads, while the later steps
   // of that sequence have nothing to do.
   boundary_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

@@ -51,7 +51,7 @@ module gdr_prep (
   // ----------------------------------------------------------------------------
   // Control on the ungated clock
   // ----------------------------------------------------------------------------
-  // The unit does not use slot: the top routes the port to that Gram SRAM.
+  // The top routes the port to the Gram SRAM of slot, so slot is not used here.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy      <= 1'b0;
