@@ -13,8 +13,10 @@ set_wire_rc -clock -layer M5
 # Tree
 # -----------------------------------------------------------------------------
 # The slice's own window is 40 ps of the 100 ps skew shared with the top.
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+# SLVT buffers bring the mean latency to the 200 ps budget; LVT ones gave
+# 230 ps at SS.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
     -max_skew 35
 set_propagated_clock [all_clocks]
 
