@@ -4,7 +4,7 @@
 module gdr_row_scaler (
   input  logic         clk,
 
-  // Operand controls, one cycle after the Q and K read
+  // Q and K words of the running slot, with the controls of their beat
   input  logic [127:0] q_rdata,
   input  logic [127:0] k_rdata,
   input  logic         kd_select,
@@ -22,16 +22,10 @@ module gdr_row_scaler (
   output logic [31:0]  gamma_c
 );
 
-  logic [127:0] q_word;
-  logic [127:0] k_word;
-  logic         kd_mode;
-  logic         kd_second;
-  logic         shift_now;
-  logic [1:0]   shift_lane;
   logic [15:0]  gamma_scale [16];
   logic [15:0]  column_scale [16];
-  logic [15:0]  operand_b [16];
   logic [15:0]  operand_a [16];
+  logic [15:0]  operand_b [16];
   logic [15:0]  gather_even [16];
   logic [15:0]  gather_odd [16];
   logic [15:0]  loaded [8];
@@ -40,34 +34,16 @@ module gdr_row_scaler (
   // --------------------------------------------------------------------------
   // Operand registers
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    q_word     <= q_rdata;
-    k_word     <= k_rdata;
-    kd_mode    <= kd_select;
-    kd_second  <= kd_odd;
-    shift_now  <= gather_shift;
-    shift_lane <= gather_lane;
-  end
-
-  // Phase A takes bf16(gamma_i) in every lane, a KD_COL takes bf16(c_i) in lane i
+  // The SRAM words pass only a select on their way into the operand
+  // registers, so each multiplier starts at a register.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 16; lane++) begin
       if (kd_select) begin
+        operand_a[lane] <= kd_odd ? gather_odd[lane] : gather_even[lane];
         operand_b[lane] <= column_scale[lane];
       end else begin
+        operand_a[lane] <= (lane < 8) ? k_rdata[16*(lane%8) +: 16] : q_rdata[16*(lane%8) +: 16];
         operand_b[lane] <= gamma_scale[token];
-      end
-    end
-  end
-
-  always_comb begin
-    for (int lane = 0; lane < 16; lane++) begin
-      if (kd_mode) begin
-        operand_a[lane] = kd_second ? gather_odd[lane] : gather_even[lane];
-      end else if (lane < 8) begin
-        operand_a[lane] = k_word[16*lane +: 16];
-      end else begin
-        operand_a[lane] = q_word[16*(lane-8) +: 16];
       end
     end
   end
@@ -77,13 +53,13 @@ module gdr_row_scaler (
   // --------------------------------------------------------------------------
   // Tokens are read in order, so after 16 shifts entry i holds token i.
   always_ff @(posedge clk) begin
-    if (shift_now) begin
+    if (gather_shift) begin
       for (int token_index = 0; token_index < 15; token_index++) begin
         gather_even[token_index] <= gather_even[token_index+1];
         gather_odd[token_index]  <= gather_odd[token_index+1];
       end
-      gather_even[15] <= k_word[32*shift_lane +: 16];
-      gather_odd[15]  <= k_word[32*shift_lane+16 +: 16];
+      gather_even[15] <= k_rdata[32*gather_lane +: 16];
+      gather_odd[15]  <= k_rdata[32*gather_lane+16 +: 16];
     end
   end
 
