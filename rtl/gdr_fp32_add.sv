@@ -24,6 +24,7 @@ module gdr_fp32_add (
   logic        a_larger;
   logic [7:0]  difference_ab;
   logic [7:0]  difference_ba;
+  logic [7:0]  difference;
 
   logic        infinite_1;
   logic        not_a_number_1;
@@ -32,7 +33,7 @@ module gdr_fp32_add (
   logic        subtract_1;
   logic        zero_sign_1;
   logic [7:0]  exponent_1;
-  logic [7:0]  difference_1;
+  logic [4:0]  difference_1;
   logic [23:0] larger_1;
   logic [23:0] smaller_1;
 
@@ -49,6 +50,7 @@ module gdr_fp32_add (
   assign a_larger       = magnitude_a >= magnitude_b;
   assign difference_ab  = a[30:23] - b[30:23];
   assign difference_ba  = b[30:23] - a[30:23];
+  assign difference     = a_larger ? difference_ab : difference_ba;
 
   always_ff @(posedge clk) begin
     infinite_1     <= infinite_a | infinite_b;
@@ -58,7 +60,7 @@ module gdr_fp32_add (
     subtract_1     <= a[31] ^ b[31];
     zero_sign_1    <= a[31] & b[31];
     exponent_1     <= a_larger ? a[30:23] : b[30:23];
-    difference_1   <= a_larger ? difference_ab : difference_ba;
+    difference_1   <= (difference > 8'd31) ? 5'd31 : difference[4:0];
     larger_1       <= a_larger ? significand_a : significand_b;
     smaller_1      <= a_larger ? significand_b : significand_a;
   end
@@ -68,9 +70,10 @@ module gdr_fp32_add (
   // ----------------------------------------------------------------------------
   // Three bits below the significand (guard, round, sticky) keep every
   // rounding exact, because a left shift of two or more only follows an
-  // exponent difference of at most one.
-  logic        shifted_out;
-  logic [49:0] shifted;
+  // exponent difference of at most one. The sticky bit is set when a one
+  // bit of the smaller significand lies more than two places below the
+  // aligned field, which the count of its trailing zeros tells.
+  logic [4:0]  trailing_zeros;
   logic [25:0] aligned;
   logic        aligned_sticky;
 
@@ -82,10 +85,17 @@ module gdr_fp32_add (
   logic [7:0]  exponent_2;
   logic [27:0] total_2;
 
-  assign shifted_out    = difference_1 >= 8'd27;
-  assign shifted        = {smaller_1, 26'd0} >> difference_1[4:0];
-  assign aligned        = shifted_out ? 26'd0 : shifted[49:24];
-  assign aligned_sticky = shifted_out ? (smaller_1 != 24'd0) : (shifted[23:0] != 24'd0);
+  always_comb begin
+    trailing_zeros = 5'd23;
+    for (int bit_index = 22; bit_index >= 0; bit_index--) begin
+      if (smaller_1[bit_index]) begin
+        trailing_zeros = 5'(bit_index);
+      end
+    end
+  end
+
+  assign aligned        = {smaller_1, 2'd0} >> difference_1;
+  assign aligned_sticky = smaller_1[23] && ({1'b0, trailing_zeros} + 6'd3 <= {1'b0, difference_1});
 
   always_ff @(posedge clk) begin
     infinite_2     <= infinite_1;
@@ -115,7 +125,7 @@ module gdr_fp32_add (
   logic        round_path;
 
   logic [4:0]  leading_zeros;
-  logic [26:0] normalized;
+  logic [22:0] normalized;
   logic [9:0]  exact_exponent;
 
   logic [9:0]  exponent_final;
@@ -143,20 +153,21 @@ module gdr_fp32_add (
   assign round_exponent = {2'd0, exponent_2} + {9'd0, total_2[27]} - {9'd0, ~total_2[27] & ~total_2[26]}
                         + {9'd0, rounded[24]};
 
+  // An exact sum has its bits in 24 down to 2.
   always_comb begin
-    leading_zeros = 5'd27;
-    for (int bit_index = 0; bit_index <= 26; bit_index++) begin
+    leading_zeros = 5'd23;
+    for (int bit_index = 2; bit_index <= 24; bit_index++) begin
       if (total_2[bit_index]) begin
-        leading_zeros = 5'(26 - bit_index);
+        leading_zeros = 5'(24 - bit_index);
       end
     end
   end
 
-  assign normalized     = total_2[26:0] << leading_zeros;
-  assign exact_exponent = {2'd0, exponent_2} - {5'd0, leading_zeros};
+  assign normalized     = total_2[24:2] << leading_zeros;
+  assign exact_exponent = {2'd0, exponent_2} - {5'd0, leading_zeros} - 10'd2;
 
   assign exponent_final = round_path ? round_exponent : exact_exponent;
-  assign fraction_final = round_path ? rounded[22:0] : normalized[25:3];
+  assign fraction_final = round_path ? rounded[22:0] : {normalized[21:0], 1'b0};
 
   always_ff @(posedge clk) begin
     if (not_a_number_2) begin
