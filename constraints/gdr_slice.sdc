@@ -41,9 +41,13 @@ if {![info exists ::flow_scan_free]} {
 # -----------------------------------------------------------------------------
 # Drivers and loads
 # -----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {rst_n slice_id* bcast_* scan_en test_mode scan_in*}]
-set_load 10 [all_outputs]
+# Timing views are written without drivers and loads, since the model would
+# count the clock port's driver into every arc and the load into each pin.
+if {![info exists ::sdc_for_views]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {rst_n slice_id* bcast_* scan_en test_mode scan_in*}]
+    set_load 10 [all_outputs]
+}
 
 # -----------------------------------------------------------------------------
 # Broadcast and command inputs

@@ -127,6 +127,8 @@ def main():
         if macro["orient"] not in wanted:
             faults.append(f"SRAM {name} is {macro['orient']}, not {' or '.join(sorted(wanted))}")
         boxes[name] = (macro["x"], macro["y"], macro["x"] + size[0], macro["y"] + size[1])
+        if any(abs(value / 0.048 - round(value / 0.048)) > 1e-6 for value in (macro["x"], macro["y"])):
+            faults.append(f"SRAM {name} at ({macro['x']}, {macro['y']}) leaves its pins off the M4 and M5 tracks")
     for name, box in boxes.items():
         halo = (box[0] - HALO, box[1] - HALO, box[2] + HALO, box[3] + HALO)
         for other, other_box in boxes.items():

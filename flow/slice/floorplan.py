@@ -20,6 +20,8 @@ TILE_SRAM = "fakeram7_64x256"
 # M5 and M7 pitches (0.048, 0.064 um), so both orientations stay on track.
 WIDTH_STEP = 1.728
 ROW_HEIGHT = 0.27
+MACRO_STEP_X = 0.432
+MACRO_STEP_Y = 2.16
 ARRAY_STRIP_MIN = 10.0
 
 
@@ -60,7 +62,9 @@ def place_macros(macros, core, halo, channel):
     """
     x0, y0, x1, y1 = core
     state = sorted((m for m in macros if m["master"] == STATE_SRAM), key=lambda m: natural_key(m["name"]))
-    tiles = sorted((m for m in macros if m["master"] == TILE_SRAM), key=lambda m: natural_key(m["name"]))
+    # The partial tile feeds the result pieces, whose pins are in the north.
+    tiles = sorted((m for m in macros if m["master"] == TILE_SRAM),
+                   key=lambda m: ("partial" in m["name"], natural_key(m["name"])))
     others = [m for m in macros if m["master"] not in (STATE_SRAM, TILE_SRAM)]
     if others or len(state) != 8 or len(tiles) != 2:
         raise SystemExit("floorplan.py: expected eight state and two tile SRAMs, got "
@@ -97,13 +101,17 @@ def place_macros(macros, core, halo, channel):
     return places, strip
 
 
-def snap_places(places, site):
-    """Macro origins on the site grid, x rounded up and y down."""
+def snap_places(places, core):
+    """Macro origins on the grid that puts every fakeram pin on a track.
+
+    The pins lie on M4 at y = 0.012 mod 0.048 and touch the macro's edge in
+    x, so the origin steps in 0.432 um (site and M5 pitch) across and 2.16 um
+    (row and M4 pitch) up. Origins snap down, but never below the core.
+    """
     snapped = []
     for name, x, y, orientation, width, height in places:
-        y = math.floor(round(y / site[1], 6)) * site[1]
-        snapped.append((name, round(snap_up(x, site[0]), 4), round(y, 4),
-                        orientation, width, height))
+        y = max(math.floor(round(y / MACRO_STEP_Y, 6)) * MACRO_STEP_Y, snap_up(core[1], MACRO_STEP_Y))
+        snapped.append((name, round(snap_up(x, MACRO_STEP_X), 4), round(y, 4), orientation, width, height))
     return snapped
 
 
@@ -117,7 +125,7 @@ def solve(query, settings, frozen=None):
     # Start from the macros' halo area alone, then iterate on the real places.
     # The outline grows past the target where the macros alone need more room.
     blocked = sum((m["width"] + 2 * halo) * (m["height"] + 2 * halo) for m in query["macros"])
-    least_height = 3 * max(m["height"] for m in query["macros"] if m["master"] == STATE_SRAM) + 4 * halo + 2 * ROW_HEIGHT
+    least_height = 3 * max(m["height"] for m in query["macros"] if m["master"] == STATE_SRAM) + 4 * halo + 2 * MACRO_STEP_Y
     for _ in range(20):
         core_area = cell_area / settings["utilization"] + blocked
         core_width = math.sqrt(core_area / settings["aspect"])
@@ -128,7 +136,7 @@ def solve(query, settings, frozen=None):
             die_width, die_height = frozen
         core = (margin, margin, die_width - margin, die_height - margin)
         places, strip = place_macros(query["macros"], core, halo, settings["channel"])
-        places = snap_places(places, site)
+        places = snap_places(places, core)
         boxes = [(max(x - halo, core[0]), max(y - halo, core[1]),
                   min(x + w + halo, core[2]), min(y + h + halo, core[3]))
                  for _, x, y, _, w, h in places]

@@ -16,7 +16,7 @@ SLICE_PNR_ENV = env FLOW_COMMON=flow/common FLOW_LIBS="$(LIBS_SLOW)" FLOW_LEFS="
                 REPORTS=$(SB)/reports
 SLICE_SETTINGS := flow/slice/config.mk flow/common/open.tcl
 
-.PHONY: slice-outline slice-synth slice-floorplan slice-pdn slice-scan slice-gpl slice-place slice-equiv slice-check slice-cts
+.PHONY: slice-outline slice-synth slice-floorplan slice-pdn slice-scan slice-gpl slice-place slice-equiv slice-check slice-cts slice-route slice-views slice-final
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -124,3 +124,54 @@ slice-cts: slice-place
 	  -- $(SLICE_PNR_ENV) FLOW_LIBS_FAST="$(LIBS_FAST)" STAGE_DB=$(SB)/6_place.odb STAGE_OUT=$(SB)/7_cts \
 	     $(PNR) flow/slice/cts.tcl
 	@grep -E "^(latency|setup|hold)" $(SB)/reports/7_cts_timing.rpt
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+slice-route: slice-cts
+	@$(STAGE) --name slice-route --stamp $(SB)/8_route.stamp --log $(SLICE_LOGS)/8_route.log \
+	  --inputs $(SB)/7_cts.odb flow/slice/route.tcl $(SLICE_SDC) $(SLICE_SETTINGS) \
+	  --outputs $(SB)/8_route.odb $(SB)/8_route.def $(SB)/8_route.v \
+	  -- $(SLICE_PNR_ENV) FLOW_LIBS_FAST="$(LIBS_FAST)" STAGE_DB=$(SB)/7_cts.odb STAGE_OUT=$(SB)/8_route \
+	     $(PNR) flow/slice/route.tcl
+	@grep -E "^(latency|setup|hold)" $(SB)/reports/8_route_timing.rpt
+
+# -----------------------------------------------------------------------------
+# Abstract and timing views for the top, one session a corner
+# -----------------------------------------------------------------------------
+# The views come from the routed slice, or from the tree stage before that.
+SLICE_VIEW_STAGE ?= 8_route
+SLICE_VIEW_DB     = $(SB)/$(SLICE_VIEW_STAGE).odb
+SLICE_VIEW_ENV    = $(SLICE_PNR_ENV) STAGE_DB=$(SLICE_VIEW_DB) VIEW_ROUTED=$(if $(filter 8_route,$(SLICE_VIEW_STAGE)),1,0)
+
+slice-views:
+	@$(STAGE) --name slice-view-slow --stamp $(SB)/views_slow.stamp --log $(SLICE_LOGS)/9_views_slow.log \
+	  --inputs $(SLICE_VIEW_DB) flow/slice/views.tcl $(SLICE_SDC) $(SLICE_SETTINGS) \
+	  --outputs $(SB)/gdr_slice.lef $(SB)/gdr_slice_slow.lib \
+	  -- $(SLICE_VIEW_ENV) VIEW_CORNER=slow VIEW_LIB=$(SB)/gdr_slice_slow.lib VIEW_LEF=$(SB)/gdr_slice.lef \
+	     $(PNR) flow/slice/views.tcl
+	@$(STAGE) --name slice-view-typ --stamp $(SB)/views_typ.stamp --log $(SLICE_LOGS)/9_views_typ.log \
+	  --inputs $(SLICE_VIEW_DB) flow/slice/views.tcl $(SLICE_SDC) $(SLICE_SETTINGS) \
+	  --outputs $(SB)/gdr_slice_typ.lib \
+	  -- $(SLICE_VIEW_ENV) FLOW_LIBS="$(LIBS_TYP)" VIEW_CORNER=typ VIEW_LIB=$(SB)/gdr_slice_typ.lib \
+	     $(PNR) flow/slice/views.tcl
+	@$(STAGE) --name slice-view-fast --stamp $(SB)/views_fast.stamp --log $(SLICE_LOGS)/9_views_fast.log \
+	  --inputs $(SLICE_VIEW_DB) flow/slice/views.tcl $(SLICE_SDC) $(SLICE_SETTINGS) \
+	  --outputs $(SB)/gdr_slice_fast.lib \
+	  -- $(SLICE_VIEW_ENV) FLOW_LIBS="$(LIBS_FAST)" VIEW_CORNER=fast VIEW_LIB=$(SB)/gdr_slice_fast.lib \
+	     $(PNR) flow/slice/views.tcl
+
+# -----------------------------------------------------------------------------
+# Final database, DEF and GDS
+# -----------------------------------------------------------------------------
+SLICE_GDS_CELLS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+slice-final: slice-route
+	@cp $(SB)/8_route.odb $(SB)/final.odb
+	@cp $(SB)/8_route.def $(SB)/final.def
+	@$(STAGE) --name slice-gds --stamp $(SB)/final_gds.stamp --log $(SLICE_LOGS)/10_gds.log \
+	  --inputs $(SB)/final.def flow/common/def2gds.py \
+	  --outputs $(SB)/final.gds \
+	  -- $(PYTHON) flow/common/def2gds.py --def $(SB)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	     --lefs $(ALL_LEFS) --gds $(SLICE_GDS_CELLS) --out $(SB)/final.gds
+	@tail -1 $(SLICE_LOGS)/10_gds.log

@@ -1,0 +1,56 @@
+# =============================================================================
+# route.tcl : slice global and detailed routing
+# =============================================================================
+
+source $::env(FLOW_COMMON)/open.tcl
+source $::env(FLOW_COMMON)/save.tcl
+
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Global routing and repair on its wires
+# -----------------------------------------------------------------------------
+set_global_routing_layer_adjustment $::env(STAGE_LAYERS) 0.25
+set_routing_layers -clock M4-$::env(SLICE_MAX_LAYER)
+global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS)/8_congestion.rpt
+
+estimate_parasitics -global_routing
+unset_dont_use [get_lib_cells HB*]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/8_congestion_repair.rpt
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Detailed routing
+# -----------------------------------------------------------------------------
+detailed_route -bottom_routing_layer $::env(SLICE_MIN_LAYER) -top_routing_layer $::env(SLICE_MAX_LAYER) \
+    -output_drc $::env(REPORTS)/8_route_drc.rpt -verbose 1
+
+filler_placement {DECAP* FILLER*}
+global_connect
+check_placement -verbose
+
+save_stage $::env(STAGE_OUT) 1
+
+# -----------------------------------------------------------------------------
+# Timing on extracted wires
+# -----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set report $::env(REPORTS)/8_route_timing.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $report
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded >> $report
+set out [open $report a]
+puts $out "latency_slow [format %.1f [mean_clock_arrival clk slow]]"
+puts $out "latency_fast [format %.1f [mean_clock_arrival clk fast]]"
+puts $out "setup_wns [format %.1f [worst_slack -max]]"
+puts $out "setup_tns [format %.1f [total_negative_slack -max]]"
+puts $out "hold_wns [format %.1f [worst_slack -min]]"
+puts $out "hold_tns [format %.1f [total_negative_slack -min]]"
+close $out
+report_design_area

@@ -1,0 +1,21 @@
+# =============================================================================
+# views.tcl : slice abstract and timing view of one corner
+# =============================================================================
+
+set corner $::env(VIEW_CORNER)
+set ::sdc_for_views 1
+set ::clock_tree_built 1
+source $::env(FLOW_COMMON)/open.tcl
+
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+if {$::env(VIEW_ROUTED)} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
+
+write_timing_model -library_name gdr_slice_$corner -cell_name gdr_slice $::env(VIEW_LIB)
+if {[info exists ::env(VIEW_LEF)]} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}
