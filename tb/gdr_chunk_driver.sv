@@ -38,6 +38,8 @@ module gdr_chunk_driver (
   int           position;
   int           beat;
   bit           offering;
+  bit           waiting;
+  logic [255:0] held_data;
   logic         valid_port;
   logic [255:0] data_port;
   logic [31:0]  random_state;
@@ -61,6 +63,8 @@ module gdr_chunk_driver (
     position = 0;
     beat = 0;
     offering = 0;
+    waiting = 0;
+    held_data = '0;
     valid_port = 1'b0;
     data_port = '0;
   end
@@ -121,6 +125,12 @@ module gdr_chunk_driver (
   // --------------------------------------------------------------------------
   always @(posedge clk) begin
     if (rst_n === 1'b1) begin
+      if (waiting) begin
+        assert (chunk_valid === 1'b1 && chunk_data === held_data) else fail("chunk beat withdrawn or changed before it moved");
+      end
+      waiting = chunk_valid === 1'b1 && chunk_ready !== 1'b1;
+      held_data = chunk_data;
+
       if (offering) begin
         if (chunk_ready === 1'b1) begin
           last_activity = cycle;
@@ -141,6 +151,8 @@ module gdr_chunk_driver (
       end
       valid_port <= offering;
       data_port <= offering ? beats[stream[position] * CHUNK_BEATS + beat] : '0;
+    end else begin
+      waiting = 0;
     end
   end
 

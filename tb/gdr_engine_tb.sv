@@ -32,6 +32,7 @@ module gdr_engine_tb;
   localparam int FAST_DELAY    = 4;
   localparam int SLOW_DELAY    = 48;
   localparam int SLOW_GAP      = 3;
+  localparam int SLOWER_GAP    = 6;
 
   // --------------------------------------------------------------------------
   // Ports of the engine
@@ -358,8 +359,14 @@ module gdr_engine_tb;
 
   // The first chunk header is offered in the first cycle after the reset ends.
   task automatic end_core_reset();
-    while (swap_link !== 1'b0) begin
+    int waited;
+    waited = 0;
+    while (swap_link !== 1'b0 && waited < 64) begin
       @(posedge clk);
+      waited++;
+    end
+    if (swap_link !== 1'b0) begin
+      fail("swap_link stayed high in core reset");
     end
     repeat (2) @(posedge clk);
     resend_after_reset();
@@ -389,9 +396,9 @@ module gdr_engine_tb;
     u_partner.send_gap_percent = 0;
   endfunction
 
-  function automatic void partner_slow();
+  function automatic void partner_slow(input int gap);
     u_partner.credit_delay = SLOW_DELAY;
-    u_partner.credit_gap = SLOW_GAP;
+    u_partner.credit_gap = gap;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -571,11 +578,8 @@ module gdr_engine_tb;
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
-      "backpressure": case_name = "heads";
-      "core_reset":   case_name = "heads";
-      "apb_reset":    case_name = "basic";
-      "apb_traffic":  case_name = "heads";
-      default:        case_name = test_name;
+      "backpressure", "core_reset", "apb_reset", "apb_traffic": case_name = "basic";
+      default: case_name = test_name;
     endcase
     void'($value$plusargs("case=%s", case_name));
     $display("test %s, case %s, clk period %0.3f ns", test_name, case_name, clk_period);
@@ -645,25 +649,25 @@ module gdr_engine_tb;
   // --------------------------------------------------------------------------
   task automatic run_backpressure();
     int start;
+    int waited;
     u_checker.ready_percent = 50;
     u_driver.gap_percent = 20;
-    partner_slow();
+    partner_slow(SLOW_GAP);
     u_partner.send_gap_percent = 30;
 
-    // Slow partner until the first head commits
-    while (u_partner.commits_total == 0) begin
+    // Slow partner until the second head is requested or a head commits
+    while (u_partner.requests_seen < 2 && u_partner.commits_total == 0) begin
       @(posedge clk);
     end
-    partner_fast();
-
-    // Output held off for a while
-    u_checker.ready_hold = 1;
-    repeat (1500) @(posedge clk);
-    u_checker.ready_hold = 0;
 
     // Credits run out in both directions during the next swap
-    while (!u_partner.rx_in_state && !u_partner.tx_active && !u_checker.finished()) begin
+    waited = 0;
+    while (!u_partner.rx_in_state && !u_partner.tx_active && waited < 20000) begin
       @(posedge clk);
+      waited++;
+    end
+    if (waited >= 20000) begin
+      fail("no swap to stall");
     end
     start = cycle;
     u_partner.credit_hold = 1;
@@ -671,6 +675,12 @@ module gdr_engine_tb;
     repeat (3000) @(posedge clk);
     partner_fast();
     $display("swap credits held from cycle %0d to %0d", start, cycle);
+
+    // Output held off for a while
+    repeat (2000) @(posedge clk);
+    u_checker.ready_hold = 1;
+    repeat (1500) @(posedge clk);
+    u_checker.ready_hold = 0;
     wait_done();
   endtask
 
@@ -678,7 +688,9 @@ module gdr_engine_tb;
   // One-chunk heads
   // --------------------------------------------------------------------------
   // Credits slow down from a one-chunk head until the zero-state chunk after
-  // it completes, so that chunk waits for the older swap-out to commit.
+  // it completes. A head's 2,049 words then take over 12,000 cycles to commit,
+  // longer than a chunk, so the zero-state chunk must wait for the set it
+  // takes.
   task automatic run_onechunk();
     bit slow;
     bit windows;
@@ -696,7 +708,7 @@ module gdr_engine_tb;
         end
       end
       if (slow) begin
-        partner_slow();
+        partner_slow(SLOWER_GAP);
         windows = 1;
       end else begin
         partner_fast();
@@ -707,9 +719,15 @@ module gdr_engine_tb;
     if (!windows) begin
       fail("the case has no zero-state head after a one-chunk head");
     end
-    for (int p = 1; p < stream_length; p++) begin
+    // The first chunk is timed from its header, the others from the chunk
+    // before them.
+    for (int p = 0; p < stream_length; p++) begin
       if (one_chunk_head(p)) begin
-        took = u_checker.completion_cycle[p] - u_checker.completion_cycle[p - 1];
+        if (p == 0) begin
+          took = u_checker.completion_cycle[0] - u_driver.header_cycle[0];
+        end else begin
+          took = u_checker.completion_cycle[p] - u_checker.completion_cycle[p - 1];
+        end
         $display("one-chunk head %h, chunk %0d: %0d cycles", chunk_head[stream[p]], stream[p], took);
       end
     end

@@ -22,7 +22,6 @@ module gdr_swap_partner (
   localparam int IN_ENTRIES   = 8;
   localparam int RING         = 64;
   localparam int QUEUE        = 8;
-  localparam int OVERRUN_WAIT = 100;
 
   localparam logic [7:0] KIND_STATE   = 8'h01;
   localparam logic [7:0] KIND_REQUEST = 8'h02;
@@ -84,8 +83,14 @@ module gdr_swap_partner (
   int           tx_slot;
   int           tx_index;
   int           credits_held;
-  int           credit_idle;
+  logic         send_valid;
+  logic [255:0] send_data;
+  logic         extra_valid;
+  logic [255:0] extra_data;
   logic [31:0]  random_state;
+
+  assign swap_in_valid = send_valid | extra_valid;
+  assign swap_in_data  = extra_valid ? extra_data : send_data;
 
   initial begin
     int seed;
@@ -113,8 +118,10 @@ module gdr_swap_partner (
     end
     clear_link_state();
     swap_out_credit = 1'b0;
-    swap_in_valid = 1'b0;
-    swap_in_data = '0;
+    send_valid = 1'b0;
+    send_data = '0;
+    extra_valid = 1'b0;
+    extra_data = '0;
   end
 
   function automatic void fail(input string message);
@@ -156,7 +163,6 @@ module gdr_swap_partner (
     tx_slot = 0;
     tx_index = 0;
     credits_held = 0;
-    credit_idle = 0;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -338,17 +344,13 @@ module gdr_swap_partner (
       tx_active = 0;
       tx_index = 0;
       credits_held = 0;
-      credit_idle = 0;
       states_sent = 0;
-      swap_in_valid <= 1'b0;
-      swap_in_data <= '0;
+      send_valid <= 1'b0;
+      send_data <= '0;
     end else begin
       if (swap_in_credit === 1'b1) begin
         credits_held++;
-        credit_idle = 0;
         last_activity = cycle;
-      end else begin
-        credit_idle++;
       end
       assert (credits_held <= IN_ENTRIES) else fail($sformatf("engine granted %0d swap-in credits", credits_held));
 
@@ -374,8 +376,8 @@ module gdr_swap_partner (
         end else begin
           word = memory[tx_slot * STATE_WORDS + tx_index];
         end
-        swap_in_valid <= 1'b1;
-        swap_in_data <= word;
+        send_valid <= 1'b1;
+        send_data <= word;
         credits_held--;
         tx_index++;
         last_activity = cycle;
@@ -383,19 +385,28 @@ module gdr_swap_partner (
           tx_active = 0;
           states_sent++;
         end
-      end else if (inject_overrun && tx_active && tx_index >= 0 && credits_held == 0
-                   && credit_idle >= OVERRUN_WAIT) begin
-        // The engine has granted nothing for a long while, so its entries are
-        // full and this copy of the next word must be dropped.
-        swap_in_valid <= 1'b1;
-        swap_in_data <= memory[tx_slot * STATE_WORDS + tx_index];
-        inject_overrun = 0;
-        overruns_sent++;
       end else begin
-        swap_in_valid <= 1'b0;
-        swap_in_data <= '0;
+        send_valid <= 1'b0;
+        send_data <= '0;
       end
     end
   endtask
+
+  // --------------------------------------------------------------------------
+  // Word without credit
+  // --------------------------------------------------------------------------
+  // The partner holds no credit and the engine drives no credit pulse in this
+  // cycle, so a word sampled at the next edge has no credit under any count.
+  // It is driven from the falling edge for one cycle and must be dropped.
+  always @(negedge clk) begin
+    extra_valid <= 1'b0;
+    if (inject_overrun && swap_link === 1'b1 && tx_active && tx_index >= 0 && credits_held == 0
+        && swap_in_credit !== 1'b1 && send_valid !== 1'b1) begin
+      extra_valid <= 1'b1;
+      extra_data <= memory[tx_slot * STATE_WORDS + tx_index];
+      inject_overrun = 0;
+      overruns_sent++;
+    end
+  end
 
 endmodule
