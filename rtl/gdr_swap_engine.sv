@@ -56,6 +56,12 @@ module gdr_swap_engine
   localparam logic [5:0] WINDOW = 6'd32;
   localparam logic [3:0] DEPTH  = 4'd8;
 
+  // Port flops
+  logic        link_up;
+  logic        out_word;
+  logic        credit_pulse;
+  logic        credit_shown;
+
   // Swap-out
   out_state_t  out_state;
   logic [15:0] out_head_held;
@@ -93,13 +99,19 @@ module gdr_swap_engine
   // --------------------------------------------------------------------------
   // Link
   // --------------------------------------------------------------------------
+  // The port's control outputs are also gated by the reset itself, which
+  // can take one more edge to assert when it falls on a clock edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      swap_link <= 1'b0;
+      link_up <= 1'b0;
     end else begin
-      swap_link <= 1'b1;
+      link_up <= 1'b1;
     end
   end
+
+  assign swap_link      = link_up & rst_n;
+  assign swap_out_valid = out_word & rst_n;
+  assign swap_in_credit = credit_pulse & rst_n;
 
   // --------------------------------------------------------------------------
   // Swap-out window
@@ -205,9 +217,9 @@ module gdr_swap_engine
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      swap_out_valid <= 1'b0;
+      out_word <= 1'b0;
     end else begin
-      swap_out_valid <= state_valid | emit_request | emit_header;
+      out_word <= state_valid | emit_request | emit_header;
     end
   end
 
@@ -218,23 +230,27 @@ module gdr_swap_engine
   // --------------------------------------------------------------------------
   // Swap-in port
   // --------------------------------------------------------------------------
-  // A word is accepted only against a credit the partner holds. held counts
-  // every entry granted and not yet popped, so it never passes the depth.
+  // A word is accepted only against a credit the partner holds. A credit
+  // counts for words sent after the partner has seen its pulse, so a word
+  // that crosses the pulse on the wire is an overrun. held counts every
+  // entry granted and not yet popped, so it never passes the depth.
   assign accept = arrival_valid & (partner_credits != 4'd0);
-  assign grant  = swap_link & (held != DEPTH);
+  assign grant  = link_up & (held != DEPTH);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arrival_valid   <= 1'b0;
       partner_credits <= 4'd0;
       held            <= 4'd0;
-      swap_in_credit  <= 1'b0;
+      credit_pulse    <= 1'b0;
+      credit_shown    <= 1'b0;
       error_overrun   <= 1'b0;
     end else begin
       arrival_valid   <= swap_in_valid;
-      partner_credits <= partner_credits + {3'd0, grant} - {3'd0, accept};
+      partner_credits <= partner_credits + {3'd0, credit_shown} - {3'd0, accept};
       held            <= held + {3'd0, grant} - {3'd0, pop};
-      swap_in_credit  <= grant;
+      credit_pulse    <= grant;
+      credit_shown    <= credit_pulse;
       error_overrun   <= arrival_valid & ~accept;
     end
   end
