@@ -31,6 +31,12 @@ if {[info exists ::env(STAGE_DB)]} {
     link_design $::env(STAGE_TOP)
 }
 
+# Stages after the tree read the constraints against it, so that the port
+# budgets count from the built tree's mean arrival.
+if {[info exists ::env(STAGE_CLOCKED)]} {
+    set ::clock_tree_built 1
+}
+
 # scan_en and test_mode stay free, so hold repair also sees the shift paths.
 set ::flow_scan_free 1
 # Every query in the constraints that finds nothing is kept for checks.tcl.
@@ -53,6 +59,10 @@ foreach sdc $::env(STAGE_SDC) {
 foreach query $queries {
     interp alias {} ::$query {}
     rename ::sdc_query_$query ::$query
+}
+
+if {[info exists ::env(STAGE_CLOCKED)]} {
+    set_propagated_clock [all_clocks]
 }
 
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -229,7 +229,7 @@ def main():
             json.dump(outline, handle, indent=1)
             handle.write("\n")
     die = plan["die"]
-    print(f"outline {die[2]:.3f} x {die[3]:.3f} um, cells {plan['cell_area']:.1f} um2, "
+    print(f"outline {die[2]:.3f} x {die[3]:.3f} um, {query['cells']} cells of {plan['cell_area']:.1f} um2, "
           f"placeable {plan['placeable_area']:.1f} um2, utilization {100 * plan['utilization']:.1f}%, "
           f"array strip {plan['array_strip']:.2f} um, {len(pin_places)} pins")
 

@@ -6,8 +6,6 @@ source $::env(FLOW_COMMON)/open.tcl
 source $::env(FLOW_COMMON)/save.tcl
 
 set_wire_rc -clock -layer M5
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
 
 # -----------------------------------------------------------------------------
 # Global routing and repair on its wires

@@ -1,5 +1,5 @@
 # =============================================================================
-# slice.mk : slice stages from RTL to placement
+# slice.mk : slice stages from RTL to GDS and views
 # =============================================================================
 
 include flow/slice/config.mk
@@ -31,7 +31,6 @@ slice-synth:
 	     SYNTH_FILES="$(SLICE_RTL)" SYNTH_SDC="$(SLICE_SDC)" SYNTH_LIBS="$(LIBS_SLOW)" \
 	     SYNTH_LEFS="$(ALL_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	     $(SYNTH) $(SYNTH_SCRIPT)
-	@grep -E "FLOW-040|^cells|^registers|^area" $(SLICE_LOGS)/1_synth.log | head -4
 
 # -----------------------------------------------------------------------------
 # Floorplan: query the netlist, plan in Python, build in the router
@@ -132,7 +131,7 @@ slice-route: slice-cts
 	@$(STAGE) --name slice-route --stamp $(SB)/8_route.stamp --log $(SLICE_LOGS)/8_route.log \
 	  --inputs $(SB)/7_cts.odb flow/slice/route.tcl $(SLICE_SDC) $(SLICE_SETTINGS) \
 	  --outputs $(SB)/8_route.odb $(SB)/8_route.def $(SB)/8_route.v \
-	  -- $(SLICE_PNR_ENV) FLOW_LIBS_FAST="$(LIBS_FAST)" STAGE_DB=$(SB)/7_cts.odb STAGE_OUT=$(SB)/8_route \
+	  -- $(SLICE_PNR_ENV) FLOW_LIBS_FAST="$(LIBS_FAST)" STAGE_CLOCKED=1 STAGE_DB=$(SB)/7_cts.odb STAGE_OUT=$(SB)/8_route \
 	     $(PNR) flow/slice/route.tcl
 	@grep -E "^(latency|setup|hold)" $(SB)/reports/8_route_timing.rpt
 
@@ -142,7 +141,7 @@ slice-route: slice-cts
 # The views come from the routed slice, or from the tree stage before that.
 SLICE_VIEW_STAGE ?= 8_route
 SLICE_VIEW_DB     = $(SB)/$(SLICE_VIEW_STAGE).odb
-SLICE_VIEW_ENV    = $(SLICE_PNR_ENV) STAGE_DB=$(SLICE_VIEW_DB) VIEW_ROUTED=$(if $(filter 8_route,$(SLICE_VIEW_STAGE)),1,0)
+SLICE_VIEW_ENV    = $(SLICE_PNR_ENV) STAGE_CLOCKED=1 STAGE_DB=$(SLICE_VIEW_DB) VIEW_ROUTED=$(if $(filter 8_route,$(SLICE_VIEW_STAGE)),1,0)
 
 slice-views:
 	@$(STAGE) --name slice-view-slow --stamp $(SB)/views_slow.stamp --log $(SLICE_LOGS)/9_views_slow.log \

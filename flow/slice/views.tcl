@@ -4,11 +4,9 @@
 
 set corner $::env(VIEW_CORNER)
 set ::sdc_for_views 1
-set ::clock_tree_built 1
 source $::env(FLOW_COMMON)/open.tcl
 
 set_wire_rc -clock -layer M5
-set_propagated_clock [all_clocks]
 if {$::env(VIEW_ROUTED)} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
