@@ -12,7 +12,7 @@ include $(sort $(wildcard flow/common/*.mk))
 include $(sort $(wildcard tools/*.mk))
 include $(sort $(filter-out flow/common/%,$(wildcard flow/*/*.mk)))
 
-.PHONY: all synth floorplan place ci signoff
+.PHONY: all synth floorplan place route ci signoff
 
 all: place
 
@@ -22,6 +22,7 @@ all: place
 synth: slice-synth
 floorplan: slice-floorplan
 place: slice-place
+route: slice-final slice-views
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -29,6 +30,5 @@ place: slice-place
 ci:
 	bash flow/common/ci.sh
 
-signoff:
-	signoff run signoff/gdr_slice.toml
-	signoff run signoff/gdr_engine.toml
+# Each level adds its own run; the slice's comes first.
+signoff: slice-signoff

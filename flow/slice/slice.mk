@@ -16,7 +16,7 @@ SLICE_PNR_ENV = env FLOW_COMMON=flow/common FLOW_LIBS="$(LIBS_SLOW)" FLOW_LEFS="
                 REPORTS=$(SB)/reports
 SLICE_SETTINGS := flow/slice/config.mk flow/common/open.tcl
 
-.PHONY: slice-outline slice-synth slice-floorplan slice-pdn slice-scan slice-gpl slice-place slice-equiv slice-check slice-cts slice-route slice-views slice-final
+.PHONY: slice-outline slice-synth slice-floorplan slice-pdn slice-scan slice-gpl slice-place slice-equiv slice-check slice-cts slice-route slice-views slice-final slice-signoff
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -138,12 +138,13 @@ slice-route: slice-cts
 # -----------------------------------------------------------------------------
 # Abstract and timing views for the top, one session a corner
 # -----------------------------------------------------------------------------
-# The views come from the routed slice, or from the tree stage before that.
+# The views come from the routed slice, or from the tree stage before that
+# (SLICE_VIEW_STAGE=7_cts).
 SLICE_VIEW_STAGE ?= 8_route
 SLICE_VIEW_DB     = $(SB)/$(SLICE_VIEW_STAGE).odb
 SLICE_VIEW_ENV    = $(SLICE_PNR_ENV) STAGE_CLOCKED=1 STAGE_DB=$(SLICE_VIEW_DB) VIEW_ROUTED=$(if $(filter 8_route,$(SLICE_VIEW_STAGE)),1,0)
 
-slice-views:
+slice-views: $(if $(filter 8_route,$(SLICE_VIEW_STAGE)),slice-route,slice-cts)
 	@$(STAGE) --name slice-view-slow --stamp $(SB)/views_slow.stamp --log $(SLICE_LOGS)/9_views_slow.log \
 	  --inputs $(SLICE_VIEW_DB) flow/slice/views.tcl $(SLICE_SDC) $(SLICE_SETTINGS) \
 	  --outputs $(SB)/gdr_slice.lef $(SB)/gdr_slice_slow.lib \
@@ -174,3 +175,9 @@ slice-final: slice-route
 	  -- $(PYTHON) flow/common/def2gds.py --def $(SB)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	     --lefs $(ALL_LEFS) --gds $(SLICE_GDS_CELLS) --out $(SB)/final.gds
 	@tail -1 $(SLICE_LOGS)/10_gds.log
+
+# -----------------------------------------------------------------------------
+# Sign-off of the whole slice
+# -----------------------------------------------------------------------------
+slice-signoff: slice-final slice-views
+	signoff run signoff/gdr_slice.toml
