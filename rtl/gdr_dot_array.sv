@@ -31,7 +31,7 @@ module gdr_dot_array
   end
 
   // ----------------------------------------------------------------------------
-  // Tree levels up to the two halves
+  // Tree levels within one cycle
   // ----------------------------------------------------------------------------
   for (genvar level = 1; level < LEVELS; level++) begin : gen_level
     for (genvar pair = 0; pair < (DOT_WIDTH >> level); pair++) begin : gen_pair
@@ -44,8 +44,38 @@ module gdr_dot_array
     end
   end
 
-  assign half0 = node[LEVELS-1][0];
-  assign half1 = node[LEVELS-1][1];
+  // ----------------------------------------------------------------------------
+  // Halves
+  // ----------------------------------------------------------------------------
+  if (BEAT_CYCLES == 1) begin : gen_whole_beat
+    assign half0 = node[LEVELS-1][0];
+    assign half1 = node[LEVELS-1][1];
+  end else begin : gen_split_beat
+    // The first cycle of a beat brings the sums of lanes 0-3 and 8-11, the
+    // second those of lanes 4-7 and 12-15. Only the second cycle's results
+    // are used, so the first sums are held without an enable.
+    logic [31:0] first_low;
+    logic [31:0] first_high;
+
+    always_ff @(posedge clk) begin
+      first_low  <= node[LEVELS-1][0];
+      first_high <= node[LEVELS-1][1];
+    end
+
+    gdr_fp32_add u_half0_add (
+      .clk (clk),
+      .a   (first_low),
+      .b   (node[LEVELS-1][0]),
+      .sum (half0)
+    );
+
+    gdr_fp32_add u_half1_add (
+      .clk (clk),
+      .a   (first_high),
+      .b   (node[LEVELS-1][1]),
+      .sum (half1)
+    );
+  end
 
   // ----------------------------------------------------------------------------
   // Last level

@@ -6,7 +6,7 @@ package gdr_pkg;
   // ----------------------------------------------------------------------------
   // Sizes
   // ----------------------------------------------------------------------------
-  localparam int DOT_WIDTH    = 16;
+  localparam int DOT_WIDTH    = 8;
   localparam int TOKENS       = 16;
   localparam int KEYS         = 128;
   localparam int VALUES       = 128;
@@ -21,6 +21,7 @@ package gdr_pkg;
   localparam int STATE_WORDS  = 2048;
   localparam int SWAP_WINDOW  = 32;
   localparam int SWAP_IN_DEPTH = 8;
+  localparam int BEAT_CYCLES   = 16 / DOT_WIDTH;
   localparam int SLICE_LATENCY = 24;
   localparam int SIDE_LATENCY  = 3;
 

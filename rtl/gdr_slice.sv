@@ -23,10 +23,12 @@ module gdr_slice
   // ----------------------------------------------------------------------------
   // Pipeline stages
   // ----------------------------------------------------------------------------
-  // Stage n is the nth cycle after the beat is in the port registers.
-  localparam int TREE_LEVELS        = $clog2(DOT_WIDTH);
+  // Stage n is the nth cycle after the beat is in the port registers. A beat
+  // of two cycles reaches its halves one cycle later, when the sums of its
+  // second cycle are in.
+  localparam int TREE_LEVELS        = $clog2(TOKENS);
   localparam int OPERAND_STAGE      = 4;
-  localparam int HALF_STAGE         = OPERAND_STAGE + BF16_PRODUCT_LATENCY + (TREE_LEVELS - 1) * FP32_ADD_LATENCY;
+  localparam int HALF_STAGE         = OPERAND_STAGE + BF16_PRODUCT_LATENCY + (TREE_LEVELS - 1) * FP32_ADD_LATENCY + BEAT_CYCLES - 1;
   localparam int DOT_STAGE          = HALF_STAGE + FP32_ADD_LATENCY;
   localparam int POST_STAGE         = DOT_STAGE + FP32_ADD_LATENCY;
   localparam int WORD_READ_STAGE    = DOT_STAGE - FP32_MUL_LATENCY - 4;
@@ -519,9 +521,9 @@ module gdr_slice
   // ----------------------------------------------------------------------------
   // Array operands
   // ----------------------------------------------------------------------------
-  logic [127:0]         block_rounded;
-  logic [BEAT_BITS-1:0] x;
-  logic [BEAT_BITS-1:0] y;
+  logic [127:0]            block_rounded;
+  logic [16*DOT_WIDTH-1:0] x;
+  logic [16*DOT_WIDTH-1:0] y;
 
   for (genvar lane = 0; lane < 8; lane++) begin : gen_block_round
     gdr_bf16_round u_round (
@@ -531,14 +533,48 @@ module gdr_slice
   end
 
   // In phase A the held key block feeds both halves of the array.
-  always_ff @(posedge compute_clk) begin
-    x <= row_delay[OPERAND_STAGE-2];
-    if (stage[OPERAND_STAGE-1].op != OP_A) begin
-      y <= tile_read;
-    end else if (stage[OPERAND_STAGE-1].zero) begin
-      y <= '0;
-    end else begin
-      y <= {block_rounded, block_rounded};
+  if (BEAT_CYCLES == 1) begin : gen_whole_operands
+    always_ff @(posedge compute_clk) begin
+      x <= row_delay[OPERAND_STAGE-2];
+      if (stage[OPERAND_STAGE-1].op != OP_A) begin
+        y <= tile_read;
+      end else if (stage[OPERAND_STAGE-1].zero) begin
+        y <= '0;
+      end else begin
+        y <= {block_rounded, block_rounded};
+      end
+    end
+  end else begin : gen_split_operands
+    // Lanes 0-3 and 8-11 go in first, lanes 4-7 and 12-15 a cycle later. The
+    // tile and key block captures still hold the beat's words then, because
+    // the next compute beat loads them two cycles later at the earliest.
+    logic         first;
+    beat_t        operand_beat;
+    logic [127:0] row_second;
+
+    assign first        = live[OPERAND_STAGE-1];
+    assign operand_beat = first ? stage[OPERAND_STAGE-1] : stage[OPERAND_STAGE];
+
+    always_ff @(posedge compute_clk) begin
+      row_second <= {row_delay[OPERAND_STAGE-2][255:192], row_delay[OPERAND_STAGE-2][127:64]};
+      if (first) begin
+        x <= {row_delay[OPERAND_STAGE-2][191:128], row_delay[OPERAND_STAGE-2][63:0]};
+      end else begin
+        x <= row_second;
+      end
+      if (operand_beat.op != OP_A) begin
+        if (first) begin
+          y <= {tile_read[191:128], tile_read[63:0]};
+        end else begin
+          y <= {tile_read[255:192], tile_read[127:64]};
+        end
+      end else if (operand_beat.zero) begin
+        y <= '0;
+      end else if (first) begin
+        y <= {block_rounded[63:0], block_rounded[63:0]};
+      end else begin
+        y <= {block_rounded[127:64], block_rounded[127:64]};
+      end
     end
   end
 

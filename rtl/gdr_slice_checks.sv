@@ -39,6 +39,7 @@ module gdr_slice_checks
   logic        drain_any;
   logic        drain;
   logic        swap_out;
+  logic        compute;
 
   assign dop       = data_op_t'(ctrl[CTRL_DOP_LSB +: 3]);
   assign sop       = side_op_t'(ctrl[CTRL_SOP_LSB +: 2]);
@@ -53,6 +54,7 @@ module gdr_slice_checks
   assign drain_any = valid & (sop == SOP_DRAIN);
   assign drain     = drain_any & (ctrl[CTRL_SSLICE_LSB +: 3] == slice_id);
   assign swap_out  = valid & (sop == SOP_SWAP_OUT) & (ctrl[CTRL_SSLICE_LSB + 2] == slice_id[2]);
+  assign compute   = a_row | t_row | mq_row | c_step;
 
   // ----------------------------------------------------------------------------
   // Bookkeeping
@@ -76,6 +78,10 @@ module gdr_slice_checks
   logic [10:0] chunk_steps;
   logic        gamma_fresh;
   logic [5:0]  late_word;
+  logic [1:0]  since_compute;
+
+  // The counters read this value SLICE_LATENCY cycles after their beat.
+  localparam logic [4:0] LANDED = 5'(SLICE_LATENCY - 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -92,6 +98,7 @@ module gdr_slice_checks
       since_mq_row   <= 5'd31;
       since_drain    <= 2'd3;
       since_swap_out <= 2'd3;
+      since_compute  <= 2'd3;
       drain_seen     <= 1'b0;
       swap_out_seen  <= 1'b0;
       chunk_steps    <= 11'd0;
@@ -129,6 +136,7 @@ module gdr_slice_checks
       since_t_row    <= t_row ? 5'd0 : since_t_row + 5'(since_t_row != 5'd31);
       since_drain    <= drain ? 2'd0 : since_drain + 2'(since_drain != 2'd3);
       since_swap_out <= swap_out ? 2'd0 : since_swap_out + 2'(since_swap_out != 2'd3);
+      since_compute  <= compute ? 2'd0 : since_compute + 2'(since_compute != 2'd3);
       drain_seen     <= drain_seen | drain;
       swap_out_seen  <= swap_out_seen | swap_out;
 
@@ -165,18 +173,20 @@ module gdr_slice_checks
         else $error("slice %0d: SWAP_IN before the swap-out read of its address", slice_id);
       assert (!(swap_out && swap_count != 8'd0 && swap_set != !cset))
         else $error("slice %0d: SWAP_OUT changed sets in the middle of a swap-out", slice_id);
-      assert (!(drain_any && (a_open || since_a_row < 5'd23 || mq_open || since_mq_row < 5'd23)))
-        else $error("slice %0d: DRAIN within the A or Mq rows of a chunk or 24 cycles after them", slice_id);
-      assert (!(v_col && (a_open || since_a_row < 5'd23 || t_open || since_t_row < 5'd23)))
-        else $error("slice %0d: V_COL within the A or T rows of a chunk or 24 cycles after them", slice_id);
+      assert (!(drain_any && (a_open || since_a_row < LANDED || mq_open || since_mq_row < LANDED)))
+        else $error("slice %0d: DRAIN within the A or Mq rows of a chunk or %0d cycles after them", slice_id, SLICE_LATENCY);
+      assert (!(v_col && (a_open || since_a_row < LANDED || t_open || since_t_row < LANDED)))
+        else $error("slice %0d: V_COL within the A or T rows of a chunk or %0d cycles after them", slice_id, SLICE_LATENCY);
       assert (!(drain && drain_seen && since_drain != 2'd3))
         else $error("slice %0d: DRAIN commands less than 4 cycles apart", slice_id);
       assert (!(swap_out && swap_out_seen && since_swap_out != 2'd3))
         else $error("slice %0d: SWAP_OUT commands less than 4 cycles apart", slice_id);
-      assert (!(a_row && since_step[cset] < 5'd23))
-        else $error("slice %0d: A row less than 24 cycles after a C step on its set", slice_id);
-      assert (!(swap_out && since_step[!cset] < 5'd23))
-        else $error("slice %0d: swap-out less than 24 cycles after a C step on its set", slice_id);
+      assert (!(a_row && since_step[cset] < LANDED))
+        else $error("slice %0d: A row less than %0d cycles after a C step on its set", slice_id, SLICE_LATENCY);
+      assert (!(swap_out && since_step[!cset] < LANDED))
+        else $error("slice %0d: swap-out less than %0d cycles after a C step on its set", slice_id, SLICE_LATENCY);
+      assert (!(compute && int'(since_compute) < BEAT_CYCLES - 1))
+        else $error("slice %0d: compute beats less than %0d cycles apart", slice_id, BEAT_CYCLES);
       assert (!(valid && dop == DOP_GAMMA_C && chunk_steps != 11'd0))
         else $error("slice %0d: GAMMA_C during the C steps of a chunk", slice_id);
       assert (!(c_step && chunk_steps == 11'd0 && !gamma_fresh))
