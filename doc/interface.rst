@@ -332,7 +332,13 @@ beat is in the port register, with the valid high.
 
 The slice checks each rule with an assertion.
 
-* A V_COL beat carries no C step.
+* Compute beats (A_ROW, T_ROW, MQ_ROW and any beat with a C step) are at
+  least 16 / DOT_WIDTH cycles apart, because each occupies the dot-product
+  array for that many cycles. Other beats may use the cycles between them.
+* A V_COL beat carries no C step, and no V_COL comes from the first A row
+  of a chunk until 24 cycles after its last T row.
+* The odd key's KD_COL of a pair comes before the first odd C step of the
+  pair, and the next pair's even KD_COL after the pair's last C step.
 * SWAP_IN and SWAP_OUT address the set that ``cset`` does not name, and a
   set is never written by SWAP_IN while its swap-out is in progress.
 * No DRAIN from the first A row of a chunk until 24 cycles after its last

@@ -163,8 +163,17 @@ and value slot n mod 2, the top sends:
 Idle beats may stand anywhere in the sequence, since every row carries its
 own indices and every accumulator is updated at most once in 16 beats.
 The next chunk's first A row follows the last C step by at least 24
-cycles (the chunk carry). At a width of 16 the chunk takes 4,096 + 256 +
-256 + 2,176 + 128 + 25 = 6,937 cycles, within the bound of 8,000.
+cycles (the chunk carry).
+
+The dot-product array is DOT_WIDTH lanes wide (``gdr_pkg``), 16 or 8. At a
+width of 8 every compute beat (an A, T or Mq row, or a C step) occupies the
+array for two cycles: lanes 0 to 3 and 8 to 11 in the first, lanes 4 to 7
+and 12 to 15 in the second. The tree is the one of section 3.1, so both
+widths give the same bits. KD_COL, V_COL, GAMMA_C and swap-in beats take
+the cycles between compute beats. The chunk takes 4,096 + 256 + 256 +
+2,048 compute beats, 6,656 at one a cycle at a width of 16 and 13,312 at
+one every two cycles at a width of 8, plus the turnarounds and the carry.
+The bound is 128,000 / DOT_WIDTH cycles: 8,000 at 16 and 16,000 at 8.
 
 4.2 Slice memories
 ------------------
