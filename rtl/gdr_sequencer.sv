@@ -168,8 +168,6 @@ module gdr_sequencer
   logic        in_fill;
   logic        drain_fill;
   logic        out_fill;
-  logic        cset_fixed;
-  logic        cset_value;
   logic [2:0]  dop;
   logic [11:0] darg;
   logic        cset;
@@ -469,11 +467,9 @@ module gdr_sequencer
   // V columns and swap-in words take the beats the planner left free, and
   // DRAIN and SWAP_OUT ride in the side field of any beat.
   assign v_fill     = stage4.free & v_valid;
-  assign in_fill    = (stage4.dop == DOP_NONE) & ~v_fill & in_valid & ~(stage4.chunk & (stage4.set == in_set));
-  assign cset_fixed = stage4.chunk | in_fill;
-  assign cset_value = stage4.chunk ? stage4.set : ~in_set;
+  assign in_fill    = (stage4.dop == DOP_NONE) & ~v_fill & in_valid;
   assign drain_fill = drains_pending & stage4.drain_window & drain_room & (drain_gap == SIDE_GAP);
-  assign out_fill   = ~drain_fill & out_wanted & (out_gap == SIDE_GAP) & ~(cset_fixed & (cset_value == out_set));
+  assign out_fill   = ~drain_fill & out_wanted & (out_gap == SIDE_GAP);
   assign v_take     = v_fill;
   assign in_take    = in_fill;
   assign v_complete = v_fill & (v_column == 7'd127);
@@ -498,7 +494,8 @@ module gdr_sequencer
     endcase
   end
 
-  assign cset   = cset_fixed ? cset_value : (out_fill ? ~out_set : stage4.set);
+  // A swap never meets a chunk on its own set, nor a swap of the other set
+  assign cset   = stage4.chunk ? stage4.set : (in_fill ? ~in_set : ~out_set);
   assign sop    = drain_fill ? SOP_DRAIN : (out_fill ? SOP_SWAP_OUT : SOP_NONE);
   assign sslice = drain_fill ? drain_index[6:4] : {out_group, 2'b00};
 
@@ -571,37 +568,53 @@ module gdr_sequencer
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
-  logic [4:0] last_a_gap;
-  logic [4:0] last_mq_gap;
-  logic       launched_a;
-  logic       launched_mq;
-  logic       launched_drain;
-  logic       launched_swap_out;
-  logic [2:0] launch_drain_gap;
-  logic [2:0] launch_out_gap;
-  logic       gamma_seen;
+  logic [4:0]  since_a_row;
+  logic [4:0]  since_mq_row;
+  logic [4:0]  since_step [2];
+  logic [2:0]  since_drain;
+  logic [2:0]  since_swap_out;
+  logic [10:0] chunk_steps;
+  logic        gamma_fresh;
+  logic        launched_a;
+  logic        launched_mq;
+  logic        launched_step;
+  logic        launched_gamma;
+  logic        launched_swap_out;
 
   assign launched_a        = bcast_valid & (bcast_ctrl[2:0] == DOP_A_ROW);
   assign launched_mq       = bcast_valid & (bcast_ctrl[2:0] == DOP_MQ_ROW);
-  assign launched_drain    = drain_issue;
+  assign launched_step     = bcast_valid & bcast_ctrl[3];
+  assign launched_gamma    = bcast_valid & (bcast_ctrl[2:0] == DOP_GAMMA_C);
   assign launched_swap_out = out_cmd_take;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_a_gap       <= 5'd31;
-      last_mq_gap      <= 5'd31;
-      launch_drain_gap <= SIDE_GAP;
-      launch_out_gap   <= SIDE_GAP;
-      gamma_seen       <= 1'b0;
+      since_a_row    <= 5'd31;
+      since_mq_row   <= 5'd31;
+      since_step[0]  <= 5'd31;
+      since_step[1]  <= 5'd31;
+      since_drain    <= 3'd7;
+      since_swap_out <= 3'd7;
+      chunk_steps    <= 11'd0;
+      gamma_fresh    <= 1'b0;
     end else begin
-      last_a_gap       <= launched_a ? 5'd0 : ((last_a_gap == 5'd31) ? last_a_gap : last_a_gap + 5'd1);
-      last_mq_gap      <= launched_mq ? 5'd0 : ((last_mq_gap == 5'd31) ? last_mq_gap : last_mq_gap + 5'd1);
-      launch_drain_gap <= launched_drain ? 3'd1 : ((launch_drain_gap == SIDE_GAP) ? SIDE_GAP : launch_drain_gap + 3'd1);
-      launch_out_gap   <= launched_swap_out ? 3'd1 : ((launch_out_gap == SIDE_GAP) ? SIDE_GAP : launch_out_gap + 3'd1);
-      if (bcast_valid & (bcast_ctrl[2:0] == DOP_GAMMA_C)) begin
-        gamma_seen <= 1'b1;
-      end else if (bcast_valid & (bcast_ctrl[2:0] == DOP_A_ROW)) begin
-        gamma_seen <= 1'b0;
+      since_a_row    <= launched_a ? 5'd1 : since_a_row + 5'(since_a_row != 5'd31);
+      since_mq_row   <= launched_mq ? 5'd1 : since_mq_row + 5'(since_mq_row != 5'd31);
+      since_drain    <= drain_issue ? 3'd1 : since_drain + 3'(since_drain != 3'd7);
+      since_swap_out <= launched_swap_out ? 3'd1 : since_swap_out + 3'(since_swap_out != 3'd7);
+      for (int set = 0; set < 2; set++) begin
+        if (launched_step & (bcast_ctrl[4] == 1'(set))) begin
+          since_step[set] <= 5'd1;
+        end else if (since_step[set] != 5'd31) begin
+          since_step[set] <= since_step[set] + 5'd1;
+        end
+      end
+      if (launched_step) begin
+        chunk_steps <= chunk_steps + 11'd1;
+        gamma_fresh <= 1'b0;
+      end
+      if (launched_gamma) begin
+        gamma_fresh <= 1'b1;
       end
     end
   end
@@ -610,18 +623,22 @@ module gdr_sequencer
   v_col_no_step : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     bcast_valid && bcast_ctrl[2:0] == DOP_V_COL |-> !bcast_ctrl[3]);
   drain_outside_rows : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    launched_drain |-> last_a_gap >= 5'd24 && last_mq_gap >= 5'd24);
+    drain_issue |-> since_a_row > 5'd24 && since_mq_row > 5'd24);
   drain_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    launched_drain |-> launch_drain_gap == SIDE_GAP);
+    drain_issue |-> since_drain >= 3'd4);
   swap_out_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    launched_swap_out |-> launch_out_gap == SIDE_GAP);
+    launched_swap_out |-> since_swap_out >= 3'd4);
+  a_row_after_carry : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    launched_a |-> since_step[bcast_ctrl[4]] >= 5'd24);
+  swap_out_after_carry : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    launched_swap_out |-> since_step[~bcast_ctrl[4]] >= 5'd24);
+  gamma_between_chunks : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    launched_gamma |-> chunk_steps == 11'd0);
   gamma_before_steps : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    bcast_valid && bcast_ctrl[3] |-> !gamma_seen);
+    launched_step && chunk_steps == 11'd0 |-> gamma_fresh);
   swap_in_other_set : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     in_fill |-> cset == ~in_set);
   swap_out_other_set : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     out_fill |-> cset == ~out_set);
-  first_row_after_carry : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    state == PLAN_CARRY && carry_done && !drains_pending |=> plan.dop == DOP_A_ROW);
 
 endmodule
