@@ -16,7 +16,7 @@ SLICE_PNR_ENV = env FLOW_COMMON=flow/common FLOW_LIBS="$(LIBS_SLOW)" FLOW_LEFS="
                 REPORTS=$(SB)/reports
 SLICE_SETTINGS := flow/slice/config.mk flow/common/open.tcl
 
-.PHONY: slice-outline slice-synth slice-floorplan slice-pdn slice-scan slice-gpl slice-place slice-equiv slice-check slice-cts slice-route slice-views slice-final slice-signoff
+.PHONY: slice-outline slice-synth slice-floorplan slice-pdn slice-scan slice-gpl slice-place slice-equiv slice-check slice-cts slice-route slice-views slice-final slice-signoff slice-picture
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -181,3 +181,14 @@ slice-final: slice-route
 # -----------------------------------------------------------------------------
 slice-signoff: slice-final slice-views
 	signoff run signoff/gdr_slice.toml
+
+# -----------------------------------------------------------------------------
+# Pictures of the placed and the routed slice
+# -----------------------------------------------------------------------------
+slice-picture: slice-final
+	@for stage in 6_place final; do \
+	  env QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(ALL_LEFS)" PICTURE_DEF=$(SB)/$$stage.def \
+	    PICTURE_PNG=$(SB)/reports/$$stage.png openroad -exit -no_init -no_splash flow/slice/picture.tcl \
+	    > $(SLICE_LOGS)/picture_$$stage.log 2>&1 || exit 1; \
+	  echo "slice-picture: $(SB)/reports/$$stage.png"; \
+	done
