@@ -23,6 +23,11 @@ model = ["models/fakeram_256x64.sv"]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]           # the kit ships an empty stub
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice takes its reset synchronously from the broadcast and has no synchronizer for test_mode to bypass; the port keeps the boundary of the interface"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
