@@ -29,6 +29,8 @@ module gdr_chunk_driver (
   // Knobs and results
   // --------------------------------------------------------------------------
   int           gap_percent;
+  int           hold_beat;
+  int           hold_cycles;
   int           errors;
   int           headers_accepted;
   int           chunks_sent;
@@ -38,6 +40,8 @@ module gdr_chunk_driver (
   int           position;
   int           beat;
   bit           offering;
+  int           held_position;
+  int           hold_left;
   bit           waiting;
   logic [255:0] held_data;
   logic         valid_port;
@@ -57,6 +61,10 @@ module gdr_chunk_driver (
     stream_length = 0;
     chunk_count = 0;
     gap_percent = 0;
+    hold_beat = -1;
+    hold_cycles = 0;
+    held_position = -1;
+    hold_left = 0;
     headers_accepted = 0;
     chunks_sent = 0;
     last_activity = 0;
@@ -112,12 +120,31 @@ module gdr_chunk_driver (
     offering = stream_length > 0;
     chunks_sent = 0;
     headers_accepted = 0;
+    held_position = -1;
+    hold_left = 0;
     valid_port = offering;
     data_port = offering ? beats[stream[0] * CHUNK_BEATS] : '0;
   endfunction
 
   function automatic bit finished();
     return position >= stream_length;
+  endfunction
+
+  // Every chunk after the first can be held once before one beat, so the
+  // engine must wait for the rest of it.
+  function automatic bit may_offer();
+    if (position >= stream_length) begin
+      return 0;
+    end
+    if (position > 0 && beat == hold_beat && held_position != position) begin
+      held_position = position;
+      hold_left = hold_cycles;
+    end
+    if (hold_left > 0) begin
+      hold_left--;
+      return 0;
+    end
+    return !((next_random() % 100) < gap_percent);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -144,10 +171,10 @@ module gdr_chunk_driver (
             position++;
             chunks_sent++;
           end
-          offering = position < stream_length && !((next_random() % 100) < gap_percent);
+          offering = may_offer();
         end
       end else begin
-        offering = position < stream_length && !((next_random() % 100) < gap_percent);
+        offering = may_offer();
       end
       valid_port <= offering;
       data_port <= offering ? beats[stream[position] * CHUNK_BEATS + beat] : '0;

@@ -6,11 +6,12 @@ module gdr_engine_tb;
   // --------------------------------------------------------------------------
   // Sizes and register map
   // --------------------------------------------------------------------------
-  localparam int MAX_CHUNKS  = 128;
-  localparam int MAX_STREAM  = 256;
-  localparam int MAX_HEADS   = 32;
-  localparam int CHUNK_BEATS = 421;
-  localparam int OUT_WORDS   = 128;
+  localparam int MAX_CHUNKS   = 128;
+  localparam int MAX_STREAM   = 256;
+  localparam int MAX_HEADS    = 32;
+  localparam int CHUNK_BEATS  = 421;
+  localparam int V_FIRST_BEAT = 293;
+  localparam int OUT_WORDS    = 128;
 
   localparam logic [11:0] REG_ID        = 12'h000;
   localparam logic [11:0] REG_CONTROL   = 12'h004;
@@ -29,6 +30,7 @@ module gdr_engine_tb;
 
   localparam int RESET_CYCLES  = 24;
   localparam int STALL_LIMIT   = 30000;
+  localparam int CHUNK_LIMIT   = 256000;
   localparam int FAST_DELAY    = 4;
   localparam int SLOW_DELAY    = 48;
   localparam int SLOW_GAP      = 3;
@@ -587,7 +589,7 @@ module gdr_engine_tb;
     load_case(case_name);
     partner_fast();
     publish_stream();
-    cycle_limit = 12000 * (chunk_total + 4);
+    cycle_limit = (chunk_total + 4) * CHUNK_LIMIT / gdr_pkg::DOT_WIDTH;
 
     repeat (RESET_CYCLES) @(posedge clk);
     @(posedge pclk);
@@ -652,6 +654,8 @@ module gdr_engine_tb;
     int waited;
     u_checker.ready_percent = 50;
     u_driver.gap_percent = 20;
+    u_driver.hold_beat = V_FIRST_BEAT;
+    u_driver.hold_cycles = 4000;
     partner_slow(SLOW_GAP);
     u_partner.send_gap_percent = 30;
 
@@ -890,6 +894,8 @@ module gdr_engine_tb;
     if (!error) fail("read of 024 ended without pslverr");
     u_apb.access(0, 12'hFFC, '0, value, error, aborted);
     if (!error) fail("read of FFC ended without pslverr");
+    u_apb.access(0, 12'h006, '0, value, error, aborted);
+    if (!error) fail("read of 006 ended without pslverr");
     u_apb.access(1, 12'h800, 32'h1, value, error, aborted);
     if (!error) fail("write of 800 ended without pslverr");
     u_apb.access(1, REG_ID, 32'h0, value, error, aborted);
