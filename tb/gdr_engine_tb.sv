@@ -29,12 +29,10 @@ module gdr_engine_tb;
   localparam real DRIVE_DELAY   = 0.1;
 
   localparam int RESET_CYCLES  = 24;
-  localparam int STALL_LIMIT   = 30000;
-  localparam int CHUNK_LIMIT   = 256000;
   localparam int FAST_DELAY    = 4;
   localparam int SLOW_DELAY    = 48;
   localparam int SLOW_GAP      = 3;
-  localparam int SLOWER_GAP    = 6;
+  localparam int STATE_TOTAL   = 2049;
 
   // --------------------------------------------------------------------------
   // Ports of the engine
@@ -533,10 +531,13 @@ module gdr_engine_tb;
   // --------------------------------------------------------------------------
   // Watchdog
   // --------------------------------------------------------------------------
+  // Waits are set in chunk bounds, 128,000 cycles over the dot width.
+  int chunk_bound;
   int cycle_limit;
 
   initial begin
     int last;
+    chunk_bound = 128000 / gdr_pkg::DOT_WIDTH;
     cycle_limit = 0;
     forever begin
       @(posedge clk);
@@ -547,7 +548,7 @@ module gdr_engine_tb;
       if (u_partner.last_activity > last) begin
         last = u_partner.last_activity;
       end
-      if (cycle_limit > 0 && (cycle > cycle_limit || cycle - last > STALL_LIMIT)) begin
+      if (cycle_limit > 0 && (cycle > cycle_limit || cycle - last > 4 * chunk_bound)) begin
         fail($sformatf("watchdog: %0d of %0d chunks out, last activity at cycle %0d",
                        u_checker.position, stream_length, last));
         finish_run();
@@ -589,7 +590,7 @@ module gdr_engine_tb;
     load_case(case_name);
     partner_fast();
     publish_stream();
-    cycle_limit = (chunk_total + 4) * CHUNK_LIMIT / gdr_pkg::DOT_WIDTH;
+    cycle_limit = (chunk_total + 4) * 2 * chunk_bound;
 
     repeat (RESET_CYCLES) @(posedge clk);
     @(posedge pclk);
@@ -666,11 +667,11 @@ module gdr_engine_tb;
 
     // Credits run out in both directions during the next swap
     waited = 0;
-    while (!u_partner.rx_in_state && !u_partner.tx_active && waited < 20000) begin
+    while (!u_partner.rx_in_state && !u_partner.tx_active && waited < 3 * chunk_bound) begin
       @(posedge clk);
       waited++;
     end
-    if (waited >= 20000) begin
+    if (waited >= 3 * chunk_bound) begin
       fail("no swap to stall");
     end
     start = cycle;
@@ -692,9 +693,8 @@ module gdr_engine_tb;
   // One-chunk heads
   // --------------------------------------------------------------------------
   // Credits slow down from a one-chunk head until the zero-state chunk after
-  // it completes. A head's 2,049 words then take over 12,000 cycles to commit,
-  // longer than a chunk, so the zero-state chunk must wait for the set it
-  // takes.
+  // it completes. A head's 2,049 words then take one and a half chunk bounds
+  // to commit, so the zero-state chunk must wait for the set it takes.
   task automatic run_onechunk();
     bit slow;
     bit windows;
@@ -712,7 +712,7 @@ module gdr_engine_tb;
         end
       end
       if (slow) begin
-        partner_slow(SLOWER_GAP);
+        partner_slow(3 * chunk_bound / 2 / STATE_TOTAL + 1);
         windows = 1;
       end else begin
         partner_fast();
@@ -744,11 +744,11 @@ module gdr_engine_tb;
     int waited;
 
     waited = 0;
-    while (!(u_partner.rx_in_state && u_partner.rx_count >= 700) && waited < 60000) begin
+    while (!(u_partner.rx_in_state && u_partner.rx_count >= 700) && waited < 8 * chunk_bound) begin
       @(posedge clk);
       waited++;
     end
-    if (waited >= 60000) begin
+    if (waited >= 8 * chunk_bound) begin
       fail("no swap-out to interrupt");
     end
     $display("core reset during a swap-out, word %0d of head %h", u_partner.rx_count,
@@ -756,11 +756,11 @@ module gdr_engine_tb;
     core_reset_pulse(RESET_CYCLES);
 
     waited = 0;
-    while (!(u_partner.tx_active && u_partner.tx_index >= 700) && waited < 60000) begin
+    while (!(u_partner.tx_active && u_partner.tx_index >= 700) && waited < 8 * chunk_bound) begin
       @(posedge clk);
       waited++;
     end
-    if (waited >= 60000) begin
+    if (waited >= 8 * chunk_bound) begin
       fail("no swap-in to interrupt");
     end
     $display("core reset during a swap-in, word %0d of head %h", u_partner.tx_index,
@@ -823,7 +823,7 @@ module gdr_engine_tb;
 
     // Core runs on
     waited = 0;
-    while (u_checker.completions == done_before && !u_checker.finished() && waited < 20000) begin
+    while (u_checker.completions == done_before && !u_checker.finished() && waited < 3 * chunk_bound) begin
       @(posedge clk);
       waited++;
     end
@@ -914,7 +914,7 @@ module gdr_engine_tb;
     held_headers = u_driver.headers_accepted;
     expect_register(REG_CONTROL, 32'h0);
     waited = 0;
-    while (u_checker.completions < held_headers && waited < 40000) begin
+    while (u_checker.completions < held_headers && waited < 5 * chunk_bound) begin
       @(posedge clk);
       waited++;
     end
