@@ -797,7 +797,7 @@ module gdr_engine_tb;
       end
     join
     if (!aborted) begin
-      fail("the write of CONTROL ended lower the APB reset");
+      fail("the write of CONTROL ended before the APB reset");
     end
     repeat (5) @(posedge pclk);
     fork
@@ -812,7 +812,7 @@ module gdr_engine_tb;
       fail($sformatf("read of CONTROL right after the APB reset: value %h, error %0d", value, error));
     end
     if (value === 32'h0) begin
-      $display("the aborted write of CONTROL reached the core lower the APB reset");
+      $display("the aborted write of CONTROL reached the core before the APB reset");
       write_register(REG_CONTROL, 32'h1);
     end else begin
       $display("the aborted write of CONTROL had no effect");
@@ -891,13 +891,21 @@ module gdr_engine_tb;
     read_register(REG_TAG0, value);
     read_register(REG_TAG1, value);
     u_apb.access(0, 12'h024, '0, value, error, aborted);
-    if (!error) fail("read of 024 ended without pslverr");
+    if (!error) begin
+      fail("read of 024 ended without pslverr");
+    end
     u_apb.access(0, 12'hFFC, '0, value, error, aborted);
-    if (!error) fail("read of FFC ended without pslverr");
+    if (!error) begin
+      fail("read of FFC ended without pslverr");
+    end
     u_apb.access(0, 12'h006, '0, value, error, aborted);
-    if (!error) fail("read of 006 ended without pslverr");
+    if (!error) begin
+      fail("read of 006 ended without pslverr");
+    end
     u_apb.access(1, 12'h800, 32'h1, value, error, aborted);
-    if (!error) fail("write of 800 ended without pslverr");
+    if (!error) begin
+      fail("write of 800 ended without pslverr");
+    end
     u_apb.access(1, REG_ID, 32'h0, value, error, aborted);
     expect_register(REG_ID, ID_VALUE);
     u_apb.access(1, REG_CHUNKS, 32'hFFFF, value, error, aborted);
