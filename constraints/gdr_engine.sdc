@@ -87,10 +87,13 @@ set_output_delay {*}$core_edge -max 222 $scan_outputs
 set_output_delay {*}$core_edge -min 0   $scan_outputs
 
 if {[info exists ::flow_scan_free]} {
-    # Free in the flow, scan_en would meet the pclk registers as a false
-    # crossing of its clk delay. It is a static test input, so that path is
-    # cut in the flow alone.
-    set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
+    # Free in the flow, scan_en is there for hold repair alone. It is static
+    # in this mode and its setup is timed in shift mode, so its late paths
+    # are cut in the flow.
+    set_false_path -setup -from [get_ports scan_en]
+    # Its clk-timed delay would also meet the pclk registers as a false
+    # crossing, which is cut in the flow as well.
+    set_false_path -hold -from [get_ports scan_en] -to [get_clocks pclk]
 }
 
 # -----------------------------------------------------------------------------
@@ -122,6 +125,12 @@ set_input_delay -clock pclk 0 [get_ports presetn]
 # the pin-to-clear path is bounded to one core period and takes no hold check.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# With test_mode held low the synchronizer bypass is off, so a reset pin
+# reaches no output port. Synthesis folds the bypass mux into the gates that
+# use the reset, and the timer then keeps an arc that case analysis cannot
+# cut, so these paths are cut here.
+set_false_path -from [get_ports {rst_n presetn}] -to [all_outputs]
 
 # -----------------------------------------------------------------------------
 # Crossings between clk and pclk

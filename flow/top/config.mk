@@ -23,7 +23,8 @@ TOP_NORTH_MARGIN   := 5.4
 # Placement
 # -----------------------------------------------------------------------------
 TOP_PLACE_DENSITY  := 0.55
+TOP_MAX_FANOUT     := 20
 TOP_MIN_LAYER      := M2
 TOP_MAX_LAYER      := M7
 
-export TOP_PLACE_DENSITY
+export TOP_PLACE_DENSITY TOP_MAX_FANOUT

@@ -26,7 +26,7 @@ CHANNEL_LIMIT = 12.0
 MACRO_GAP = 2.16            # macro row to the top edge of pair 0
 MACRO_HALO = 2.0
 SLICE_HALO = 1.08
-TRUNK_HEIGHT = 40.0
+TRUNK_HEIGHT = 56.0
 STATION_INSET = 30.0        # pair station boxes keep clear of the trunk box
 
 # -----------------------------------------------------------------------------
@@ -50,12 +50,18 @@ MACRO_ROW = [
     ("gram1", "fakeram7_64x256", r"^u_gram_sram1[./]", "R0"),
 ]
 
-# Station groups: region name and instance pattern
-STATIONS = {
+# Spine groups and the registers they hold. The pair stations stand beside
+# their pair. The trunk stations, the swap-in buffer between the swap port
+# and the sequencer, and the core reset synchronizer, whose output reaches
+# both ends of the die in one cycle, stand at the middle of the spine. The
+# output unit and every register on a port of the south edge sit at the
+# south end, next to their pins.
+GROUPS = {
     "pair": r"^g_pair\\?\[{pair}\\?\]\.u_pair_(station|return)[./]",
-    "trunk": r"^u_trunk_(station|return)[./]",
-    "south": r"^u_south_station[./]",
+    "trunk": r"^(u_trunk_(station|return)[./]|u_swap_engine\.buffer|u_core_reset[./])",
+    "south": r"^u_egress[./]",
 }
+SOUTH_REACH = 25.0          # south group up the spine beside pair 3
 
 
 def snap_up(value, step):
@@ -87,6 +93,7 @@ def main():
     parser.add_argument("--south-height", type=float, required=True)
     parser.add_argument("--north-margin", type=float, required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--regions", required=True)
     parser.add_argument("--summary")
     args = parser.parse_args()
 
@@ -152,14 +159,15 @@ def main():
     inner_east = spine_east - SLICE_HALO
     regions = []
     for pair in range(4):
-        regions.append((f"pair_station{pair}", STATIONS["pair"].format(pair=pair),
-                        inner_west, pair_y[pair] + STATION_INSET,
-                        inner_east, pair_y[pair] + slice_height - STATION_INSET))
+        regions.append((f"pair_station{pair}", GROUPS["pair"].format(pair=pair), [
+            (inner_west, pair_y[pair] + STATION_INSET,
+             inner_east, pair_y[pair] + slice_height - STATION_INSET)]))
     middle = (pair_y[1] + pair_y[2] + slice_height) / 2
-    regions.append(("trunk_station", STATIONS["trunk"],
-                    inner_west, middle - TRUNK_HEIGHT / 2, inner_east, middle + TRUNK_HEIGHT / 2))
-    regions.append(("south_station", STATIONS["south"],
-                    inner_west, 0.0, inner_east, pair_y[3] + STATION_INSET - 5.0))
+    regions.append(("trunk", GROUPS["trunk"], [
+        (inner_west, middle - TRUNK_HEIGHT / 2, inner_east, middle + TRUNK_HEIGHT / 2)]))
+    regions.append(("south", GROUPS["south"], [
+        (0.0, 0.0, die_width, pair_y[3] - SLICE_HALO),
+        (inner_west, pair_y[3] - SLICE_HALO, inner_east, pair_y[3] + SOUTH_REACH)]))
 
     # ------------------------------------------------------------------------
     # Tcl
@@ -240,28 +248,134 @@ def main():
     emit("  }")
     emit("}")
     emit("")
-    emit("# Station regions")
-    emit("proc make_region {block name pattern box} {")
+    with open(args.output, "w") as handle:
+        handle.write("\n".join(out))
+
+    # Regions are made after the scan swap, which rebuilds every flop and
+    # would drop it from its group.
+    out = []
+    emit = out.append
+    emit("# Written by flow/top/floorplan.py; edit that script, not this file.")
+    emit("")
+    emit("set block [ord::get_db_block]")
+    emit("")
+    emit("# Spine groups")
+    emit("# Registers on the ports of the south edge, also behind inverters and")
+    emit("# buffers")
+    emit("proc edge_registers {block} {")
+    emit("  set found {}")
+    emit("  set nets {}")
+    emit("  foreach port [$block getBTerms] {")
+    emit("    set net [$port getNet]")
+    emit("    if {$net ne \"NULL\" && ![$net isSpecial] && [[$port getBBox] yMin] == 0} {")
+    emit("      lappend nets $net")
+    emit("    }")
+    emit("  }")
+    emit("  for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {")
+    emit("    set next {}")
+    emit("    foreach net $nets {")
+    emit("      foreach iterm [$net getITerms] {")
+    emit("        set inst [$iterm getInst]")
+    emit("        set master [$inst getMaster]")
+    emit("        if {[$master isSequential]} {")
+    emit("          lappend found $inst")
+    emit("        } elseif {[regexp {^(INV|BUF)} [$master getName]]} {")
+    emit("          foreach other [$inst getITerms] {")
+    emit("            if {[$other getSigType] eq \"SIGNAL\" && [$other getNet] ne \"NULL\" && [$other getNet] ne $net} {")
+    emit("              lappend next [$other getNet]")
+    emit("            }")
+    emit("          }")
+    emit("        }")
+    emit("      }")
+    emit("    }")
+    emit("    set nets $next")
+    emit("  }")
+    emit("  return [lsort -unique $found]")
+    emit("}")
+    emit("")
+    emit("# Each register of a group brings the gate that alone reads its output and")
+    emit("# the gates, up to three deep, whose outputs feed the group alone, so that")
+    emit("# output inverters, load muxes and merge gates stay beside their registers.")
+    emit("proc make_region {block name pattern boxes {extra {}}} {")
     emit("  set region [odb::dbRegion_create $block $name]")
-    emit("  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * 1000)}}]")
+    emit("  foreach box $boxes {")
+    emit("    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * 1000)}}]")
+    emit("  }")
     emit("  set group [odb::dbGroup_create $region $name]")
-    emit("  set count 0")
+    emit("  set members {}")
     emit("  foreach inst [$block getInsts] {")
-    emit("    if {[regexp -- $pattern [$inst getName]]} {")
+    emit("    if {[regexp -- $pattern [$inst getName]] || $inst in $extra} {")
+    emit("      lappend members $inst")
+    emit("    }")
+    emit("  }")
+    emit("  if {![llength $members]} {")
+    emit("    error \"floorplan: no cell matches $pattern for region $name\"")
+    emit("  }")
+    emit("  foreach inst $members {")
+    emit("    foreach output [$inst getITerms] {")
+    emit("      if {![$output isOutputSignal] || [$output getNet] eq \"NULL\"} {")
+    emit("        continue")
+    emit("      }")
+    emit("      set sinks [lsearch -all -inline -not [[$output getNet] getITerms] $output]")
+    emit("      if {[llength $sinks] == 1} {")
+    emit("        set gate [[lindex $sinks 0] getInst]")
+    emit("        set master [$gate getMaster]")
+    emit("        if {![$master isSequential] && ![$master isBlock] && [$gate getGroup] eq \"NULL\"} {")
+    emit("          lappend members $gate")
+    emit("        }")
+    emit("      }")
+    emit("    }")
+    emit("  }")
+    emit("  foreach inst $members {")
+    emit("    set member($inst) 1")
+    emit("  }")
+    emit("  set fanin $members")
+    emit("  for {set depth 0} {$depth < 3} {incr depth} {")
+    emit("    set next {}")
+    emit("    foreach inst $fanin {")
+    emit("      foreach input [$inst getITerms] {")
+    emit("        if {![$input isInputSignal] || [$input getNet] eq \"NULL\"} {")
+    emit("          continue")
+    emit("        }")
+    emit("        set net [$input getNet]")
+    emit("        set driver \"\"")
+    emit("        set owned 1")
+    emit("        foreach iterm [$net getITerms] {")
+    emit("          if {[$iterm isOutputSignal]} {")
+    emit("            set driver [$iterm getInst]")
+    emit("          } elseif {![info exists member([$iterm getInst])]} {")
+    emit("            set owned 0")
+    emit("          }")
+    emit("        }")
+    emit("        if {$driver eq \"\" || !$owned || [llength [$net getBTerms]] || [info exists member($driver)]} {")
+    emit("          continue")
+    emit("        }")
+    emit("        set master [$driver getMaster]")
+    emit("        if {![$master isSequential] && ![$master isBlock] && [$driver getGroup] eq \"NULL\"} {")
+    emit("          lappend members $driver")
+    emit("          set member($driver) 1")
+    emit("          lappend next $driver")
+    emit("        }")
+    emit("      }")
+    emit("    }")
+    emit("    set fanin $next")
+    emit("  }")
+    emit("  set count 0")
+    emit("  foreach inst [lsort -unique $members] {")
+    emit("    if {[$inst getGroup] eq \"NULL\"} {")
     emit("      $group addInst $inst")
     emit("      incr count")
     emit("    }")
     emit("  }")
-    emit("  if {!$count} {")
-    emit("    error \"floorplan: no cell matches $pattern for region $name\"")
-    emit("  }")
     emit("  puts \"floorplan: region $name holds $count cells\"")
     emit("}")
-    for name, pattern, x0, y0, x1, y1 in regions:
-        emit(f"make_region $block {name} {{{pattern}}} {{{x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}}}")
+    for name, pattern, boxes in regions:
+        text = " ".join("{" + " ".join(f"{value:.3f}" for value in box) + "}" for box in boxes)
+        extra = " [edge_registers $block]" if name == "south" else ""
+        emit(f"make_region $block {name} {{{pattern}}} {{{text}}}{extra}")
     emit("")
 
-    with open(args.output, "w") as handle:
+    with open(args.regions, "w") as handle:
         handle.write("\n".join(out))
 
     # ------------------------------------------------------------------------
@@ -277,8 +391,9 @@ def main():
     ]
     for name, (master, _, mx, orient) in sites.items():
         lines.append(f"{name:14s} {mx:8.3f} {macro_y:8.3f} {orient} {master}")
-    for name, _, x0, y0, x1, y1 in regions:
-        lines.append(f"{name:14s} {x0:8.3f} {y0:8.3f} {x1:8.3f} {y1:8.3f}")
+    for name, _, boxes in regions:
+        for x0, y0, x1, y1 in boxes:
+            lines.append(f"{name:14s} {x0:8.3f} {y0:8.3f} {x1:8.3f} {y1:8.3f}")
     if args.summary:
         with open(args.summary, "w") as handle:
             handle.write("\n".join(lines) + "\n")

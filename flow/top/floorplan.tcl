@@ -5,7 +5,7 @@
 source $::env(FLOW_COMMON)/open.tcl
 source $::env(FLOW_COMMON)/save.tcl
 
-# Die, slices, SRAMs, rows and station regions, as floorplan.py planned them
+# Die, slices, SRAMs and rows, as floorplan.py planned them
 source $::env(SITES_TCL)
 
 # Ports on the north and south edges, as pins.py planned them

@@ -5,7 +5,14 @@
 source $::env(FLOW_COMMON)/open.tcl
 source $::env(FLOW_COMMON)/save.tcl
 
+# Repairs keep to the cells that synthesis may use: the weak xp sizes and
+# the delay cells stay out until hold repair.
+set_dont_use $::env(STAGE_DONT_USE)
+
 set density $::env(TOP_PLACE_DENSITY)
+
+# Spine groups, as floorplan.py planned them
+source $::env(REGIONS_TCL)
 
 # -----------------------------------------------------------------------------
 # First pass, for the chain order
@@ -18,7 +25,10 @@ source [file dirname [info script]]/scan_stitch.tcl
 # -----------------------------------------------------------------------------
 # Timing-driven pass on the stitched netlist
 # -----------------------------------------------------------------------------
-global_placement -density $density -timing_driven -routability_driven
+# The netlist is left alone here: buffers that placement adds join the group
+# of their driver and would pull long wires back into its fence. Repair
+# follows in the next stage, outside the groups.
+global_placement -density $density -timing_driven -routability_driven -keep_resize_below_overflow 0
 
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS)/5_gpl_timing.rpt

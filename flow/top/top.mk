@@ -15,7 +15,7 @@ TOP_LIBS    = $(LIBS_SLOW) $(wildcard $(TOP_SLICE_LIB))
 TOP_LEFS    = $(ALL_LEFS) $(TOP_SLICE_LEF)
 TOP_PNR_ENV = env FLOW_COMMON=flow/common FLOW_LIBS="$(TOP_LIBS)" FLOW_LEFS="$(TOP_LEFS)" \
               STAGE_TOP=$(TOP_NAME) STAGE_SDC="$(TOP_SDC)" STAGE_LAYERS=$(TOP_MIN_LAYER)-$(TOP_MAX_LAYER) \
-              REPORTS=$(TB)/reports
+              STAGE_DONT_USE="$(SYNTH_DONT_USE)" REPORTS=$(TB)/reports
 TOP_SETTINGS := flow/top/config.mk flow/common/open.tcl
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-gpl top-place top-picture
@@ -40,11 +40,11 @@ top-synth:
 top-floorplan: top-synth
 	@$(STAGE) --name top-plan --stamp $(TB)/2_1_plan.stamp --log $(TOP_LOGS)/2_1_plan.log \
 	  --inputs $(TOP_SLICE_LEF) $(SRAM_LEFS) $(TB)/synth/$(TOP_NAME).v flow/top/floorplan.py flow/top/pins.py flow/top/config.mk \
-	  --outputs $(TB)/2_1_sites.tcl $(TB)/2_1_pins.tcl \
+	  --outputs $(TB)/2_1_sites.tcl $(TB)/2_1_regions.tcl $(TB)/2_1_pins.tcl \
 	  -- bash -c '$(PYTHON) flow/top/floorplan.py --slice-lef $(TOP_SLICE_LEF) \
 	       $(foreach lef,$(SRAM_LEFS),--macro-lef $(lef)) --spine-width $(TOP_SPINE_WIDTH) \
 	       --channel $(TOP_CHANNEL) --south-height $(TOP_SOUTH_HEIGHT) --north-margin $(TOP_NORTH_MARGIN) \
-	       --output $(TB)/2_1_sites.tcl --summary $(TB)/reports/floorplan.txt && \
+	       --output $(TB)/2_1_sites.tcl --regions $(TB)/2_1_regions.tcl --summary $(TB)/reports/floorplan.txt && \
 	     $(PYTHON) flow/top/pins.py --netlist $(TB)/synth/$(TOP_NAME).v --sites $(TB)/2_1_sites.tcl \
 	       --output $(TB)/2_1_pins.tcl'
 	@cat $(TB)/reports/floorplan.txt
@@ -78,10 +78,11 @@ top-scan: top-pdn
 # -----------------------------------------------------------------------------
 top-gpl: top-scan
 	@$(STAGE) --name top-gpl --stamp $(TB)/5_gpl.stamp --log $(TOP_LOGS)/5_gpl.log \
-	  --inputs $(TB)/4_scan.odb flow/top/gpl.tcl flow/top/scan_stitch.tcl flow/common/checks.tcl \
-	           $(TOP_SDC) $(TOP_SETTINGS) \
+	  --inputs $(TB)/4_scan.odb $(TB)/2_1_regions.tcl flow/top/gpl.tcl flow/top/scan_stitch.tcl \
+	           flow/common/checks.tcl $(TOP_SDC) $(TOP_SETTINGS) \
 	  --outputs $(TB)/5_gpl.odb $(TB)/5_gpl.def $(TB)/5_gpl.v \
-	  -- $(TOP_PNR_ENV) STAGE_DB=$(TB)/4_scan.odb STAGE_OUT=$(TB)/5_gpl $(PNR) flow/top/gpl.tcl
+	  -- $(TOP_PNR_ENV) STAGE_DB=$(TB)/4_scan.odb REGIONS_TCL=$(TB)/2_1_regions.tcl STAGE_OUT=$(TB)/5_gpl \
+	     $(PNR) flow/top/gpl.tcl
 
 # -----------------------------------------------------------------------------
 # Repair and detailed placement
