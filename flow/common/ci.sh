@@ -48,6 +48,7 @@ step "slice flow to global placement" make slice-gpl
 step "slice equivalence" make slice-equiv
 step "slice floorplan and scan targets" make slice-check
 step "slice early sign-off" signoff_run signoff/gdr_slice.toml --early build/slice/5_gpl.def
+step "slice views for the top" make slice-views SLICE_VIEW_STAGE=7_cts
 step "engine early sign-off" top_early
 
 for name in "${failures[@]}"; do
