@@ -127,10 +127,13 @@ set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # With test_mode held low the synchronizer bypass is off, so a reset pin
-# reaches no output port. Synthesis folds the bypass mux into the gates that
-# use the reset, and the timer then keeps an arc that case analysis cannot
-# cut, so these paths are cut here.
+# reaches no output port and no register data pin but through the first
+# synchronizer stage, whose release is timed at its clear pin above.
+# Synthesis folds the bypass mux into the gates that use the reset, and the
+# timer then keeps arcs that case analysis cannot cut, so these paths are
+# cut here.
 set_false_path -from [get_ports {rst_n presetn}] -to [all_outputs]
+set_false_path -from [get_ports {rst_n presetn}] -to [all_registers -data_pins]
 
 # -----------------------------------------------------------------------------
 # Crossings between clk and pclk

@@ -15,7 +15,9 @@ TOP_SLICE_LIB      ?= build/slice/gdr_slice_slow.lib
 # Floorplan
 # -----------------------------------------------------------------------------
 TOP_SPINE_WIDTH    := 64.0
-TOP_CHANNEL        := 4.8
+# Least channel between slices. The pair step is rounded up to 8.64 um, so
+# the channel stays between this and 11.34 um.
+TOP_CHANNEL        := 2.7
 TOP_SOUTH_HEIGHT   := 21.6
 TOP_NORTH_MARGIN   := 5.4
 

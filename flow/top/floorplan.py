@@ -54,8 +54,8 @@ MACRO_ROW = [
 # their pair. The trunk stations, the swap-in buffer between the swap port
 # and the sequencer, and the core reset synchronizer, whose output reaches
 # both ends of the die in one cycle, stand at the middle of the spine. The
-# output unit and every register on a port of the south edge sit at the
-# south end, next to their pins.
+# output unit and every cell on a port of the south edge sit at the south
+# end, next to their pins.
 GROUPS = {
     "pair": r"^g_pair\\?\[{pair}\\?\]\.u_pair_(station|return)[./]",
     "trunk": r"^(u_trunk_(station|return)[./]|u_swap_engine\.buffer|u_core_reset[./])",
@@ -260,9 +260,8 @@ def main():
     emit("set block [ord::get_db_block]")
     emit("")
     emit("# Spine groups")
-    emit("# Registers on the ports of the south edge, also behind inverters and")
-    emit("# buffers")
-    emit("proc edge_registers {block} {")
+    emit("# Cells on the ports of the south edge, also behind inverters and buffers")
+    emit("proc edge_cells {block} {")
     emit("  set found {}")
     emit("  set nets {}")
     emit("  foreach port [$block getBTerms] {")
@@ -277,9 +276,11 @@ def main():
     emit("      foreach iterm [$net getITerms] {")
     emit("        set inst [$iterm getInst]")
     emit("        set master [$inst getMaster]")
-    emit("        if {[$master isSequential]} {")
-    emit("          lappend found $inst")
-    emit("        } elseif {[regexp {^(INV|BUF)} [$master getName]]} {")
+    emit("        if {[$master isBlock]} {")
+    emit("          continue")
+    emit("        }")
+    emit("        lappend found $inst")
+    emit("        if {[regexp {^(INV|BUF)} [$master getName]]} {")
     emit("          foreach other [$inst getITerms] {")
     emit("            if {[$other getSigType] eq \"SIGNAL\" && [$other getNet] ne \"NULL\" && [$other getNet] ne $net} {")
     emit("              lappend next [$other getNet]")
@@ -293,9 +294,6 @@ def main():
     emit("  return [lsort -unique $found]")
     emit("}")
     emit("")
-    emit("# Each register of a group brings the gate that alone reads its output and")
-    emit("# the gates, up to three deep, whose outputs feed the group alone, so that")
-    emit("# output inverters, load muxes and merge gates stay beside their registers.")
     emit("proc make_region {block name pattern boxes {extra {}}} {")
     emit("  set region [odb::dbRegion_create $block $name]")
     emit("  foreach box $boxes {")
@@ -371,7 +369,7 @@ def main():
     emit("}")
     for name, pattern, boxes in regions:
         text = " ".join("{" + " ".join(f"{value:.3f}" for value in box) + "}" for box in boxes)
-        extra = " [edge_registers $block]" if name == "south" else ""
+        extra = " [edge_cells $block]" if name == "south" else ""
         emit(f"make_region $block {name} {{{pattern}}} {{{text}}}{extra}")
     emit("")
 
