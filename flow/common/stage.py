@@ -11,24 +11,15 @@ import sys
 import time
 
 
-def digest(command, inputs, variables):
+def digest(command, inputs):
     # Content, never dates, decides whether a stage runs again.
     hasher = hashlib.sha256()
     hasher.update(" ".join(command).encode())
-    for name in sorted(variables):
-        hasher.update(f"\0{name}={os.environ.get(name, '')}".encode())
     for path in inputs:
         hasher.update(f"\0{path}\0".encode())
-        if os.path.isdir(path):
-            for root, dirs, files in sorted(os.walk(path)):
-                dirs.sort()
-                for name in sorted(files):
-                    with open(os.path.join(root, name), "rb") as handle:
-                        hasher.update(handle.read())
-        else:
-            with open(path, "rb") as handle:
-                for block in iter(lambda: handle.read(1 << 20), b""):
-                    hasher.update(block)
+        with open(path, "rb") as handle:
+            for block in iter(lambda: handle.read(1 << 20), b""):
+                hasher.update(block)
     return hasher.hexdigest()
 
 
@@ -39,7 +30,6 @@ def main():
     parser.add_argument("--log", required=True)
     parser.add_argument("--inputs", nargs="*", default=[])
     parser.add_argument("--outputs", nargs="*", default=[])
-    parser.add_argument("--vars", nargs="*", default=[])
     parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
@@ -48,7 +38,7 @@ def main():
     if missing:
         sys.exit(f"{args.name}: missing input {' '.join(missing)}")
 
-    wanted = digest(command, args.inputs, args.vars)
+    wanted = digest(command, args.inputs)
     if os.path.exists(args.stamp) and all(os.path.exists(p) for p in args.outputs):
         with open(args.stamp) as handle:
             if handle.read().strip() == wanted:

@@ -116,7 +116,6 @@ def snap_places(places, core):
 
 
 def solve(query, settings, frozen=None):
-    site = query["site"]
     margin = settings["margin"]
     halo = settings["halo"]
     cell_area = query["scan_cell_area"]
