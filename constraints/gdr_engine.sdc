@@ -132,8 +132,10 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # Synthesis folds the bypass mux into the gates that use the reset, and the
 # timer then keeps arcs that case analysis cannot cut, so these paths are
 # cut here.
+set bypass_ends [get_pins -of_objects [all_registers] \
+    -filter "direction == input && name !~ *SETN && name != CLK && name != clk"]
 set_false_path -from [get_ports {rst_n presetn}] -to [all_outputs]
-set_false_path -from [get_ports {rst_n presetn}] -to [all_registers -data_pins]
+set_false_path -from [get_ports {rst_n presetn}] -to $bypass_ends
 
 # -----------------------------------------------------------------------------
 # Crossings between clk and pclk
