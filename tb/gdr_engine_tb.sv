@@ -581,7 +581,8 @@ module gdr_engine_tb;
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
-      "backpressure", "core_reset", "apb_reset", "apb_traffic": case_name = "basic";
+      "backpressure", "core_reset", "apb_reset": case_name = "basic";
+      "apb_traffic": case_name = "onechunk";
       default: case_name = test_name;
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -875,6 +876,8 @@ module gdr_engine_tb;
     int          held_headers;
     int          waited;
 
+    // The one-chunk heads load while a chunk runs, so the partner runs out of
+    // swap-in credits and can send a word without one.
     u_partner.inject_overrun = 1;
     u_partner.inject_wrong_head = 1;
     u_checker.ready_percent = 90;
