@@ -65,7 +65,15 @@ set outside [at_mean_arrival clk]
 # slice pads its own input paths for hold.
 set broadcast_inputs [get_ports {rst_n slice_id* bcast_valid bcast_ctrl* bcast_data*}]
 set_input_delay {*}$outside -max 200 $broadcast_inputs
-set_input_delay {*}$outside -min -40 $broadcast_inputs
+
+# The register that the budgets count from is picked anew in each timing
+# session and can lie 20 ps either side of the mean, so the flow pads input
+# hold by a margin of its own on top of the -40 ps budget.
+set early_arrival -40
+if {[info exists ::flow_input_hold_margin]} {
+    set early_arrival [expr {$early_arrival - $::flow_input_hold_margin}]
+}
+set_input_delay {*}$outside -min $early_arrival $broadcast_inputs
 
 # -----------------------------------------------------------------------------
 # Result and swap outputs
@@ -85,6 +93,6 @@ set_output_delay {*}$outside -min 0 $result_outputs
 # the flow, which leaves scan_en free, also repairs hold on the chains.
 set test_inputs [get_ports {scan_en test_mode scan_in*}]
 set_input_delay {*}$outside -max 200 $test_inputs
-set_input_delay {*}$outside -min -40 $test_inputs
+set_input_delay {*}$outside -min $early_arrival $test_inputs
 set_output_delay {*}$outside -max 150 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

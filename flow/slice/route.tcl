@@ -2,6 +2,8 @@
 # route.tcl : slice global and detailed routing
 # =============================================================================
 
+# Input hold is padded 20 ps past the budget (see the constraints).
+set ::flow_input_hold_margin 20
 source $::env(FLOW_COMMON)/open.tcl
 source $::env(FLOW_COMMON)/save.tcl
 
@@ -19,7 +21,9 @@ unset_dont_use [get_lib_cells HB*]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+# Hold is aimed 12 ps past zero: sign-off's extraction read 1.5 ps where this
+# stage read 7.8 ps, and flat timing at the top costs a few more.
+repair_timing -hold -hold_margin 12
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/8_congestion_repair.rpt
 check_placement -verbose
