@@ -19,15 +19,17 @@ TRACK_PITCH = 0.048
 # -----------------------------------------------------------------------------
 # Each group is a list of port patterns placed in order, west to east, over
 # a span given as offsets from the die centre. The clock enters at the
-# centre of the north edge, above the spine.
+# centre of the north edge, above the spine, and the chunk input keeps to
+# the width of the spine, so its wires drop straight into the logic there
+# rather than run along the edge over the SRAMs.
 NORTH = [
     (["apb_psel", "apb_penable", "apb_pwrite", "apb_paddr", "apb_pwdata",
-      "apb_prdata", "apb_pready", "apb_pslverr", "presetn", "pclk"], -140.0, -100.0),
-    (["chunk_data"], -90.0, -2.0, 0, 128),
+      "apb_prdata", "apb_pready", "apb_pslverr", "presetn", "pclk"], -140.0, -60.0),
+    (["chunk_data"], -45.0, -1.5, 0, 128),
     (["clk"], 0.0, 0.0),
-    (["chunk_data"], 2.0, 90.0, 128, 256),
-    (["chunk_valid", "chunk_ready"], 91.0, 93.0),
-    (["rst_n", "test_mode", "scan_en", "scan_in", "scan_out"], 100.0, 140.0),
+    (["chunk_data"], 1.5, 45.0, 128, 256),
+    (["chunk_valid", "chunk_ready"], 46.0, 48.0),
+    (["rst_n", "test_mode", "scan_en", "scan_in", "scan_out"], 60.0, 100.0),
 ]
 SOUTH = [
     (["swap_in_valid", "swap_in_data", "swap_in_credit"], -140.0, -47.0),

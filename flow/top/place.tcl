@@ -39,9 +39,26 @@ set report $::env(REPORTS)/6_place_timing.rpt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -format full_clock_expanded > $report
 report_checks -path_delay max -group_path_count 200 -format end >> $report
 report_checks -path_delay min -group_path_count 20 -format end >> $report
+# Rows stand only in the spine and the end regions, so cells over rows is
+# the spine's utilization.
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
 set out [open $report a]
 puts $out "wns [format %.1f [worst_slack -max]]"
 puts $out "tns [format %.1f [total_negative_slack -max]]"
+puts $out "row_area_um2 [format %.0f [expr {$row_area / 1e6}]]"
+puts $out "cell_area_um2 [format %.0f [expr {$cell_area / 1e6}]]"
+puts $out "spine_utilization_pct [format %.1f [expr {100.0 * $cell_area / $row_area}]]"
 close $out
 report_design_area
 report_cell_usage -verbose > $::env(REPORTS)/6_place_cells.rpt

@@ -92,7 +92,7 @@ top-place: top-gpl
 	  --inputs $(TB)/5_gpl.odb flow/top/place.tcl $(TOP_SDC) $(TOP_SETTINGS) \
 	  --outputs $(TB)/6_place.odb $(TB)/6_place.def $(TB)/6_place.v \
 	  -- $(TOP_PNR_ENV) STAGE_DB=$(TB)/5_gpl.odb STAGE_OUT=$(TB)/6_place $(PNR) flow/top/place.tcl
-	@grep -E "^(wns|tns)" $(TB)/reports/6_place_timing.rpt
+	@grep -E "^(wns|tns|row_area|cell_area|spine_util)" $(TB)/reports/6_place_timing.rpt
 
 # -----------------------------------------------------------------------------
 # Pictures of the floorplan and the placement
