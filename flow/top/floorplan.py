@@ -68,10 +68,6 @@ def snap_up(value, step):
     return math.ceil(round(value / step, 6)) * step
 
 
-def snap(value, step):
-    return round(value / step) * step
-
-
 def snap_down(value, step):
     return math.floor(round(value / step, 6)) * step
 
@@ -137,15 +133,11 @@ def main():
     sites = {}
     x = spine_west
     for name, master, pattern, orient in reversed(MACRO_ROW[:center]):
-        if master is None:
-            continue
         width = macro_sizes[master][0]
         x = 0.0 if name.startswith("gram") else snap_down(x - width, SITE_WIDTH)
         sites[name] = (master, pattern, x, orient)
     x = spine_east
     for name, master, pattern, orient in MACRO_ROW[center + 1:]:
-        if master is None:
-            continue
         width = macro_sizes[master][0]
         left = snap_down(die_width - width, SITE_WIDTH) if name.startswith("gram") else snap_up(x, SITE_WIDTH)
         sites[name] = (master, pattern, left, orient)
@@ -153,7 +145,7 @@ def main():
     macro_y = snap_up(macro_base, ROW_HEIGHT)
 
     # ------------------------------------------------------------------------
-    # Station regions in the spine
+    # Spine groups
     # ------------------------------------------------------------------------
     inner_west = spine_west + SLICE_HALO
     inner_east = spine_east - SLICE_HALO
@@ -259,7 +251,6 @@ def main():
     emit("")
     emit("set block [ord::get_db_block]")
     emit("")
-    emit("# Spine groups")
     emit("# Cells on the ports of the south edge, also behind inverters and buffers")
     emit("proc edge_cells {block} {")
     emit("  set found {}")
