@@ -18,7 +18,7 @@ TOP_PNR_ENV = env FLOW_COMMON=flow/common FLOW_LIBS="$(TOP_LIBS)" FLOW_LEFS="$(T
               STAGE_DONT_USE="$(SYNTH_DONT_USE)" REPORTS=$(TB)/reports
 TOP_SETTINGS := flow/top/config.mk flow/common/open.tcl
 
-.PHONY: top-synth top-floorplan top-pdn top-scan top-gpl top-place top-picture
+.PHONY: top-synth top-floorplan top-pdn top-scan top-gpl top-place top-check top-picture
 
 # -----------------------------------------------------------------------------
 # Synthesis of the top's own logic, slices as hard blocks
@@ -93,6 +93,13 @@ top-place: top-gpl
 	  --outputs $(TB)/6_place.odb $(TB)/6_place.def $(TB)/6_place.v \
 	  -- $(TOP_PNR_ENV) STAGE_DB=$(TB)/5_gpl.odb STAGE_OUT=$(TB)/6_place $(PNR) flow/top/place.tcl
 	@grep -E "^(wns|tns|row_area|cell_area|spine_util)" $(TB)/reports/6_place_timing.rpt
+
+# -----------------------------------------------------------------------------
+# Floorplan and scan rules on the placed layout
+# -----------------------------------------------------------------------------
+top-check: top-place
+	@$(PYTHON) flow/top/check_floorplan.py --def $(TB)/6_place.def --lef $(TOP_SLICE_LEF) \
+	  $(foreach lef,$(SRAM_LEFS),--lef $(lef))
 
 # -----------------------------------------------------------------------------
 # Pictures of the floorplan and the placement
