@@ -84,14 +84,13 @@ module gdr_engine (
   logic [255:0] prep_gram_rdata;
 
   // Sequencer reads
-  logic         qk_read;
-  logic         qk_read_slot;
-  logic [7:0]   qk_read_addr;
-  logic         qk_rdata_slot;
+  logic         read_slot;
+  logic         k_read;
+  logic [7:0]   k_read_addr;
+  logic         q_read;
+  logic [7:0]   q_read_addr;
   logic         gram_read;
-  logic         gram_read_slot;
   logic [5:0]   gram_read_addr;
-  logic         gram_rdata_slot;
   logic [255:0] gram_rdata;
 
   // Top SRAMs
@@ -113,6 +112,7 @@ module gdr_engine (
   logic         kd_select;
   logic         kd_odd;
   logic [3:0]   token;
+  logic         upper_half;
   logic         gather_shift;
   logic [1:0]   gather_lane;
   logic         scale_load;
@@ -250,12 +250,12 @@ module gdr_engine (
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
       q_we[slot]   = qk_we & ~qk_is_key & (qk_slot == 1'(slot));
-      q_ce[slot]   = q_we[slot] | (qk_read & (qk_read_slot == 1'(slot)));
-      q_addr[slot] = q_we[slot] ? qk_addr : qk_read_addr;
+      q_ce[slot]   = q_we[slot] | (q_read & (read_slot == 1'(slot)));
+      q_addr[slot] = q_we[slot] ? qk_addr : q_read_addr;
 
       k_we[slot]   = qk_we & qk_is_key & (qk_slot == 1'(slot));
-      k_ce[slot]   = k_we[slot] | (qk_read & (qk_read_slot == 1'(slot)));
-      k_addr[slot] = k_we[slot] ? qk_addr : qk_read_addr;
+      k_ce[slot]   = k_we[slot] | (k_read & (read_slot == 1'(slot)));
+      k_addr[slot] = k_we[slot] ? qk_addr : k_read_addr;
 
       if (prep_owner & (prep_owner_slot == 1'(slot))) begin
         gram_ce[slot]    = prep_gram_ce;
@@ -268,7 +268,7 @@ module gdr_engine (
         gram_addr[slot]  = ingress_gram_addr;
         gram_wdata[slot] = ingress_gram_wdata;
       end else begin
-        gram_ce[slot]    = gram_read & (gram_read_slot == 1'(slot));
+        gram_ce[slot]    = gram_read & (read_slot == 1'(slot));
         gram_we[slot]    = 1'b0;
         gram_addr[slot]  = gram_read_addr;
         gram_wdata[slot] = ingress_gram_wdata;
@@ -330,7 +330,7 @@ module gdr_engine (
     .rdata (gram_sram_rdata[1])
   );
 
-  assign gram_rdata      = gram_sram_rdata[gram_rdata_slot];
+  assign gram_rdata      = gram_sram_rdata[read_slot];
   assign prep_gram_rdata = gram_sram_rdata[prep_owner_slot];
 
   // --------------------------------------------------------------------------
@@ -359,18 +359,18 @@ module gdr_engine (
     .prep_done         (prep_done),
     .prep_owner        (prep_owner),
     .prep_owner_slot   (prep_owner_slot),
-    .qk_read           (qk_read),
-    .qk_read_slot      (qk_read_slot),
-    .qk_read_addr      (qk_read_addr),
-    .qk_rdata_slot     (qk_rdata_slot),
+    .read_slot         (read_slot),
+    .k_read            (k_read),
+    .k_read_addr       (k_read_addr),
+    .q_read            (q_read),
+    .q_read_addr       (q_read_addr),
     .gram_read         (gram_read),
-    .gram_read_slot    (gram_read_slot),
     .gram_read_addr    (gram_read_addr),
-    .gram_rdata_slot   (gram_rdata_slot),
     .gram_rdata        (gram_rdata),
     .kd_select         (kd_select),
     .kd_odd            (kd_odd),
     .token             (token),
+    .upper_half        (upper_half),
     .gather_shift      (gather_shift),
     .gather_lane       (gather_lane),
     .scale_load        (scale_load),
@@ -409,11 +409,12 @@ module gdr_engine (
 
   gdr_row_scaler u_row_scaler (
     .clk          (clk),
-    .q_rdata      (q_rdata[qk_rdata_slot]),
-    .k_rdata      (k_rdata[qk_rdata_slot]),
+    .q_rdata      (q_rdata[read_slot]),
+    .k_rdata      (k_rdata[read_slot]),
     .kd_select    (kd_select),
     .kd_odd       (kd_odd),
     .token        (token),
+    .upper_half   (upper_half),
     .gather_shift (gather_shift),
     .gather_lane  (gather_lane),
     .scale_load   (scale_load),
@@ -613,13 +614,13 @@ module gdr_engine (
   // --------------------------------------------------------------------------
   for (genvar slot = 0; slot < 2; slot++) begin : g_sram_check
     q_single_user : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
-      !(q_we[slot] && qk_read && qk_read_slot == slot));
+      !(q_we[slot] && q_read && read_slot == slot));
     k_single_user : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
-      !(k_we[slot] && qk_read && qk_read_slot == slot));
+      !(k_we[slot] && k_read && read_slot == slot));
     gram_single_user : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
       $onehot0({prep_owner && prep_owner_slot == slot,
                 ingress_gram_we && ingress_gram_slot == slot,
-                gram_read && gram_read_slot == slot}));
+                gram_read && read_slot == slot}));
   end
 
   one_result_source : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)

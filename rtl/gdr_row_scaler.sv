@@ -1,7 +1,9 @@
 // ============================================================================
 // gdr_row_scaler.sv : BF16 scaling of broadcast rows
 // ============================================================================
-module gdr_row_scaler (
+module gdr_row_scaler
+  import gdr_pkg::*;
+(
   input  logic         clk,
 
   // Q and K words of the running slot, with the controls of their beat
@@ -10,6 +12,7 @@ module gdr_row_scaler (
   input  logic         kd_select,
   input  logic         kd_odd,
   input  logic [3:0]   token,
+  input  logic         upper_half,
   input  logic         gather_shift,
   input  logic [1:0]   gather_lane,
 
@@ -24,12 +27,37 @@ module gdr_row_scaler (
 
   logic [15:0]  gamma_scale [16];
   logic [15:0]  column_scale [16];
-  logic [15:0]  operand_a [16];
-  logic [15:0]  operand_b [16];
   logic [15:0]  gather_even [16];
   logic [15:0]  gather_odd [16];
   logic [15:0]  loaded [8];
-  logic [31:0]  product [16];
+  logic [15:0]  row_word [DOT_WIDTH];
+  logic [15:0]  even_word [DOT_WIDTH];
+  logic [15:0]  odd_word [DOT_WIDTH];
+  logic [15:0]  column_word [DOT_WIDTH];
+  logic [15:0]  operand_a [DOT_WIDTH];
+  logic [15:0]  operand_b [DOT_WIDTH];
+  logic [31:0]  product [DOT_WIDTH];
+  logic [15:0]  rounded [DOT_WIDTH];
+
+  // --------------------------------------------------------------------------
+  // Lane sources
+  // --------------------------------------------------------------------------
+  // At a width of 8 each multiplier serves row lane l in one cycle and lane
+  // l + 8 in the next, so an A row takes its K lanes first and its Q lanes
+  // a cycle later.
+  for (genvar lane = 0; lane < DOT_WIDTH; lane++) begin : g_source
+    if (BEAT_CYCLES == 1) begin : g_whole
+      assign row_word[lane]    = (lane < 8) ? k_rdata[16*(lane%8) +: 16] : q_rdata[16*(lane%8) +: 16];
+      assign even_word[lane]   = gather_even[lane];
+      assign odd_word[lane]    = gather_odd[lane];
+      assign column_word[lane] = column_scale[lane];
+    end else begin : g_split
+      assign row_word[lane]    = upper_half ? q_rdata[16*lane +: 16] : k_rdata[16*lane +: 16];
+      assign even_word[lane]   = upper_half ? gather_even[lane+8] : gather_even[lane];
+      assign odd_word[lane]    = upper_half ? gather_odd[lane+8] : gather_odd[lane];
+      assign column_word[lane] = upper_half ? column_scale[lane+8] : column_scale[lane];
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Operand registers
@@ -37,12 +65,12 @@ module gdr_row_scaler (
   // The SRAM words pass only a select on their way into the operand
   // registers, so each multiplier starts at a register.
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 16; lane++) begin
+    for (int lane = 0; lane < DOT_WIDTH; lane++) begin
       if (kd_select) begin
-        operand_a[lane] <= kd_odd ? gather_odd[lane] : gather_even[lane];
-        operand_b[lane] <= column_scale[lane];
+        operand_a[lane] <= kd_odd ? odd_word[lane] : even_word[lane];
+        operand_b[lane] <= column_word[lane];
       end else begin
-        operand_a[lane] <= (lane < 8) ? k_rdata[16*(lane%8) +: 16] : q_rdata[16*(lane%8) +: 16];
+        operand_a[lane] <= row_word[lane];
         operand_b[lane] <= gamma_scale[token];
       end
     end
@@ -92,7 +120,9 @@ module gdr_row_scaler (
   // --------------------------------------------------------------------------
   // Products
   // --------------------------------------------------------------------------
-  for (genvar lane = 0; lane < 16; lane++) begin : g_lane
+  // The low byte of an exact BF16 product is always zero. The rounding reads
+  // a zero in its place, so its flops have no reader and are left out.
+  for (genvar lane = 0; lane < DOT_WIDTH; lane++) begin : g_lane
     gdr_bf16_product u_product (
       .clk     (clk),
       .a       (operand_a[lane]),
@@ -101,9 +131,32 @@ module gdr_row_scaler (
     );
 
     gdr_bf16_round u_round (
-      .value   (product[lane]),
-      .rounded (row[16*lane +: 16])
+      .value   ({product[lane][31:8], 8'd0}),
+      .rounded (rounded[lane])
     );
+  end
+
+  // --------------------------------------------------------------------------
+  // Row assembly
+  // --------------------------------------------------------------------------
+  if (BEAT_CYCLES == 1) begin : g_whole_row
+    for (genvar lane = 0; lane < 16; lane++) begin : g_lane
+      assign row[16*lane +: 16] = rounded[lane];
+    end
+  end else begin : g_split_row
+    logic [127:0] lower_row;
+
+    // The lower half waits here for the upper half, one cycle behind it.
+    always_ff @(posedge clk) begin
+      for (int lane = 0; lane < DOT_WIDTH; lane++) begin
+        lower_row[16*lane +: 16] <= rounded[lane];
+      end
+    end
+
+    for (genvar lane = 0; lane < DOT_WIDTH; lane++) begin : g_lane
+      assign row[16*lane +: 16]     = lower_row[16*lane +: 16];
+      assign row[128+16*lane +: 16] = rounded[lane];
+    end
   end
 
 endmodule

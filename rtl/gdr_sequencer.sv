@@ -32,20 +32,20 @@ module gdr_sequencer
   output logic         prep_owner_slot,
 
   // Top SRAM reads
-  output logic         qk_read,
-  output logic         qk_read_slot,
-  output logic [7:0]   qk_read_addr,
-  output logic         qk_rdata_slot,
+  output logic         read_slot,
+  output logic         k_read,
+  output logic [7:0]   k_read_addr,
+  output logic         q_read,
+  output logic [7:0]   q_read_addr,
   output logic         gram_read,
-  output logic         gram_read_slot,
   output logic [5:0]   gram_read_addr,
-  output logic         gram_rdata_slot,
   input  logic [255:0] gram_rdata,
 
   // Row scaler
   output logic         kd_select,
   output logic         kd_odd,
   output logic [3:0]   token,
+  output logic         upper_half,
   output logic         gather_shift,
   output logic [1:0]   gather_lane,
   output logic         scale_load,
@@ -130,16 +130,25 @@ module gdr_sequencer
   localparam logic [4:0] DRAIN_QUIET = 5'd24;
   localparam logic [2:0] SIDE_GAP    = 3'd4;
 
+  // A split row scaler takes one more stage before the launch register, and
+  // the Q and Gram reads move with it.
+  localparam int    LAUNCH_STAGE = (BEAT_CYCLES == 1) ? 4 : 5;
+  localparam int    Q_STAGE      = LAUNCH_STAGE - 3;
+  localparam int    GRAM_STAGE   = LAUNCH_STAGE - 2;
+  localparam plan_t PAIR_FIRST   = (BEAT_CYCLES == 1) ? PLAN_GAP : PLAN_STEP;
+  localparam logic  GATHER_HALF  = BEAT_CYCLES != 1;
+
   plan_t       state;
   logic [11:0] count;
   logic [5:0]  pair;
   logic        gap;
   logic [4:0]  quiet;
+  logic        beat_open;
+  logic        compute_plan;
   beat_t       plan;
-  beat_t       stage1;
-  beat_t       stage2;
-  beat_t       stage3;
-  beat_t       stage4;
+  beat_t       stage [1:LAUNCH_STAGE];
+  beat_t       launch;
+  beat_t       scaler_beat;
 
   logic        chunk_ready;
   logic        chunk_start;
@@ -231,18 +240,19 @@ module gdr_sequencer
   // Planner
   // --------------------------------------------------------------------------
   // count holds {c, kb, i} in phase A, {c, i} in T and Mq rows, the scale
-  // word in LOAD and the step in a key pair. A V beat may stand before each
-  // KD_COL of a pair, because the ingress offers a column every second cycle.
-  assign chunk_start = (state == PLAN_IDLE) & chunk_ready;
-  assign chunk_end   = (state == PLAN_STEP) & (count[4:0] == 5'd31) & (pair == 6'd63);
-  assign cstep_write = state == PLAN_STEP;
+  // word in LOAD and the step in a key pair. Paced rows leave idle beats
+  // between them, and paced steps free beats, the first two of which carry
+  // the pair's KD_COL beats.
+  assign chunk_start  = (state == PLAN_IDLE) & chunk_ready;
+  assign chunk_end    = (state == PLAN_STEP) & beat_open & (count[4:0] == 5'd31) & (pair == 6'd63);
+  assign cstep_write  = (state == PLAN_STEP) & beat_open;
+  assign compute_plan = beat_open & ((state == PLAN_A) | (state == PLAN_T) | (state == PLAN_MQ) | (state == PLAN_STEP));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= PLAN_IDLE;
       count <= 12'd0;
       pair  <= 6'd0;
-      gap   <= 1'b0;
     end else begin
       case (state)
         PLAN_IDLE: begin
@@ -267,51 +277,53 @@ module gdr_sequencer
           end
         end
         PLAN_A: begin
-          count <= count + 12'd1;
-          if (count == 12'd4095) begin
-            state <= PLAN_T;
+          if (beat_open) begin
+            count <= count + 12'd1;
+            if (count == 12'd4095) begin
+              state <= PLAN_T;
+            end
           end
         end
         PLAN_T: begin
-          count <= count + 12'd1;
-          if (count[7:0] == 8'd255) begin
-            state <= PLAN_MQ;
-            count <= 12'd0;
+          if (beat_open) begin
+            count <= count + 12'd1;
+            if (count[7:0] == 8'd255) begin
+              state <= PLAN_MQ;
+              count <= 12'd0;
+            end
           end
         end
         PLAN_MQ: begin
-          count <= count + 12'd1;
-          if (count[7:0] == 8'd255) begin
-            state <= PLAN_GAP;
-            pair  <= 6'd0;
-            gap   <= 1'b0;
+          if (beat_open) begin
+            count <= count + 12'd1;
+            if (count[7:0] == 8'd255) begin
+              state <= PAIR_FIRST;
+              count <= 12'd0;
+              pair  <= 6'd0;
+            end
           end
         end
         PLAN_GAP: begin
-          if (v_valid & ~gap) begin
-            gap <= 1'b1;
-          end else begin
+          if (!(v_valid & ~gap)) begin
             state <= PLAN_KD;
-            gap   <= 1'b0;
           end
         end
         PLAN_KD: begin
-          if (v_valid & ~gap) begin
-            gap <= 1'b1;
-          end else begin
+          if (!(v_valid & ~gap)) begin
             state <= PLAN_STEP;
-            gap   <= 1'b0;
             count <= 12'd0;
           end
         end
         PLAN_STEP: begin
-          count <= count + 12'd1;
-          if (count[4:0] == 5'd31) begin
-            if (pair == 6'd63) begin
-              state <= PLAN_IDLE;
-            end else begin
-              state <= PLAN_GAP;
-              pair  <= pair + 6'd1;
+          if (beat_open) begin
+            count <= count + 12'd1;
+            if (count[4:0] == 5'd31) begin
+              if (pair == 6'd63) begin
+                state <= PLAN_IDLE;
+              end else begin
+                state <= PAIR_FIRST;
+                pair  <= pair + 6'd1;
+              end
             end
           end
         end
@@ -320,6 +332,35 @@ module gdr_sequencer
         end
       endcase
     end
+  end
+
+  // Compute pacing
+  if (BEAT_CYCLES == 1) begin : g_every_cycle
+    assign beat_open = 1'b1;
+
+    // At full width a V beat may stand before each KD_COL of a pair.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        gap <= 1'b0;
+      end else begin
+        gap <= ((state == PLAN_GAP) | (state == PLAN_KD)) & v_valid & ~gap;
+      end
+    end
+  end else begin : g_paced
+    // Written for two cycles a beat: a compute beat is planned only when the
+    // cycle before planned none.
+    logic rested;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        rested <= 1'b1;
+      end else begin
+        rested <= ~compute_plan;
+      end
+    end
+
+    assign beat_open = rested;
+    assign gap       = 1'b0;
   end
 
   // DRAIN stays out of the A and Mq rows and 24 cycles after each
@@ -334,9 +375,12 @@ module gdr_sequencer
   end
 
   // The K column pair of the next key pair is gathered during the first 16
-  // Mq rows (pair 0) or the first 16 C steps of the pair before.
-  assign gather_now   = ((state == PLAN_MQ) & (count[7:4] == 4'd0))
-                      | ((state == PLAN_STEP) & ~count[4] & (pair != 6'd63));
+  // Mq rows (pair 0) or during 16 C steps of the pair before. Paced pairs
+  // gather in their last 16 steps, because the odd KD_COL then follows the
+  // first step and still reads the gather registers.
+  assign gather_now   = beat_open
+                      & (((state == PLAN_MQ) & (count[7:4] == 4'd0))
+                       | ((state == PLAN_STEP) & (count[4] == GATHER_HALF) & (pair != 6'd63)));
   assign gather_pair  = (state == PLAN_MQ) ? 6'd0 : pair + 6'd1;
   assign gather_token = count[3:0];
 
@@ -364,26 +408,32 @@ module gdr_sequencer
         plan.chunk = 1'b1;
       end
       PLAN_A: begin
-        plan.dop     = DOP_A_ROW;
-        plan.chunk   = 1'b1;
-        plan.darg    = count;
-        plan.qk_read = 1'b1;
-        plan.qk_addr = {count[3:0], count[7:4]};
-        plan.token   = count[3:0];
+        if (beat_open) begin
+          plan.dop     = DOP_A_ROW;
+          plan.chunk   = 1'b1;
+          plan.darg    = count;
+          plan.qk_read = 1'b1;
+          plan.qk_addr = {count[3:0], count[7:4]};
+          plan.token   = count[3:0];
+        end
       end
       PLAN_T: begin
-        plan.dop       = DOP_T_ROW;
-        plan.chunk     = 1'b1;
-        plan.darg      = {4'd0, count[7:0]};
-        plan.gram_read = 1'b1;
-        plan.gram_addr = {2'b01, count[3:0]};
+        if (beat_open) begin
+          plan.dop       = DOP_T_ROW;
+          plan.chunk     = 1'b1;
+          plan.darg      = {4'd0, count[7:0]};
+          plan.gram_read = 1'b1;
+          plan.gram_addr = {2'b01, count[3:0]};
+        end
       end
       PLAN_MQ: begin
-        plan.dop       = DOP_MQ_ROW;
-        plan.chunk     = 1'b1;
-        plan.darg      = {4'd0, count[7:0]};
-        plan.gram_read = 1'b1;
-        plan.gram_addr = {2'b00, count[3:0]};
+        if (beat_open) begin
+          plan.dop       = DOP_MQ_ROW;
+          plan.chunk     = 1'b1;
+          plan.darg      = {4'd0, count[7:0]};
+          plan.gram_read = 1'b1;
+          plan.gram_addr = {2'b00, count[3:0]};
+        end
       end
       PLAN_GAP, PLAN_KD: begin
         if (v_valid & ~gap) begin
@@ -397,8 +447,18 @@ module gdr_sequencer
         end
       end
       PLAN_STEP: begin
-        plan.cstep = 1'b1;
-        plan.chunk = 1'b1;
+        if (beat_open) begin
+          plan.cstep = 1'b1;
+          plan.chunk = 1'b1;
+        end else if (count[4:1] == 4'd0) begin
+          plan.dop       = DOP_KD_COL;
+          plan.chunk     = 1'b1;
+          plan.darg      = {5'd0, pair, count[0]};
+          plan.kd_select = 1'b1;
+          plan.kd_odd    = count[0];
+        end else begin
+          plan.free = 1'b1;
+        end
       end
       default: begin
         plan.free = 1'b1;
@@ -409,38 +469,43 @@ module gdr_sequencer
   // --------------------------------------------------------------------------
   // Beat pipeline
   // --------------------------------------------------------------------------
-  // Q and K are read from stage 1 flops, the Gram SRAM from stage 2 flops,
-  // and every data source is ready in stage 4, in front of the launch register.
+  // K is read from stage 1 flops and Q and the Gram SRAM from the stages that
+  // put their words in front of the scaler and the launch register in time.
+  // Every read belongs to the running chunk, so its slot selects them all.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage1 <= '0;
-      stage2 <= '0;
-      stage3 <= '0;
-      stage4 <= '0;
+      for (int index = 1; index <= LAUNCH_STAGE; index++) begin
+        stage[index] <= '0;
+      end
     end else begin
-      stage1 <= plan;
-      stage2 <= stage1;
-      stage3 <= stage2;
-      stage4 <= stage3;
+      stage[1] <= plan;
+      for (int index = 2; index <= LAUNCH_STAGE; index++) begin
+        stage[index] <= stage[index-1];
+      end
     end
   end
 
-  assign qk_read        = stage1.qk_read;
-  assign qk_read_slot   = stage1.slot;
-  assign qk_read_addr   = stage1.qk_addr;
-  assign qk_rdata_slot  = stage2.slot;
-  assign gram_read      = stage2.gram_read;
-  assign gram_read_slot = stage2.slot;
-  assign gram_read_addr = stage2.gram_addr;
-  assign gram_rdata_slot = stage3.slot;
+  assign launch = stage[LAUNCH_STAGE];
 
-  assign kd_select    = stage2.kd_select;
-  assign kd_odd       = stage2.kd_odd;
-  assign token        = stage2.token;
-  assign gather_shift = stage2.gather_shift;
-  assign gather_lane  = stage2.gather_lane;
-  assign scale_load   = stage4.scale_load;
-  assign scale_index  = stage4.scale_index;
+  assign read_slot      = run_slot;
+  assign k_read         = stage[1].qk_read;
+  assign k_read_addr    = stage[1].qk_addr;
+  assign q_read         = stage[Q_STAGE].dop == DOP_A_ROW;
+  assign q_read_addr    = stage[Q_STAGE].qk_addr;
+  assign gram_read      = stage[GRAM_STAGE].gram_read;
+  assign gram_read_addr = stage[GRAM_STAGE].gram_addr;
+
+  // The upper half of a split row (Q lanes or tokens 8 to 15) is scaled a
+  // cycle after the lower half.
+  assign upper_half   = (BEAT_CYCLES != 1) & ((stage[3].dop == DOP_A_ROW) | stage[3].kd_select);
+  assign scaler_beat  = upper_half ? stage[3] : stage[2];
+  assign kd_select    = scaler_beat.kd_select;
+  assign kd_odd       = scaler_beat.kd_odd;
+  assign token        = scaler_beat.token;
+  assign gather_shift = stage[2].gather_shift;
+  assign gather_lane  = stage[2].gather_lane;
+  assign scale_load   = launch.scale_load;
+  assign scale_index  = launch.scale_index;
 
   always_ff @(posedge clk) begin
     gram_word <= gram_rdata;
@@ -464,19 +529,21 @@ module gdr_sequencer
     end
   end
 
-  // V columns and swap-in words take the beats the planner left free, and
-  // DRAIN and SWAP_OUT ride in the side field of any beat.
-  assign v_fill     = stage4.free & v_valid;
-  assign in_fill    = (stage4.dop == DOP_NONE) & ~v_fill & in_valid;
-  assign drain_fill = drains_pending & stage4.drain_window & drain_room & (drain_gap == SIDE_GAP);
+  // V columns take the beats the planner left free and swap-in words also
+  // ride on C steps. DRAIN and SWAP_OUT ride in the side field of any beat.
+  // The beats between paced rows stay idle, because phase C alone has room
+  // for a whole swap-in.
+  assign v_fill     = launch.free & v_valid;
+  assign in_fill    = (launch.free | launch.cstep) & ~v_fill & in_valid;
+  assign drain_fill = drains_pending & launch.drain_window & drain_room & (drain_gap == SIDE_GAP);
   assign out_fill   = ~drain_fill & out_wanted & (out_gap == SIDE_GAP);
   assign v_take     = v_fill;
   assign in_take    = in_fill;
   assign v_complete = v_fill & (v_column == 7'd127);
 
   always_comb begin
-    dop         = stage4.dop;
-    darg        = stage4.darg;
+    dop         = launch.dop;
+    darg        = launch.darg;
     launch_data = scaled_row;
     if (v_fill) begin
       dop  = DOP_V_COL;
@@ -495,7 +562,7 @@ module gdr_sequencer
   end
 
   // A swap never meets a chunk on its own set, nor a swap of the other set
-  assign cset   = stage4.chunk ? stage4.set : (in_fill ? ~in_set : ~out_set);
+  assign cset   = launch.chunk ? launch.set : (in_fill ? ~in_set : ~out_set);
   assign sop    = drain_fill ? SOP_DRAIN : (out_fill ? SOP_SWAP_OUT : SOP_NONE);
   assign sslice = drain_fill ? drain_index[6:4] : {out_group, 2'b00};
 
@@ -507,8 +574,8 @@ module gdr_sequencer
       bcast_valid <= 1'b0;
       bcast_ctrl  <= 24'd0;
     end else begin
-      bcast_valid <= (dop != DOP_NONE) | stage4.cstep | (sop != SOP_NONE);
-      bcast_ctrl  <= {sslice, sop, darg, stage4.slot, stage4.zero & stage4.chunk, cset, stage4.cstep, dop};
+      bcast_valid <= (dop != DOP_NONE) | launch.cstep | (sop != SOP_NONE);
+      bcast_ctrl  <= {sslice, sop, darg, launch.slot, launch.zero & launch.chunk, cset, launch.cstep, dop};
     end
   end
 
@@ -532,7 +599,7 @@ module gdr_sequencer
       words_sent     <= 7'd0;
       chunk_done     <= 1'b0;
     end else begin
-      if ((state == PLAN_MQ) & (count[7:0] == 8'd255)) begin
+      if ((state == PLAN_MQ) & beat_open & (count[7:0] == 8'd255)) begin
         drains_pending <= 1'b1;
         drain_index    <= 7'd0;
       end else if (drain_fill) begin
@@ -575,17 +642,30 @@ module gdr_sequencer
   logic [2:0]  since_swap_out;
   logic [10:0] chunk_steps;
   logic        gamma_fresh;
+  logic [1:0]  since_compute;
+  logic [4:0]  since_t_row;
+  logic        rows_open;
+  logic [5:0]  pair_steps;
+  logic        odd_loaded;
   logic        launched_a;
+  logic        launched_t;
   logic        launched_mq;
   logic        launched_step;
   logic        launched_gamma;
   logic        launched_swap_out;
+  logic        launched_compute;
+  logic        launched_v;
+  logic        launched_kd;
 
   assign launched_a        = bcast_valid & (bcast_ctrl[2:0] == DOP_A_ROW);
+  assign launched_t        = bcast_valid & (bcast_ctrl[2:0] == DOP_T_ROW);
   assign launched_mq       = bcast_valid & (bcast_ctrl[2:0] == DOP_MQ_ROW);
   assign launched_step     = bcast_valid & bcast_ctrl[3];
   assign launched_gamma    = bcast_valid & (bcast_ctrl[2:0] == DOP_GAMMA_C);
   assign launched_swap_out = out_cmd_take;
+  assign launched_compute  = launched_a | launched_t | launched_mq | launched_step;
+  assign launched_v        = bcast_valid & (bcast_ctrl[2:0] == DOP_V_COL);
+  assign launched_kd       = bcast_valid & (bcast_ctrl[2:0] == DOP_KD_COL);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -597,6 +677,11 @@ module gdr_sequencer
       since_swap_out <= 3'd7;
       chunk_steps    <= 11'd0;
       gamma_fresh    <= 1'b0;
+      since_compute  <= 2'd3;
+      since_t_row    <= 5'd31;
+      rows_open      <= 1'b0;
+      pair_steps     <= 6'd0;
+      odd_loaded     <= 1'b0;
     end else begin
       since_a_row    <= launched_a ? 5'd1 : since_a_row + 5'(since_a_row != 5'd31);
       since_mq_row   <= launched_mq ? 5'd1 : since_mq_row + 5'(since_mq_row != 5'd31);
@@ -615,6 +700,23 @@ module gdr_sequencer
       end
       if (launched_gamma) begin
         gamma_fresh <= 1'b1;
+      end
+
+      since_compute <= launched_compute ? 2'd1 : since_compute + 2'(since_compute != 2'd3);
+      since_t_row   <= launched_t ? 5'd1 : since_t_row + 5'(since_t_row != 5'd31);
+      if (launched_a) begin
+        rows_open <= 1'b1;
+      end else if (launched_t & (bcast_ctrl[14:7] == 8'd255)) begin
+        rows_open <= 1'b0;
+      end
+      if (launched_kd & ~bcast_ctrl[7]) begin
+        pair_steps <= 6'd0;
+        odd_loaded <= 1'b0;
+      end else if (launched_step) begin
+        pair_steps <= pair_steps + 6'd1;
+      end
+      if (launched_kd & bcast_ctrl[7]) begin
+        odd_loaded <= 1'b1;
       end
     end
   end
@@ -640,5 +742,17 @@ module gdr_sequencer
     in_fill |-> cset == ~in_set);
   swap_out_other_set : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     out_fill |-> cset == ~out_set);
+  compute_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    launched_compute |-> int'(since_compute) >= BEAT_CYCLES);
+  v_col_outside_rows : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    launched_v |-> !rows_open && since_t_row > 5'd24);
+  kd_even_after_pair : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    launched_kd && !bcast_ctrl[7] |-> pair_steps == 6'd0 || pair_steps == 6'd32);
+  kd_odd_before_step : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    launched_step && pair_steps[0] |-> odd_loaded && pair_steps < 6'd32);
+
+  // Scaler passes of a split row never overlap
+  scaler_halves_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    upper_half |-> !(stage[2].dop == DOP_A_ROW || stage[2].kd_select));
 
 endmodule
