@@ -25,14 +25,12 @@ module gdr_port_monitor (
   int low_edges;
   int high_edges;
   bit armed;
-  int link_rises;
 
   initial begin
     errors = 0;
     low_edges = 0;
     high_edges = 0;
     armed = 0;
-    link_rises = 0;
   end
 
   function automatic void fail(input string message);
