@@ -23,7 +23,6 @@ module gdr_chunk_driver (
   logic [255:0] beats  [0:MAX_CHUNKS*CHUNK_BEATS-1];
   int           stream [0:MAX_STREAM-1];
   int           stream_length;
-  int           chunk_count;
 
   // --------------------------------------------------------------------------
   // Knobs and results
@@ -59,7 +58,6 @@ module gdr_chunk_driver (
     random_state = 32'h85EB_CA6B ^ seed;
     errors = 0;
     stream_length = 0;
-    chunk_count = 0;
     gap_percent = 0;
     hold_beat = -1;
     hold_cycles = 0;
@@ -106,7 +104,6 @@ module gdr_chunk_driver (
     if ($isunknown(beats[0]) || $isunknown(beats[chunks * CHUNK_BEATS - 1])) begin
       fail("chunks.hex is short");
     end
-    chunk_count = chunks;
   endtask
 
   function automatic logic [255:0] header(input int chunk);
