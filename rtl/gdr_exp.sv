@@ -1,58 +1,21 @@
 // ============================================================================
-// gdr_exp.sv : pipelined exponential of a non-positive FP32 value
+// gdr_exp.sv : exponential of a scaled argument, one every four cycles
 // ============================================================================
-module gdr_exp #(
-  parameter int TAG_BITS = 1
-) (
-  input  logic                clk,
-  input  logic                rst_n,
-  input  logic [31:0]         argument,
-  input  logic [TAG_BITS-1:0] tag_in,
-  output logic [31:0]         result,
-  output logic [TAG_BITS-1:0] tag_out
+module gdr_exp (
+  input  logic        clk,
+  input  logic [1:0]  phase,
+  input  logic [31:0] scaled,
+  output logic [31:0] result
 );
 
-  localparam logic [31:0] LOG2_E     = 32'h3fb8aa3b;
-  localparam logic [30:0] MINUS_126  = 31'h42fc0000;
-  localparam logic [29:0] LINEAR     = 30'h2c5c85fe;
-  localparam logic [19:0] QUADRATIC  = 20'h0f5fdf;
-  localparam int          LATENCY    = 11;
+  localparam logic [30:0] MINUS_126 = 31'h42fc0000;
+  localparam logic [29:0] LINEAR    = 30'h2c5c85fe;
+  localparam logic [19:0] QUADRATIC = 20'h0f5fdf;
 
   // ----------------------------------------------------------------------------
-  // Tag delay
+  // Fixed point Y = floor(y 2^24)
   // ----------------------------------------------------------------------------
-  logic [TAG_BITS-1:0] tags [LATENCY];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int stage = 0; stage < LATENCY; stage++) begin
-        tags[stage] <= '0;
-      end
-    end else begin
-      tags[0] <= tag_in;
-      for (int stage = 1; stage < LATENCY; stage++) begin
-        tags[stage] <= tags[stage-1];
-      end
-    end
-  end
-
-  assign tag_out = tags[LATENCY-1];
-
-  // ----------------------------------------------------------------------------
-  // Stages 1 to 3: y = x log2(e)
-  // ----------------------------------------------------------------------------
-  logic [31:0] scaled;
-
-  gdr_fp32_mul u_scale (
-    .clk     (clk),
-    .a       (argument),
-    .b       (LOG2_E),
-    .product (scaled)
-  );
-
-  // ----------------------------------------------------------------------------
-  // Stage 4: fixed point Y = floor(y 2^24)
-  // ----------------------------------------------------------------------------
+  // y arrives in phase 2 and is held as n, a and r until the next one.
   logic        scaled_zero;
   logic        scaled_small;
   logic [31:0] negated;
@@ -60,10 +23,10 @@ module gdr_exp #(
   logic [2:0]  left_shift;
   logic [31:0] fixed;
 
-  logic        flush_4;
-  logic [7:0]  whole_4;
-  logic [6:0]  index_4;
-  logic [16:0] rest_4;
+  logic        flush;
+  logic [7:0]  whole;
+  logic [6:0]  index;
+  logic [16:0] rest;
 
   assign scaled_zero  = scaled[30:23] == 8'd0;
   assign scaled_small = scaled[30:23] < 8'd126;
@@ -83,159 +46,160 @@ module gdr_exp #(
   end
 
   always_ff @(posedge clk) begin
-    flush_4 <= scaled[30:0] > MINUS_126;
-    whole_4 <= fixed[31:24];
-    index_4 <= fixed[23:17];
-    rest_4  <= fixed[16:0];
+    if (phase == 2'd2) begin
+      flush <= scaled[30:0] > MINUS_126;
+      whole <= fixed[31:24];
+      index <= fixed[23:17];
+      rest  <= fixed[16:0];
+    end
   end
 
   // ----------------------------------------------------------------------------
-  // Stage 5: partial products of r K1 and r^2
+  // r^2 and floor(r K1 / 2^24) on one 30 x 9 array
   // ----------------------------------------------------------------------------
-  logic        flush_5;
-  logic [7:0]  whole_5;
-  logic [6:0]  index_5;
-  logic [37:0] linear_high_5;
-  logic [38:0] linear_low_5;
-  logic [15:0] square_high_5;
-  logic [16:0] square_middle_5;
-  logic [17:0] square_low_5;
+  // Phases 3 and 0 square r by its low and high digits, phases 1 and 2 take
+  // r K1 the same way. Bits dropped below a digit's weight never carry into
+  // the floors that are kept.
+  logic [29:0] rest_multiplicand;
+  logic [8:0]  rest_digit;
+  logic [29:0] rest_addend;
+  logic [39:0] rest_sum;
+  logic [33:0] square;
+  logic [29:0] linear;
+
+  always_comb begin
+    rest_multiplicand = LINEAR;
+    rest_digit        = rest[8:0];
+    rest_addend       = 30'd0;
+    case (phase)
+      2'd3: begin
+        rest_multiplicand = {13'd0, rest};
+      end
+      2'd0: begin
+        rest_multiplicand = {13'd0, rest};
+        rest_digit        = {1'b0, rest[16:9]};
+        rest_addend       = {13'd0, square[25:9]};
+      end
+      2'd2: begin
+        rest_digit  = {1'b0, rest[16:9]};
+        rest_addend = linear;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign rest_sum = rest_multiplicand * rest_digit + {10'd0, rest_addend};
 
   always_ff @(posedge clk) begin
-    flush_5         <= flush_4;
-    whole_5         <= whole_4;
-    index_5         <= index_4;
-    linear_high_5   <= rest_4[16:9] * LINEAR;
-    linear_low_5    <= rest_4[8:0] * LINEAR;
-    square_high_5   <= rest_4[16:9] * rest_4[16:9];
-    square_middle_5 <= rest_4[16:9] * rest_4[8:0];
-    square_low_5    <= rest_4[8:0] * rest_4[8:0];
+    case (phase)
+      2'd3: square <= {8'd0, rest_sum[25:0]};
+      2'd0: square <= {rest_sum[24:0], square[8:0]};
+      2'd1: linear <= rest_sum[38:9];
+      default: linear <= {7'd0, rest_sum[37:15]};
+    endcase
   end
 
   // ----------------------------------------------------------------------------
-  // Stage 6: floor(r K1 / 2^24) and r^2
+  // floor(r^2 K2 / 2^48) and M = floor(E P / 2^30) on one 34 x 12 array
   // ----------------------------------------------------------------------------
-  logic [46:0] linear_full;
-
-  logic        flush_6;
-  logic [7:0]  whole_6;
-  logic [6:0]  index_6;
-  logic [22:0] linear_6;
-  logic [33:0] square_6;
-
-  assign linear_full = {linear_high_5, 9'd0} + {8'd0, linear_low_5};
-
-  always_ff @(posedge clk) begin
-    flush_6  <= flush_5;
-    whole_6  <= whole_5;
-    index_6  <= index_5;
-    linear_6 <= linear_full[46:24];
-    square_6 <= {square_high_5, 18'd0} + {7'd0, square_middle_5, 10'd0} + {16'd0, square_low_5};
-  end
-
-  // ----------------------------------------------------------------------------
-  // Stage 7: partial products of r^2 K2
-  // ----------------------------------------------------------------------------
-  // K2 has eight trailing zero bits, which the sum below puts back.
-  logic        flush_7;
-  logic [7:0]  whole_7;
-  logic [6:0]  index_7;
-  logic [22:0] linear_7;
-  logic [36:0] quadratic_high_7;
-  logic [36:0] quadratic_low_7;
-
-  always_ff @(posedge clk) begin
-    flush_7          <= flush_6;
-    whole_7          <= whole_6;
-    index_7          <= index_6;
-    linear_7         <= linear_6;
-    quadratic_high_7 <= square_6[33:17] * QUADRATIC;
-    quadratic_low_7  <= square_6[16:0] * QUADRATIC;
-  end
-
-  // ----------------------------------------------------------------------------
-  // Stage 8: P - 2^30, both floors taken in one sum, and the table
-  // ----------------------------------------------------------------------------
-  // floor(a / 2^48) + b equals floor((a + b 2^48) / 2^48) for an integer b.
-  logic [70:0] polynomial_full;
+  // Phases 1 and 2 multiply r^2 by the two digits of K2 / 2^8, phases 3 and 0
+  // multiply E by the digits of P - 2^30 and add E 2^30 on the way.
+  logic [22:0] polynomial;
   logic [30:0] table_value;
+  logic [30:0] power;
+  logic        flush_power;
+  logic [7:0]  whole_power;
+  logic        flush_round;
+  logic [7:0]  whole_round;
+  logic [6:0]  index_power;
 
-  logic        flush_8;
-  logic [7:0]  whole_8;
-  logic [30:0] table_8;
-  logic [22:0] polynomial_8;
+  logic [33:0] power_multiplicand;
+  logic [11:0] power_digit;
+  logic [33:0] power_addend;
+  logic [48:0] power_offset;
+  logic [49:0] power_sum;
+  logic [33:0] accumulated;
+  logic [13:0] quadratic;
 
-  assign polynomial_full = {9'd0, quadratic_high_7, 25'd0}
-                         + {26'd0, quadratic_low_7, 8'd0}
-                         + {linear_7, 48'd0};
+  always_comb begin
+    power_multiplicand = square;
+    power_digit        = {2'd0, QUADRATIC[9:0]};
+    power_addend       = 34'd0;
+    power_offset       = 49'd0;
+    case (phase)
+      2'd2: begin
+        power_digit  = {2'd0, QUADRATIC[19:10]};
+        power_addend = accumulated;
+      end
+      2'd3: begin
+        power_multiplicand = {3'd0, power};
+        power_digit        = polynomial[11:0];
+      end
+      2'd0: begin
+        power_multiplicand = {3'd0, power};
+        power_digit        = {1'b0, polynomial[22:12]};
+        power_addend       = accumulated;
+        power_offset       = {power, 18'd0};
+      end
+      default: begin
+      end
+    endcase
+  end
 
+  assign power_sum = power_multiplicand * power_digit + {16'd0, power_addend} + {1'b0, power_offset};
+
+  always_ff @(posedge clk) begin
+    case (phase)
+      2'd1: accumulated <= power_sum[43:10];
+      2'd2: quadratic   <= power_sum[43:30];
+      2'd3: accumulated <= {3'd0, power_sum[42:12]};
+      default: accumulated <= {3'd0, power_sum[48:18]};
+    endcase
+  end
+
+  // ----------------------------------------------------------------------------
+  // Polynomial and table
+  // ----------------------------------------------------------------------------
   gdr_exp_table u_table (
-    .index (index_7),
+    .index (index_power),
     .value (table_value)
   );
 
   always_ff @(posedge clk) begin
-    flush_8      <= flush_7;
-    whole_8      <= whole_7;
-    table_8      <= table_value;
-    polynomial_8 <= polynomial_full[70:48];
+    if (phase == 2'd1) begin
+      polynomial <= linear[22:0] + {9'd0, quadratic};
+    end
+    if (phase == 2'd2) begin
+      flush_power <= flush;
+      whole_power <= whole;
+      index_power <= index;
+      flush_round <= flush_power;
+      whole_round <= whole_power;
+      power       <= table_value;
+    end
   end
 
   // ----------------------------------------------------------------------------
-  // Stage 9: partial products of E (P - 2^30)
+  // Round to 24 bits and pack
   // ----------------------------------------------------------------------------
-  logic        flush_9;
-  logic [7:0]  whole_9;
-  logic [30:0] table_9;
-  logic [38:0] product_low_9;
-  logic [38:0] product_middle_9;
-  logic [37:0] product_high_9;
-
-  always_ff @(posedge clk) begin
-    flush_9          <= flush_8;
-    whole_9          <= whole_8;
-    table_9          <= table_8;
-    product_low_9    <= table_8 * polynomial_8[7:0];
-    product_middle_9 <= table_8 * polynomial_8[15:8];
-    product_high_9   <= table_8 * polynomial_8[22:16];
-  end
-
-  // ----------------------------------------------------------------------------
-  // Stage 10: M = floor(E P / 2^30)
-  // ----------------------------------------------------------------------------
-  logic [61:0] scaled_product;
-
-  logic        flush_10;
-  logic [7:0]  whole_10;
-  logic [30:0] mantissa_10;
-
-  assign scaled_product = {1'b0, table_9, 30'd0}
-                        + {23'd0, product_low_9}
-                        + {15'd0, product_middle_9, 8'd0}
-                        + {8'd0, product_high_9, 16'd0};
-
-  always_ff @(posedge clk) begin
-    flush_10    <= flush_9;
-    whole_10    <= whole_9;
-    mantissa_10 <= scaled_product[60:30];
-  end
-
-  // ----------------------------------------------------------------------------
-  // Stage 11: round to 24 bits and pack
-  // ----------------------------------------------------------------------------
+  logic [30:0] mantissa;
   logic        round_up;
   logic [24:0] significand;
   logic [7:0]  exponent;
 
-  assign round_up    = mantissa_10[6] & ((mantissa_10[5:0] != 6'd0) | mantissa_10[7]);
-  assign significand = {1'b0, mantissa_10[30:7]} + {24'd0, round_up};
-  assign exponent    = whole_10 + 8'd127 + {7'd0, significand[24]};
+  assign mantissa    = accumulated[30:0];
+  assign round_up    = mantissa[6] & ((mantissa[5:0] != 6'd0) | mantissa[7]);
+  assign significand = {1'b0, mantissa[30:7]} + {24'd0, round_up};
+  assign exponent    = whole_round + 8'd127 + {7'd0, significand[24]};
 
   always_ff @(posedge clk) begin
-    if (flush_10) begin
-      result <= 32'd0;
-    end else begin
-      result <= {1'b0, exponent, significand[22:0]};
+    if (phase == 2'd1) begin
+      if (flush_round) begin
+        result <= 32'd0;
+      end else begin
+        result <= {1'b0, exponent, significand[22:0]};
+      end
     end
   end
 

@@ -16,36 +16,35 @@ module gdr_prep (
   input  logic [255:0] gram_rdata
 );
 
+  localparam logic [31:0] LOG2_E  = 32'h3fb8aa3b;
+  localparam logic [31:0] ONE     = 32'h3f800000;
+  localparam logic [31:0] MINUS_0 = 32'h80000000;
+
   logic         gated_clk;
   logic         launch;
-  logic [2:0]   load_step;
-  logic         read_back;
-  logic [255:0] read_word;
-
-  logic         load_read;
-  logic [5:0]   load_address;
-  logic [1:0]   load;
-  logic         begin_prefix;
-
-  logic         decay_adding;
-  logic [31:0]  decay_a;
-  logic [31:0]  decay_b;
-  logic [31:0]  solve_a;
-  logic [31:0]  solve_b;
-  logic [31:0]  add_a;
-  logic [31:0]  add_b;
-  logic [31:0]  sum;
-
-  logic         stream_valid;
-  logic [1:0]   stream_kind;
-  logic [3:0]   stream_row;
-  logic [3:0]   stream_column;
-  logic [31:0]  stream_value;
+  logic [1:0]   phase;
 
   logic         request_read;
   logic         request_write;
   logic [5:0]   request_address;
-  logic [255:0] request_data;
+  logic [3:0]   data_lane;
+  logic         data_half;
+  logic         capture_prefix;
+  logic         capture_beta;
+
+  logic         argument_prefix;
+  logic         argument_chain;
+  logic         argument_row;
+  logic         first_from_exp;
+  logic         first_from_weight;
+  logic         first_by_beta;
+  logic         second_by_operand;
+  logic         final_accumulate;
+  logic         final_restart;
+  logic         land;
+  logic         land_half;
+  logic         land_beta;
+  logic [3:0]   land_lane;
   logic         finished;
 
   // ----------------------------------------------------------------------------
@@ -60,14 +59,14 @@ module gdr_prep (
       gram_ce   <= 1'b0;
       gram_we   <= 1'b0;
       gram_addr <= 6'd0;
-      read_back <= 1'b0;
     end else begin
-      launch    <= start;
-      done      <= finished;
-      gram_ce   <= load_read | request_read | request_write;
-      gram_we   <= request_write;
-      gram_addr <= load_read ? load_address : request_address;
-      read_back <= gram_ce & ~gram_we;
+      launch  <= start;
+      done    <= finished;
+      gram_ce <= busy & (request_read | request_write);
+      gram_we <= busy & request_write;
+      if (busy & (request_read | request_write)) begin
+        gram_addr <= request_address;
+      end
       if (start) begin
         busy <= 1'b1;
       end else if (done) begin
@@ -85,41 +84,141 @@ module gdr_prep (
   );
 
   // ----------------------------------------------------------------------------
-  // Log-decay load
+  // Schedule
   // ----------------------------------------------------------------------------
-  // Words 32 and 33 are read in the first two cycles and reach read_word
-  // three cycles later.
+  gdr_gram_solve u_schedule (
+    .clk               (gated_clk),
+    .rst_n             (rst_n),
+    .launch            (launch),
+    .phase             (phase),
+    .request_read      (request_read),
+    .request_write     (request_write),
+    .request_address   (request_address),
+    .data_lane         (data_lane),
+    .data_half         (data_half),
+    .capture_prefix    (capture_prefix),
+    .capture_beta      (capture_beta),
+    .argument_prefix   (argument_prefix),
+    .argument_chain    (argument_chain),
+    .argument_row      (argument_row),
+    .first_from_exp    (first_from_exp),
+    .first_from_weight (first_from_weight),
+    .first_by_beta     (first_by_beta),
+    .second_by_operand (second_by_operand),
+    .final_accumulate  (final_accumulate),
+    .final_restart     (final_restart),
+    .land              (land),
+    .land_half         (land_half),
+    .land_beta         (land_beta),
+    .land_lane         (land_lane),
+    .finished          (finished)
+  );
+
+  // ----------------------------------------------------------------------------
+  // Read lanes
+  // ----------------------------------------------------------------------------
+  // A read word is on gram_rdata for the one cycle two cycles after its
+  // request, and its lane goes straight to the adder or the multiplier.
+  logic [2:0]  word_lane;
+  logic [31:0] word;
+  logic [31:0] lane_value;
+  logic [31:0] beta;
+
+  assign word_lane  = data_half ? data_lane[3:1] : data_lane[2:0];
+  assign word       = gram_rdata[32*word_lane +: 32];
+  assign lane_value = data_half ? {(data_lane[0] ? word[31:16] : word[15:0]), 16'd0} : word;
+
   always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
-      load_step <= 3'd0;
-    end else if (launch) begin
-      load_step <= 3'd1;
-    end else if (load_step != 3'd0) begin
-      load_step <= load_step + 3'd1;
+    if (capture_beta) begin
+      beta <= lane_value;
     end
   end
 
-  assign load_read    = launch || (load_step == 3'd1);
-  assign load_address = {5'b10000, ~launch};
-  assign load         = {load_step == 3'd4, load_step == 3'd3};
-  assign begin_prefix = load_step == 3'd5;
+  // ----------------------------------------------------------------------------
+  // Decay factors
+  // ----------------------------------------------------------------------------
+  logic [31:0] argument_a;
+  logic [31:0] argument_b;
+  logic [31:0] factor;
+  logic [31:0] sum;
+  logic [31:0] product;
+
+  gdr_decay u_decay (
+    .clk              (gated_clk),
+    .phase            (phase),
+    .capture_prefix   (capture_prefix),
+    .lane_value       (lane_value),
+    .argument_prefix  (argument_prefix),
+    .argument_chain   (argument_chain),
+    .argument_row     (argument_row),
+    .sum              (sum),
+    .product          (product),
+    .argument_a       (argument_a),
+    .argument_b       (argument_b),
+    .factor           (factor)
+  );
 
   // ----------------------------------------------------------------------------
-  // SRAM data
+  // Shared multiplier
   // ----------------------------------------------------------------------------
+  // Phase 2 scales an argument by log2(e), phase 0 takes the first product
+  // of a slot and phase 1 the second, from the first one held a cycle. A slot
+  // that needs fewer products multiplies by one instead. That changes only a
+  // subnormal beta_i read back from W for its T entry, and bf16 flushes it
+  // the same way.
+  logic [31:0] mul_a;
+  logic [31:0] mul_b;
+  logic [31:0] held;
+
   always_ff @(posedge gated_clk) begin
-    gram_wdata <= request_data;
-    if (read_back) begin
-      read_word <= gram_rdata;
+    case (phase)
+      2'd0: begin
+        mul_a <= first_from_exp ? factor : (first_from_weight ? lane_value : ONE);
+        mul_b <= first_by_beta ? beta : ONE;
+      end
+      2'd1: begin
+        mul_a <= held;
+        mul_b <= second_by_operand ? lane_value : ONE;
+      end
+      default: begin
+        mul_a <= sum;
+        mul_b <= LOG2_E;
+      end
+    endcase
+    if (phase == 2'd0) begin
+      held <= product;
     end
   end
+
+  gdr_fp32_mul u_mul (
+    .clk     (gated_clk),
+    .a       (mul_a),
+    .b       (mul_b),
+    .product (product)
+  );
 
   // ----------------------------------------------------------------------------
   // Shared adder
   // ----------------------------------------------------------------------------
+  // Phase 2 forms the exponential argument or the next prefix, phase 1 the
+  // working sum. Other results pass the adder as -0 + p, which is p for
+  // every product.
+  logic [31:0] add_a;
+  logic [31:0] add_b;
+
   always_ff @(posedge gated_clk) begin
-    add_a <= decay_adding ? decay_a : solve_a;
-    add_b <= decay_adding ? decay_b : solve_b;
+    if (phase == 2'd1) begin
+      if (final_accumulate) begin
+        add_a <= final_restart ? 32'd0 : sum;
+        add_b <= product ^ MINUS_0;
+      end else begin
+        add_a <= MINUS_0;
+        add_b <= product;
+      end
+    end else begin
+      add_a <= argument_a;
+      add_b <= argument_b;
+    end
   end
 
   gdr_fp32_add u_add (
@@ -130,50 +229,40 @@ module gdr_prep (
   );
 
   // ----------------------------------------------------------------------------
-  // Units
+  // Write word
   // ----------------------------------------------------------------------------
-  gdr_decay u_decay (
-    .clk           (gated_clk),
-    .rst_n         (rst_n),
-    .load          (load),
-    .read_word     (read_word),
-    .begin_prefix  (begin_prefix),
-    .adding        (decay_adding),
-    .add_a         (decay_a),
-    .add_b         (decay_b),
-    .sum           (sum),
-    .stream_valid  (stream_valid),
-    .stream_kind   (stream_kind),
-    .stream_row    (stream_row),
-    .stream_column (stream_column),
-    .stream_value  (stream_value)
+  // Results land in their lanes of gram_wdata, which clears as the SRAM
+  // takes it, so lanes that no result reaches are written as +0.
+  logic [15:0]  rounded;
+  logic [255:0] landed;
+
+  gdr_bf16_round u_round (
+    .value   (sum),
+    .rounded (rounded)
   );
 
-  gdr_gram_solve u_solve (
-    .clk             (gated_clk),
-    .rst_n           (rst_n),
-    .stream_valid    (stream_valid),
-    .stream_kind     (stream_kind),
-    .stream_row      (stream_row),
-    .stream_column   (stream_column),
-    .stream_value    (stream_value),
-    .read_word       (read_word),
-    .add_a           (solve_a),
-    .add_b           (solve_b),
-    .sum             (sum),
-    .request_read    (request_read),
-    .request_write   (request_write),
-    .request_address (request_address),
-    .request_data    (request_data),
-    .finished        (finished)
-  );
+  always_comb begin
+    landed = (gram_ce & gram_we) ? 256'd0 : gram_wdata;
+    if (land) begin
+      if (land_half) begin
+        landed[16*land_lane +: 16] = rounded;
+      end else begin
+        landed[32*land_lane[2:0] +: 32] = land_beta ? beta : sum;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    gram_wdata <= landed;
+  end
 
   // ----------------------------------------------------------------------------
   // Checks
   // ----------------------------------------------------------------------------
   start_when_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     start |-> !busy);
-  one_port_user : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(load_read && (request_read || request_write)));
+  // Only the first prefix of a word may land as the word before it is written.
+  land_apart_from_write : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (land && gram_ce && gram_we) |-> (land_lane == 4'd0));
 
 endmodule
