@@ -41,6 +41,7 @@ module gdr_engine (
   localparam int BCAST_WIDTH = 282;
   localparam int PAIR_RETURN_WIDTH = 194;
   localparam int RETURN_WIDTH = 322;
+  localparam logic [BCAST_WIDTH-1:0] BCAST_INVERT = {1'b0, {(BCAST_WIDTH-1){1'b1}}};
 
   logic         core_rst_n;
   logic         control_enable;
@@ -159,7 +160,7 @@ module gdr_engine (
   logic [255:0] bcast_data;
   logic         slice_reset_launch;
   logic [BCAST_WIDTH-1:0] trunk_in;
-  logic [BCAST_WIDTH-1:0] trunk_out;
+  logic [BCAST_WIDTH-1:0] trunk_out_n;
   logic [BCAST_WIDTH-1:0] pair_out [4];
   logic [PAIR_RETURN_WIDTH-1:0] pair_return_in [4];
   logic [PAIR_RETURN_WIDTH-1:0] pair_return_out [4];
@@ -429,6 +430,9 @@ module gdr_engine (
   // --------------------------------------------------------------------------
   // Launch register, trunk station, pair station and the slice's port
   // register: three cycles to every slice. The slice reset rides along.
+  // The trunk carries the beat inverted, and the pair stations invert it
+  // back for the slices. The slice reset is never inverted, so stations
+  // that start at zero, as in simulation, hold the slices in reset.
   always_ff @(posedge clk) begin
     slice_reset_launch <= core_rst_n;
   end
@@ -436,19 +440,21 @@ module gdr_engine (
   assign trunk_in = {slice_reset_launch, bcast_valid, bcast_ctrl, bcast_data};
 
   gdr_spine_station #(
-    .WIDTH (BCAST_WIDTH)
+    .WIDTH  (BCAST_WIDTH),
+    .INVERT (BCAST_INVERT)
   ) u_trunk_station (
     .clk (clk),
     .d   (trunk_in),
-    .q   (trunk_out)
+    .q   (trunk_out_n)
   );
 
   for (genvar pair = 0; pair < 4; pair++) begin : g_pair
     gdr_spine_station #(
-      .WIDTH (BCAST_WIDTH)
+      .WIDTH  (BCAST_WIDTH),
+      .INVERT (BCAST_INVERT)
     ) u_pair_station (
       .clk (clk),
-      .d   (trunk_out),
+      .d   (trunk_out_n),
       .q   (pair_out[pair])
     );
 

@@ -183,6 +183,7 @@ module gdr_sequencer
   logic [1:0]  sop;
   logic [2:0]  sslice;
   logic [255:0] launch_data;
+  logic [255:0] bcast_data_n;
   logic         gather_now;
   logic [5:0]   gather_pair;
   logic [3:0]   gather_token;
@@ -579,9 +580,13 @@ module gdr_sequencer
     end
   end
 
+  // The payload flops hold the complement, so their inverted outputs drive
+  // the trunk directly.
   always_ff @(posedge clk) begin
-    bcast_data <= launch_data;
+    bcast_data_n <= ~launch_data;
   end
+
+  assign bcast_data = ~bcast_data_n;
 
   assign drain_issue  = bcast_valid & (bcast_ctrl[20:19] == SOP_DRAIN);
   assign out_cmd_take = bcast_valid & (bcast_ctrl[20:19] == SOP_SWAP_OUT);
