@@ -3,7 +3,7 @@
 // ============================================================================
 module gdr_decay (
   input  logic        clk,
-  input  logic [1:0]  phase,
+  input  logic [1:0]  next_phase,
   input  logic        capture_prefix,
   input  logic [31:0] lane_value,
   input  logic        argument_prefix,
@@ -68,10 +68,10 @@ module gdr_decay (
   // Exponential
   // ----------------------------------------------------------------------------
   gdr_exp u_exp (
-    .clk    (clk),
-    .phase  (phase),
-    .scaled (product),
-    .result (factor)
+    .clk        (clk),
+    .next_phase (next_phase),
+    .scaled     (product),
+    .result     (factor)
   );
 
 endmodule

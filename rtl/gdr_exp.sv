@@ -3,7 +3,7 @@
 // ============================================================================
 module gdr_exp (
   input  logic        clk,
-  input  logic [1:0]  phase,
+  input  logic [1:0]  next_phase,
   input  logic [31:0] scaled,
   output logic [31:0] result
 );
@@ -11,6 +11,16 @@ module gdr_exp (
   localparam logic [30:0] MINUS_126 = 31'h42fc0000;
   localparam logic [29:0] LINEAR    = 30'h2c5c85fe;
   localparam logic [19:0] QUADRATIC = 20'h0f5fdf;
+
+  // ----------------------------------------------------------------------------
+  // Slot phase
+  // ----------------------------------------------------------------------------
+  // A registered copy keeps the operand selects off the schedule's counter.
+  logic [1:0] phase;
+
+  always_ff @(posedge clk) begin
+    phase <= next_phase;
+  end
 
   // ----------------------------------------------------------------------------
   // Fixed point Y = floor(y 2^24)

@@ -5,7 +5,7 @@ module gdr_gram_solve (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        launch,
-  output logic [1:0]  phase,
+  output logic [1:0]  next_phase,
   output logic        request_read,
   output logic        request_write,
   output logic [5:0]  request_address,
@@ -16,10 +16,17 @@ module gdr_gram_solve (
   output logic        argument_prefix,
   output logic        argument_chain,
   output logic        argument_row,
-  output logic        first_from_exp,
-  output logic        first_from_weight,
-  output logic        first_by_beta,
-  output logic        second_by_operand,
+  output logic        multiply_sum,
+  output logic        multiply_factor,
+  output logic        multiply_lane,
+  output logic        multiply_held,
+  output logic        multiply_one,
+  output logic        multiply_by_scale,
+  output logic        multiply_by_beta,
+  output logic        multiply_by_lane,
+  output logic        multiply_by_one,
+  output logic        hold_product,
+  output logic        add_final,
   output logic        final_accumulate,
   output logic        final_restart,
   output logic        land,
@@ -94,19 +101,19 @@ module gdr_gram_solve (
   // Every operation owns a slot of four cycles. Each shared resource is used
   // at fixed offsets from the slot start whose residues differ, so any mix of
   // operations is free of conflicts.
-  logic issue;
+  logic [1:0] phase;
+  logic       issue;
+
+  assign next_phase = launch ? 2'd3 : phase + 2'd1;
+  assign issue      = phase == 2'd3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= 2'd0;
-    end else if (launch) begin
-      phase <= 2'd3;
     end else begin
-      phase <= phase + 2'd1;
+      phase <= next_phase;
     end
   end
-
-  assign issue = phase == 2'd3;
 
   // ----------------------------------------------------------------------------
   // Operation sequence
@@ -307,21 +314,39 @@ module gdr_gram_solve (
   // ----------------------------------------------------------------------------
   // Operations in flight
   // ----------------------------------------------------------------------------
+  // upcoming is what the stages hold in the next cycle, from which the
+  // datapath selects are registered a cycle ahead.
   operation_t stage [STAGES];
+  operation_t upcoming [STAGES];
+
+  always_comb begin
+    for (int index = 0; index < STAGES; index++) begin
+      upcoming[index] = stage[index];
+    end
+    if (issue) begin
+      upcoming[0] = next;
+      if (!ready) begin
+        upcoming[0].kind = OP_NONE;
+      end
+      for (int index = 1; index < STAGES; index++) begin
+        upcoming[index] = stage[index-1];
+      end
+    end
+    if (launch) begin
+      for (int index = 0; index < STAGES; index++) begin
+        upcoming[index].kind = OP_NONE;
+      end
+    end
+  end
 
   // Kinds and flags take the reset, positions do not.
   always_ff @(posedge clk) begin
-    if (issue) begin
-      stage[0].row   <= next.row;
-      stage[0].lane  <= next.lane;
-      stage[0].term <= next.term;
-      for (int index = 1; index < STAGES; index++) begin
-        stage[index].row   <= stage[index-1].row;
-        stage[index].lane  <= stage[index-1].lane;
-        stage[index].term <= stage[index-1].term;
-      end
+    for (int index = 0; index < STAGES; index++) begin
+      stage[index].row  <= upcoming[index].row;
+      stage[index].lane <= upcoming[index].lane;
+      stage[index].term <= upcoming[index].term;
     end
-    if (!rst_n || launch) begin
+    if (!rst_n) begin
       for (int index = 0; index < STAGES; index++) begin
         stage[index].kind  <= OP_NONE;
         stage[index].first <= 1'b0;
@@ -329,18 +354,13 @@ module gdr_gram_solve (
         stage[index].write <= 1'b0;
         stage[index].last  <= 1'b0;
       end
-    end else if (issue) begin
-      stage[0].kind  <= ready ? next.kind : OP_NONE;
-      stage[0].first <= next.first;
-      stage[0].land  <= ready && next.land;
-      stage[0].write <= ready && next.write;
-      stage[0].last  <= ready && next.last;
-      for (int index = 1; index < STAGES; index++) begin
-        stage[index].kind  <= stage[index-1].kind;
-        stage[index].first <= stage[index-1].first;
-        stage[index].land  <= stage[index-1].land;
-        stage[index].write <= stage[index-1].write;
-        stage[index].last  <= stage[index-1].last;
+    end else begin
+      for (int index = 0; index < STAGES; index++) begin
+        stage[index].kind  <= upcoming[index].kind;
+        stage[index].first <= upcoming[index].first;
+        stage[index].land  <= upcoming[index].land;
+        stage[index].write <= upcoming[index].write;
+        stage[index].last  <= upcoming[index].last;
       end
     end
   end
@@ -354,19 +374,13 @@ module gdr_gram_solve (
   operation_t weight_slot;
   operation_t operand_slot;
   operation_t write_slot;
-  operation_t prefix_slot;
-  operation_t first_slot;
-  operation_t second_slot;
   operation_t final_slot;
-  operation_t early_slot;
+  operation_t prefix_slot;
 
   assign argument_slot = stage[0];
-  assign early_slot    = stage[1];
   assign prefix_slot   = stage[2];
   assign weight_slot   = stage[5];
   assign operand_slot  = stage[6];
-  assign first_slot    = stage[6];
-  assign second_slot   = stage[7];
   assign final_slot    = stage[8];
   assign write_slot    = stage[9];
 
@@ -437,63 +451,115 @@ module gdr_gram_solve (
     endcase
   end
 
-  // The words of the reads above arrive in phases 2, 0 and 1.
-  always_comb begin
-    data_half = 1'b0;
-    case (phase)
-      2'd2: data_lane = {1'b0, argument_slot.lane[2:0]};
-      2'd0: data_lane = (first_slot.kind == OP_UPDATE) ? {1'b0, first_slot.term[2:0]}
-                                                       : {1'b0, first_slot.lane[2:0]};
-      2'd1: begin
-        data_lane = second_slot.lane;
-        data_half = (second_slot.kind == OP_MASK) || (second_slot.kind == OP_WEIGHT);
-        if (!data_half) begin
-          data_lane[3] = 1'b0;
-        end
-      end
-      default: data_lane = 4'd0;
-    endcase
-  end
-
-  assign capture_prefix = (phase == 2'd2) && (argument_slot.kind == OP_LOAD);
-  assign capture_beta   = (phase == 2'd0) && (first_slot.kind == OP_LOAD);
-
   // ----------------------------------------------------------------------------
   // Datapath selects
   // ----------------------------------------------------------------------------
-  // Argument sum at offset 2, products at 24 and 29, the last sum at 33 and
-  // the landing at 37 (the prefix lands at 6).
-  assign argument_prefix   = argument_slot.kind == OP_PREFIX;
-  assign argument_chain    = !argument_slot.first;
-  assign argument_row      = argument_slot.kind != OP_GAMMA;
-  assign first_from_exp    = (first_slot.kind == OP_MASK) || (first_slot.kind == OP_WEIGHT)
-                          || (first_slot.kind == OP_GAMMA) || (first_slot.kind == OP_SCALE);
-  assign first_from_weight = first_slot.kind == OP_UPDATE;
-  assign first_by_beta     = first_slot.kind == OP_WEIGHT;
-  assign second_by_operand = (second_slot.kind != OP_GAMMA) && (second_slot.kind != OP_SCALE);
-  assign final_accumulate  = final_slot.kind == OP_UPDATE;
-  assign final_restart     = final_slot.first;
+  // Read words arrive in phases 2, 0 and 1. The argument sum comes at offset
+  // 2, the products at 24 and 29, the last sum at 33 and the landing at 37
+  // (the prefix lands at 6).
+  function automatic logic from_exp(input kind_t kind);
+    return (kind == OP_MASK) || (kind == OP_WEIGHT) || (kind == OP_GAMMA) || (kind == OP_SCALE);
+  endfunction
 
-  always_comb begin
-    land      = 1'b0;
-    land_half = 1'b0;
-    land_beta = 1'b0;
-    land_lane = write_slot.lane;
-    if (phase == 2'd2) begin
-      land      = early_slot.kind == OP_PREFIX;
-      land_lane = {1'b0, early_slot.lane[2:0]};
-    end else if (phase == 2'd1) begin
-      case (write_slot.kind)
-        OP_MASK, OP_ROUND: begin
-          land      = 1'b1;
-          land_half = 1'b1;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_lane         <= 4'd0;
+      data_half         <= 1'b0;
+      capture_prefix    <= 1'b0;
+      capture_beta      <= 1'b0;
+      argument_prefix   <= 1'b0;
+      argument_chain    <= 1'b0;
+      argument_row      <= 1'b0;
+      multiply_sum      <= 1'b0;
+      multiply_factor   <= 1'b0;
+      multiply_lane     <= 1'b0;
+      multiply_held     <= 1'b0;
+      multiply_one      <= 1'b1;
+      multiply_by_scale <= 1'b0;
+      multiply_by_beta  <= 1'b0;
+      multiply_by_lane  <= 1'b0;
+      multiply_by_one   <= 1'b1;
+      hold_product      <= 1'b0;
+      add_final         <= 1'b0;
+      final_accumulate  <= 1'b0;
+      final_restart     <= 1'b0;
+      land              <= 1'b0;
+      land_half         <= 1'b0;
+      land_beta         <= 1'b0;
+      land_lane         <= 4'd0;
+    end else begin
+      data_lane         <= 4'd0;
+      data_half         <= 1'b0;
+      capture_prefix    <= 1'b0;
+      capture_beta      <= 1'b0;
+      multiply_sum      <= 1'b0;
+      multiply_factor   <= 1'b0;
+      multiply_lane     <= 1'b0;
+      multiply_held     <= 1'b0;
+      multiply_one      <= 1'b1;
+      multiply_by_scale <= 1'b0;
+      multiply_by_beta  <= 1'b0;
+      multiply_by_lane  <= 1'b0;
+      multiply_by_one   <= 1'b1;
+      hold_product      <= 1'b0;
+      add_final         <= 1'b0;
+      land              <= 1'b0;
+      land_half         <= 1'b0;
+      land_beta         <= 1'b0;
+      case (next_phase)
+        2'd2: begin
+          data_lane         <= {1'b0, upcoming[0].lane[2:0]};
+          capture_prefix    <= upcoming[0].kind == OP_LOAD;
+          argument_prefix   <= upcoming[0].kind == OP_PREFIX;
+          argument_chain    <= !upcoming[0].first;
+          argument_row      <= upcoming[0].kind != OP_GAMMA;
+          multiply_sum      <= 1'b1;
+          multiply_one      <= 1'b0;
+          multiply_by_scale <= 1'b1;
+          multiply_by_one   <= 1'b0;
+          land              <= upcoming[1].kind == OP_PREFIX;
+          land_lane         <= {1'b0, upcoming[1].lane[2:0]};
         end
-        OP_WEIGHT, OP_GAMMA, OP_SCALE, OP_BETA: begin
-          land      = 1'b1;
-          land_beta = write_slot.kind == OP_BETA;
+        2'd0: begin
+          data_lane        <= {1'b0, (upcoming[6].kind == OP_UPDATE) ? upcoming[6].term[2:0] : upcoming[6].lane[2:0]};
+          capture_beta     <= upcoming[6].kind == OP_LOAD;
+          multiply_factor  <= from_exp(upcoming[6].kind);
+          multiply_lane    <= upcoming[6].kind == OP_UPDATE;
+          multiply_one     <= !from_exp(upcoming[6].kind) && (upcoming[6].kind != OP_UPDATE);
+          multiply_by_beta <= upcoming[6].kind == OP_WEIGHT;
+          multiply_by_one  <= upcoming[6].kind != OP_WEIGHT;
+          hold_product     <= 1'b1;
         end
-        OP_UPDATE: begin
-          land = write_slot.land;
+        2'd1: begin
+          data_half        <= (upcoming[7].kind == OP_MASK) || (upcoming[7].kind == OP_WEIGHT);
+          data_lane        <= ((upcoming[7].kind == OP_MASK) || (upcoming[7].kind == OP_WEIGHT))
+                              ? upcoming[7].lane : {1'b0, upcoming[7].lane[2:0]};
+          multiply_held    <= 1'b1;
+          multiply_one     <= 1'b0;
+          multiply_by_lane <= (upcoming[7].kind != OP_GAMMA) && (upcoming[7].kind != OP_SCALE);
+          multiply_by_one  <= (upcoming[7].kind == OP_GAMMA) || (upcoming[7].kind == OP_SCALE);
+          add_final        <= 1'b1;
+          final_accumulate <= upcoming[8].kind == OP_UPDATE;
+          final_restart    <= upcoming[8].first;
+          land_lane        <= upcoming[9].lane;
+          case (upcoming[9].kind)
+            OP_MASK, OP_ROUND: begin
+              land      <= 1'b1;
+              land_half <= 1'b1;
+            end
+            OP_WEIGHT, OP_GAMMA, OP_SCALE: begin
+              land <= 1'b1;
+            end
+            OP_BETA: begin
+              land      <= 1'b1;
+              land_beta <= 1'b1;
+            end
+            OP_UPDATE: begin
+              land <= upcoming[9].land;
+            end
+            default: begin
+            end
+          endcase
         end
         default: begin
         end

@@ -22,7 +22,7 @@ module gdr_prep (
 
   logic         gated_clk;
   logic         launch;
-  logic [1:0]   phase;
+  logic [1:0]   next_phase;
 
   logic         request_read;
   logic         request_write;
@@ -35,10 +35,17 @@ module gdr_prep (
   logic         argument_prefix;
   logic         argument_chain;
   logic         argument_row;
-  logic         first_from_exp;
-  logic         first_from_weight;
-  logic         first_by_beta;
-  logic         second_by_operand;
+  logic         multiply_sum;
+  logic         multiply_factor;
+  logic         multiply_lane;
+  logic         multiply_held;
+  logic         multiply_one;
+  logic         multiply_by_scale;
+  logic         multiply_by_beta;
+  logic         multiply_by_lane;
+  logic         multiply_by_one;
+  logic         hold_product;
+  logic         add_final;
   logic         final_accumulate;
   logic         final_restart;
   logic         land;
@@ -90,7 +97,7 @@ module gdr_prep (
     .clk               (gated_clk),
     .rst_n             (rst_n),
     .launch            (launch),
-    .phase             (phase),
+    .next_phase        (next_phase),
     .request_read      (request_read),
     .request_write     (request_write),
     .request_address   (request_address),
@@ -101,10 +108,17 @@ module gdr_prep (
     .argument_prefix   (argument_prefix),
     .argument_chain    (argument_chain),
     .argument_row      (argument_row),
-    .first_from_exp    (first_from_exp),
-    .first_from_weight (first_from_weight),
-    .first_by_beta     (first_by_beta),
-    .second_by_operand (second_by_operand),
+    .multiply_sum      (multiply_sum),
+    .multiply_factor   (multiply_factor),
+    .multiply_lane     (multiply_lane),
+    .multiply_held     (multiply_held),
+    .multiply_one      (multiply_one),
+    .multiply_by_scale (multiply_by_scale),
+    .multiply_by_beta  (multiply_by_beta),
+    .multiply_by_lane  (multiply_by_lane),
+    .multiply_by_one   (multiply_by_one),
+    .hold_product      (hold_product),
+    .add_final         (add_final),
     .final_accumulate  (final_accumulate),
     .final_restart     (final_restart),
     .land              (land),
@@ -145,7 +159,7 @@ module gdr_prep (
 
   gdr_decay u_decay (
     .clk              (gated_clk),
-    .phase            (phase),
+    .next_phase       (next_phase),
     .capture_prefix   (capture_prefix),
     .lane_value       (lane_value),
     .argument_prefix  (argument_prefix),
@@ -170,22 +184,18 @@ module gdr_prep (
   logic [31:0] mul_b;
   logic [31:0] held;
 
+  // The selects of each operand are one-hot.
   always_ff @(posedge gated_clk) begin
-    case (phase)
-      2'd0: begin
-        mul_a <= first_from_exp ? factor : (first_from_weight ? lane_value : ONE);
-        mul_b <= first_by_beta ? beta : ONE;
-      end
-      2'd1: begin
-        mul_a <= held;
-        mul_b <= second_by_operand ? lane_value : ONE;
-      end
-      default: begin
-        mul_a <= sum;
-        mul_b <= LOG2_E;
-      end
-    endcase
-    if (phase == 2'd0) begin
+    mul_a <= ({32{multiply_sum}} & sum)
+           | ({32{multiply_factor}} & factor)
+           | ({32{multiply_lane}} & lane_value)
+           | ({32{multiply_held}} & held)
+           | ({32{multiply_one}} & ONE);
+    mul_b <= ({32{multiply_by_scale}} & LOG2_E)
+           | ({32{multiply_by_beta}} & beta)
+           | ({32{multiply_by_lane}} & lane_value)
+           | ({32{multiply_by_one}} & ONE);
+    if (hold_product) begin
       held <= product;
     end
   end
@@ -207,7 +217,7 @@ module gdr_prep (
   logic [31:0] add_b;
 
   always_ff @(posedge gated_clk) begin
-    if (phase == 2'd1) begin
+    if (add_final) begin
       if (final_accumulate) begin
         add_a <= final_restart ? 32'd0 : sum;
         add_b <= product ^ MINUS_0;
