@@ -71,7 +71,7 @@
     ],
     "seconds": null,
     "timescale": "1ns/1ps",
-    "instance": "dut.g_slice[0].u_slice",
+    "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=3",

@@ -511,28 +511,141 @@ module gdr_engine (
   // --------------------------------------------------------------------------
   assign slice_scan[0] = scan_in[3:0];
 
-  for (genvar index = 0; index < 8; index++) begin : g_slice
-    logic [BCAST_WIDTH-1:0] port;
+  gdr_slice u_slice0 (
+    .clk          (clk),
+    .rst_n        (pair_out[0][281]),
+    .slice_id     (3'd0),
+    .bcast_valid  (pair_out[0][280]),
+    .bcast_ctrl   (pair_out[0][279:256]),
+    .bcast_data   (pair_out[0][255:0]),
+    .result_valid (slice_result_valid[0]),
+    .result_data  (slice_result_data[0]),
+    .swap_valid   (slice_swap_valid[0]),
+    .swap_data    (slice_swap_data[0]),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (slice_scan[0]),
+    .scan_out     (slice_scan[1])
+  );
 
-    assign port = pair_out[index/2];
+  gdr_slice u_slice1 (
+    .clk          (clk),
+    .rst_n        (pair_out[0][281]),
+    .slice_id     (3'd1),
+    .bcast_valid  (pair_out[0][280]),
+    .bcast_ctrl   (pair_out[0][279:256]),
+    .bcast_data   (pair_out[0][255:0]),
+    .result_valid (slice_result_valid[1]),
+    .result_data  (slice_result_data[1]),
+    .swap_valid   (slice_swap_valid[1]),
+    .swap_data    (slice_swap_data[1]),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (slice_scan[1]),
+    .scan_out     (slice_scan[2])
+  );
 
-    gdr_slice u_slice (
-      .clk          (clk),
-      .rst_n        (port[281]),
-      .slice_id     (3'(index)),
-      .bcast_valid  (port[280]),
-      .bcast_ctrl   (port[279:256]),
-      .bcast_data   (port[255:0]),
-      .result_valid (slice_result_valid[index]),
-      .result_data  (slice_result_data[index]),
-      .swap_valid   (slice_swap_valid[index]),
-      .swap_data    (slice_swap_data[index]),
-      .scan_en      (scan_en),
-      .test_mode    (test_mode),
-      .scan_in      (slice_scan[index]),
-      .scan_out     (slice_scan[index+1])
-    );
-  end
+  gdr_slice u_slice2 (
+    .clk          (clk),
+    .rst_n        (pair_out[1][281]),
+    .slice_id     (3'd2),
+    .bcast_valid  (pair_out[1][280]),
+    .bcast_ctrl   (pair_out[1][279:256]),
+    .bcast_data   (pair_out[1][255:0]),
+    .result_valid (slice_result_valid[2]),
+    .result_data  (slice_result_data[2]),
+    .swap_valid   (slice_swap_valid[2]),
+    .swap_data    (slice_swap_data[2]),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (slice_scan[2]),
+    .scan_out     (slice_scan[3])
+  );
+
+  gdr_slice u_slice3 (
+    .clk          (clk),
+    .rst_n        (pair_out[1][281]),
+    .slice_id     (3'd3),
+    .bcast_valid  (pair_out[1][280]),
+    .bcast_ctrl   (pair_out[1][279:256]),
+    .bcast_data   (pair_out[1][255:0]),
+    .result_valid (slice_result_valid[3]),
+    .result_data  (slice_result_data[3]),
+    .swap_valid   (slice_swap_valid[3]),
+    .swap_data    (slice_swap_data[3]),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (slice_scan[3]),
+    .scan_out     (slice_scan[4])
+  );
+
+  gdr_slice u_slice4 (
+    .clk          (clk),
+    .rst_n        (pair_out[2][281]),
+    .slice_id     (3'd4),
+    .bcast_valid  (pair_out[2][280]),
+    .bcast_ctrl   (pair_out[2][279:256]),
+    .bcast_data   (pair_out[2][255:0]),
+    .result_valid (slice_result_valid[4]),
+    .result_data  (slice_result_data[4]),
+    .swap_valid   (slice_swap_valid[4]),
+    .swap_data    (slice_swap_data[4]),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (slice_scan[4]),
+    .scan_out     (slice_scan[5])
+  );
+
+  gdr_slice u_slice5 (
+    .clk          (clk),
+    .rst_n        (pair_out[2][281]),
+    .slice_id     (3'd5),
+    .bcast_valid  (pair_out[2][280]),
+    .bcast_ctrl   (pair_out[2][279:256]),
+    .bcast_data   (pair_out[2][255:0]),
+    .result_valid (slice_result_valid[5]),
+    .result_data  (slice_result_data[5]),
+    .swap_valid   (slice_swap_valid[5]),
+    .swap_data    (slice_swap_data[5]),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (slice_scan[5]),
+    .scan_out     (slice_scan[6])
+  );
+
+  gdr_slice u_slice6 (
+    .clk          (clk),
+    .rst_n        (pair_out[3][281]),
+    .slice_id     (3'd6),
+    .bcast_valid  (pair_out[3][280]),
+    .bcast_ctrl   (pair_out[3][279:256]),
+    .bcast_data   (pair_out[3][255:0]),
+    .result_valid (slice_result_valid[6]),
+    .result_data  (slice_result_data[6]),
+    .swap_valid   (slice_swap_valid[6]),
+    .swap_data    (slice_swap_data[6]),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (slice_scan[6]),
+    .scan_out     (slice_scan[7])
+  );
+
+  gdr_slice u_slice7 (
+    .clk          (clk),
+    .rst_n        (pair_out[3][281]),
+    .slice_id     (3'd7),
+    .bcast_valid  (pair_out[3][280]),
+    .bcast_ctrl   (pair_out[3][279:256]),
+    .bcast_data   (pair_out[3][255:0]),
+    .result_valid (slice_result_valid[7]),
+    .result_data  (slice_result_data[7]),
+    .swap_valid   (slice_swap_valid[7]),
+    .swap_data    (slice_swap_data[7]),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (slice_scan[7]),
+    .scan_out     (slice_scan[8])
+  );
 
   assign scan_out = {2'b00, slice_scan[8]};
 

@@ -41,14 +41,16 @@ def parasitics(name, own, signoff, layout):
 
 
 # A slice's SPEF is read under its instance only where that name is plain, so
-# the copies are renamed u_slice0 to u_slice7 in the top's netlist and SPEF.
+# copies named by a generate loop are renamed u_slice0 to u_slice7 in the
+# top's netlist and SPEF.
 SLICE_NAME = re.compile(r"\\?g_slice\\?\[(\d+)\\?\]\\?\.u_slice(?=[\s:/(])")
+PLAIN_NAME = re.compile(r"\bgdr_slice\s+u_slice(\d)\b")
 
 
 def rename_slices(source, target):
     with open(source) as handle:
         text = handle.read()
-    found = sorted(set(int(index) for index in SLICE_NAME.findall(text)))
+    found = sorted(set(int(index) for index in SLICE_NAME.findall(text) + PLAIN_NAME.findall(text)))
     with open(target, "w") as handle:
         handle.write(SLICE_NAME.sub(lambda match: f"u_slice{match.group(1)}", text))
     return found
