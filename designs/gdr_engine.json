@@ -106,8 +106,11 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
-    "sdc": null
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/gdr_engine.sdc",
+      "constraints/gdr_engine_shift.sdc"
+    ]
   },
   "goal": {
     "figure": "chunk_cycle_width",

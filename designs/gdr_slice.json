@@ -93,8 +93,11 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
-    "sdc": null
+    "config": "flow/slice/config.mk",
+    "sdc": [
+      "constraints/gdr_slice.sdc",
+      "constraints/gdr_slice_shift.sdc"
+    ]
   },
   "goal": {
     "figure": null,
