@@ -69,7 +69,8 @@ module gdr_exp (
   // ----------------------------------------------------------------------------
   // Phases 3 and 0 square r by its low and high digits, phases 1 and 2 take
   // r K1 the same way. Bits dropped below a digit's weight never carry into
-  // the floors that are kept.
+  // the floors that are kept. Each digit is registered a cycle ahead, so its
+  // recoding starts at a flop.
   logic [29:0] rest_multiplicand;
   logic [8:0]  rest_digit;
   logic [29:0] rest_addend;
@@ -77,9 +78,16 @@ module gdr_exp (
   logic [33:0] square;
   logic [29:0] linear;
 
+  always_ff @(posedge clk) begin
+    case (phase)
+      2'd2: rest_digit <= fixed[8:0];
+      2'd0: rest_digit <= rest[8:0];
+      default: rest_digit <= {1'b0, rest[16:9]};
+    endcase
+  end
+
   always_comb begin
     rest_multiplicand = LINEAR;
-    rest_digit        = rest[8:0];
     rest_addend       = 30'd0;
     case (phase)
       2'd3: begin
@@ -87,11 +95,9 @@ module gdr_exp (
       end
       2'd0: begin
         rest_multiplicand = {13'd0, rest};
-        rest_digit        = {1'b0, rest[16:9]};
         rest_addend       = {13'd0, square[25:9]};
       end
       2'd2: begin
-        rest_digit  = {1'b0, rest[16:9]};
         rest_addend = linear;
       end
       default: begin
@@ -132,23 +138,28 @@ module gdr_exp (
   logic [33:0] accumulated;
   logic [13:0] quadratic;
 
+  always_ff @(posedge clk) begin
+    case (phase)
+      2'd0: power_digit <= {2'd0, QUADRATIC[9:0]};
+      2'd1: power_digit <= {2'd0, QUADRATIC[19:10]};
+      2'd2: power_digit <= polynomial[11:0];
+      default: power_digit <= {1'b0, polynomial[22:12]};
+    endcase
+  end
+
   always_comb begin
     power_multiplicand = square;
-    power_digit        = {2'd0, QUADRATIC[9:0]};
     power_addend       = 34'd0;
     power_offset       = 49'd0;
     case (phase)
       2'd2: begin
-        power_digit  = {2'd0, QUADRATIC[19:10]};
         power_addend = accumulated;
       end
       2'd3: begin
         power_multiplicand = {3'd0, power};
-        power_digit        = polynomial[11:0];
       end
       2'd0: begin
         power_multiplicand = {3'd0, power};
-        power_digit        = {1'b0, polynomial[22:12]};
         power_addend       = accumulated;
         power_offset       = {power, 18'd0};
       end
