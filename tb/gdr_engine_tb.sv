@@ -654,6 +654,7 @@ module gdr_engine_tb;
   task automatic run_backpressure();
     int start;
     int waited;
+    int first;
     u_checker.ready_percent = 50;
     u_driver.gap_percent = 20;
     u_driver.hold_beat = V_FIRST_BEAT;
@@ -682,11 +683,22 @@ module gdr_engine_tb;
     partner_fast();
     $display("swap credits held from cycle %0d to %0d", start, cycle);
 
-    // Output held off for a while
-    repeat (2000) @(posedge clk);
-    u_checker.ready_hold = 1;
-    repeat (1500) @(posedge clk);
-    u_checker.ready_hold = 0;
+    // Output held off in the middle of two chunks' words
+    for (int hold = 0; hold < 2; hold++) begin
+      first = u_checker.position + hold;
+      waited = 0;
+      while (!(u_checker.position == first && u_checker.word >= 4) && !u_checker.finished()
+             && waited < 3 * chunk_bound) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (u_checker.position != first) begin
+        fail("no chunk output to hold off");
+      end
+      u_checker.ready_hold = 1;
+      repeat (1500) @(posedge clk);
+      u_checker.ready_hold = 0;
+    end
     wait_done();
   endtask
 
