@@ -81,7 +81,6 @@
       "+test=apb_reset",
       "+test=apb_traffic",
       "+test=carry",
-      "+test=accum100",
       "+test=clamp"
     ]
   },

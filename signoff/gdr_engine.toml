@@ -136,3 +136,26 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# -----------------------------------------------------------------------------
+# Long runs
+# -----------------------------------------------------------------------------
+# The 100-chunk accumulation takes about 45 s at a dot width of 8, more than
+# the main bench's budget, so it runs as a bench of its own, which coverage and
+# mutants count and gate-level simulation leaves out.
+[[extra_bench]]
+top = "gdr_engine_tb"
+files = [
+    "models/ICGx1_ASAP7_75t_L.sv",
+    "models/fakeram7_64x256.sv",
+    "models/fakeram_256x128.sv",
+    "models/fakeram_256x64.sv",
+    "tb/gdr_chunk_driver.sv",
+    "tb/gdr_out_checker.sv",
+    "tb/gdr_swap_partner.sv",
+    "tb/gdr_apb_master.sv",
+    "tb/gdr_port_monitor.sv",
+    "tb/gdr_engine_tb.sv"
+]
+plusargs = ["+test=accum100"]
+timescale = "1ns/1ps"

@@ -98,3 +98,45 @@ name = "swap_*"
 output_ns = [0.0, 0.15]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
+
+# -----------------------------------------------------------------------------
+# Long runs
+# -----------------------------------------------------------------------------
+# The 100-chunk accumulation takes about 45 s at a dot width of 8, more than
+# the main bench's budget, so it runs as a bench of its own, which coverage and
+# mutants count and gate-level simulation leaves out.
+[[extra_bench]]
+top = "gdr_engine_tb"
+files = [
+    "rtl/gdr_apb_bridge.sv",
+    "rtl/gdr_apb_registers.sv",
+    "rtl/gdr_reset_sync.sv",
+    "rtl/gdr_sync.sv",
+    "rtl/gdr_apb.sv",
+    "rtl/gdr_egress.sv",
+    "rtl/gdr_ingress.sv",
+    "rtl/gdr_exp_table.sv",
+    "rtl/gdr_exp.sv",
+    "rtl/gdr_decay.sv",
+    "rtl/gdr_gram_solve.sv",
+    "rtl/gdr_prep.sv",
+    "rtl/gdr_row_scaler.sv",
+    "rtl/gdr_sequencer_sets.sv",
+    "rtl/gdr_sequencer.sv",
+    "rtl/gdr_spine_station.sv",
+    "rtl/gdr_sram_256x128.sv",
+    "rtl/gdr_swap_engine.sv",
+    "rtl/gdr_engine.sv",
+    "models/ICGx1_ASAP7_75t_L.sv",
+    "models/fakeram7_64x256.sv",
+    "models/fakeram_256x128.sv",
+    "models/fakeram_256x64.sv",
+    "tb/gdr_chunk_driver.sv",
+    "tb/gdr_out_checker.sv",
+    "tb/gdr_swap_partner.sv",
+    "tb/gdr_apb_master.sv",
+    "tb/gdr_port_monitor.sv",
+    "tb/gdr_engine_tb.sv"
+]
+plusargs = ["+test=accum100"]
+timescale = "1ns/1ps"
