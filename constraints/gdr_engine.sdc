@@ -17,7 +17,7 @@ set_clock_uncertainty -hold  8  [get_clocks {clk pclk}]
 # the built tree will balance them.
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
     set_clock_latency 200 [get_clocks {clk pclk}]
-    set_clock_latency 0 [get_pins {*u_slice/clk}]
+    set_clock_latency 0 [get_pins {u_slice*/clk}]
 }
 
 # -----------------------------------------------------------------------------
