@@ -244,6 +244,7 @@ module gdr_prep (
   // Results land in their lanes of gram_wdata, which clears as the SRAM
   // takes it, so lanes that no result reaches are written as +0.
   logic [15:0]  rounded;
+  logic [31:0]  full_value;
   logic [255:0] landed;
 
   gdr_bf16_round u_round (
@@ -251,13 +252,23 @@ module gdr_prep (
     .rounded (rounded)
   );
 
+  assign full_value = land_beta ? beta : sum;
+
+  // Each lane is decoded and written at a constant offset. A part-select
+  // written at a variable offset is read into a shift by a negative
+  // amount, and netlist simulation drops every lane but lane 0.
   always_comb begin
     landed = (gram_ce & gram_we) ? 256'd0 : gram_wdata;
     if (land) begin
-      if (land_half) begin
-        landed[16*land_lane +: 16] = rounded;
-      end else begin
-        landed[32*land_lane[2:0] +: 32] = land_beta ? beta : sum;
+      for (int lane = 0; lane < 16; lane++) begin
+        if (land_half && land_lane == 4'(lane)) begin
+          landed[16*lane +: 16] = rounded;
+        end
+      end
+      for (int lane = 0; lane < 8; lane++) begin
+        if (!land_half && land_lane[2:0] == 3'(lane)) begin
+          landed[32*lane +: 32] = full_value;
+        end
       end
     end
   end
