@@ -184,10 +184,11 @@ head's last chunk has landed. A REQUEST is sent only after the swap-out of
 the set it loads has been committed, so device memory never serves a
 stale head. A head that runs on a set clears a matching tag on the other.
 
-A head of one chunk that needs a swap-in stalls the chunk stream for the
-swap-in that the free broadcast slots of one chunk cannot hide, about 260
-cycles when the partner keeps up. Heads of two chunks or more hide their
-swaps.
+Swap-in words ride on the free beats of phase C. At a width of 8 a chunk's
+phase C has room for a whole head, so a head of one chunk that needs a
+swap-in does not stall the chunk stream when the partner keeps up (the
+one-chunk bench run measures it). At a width of 16 such a head stalls for
+the part of its swap-in that one phase C cannot hide.
 
 5.4 After a core reset
 ----------------------

@@ -216,9 +216,10 @@ The rules follow from three hazards that the design review found:
 
 A head of two or more chunks hides both transfers. The swap-out of a set
 takes 2,048 cycles at one port word a cycle and rides on the side field of
-any beat. The swap-in takes a data beat for each word and rides on the
-2,048 C steps of a chunk, so the next head's state is loaded during the
-running head's last phase C.
+any beat. The swap-in takes a data beat for each word and rides on the free
+beats of phase C, so the next head's state is loaded during the running
+head's last phase C. At a width of 8 phase C has 4,096 cycles, room for
+the whole swap-in.
 
 6 Resets and clock domains
 ==========================
@@ -238,3 +239,132 @@ synchronizers, which need an asynchronous clear that no kit scan flop has.
 ``test_mode`` bypasses the synchronizers. Clock gates are integrated clock
 gates behind one wrapper whose test enable is ``scan_en`` and which is held
 open while its domain is in reset.
+
+7 Floorplan
+===========
+
+7.1 Slice
+---------
+
+The slice is one hardened partition placed eight times, four times in R0 on
+the west of the spine and four times in MY on the east, so all its pins sit
+on its east edge (R0), the long edge that faces the spine. The outline is
+derived from the first synthesis at a width of 8: standard cells of 5,034
+um2 after the scan swap fill 53% of the placeable area (the core less the
+ten SRAMs and their halos) before the clock tree. With the aspect of 1:1.2
+and the width a multiple of 1.728 um (the site and the M5 and M7 pitches)
+this gives the outline in the table.
+
+=============================  ====================
+Item                           Value
+=============================  ====================
+Outline                        133.056 x 159.570 um
+Core inset                     1.08 um
+Macros                         8 x 256x64, 2 x 64x256, 8,730 um2
+Utilization before the tree    52.8%
+Pins                           426 on the east edge, 213 on M4 and 213 on M6
+Clock pin                      y = 80.316 um, the middle of the edge
+Routing layers                 M1 to M6
+=============================  ====================
+
+The state SRAMs stand in three columns (three, three and two) whose pins
+face two 6 um logic channels. The two tile SRAMs face east next to the
+dot-product array, and the array, the accumulators and the port registers
+fill a 29.5 um strip along the pin edge. Macro origins step 0.432 um across
+and 2.16 um up, so the SRAM pins land on routing tracks. The pin pattern is
+symmetric on the tracks, so the MY copies meet the top's tracks too, with
+slices placed on x steps of 1.728 um and y steps of 0.192 um.
+
+7.2 Top
+-------
+
+The top is a vertical spine with the four slice pairs on either side of it.
+The six top SRAMs do not fit side by side in the spine (a Gram SRAM is 33.25
+um wide and a Q or K SRAM 16.72 um), so they stand in one row across the
+north of the die above pair 0. The K SRAMs face the column above the spine,
+and the Q and Gram SRAMs face the outer channels. The spine beside the
+pairs holds no macro, so the pair stations and the clock taps have room at
+every slice's pin edge.
+
+===============================  ====================
+Item                             Value
+===============================  ====================
+Die                              330.156 x 770.040 um
+Spine width                      64.044 um
+Channel between pairs            4.59 um (at most 12 um)
+North end region                 92.07 um, SRAM row, decay, solve and sequencer
+South end region                 25.92 um, output and swap port logic
+Spine utilization at placement   12.5%
+Routing layers                   M1 to M7 in the spine, M7 over the slices
+===============================  ====================
+
+Chunk input, APB and the clocks enter at the north end, within the width of
+the spine. Output and swap leave at the south end. The spine is divided into
+groups: each pair station beside its pair, the trunk stations, the swap-in
+buffer and the core reset synchronizer at the middle, and the output unit
+with every register on a south port at the south end.
+
+8 Clocks
+========
+
+One tree runs from the ``clk`` pin at the north end down a trunk in the
+spine, with a tap at each pair that feeds the two slice clock ports, the
+pair's stations and the nearby top logic. Each slice has its own tree,
+built once and valid in both orientations. Its budget is 200 ps of latency
+with a 40 ps window at SS. The routed slice measures 188 ps at SS and 117
+ps at FF, with 25 ps of skew. The top's leaves are delayed by the slice's
+measured latency, so that the top's flops and the slices' flops see the same
+edge, and every SRAM clock pin is clocked about 30 ps ahead of the flops
+that drive it, which eases hold at the SRAM inputs. Insertion is limited to
+600 ps (target 480 ps), and skew over both levels to 100 ps, shared as 40
+ps in the slice, 40 ps in the top and 20 ps for the mirrored placements and
+OCV. ``pclk`` has its own small tree in the north end.
+
+The slice's ports are budgeted against the pair stations, as the table
+shows. Each number counts from the mean clock arrival at the slice's
+registers.
+
+==========================  ==========  ==========  =============================================
+Ports                       Late (ps)   Early (ps)  Derivation
+==========================  ==========  ==========  =============================================
+Broadcast inputs            200         -40         station clock-to-output 80 + wire 40 + outside
+                                                    skew 60, rounded up; early: fastest
+                                                    clock-to-output 33 less 60 of skew and 10 kept
+                                                    for flat timing, so the slice pads its inputs
+Result and swap outputs     150         0           station setup 30 + wire 40 + outside skew 60,
+                                                    rounded up; hold at the station is padded in
+                                                    the top
+==========================  ==========  ==========  =============================================
+
+9 Power
+=======
+
+The slice grid uses M1 and M2 rails and M5 and M6 straps, and its supply
+pins are its M6 straps. The top adds M7 straps over the whole die (0.544 um
+every 5.12 um for each net), joined to the slices' M6 pins and to the
+spine's grid. The engine is fed where the chip's M8 straps cross its M7
+straps, assumed every 20 um along each M7 strap. The static drop is shared
+as 0.5% in the slice, fed at its M6 pins, and 2.5% in the top, fed at those
+points, so the two add to the 3% of a rail. SRAM power for the drop is
+taken as 3 mW for each 256x64 and 5 mW for each 256x128 and 64x256 SRAM,
+every macro counted as active.
+
+10 Sizes and budgets
+====================
+
+The table compares the plan's estimates with the measured figures.
+
+=====================  ===============  ==========================================
+Item                   Estimate         Measured
+=====================  ===============  ==========================================
+Slice cells            24,000           29,714 at synthesis, width 8 (38,405 at 16)
+Top cells              18,000           39,278 at synthesis, slices as blocks
+Chunk cycles           6,800 at 16      13,334 at width 8 (bound 16,000)
+Broadcast latency      3 cycles         3 cycles to every slice
+Slice latency          200 ps budget    188 ps at SS
+=====================  ===============  ==========================================
+
+The slice and top estimates are corrected to 30,000 and 40,000 cells. The
+top is larger than planned mainly because of the exponential and the solve
+(8,700 cells), the eight-lane row scaler (7,200 cells), the swap engine with
+its 8-entry buffer (6,900 cells) and the spine stations (3,600 cells).
