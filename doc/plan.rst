@@ -48,10 +48,12 @@ all sums are FP32. Every operation rounds to nearest, ties to even, and
 flushes subnormal inputs and results to zero of the same sign. A result
 whose magnitude after rounding is 2^128 or more becomes an infinity.
 Rounding works on the 24-bit significand with an unbounded exponent, and
-the result is flushed when its rounded magnitude is below 2^-126. The
-engine is specified for finite inputs only: an infinite or NaN value in Q,
-K, V, the Gram tiles or beta gives unspecified results for that head,
-while the log-decays are clamped (section 3.3). The reference model
+the result is flushed when its rounded magnitude is below 2^-126.
+Infinities and NaNs follow IEEE 754: infinity minus infinity and zero times
+infinity give NaN, every NaN result is the quiet NaN 0x7FC00000 (0x7FC0 in
+BF16), and rounding to BF16 can carry into an infinity. The log-decays are
+clamped at ingress (section 3.3), so no decay factor is ever infinite or
+NaN. The reference model
 (model/gdr_model.py) fixes every step below bit for bit.
 
 The primitives are:
