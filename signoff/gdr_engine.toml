@@ -159,3 +159,13 @@ files = [
 ]
 plusargs = ["+test=accum100"]
 timescale = "1ns/1ps"
+
+# -----------------------------------------------------------------------------
+# Supply feeds
+# -----------------------------------------------------------------------------
+# The chip's M8 straps feed the engine where they cross its M7 straps, taken
+# every 20 um along each strap. make top-power-sources writes the points from
+# the routed DEF with flow/top/power_sources.py.
+[power]
+# power sources begin
+# power sources end

@@ -10,6 +10,7 @@ TOP_SHIFT_SDC      := constraints/gdr_engine_shift.sdc
 # Slice views as the slice flow publishes them
 TOP_SLICE_LEF      ?= build/slice/gdr_slice.lef
 TOP_SLICE_LIB      ?= build/slice/gdr_slice_slow.lib
+TOP_SLICE_FAST_LIB ?= build/slice/gdr_slice_fast.lib
 
 # -----------------------------------------------------------------------------
 # Floorplan
@@ -30,3 +31,34 @@ TOP_MIN_LAYER      := M2
 TOP_MAX_LAYER      := M7
 
 export TOP_PLACE_DENSITY TOP_MAX_FANOUT
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# Trunk and taps in the spine's centre, SLVT as in the slice's tree so that
+# both levels scale alike between SS and FF
+TOP_CTS_TRUNK_CELL   := BUFx12f_ASAP7_75t_SL
+TOP_CTS_DELAY_CELL   := BUFx4_ASAP7_75t_SL
+TOP_CTS_LEAF_ROOT    := BUFx12f_ASAP7_75t_SL
+TOP_CTS_LEAF_CELLS   := BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+TOP_CTS_REPEATER_SPAN := 140
+TOP_CTS_NORTH_DEPTH  := 70
+TOP_CTS_LEAF_SKEW    := 30
+# Delay stages of each line before tuning
+TOP_CTS_STAGES       := pair 2 north 11 gate 8 sram 9
+# Latency of the routed slice from its clock pin at SS, and the lead of the
+# SRAM clocks on the flops that feed them
+TOP_SLICE_LATENCY    := 180
+TOP_SRAM_LEAD        := 30
+
+export TOP_CTS_TRUNK_CELL TOP_CTS_DELAY_CELL TOP_CTS_LEAF_ROOT TOP_CTS_LEAF_CELLS TOP_CTS_REPEATER_SPAN
+export TOP_CTS_NORTH_DEPTH TOP_CTS_LEAF_SKEW TOP_CTS_STAGES TOP_SLICE_LATENCY TOP_SRAM_LEAD
+
+# -----------------------------------------------------------------------------
+# Routing and sign-off
+# -----------------------------------------------------------------------------
+TOP_ROUTE_ADJUSTMENT := 0.25
+# Spacing of the chip's M8 feeds along each M7 strap, in um
+TOP_FEED_PITCH       := 20
+
+export TOP_ROUTE_ADJUSTMENT

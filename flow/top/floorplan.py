@@ -17,6 +17,9 @@ ROW_HEIGHT = 0.270
 # pitches, so their pins meet the top's tracks and the macro check finds
 # them on the site grid.
 SLICE_STEP = 8.640
+# SRAM pins are M4 bars 24 nm tall, so the macro row stands on a common
+# multiple of the row height and the M4 pitch, or the router finds no access.
+MACRO_STEP = 2.160
 DBU = 1000
 
 # -----------------------------------------------------------------------------
@@ -128,21 +131,25 @@ def main():
     die_height = snap_up(macro_base + row_height + args.north_margin, 2 * ROW_HEIGHT)
 
     # The K SRAMs stand on the spine edges, Q SRAMs back to back with them
-    # and the Gram SRAMs at the die edges; the gaps between are logic.
+    # and the Gram SRAMs at the die edges; the gaps between are logic. Back
+    # to back, the SRAMs' M4 supply pins would face each other 20 nm apart,
+    # so a halo is left between them.
     center = MACRO_ROW.index(("spine", None, None, None))
     sites = {}
     x = spine_west
     for name, master, pattern, orient in reversed(MACRO_ROW[:center]):
         width = macro_sizes[master][0]
-        x = 0.0 if name.startswith("gram") else snap_down(x - width, SITE_WIDTH)
+        gap = MACRO_HALO if x < spine_west else 0.0
+        x = 0.0 if name.startswith("gram") else snap_down(x - width - gap, SITE_WIDTH)
         sites[name] = (master, pattern, x, orient)
     x = spine_east
     for name, master, pattern, orient in MACRO_ROW[center + 1:]:
         width = macro_sizes[master][0]
-        left = snap_down(die_width - width, SITE_WIDTH) if name.startswith("gram") else snap_up(x, SITE_WIDTH)
+        gap = MACRO_HALO if x > spine_east else 0.0
+        left = snap_down(die_width - width, SITE_WIDTH) if name.startswith("gram") else snap_up(x + gap, SITE_WIDTH)
         sites[name] = (master, pattern, left, orient)
         x = left + width
-    macro_y = snap_up(macro_base, ROW_HEIGHT)
+    macro_y = snap_up(macro_base, MACRO_STEP)
 
     # ------------------------------------------------------------------------
     # Spine groups

@@ -17,8 +17,10 @@ TOP_PNR_ENV = env FLOW_COMMON=flow/common FLOW_LIBS="$(TOP_LIBS)" FLOW_LEFS="$(T
               STAGE_TOP=$(TOP_NAME) STAGE_SDC="$(TOP_SDC)" STAGE_LAYERS=$(TOP_MIN_LAYER)-$(TOP_MAX_LAYER) \
               STAGE_DONT_USE="$(SYNTH_DONT_USE)" REPORTS=$(TB)/reports
 TOP_SETTINGS := flow/top/config.mk flow/common/open.tcl
+TOP_LIBS_FAST = $(LIBS_FAST) $(wildcard $(TOP_SLICE_FAST_LIB))
 
-.PHONY: top-synth top-floorplan top-pdn top-scan top-gpl top-place top-check top-picture
+.PHONY: top-synth top-floorplan top-pdn top-scan top-gpl top-place top-check top-cts top-route top-final \
+        top-power-sources top-signoff top-picture
 
 # -----------------------------------------------------------------------------
 # Synthesis of the top's own logic, slices as hard blocks
@@ -95,6 +97,60 @@ top-place: top-gpl
 	@grep -E "^(wns|tns|row_area|cell_area|spine_util)" $(TB)/reports/6_place_timing.rpt
 
 # -----------------------------------------------------------------------------
+# Clock trunk and leaf trees, setup and hold repair at both corners
+# -----------------------------------------------------------------------------
+top-cts: top-place
+	@$(STAGE) --name top-cts --stamp $(TB)/7_cts.stamp --log $(TOP_LOGS)/7_cts.log \
+	  --inputs $(TB)/6_place.odb flow/top/cts.tcl $(TOP_SDC) $(TOP_SETTINGS) $(wildcard $(TOP_SLICE_FAST_LIB)) \
+	  --outputs $(TB)/7_cts.odb $(TB)/7_cts.def $(TB)/7_cts.v \
+	  -- $(TOP_PNR_ENV) FLOW_LIBS_FAST="$(TOP_LIBS_FAST)" STAGE_DB=$(TB)/6_place.odb STAGE_OUT=$(TB)/7_cts \
+	     $(PNR) flow/top/cts.tcl
+	@grep -E "^(slice_pins|group|setup|hold)" $(TB)/reports/7_cts_timing.rpt
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+top-route: top-cts
+	@$(STAGE) --name top-route --stamp $(TB)/8_route.stamp --log $(TOP_LOGS)/8_route.log \
+	  --inputs $(TB)/7_cts.odb flow/top/route.tcl $(TOP_SDC) $(TOP_SETTINGS) tools/top.mk \
+	  --outputs $(TB)/8_route.odb $(TB)/8_route.def $(TB)/8_route.v \
+	  -- $(TOP_PNR_ENV) FLOW_LIBS_FAST="$(TOP_LIBS_FAST)" STAGE_CLOCKED=1 STAGE_DB=$(TB)/7_cts.odb \
+	     STAGE_TOOL_SETUP="$(TOP_ROUTE_TOOL_SETUP)" STAGE_OUT=$(TB)/8_route $(PNR) flow/top/route.tcl
+	@grep -E "^(setup|hold)" $(TB)/reports/8_route_timing.rpt
+
+# -----------------------------------------------------------------------------
+# Final database, DEF and GDS with the slices' layout
+# -----------------------------------------------------------------------------
+TOP_GDS_CELLS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+top-final: top-route slice-final
+	@cp $(TB)/8_route.odb $(TB)/final.odb
+	@cp $(TB)/8_route.def $(TB)/final.def
+	@cp $(TB)/8_route.v $(TB)/final.v
+	@$(STAGE) --name top-gds --stamp $(TB)/final_gds.stamp --log $(TOP_LOGS)/10_gds.log \
+	  --inputs $(TB)/final.def $(SLICE_BUILD)/final.gds flow/common/def2gds.py flow/top/merge_gds.py \
+	  --outputs $(TB)/final.gds \
+	  -- bash -c '$(PYTHON) flow/common/def2gds.py --def $(TB)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	       --lefs $(TOP_LEFS) --gds $(TOP_GDS_CELLS) --out $(TB)/final_top.gds && \
+	     $(PYTHON) flow/top/merge_gds.py --top $(TB)/final_top.gds --block $(SLICE_BUILD)/final.gds \
+	       --cell gdr_slice --out $(TB)/final.gds'
+	@tail -2 $(TOP_LOGS)/10_gds.log
+
+# -----------------------------------------------------------------------------
+# Supply feed points for sign-off
+# -----------------------------------------------------------------------------
+# The chip's M8 straps are taken to cross each M7 strap every 20 um.
+top-power-sources: top-final
+	$(PYTHON) flow/top/power_sources.py --def $(TB)/final.def --toml signoff/gdr_engine.toml \
+	  --layer M7 --pitch $(TOP_FEED_PITCH)
+
+# -----------------------------------------------------------------------------
+# Sign-off of the whole top, after the slice's
+# -----------------------------------------------------------------------------
+top-signoff: slice-signoff top-final
+	signoff run signoff/gdr_engine.toml -j $(THREADS)
+
+# -----------------------------------------------------------------------------
 # Floorplan and scan rules on the placed layout
 # -----------------------------------------------------------------------------
 top-check: top-place
@@ -102,12 +158,18 @@ top-check: top-place
 	  $(foreach lef,$(SRAM_LEFS),--lef $(lef))
 
 # -----------------------------------------------------------------------------
-# Pictures of the floorplan and the placement
+# Pictures of the floorplan, the placement and the routed top
 # -----------------------------------------------------------------------------
-top-picture: top-place
-	@for stage in 2_floorplan 6_place; do \
+top-picture: top-final
+	@for stage in 2_floorplan 6_place final; do \
 	  env QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TB)/$$stage.def \
 	    PICTURE_PNG=$(TB)/reports/$$stage.png openroad -exit -no_init -no_splash flow/top/picture.tcl \
 	    > $(TOP_LOGS)/picture_$$stage.log 2>&1 || exit 1; \
 	  echo "top-picture: $(TB)/reports/$$stage.png"; \
 	done
+
+# -----------------------------------------------------------------------------
+# Levels in order
+# -----------------------------------------------------------------------------
+route: top-final
+signoff: top-signoff
