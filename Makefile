@@ -30,5 +30,9 @@ route: slice-final slice-views
 ci:
 	bash flow/common/ci.sh
 
-# Each level adds its own run; the slice's comes first.
+# Each level adds its own run, the slice's first; the own checks and the
+# hand-off views follow both runs.
 signoff: slice-signoff
+	$(MAKE) --no-print-directory top-signoff
+	$(MAKE) --no-print-directory -k checks
+	$(MAKE) --no-print-directory handoff
