@@ -55,17 +55,25 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 set apb_edge  [at_mean_arrival pclk]
 
+# The register that the budgets count from is picked anew in each timing
+# session, anywhere on the 480 ps tree, so the flow pads hold at the clk
+# inputs by a margin of its own past the budget of 0.
+set early_arrival 0
+if {[info exists ::flow_input_hold_margin]} {
+    set early_arrival [expr {-$::flow_input_hold_margin}]
+}
+
 # Chunk input
 set chunk_inputs [get_ports {chunk_valid chunk_data[*]}]
 set_input_delay  {*}$core_edge -max 450 $chunk_inputs
-set_input_delay  {*}$core_edge -min 0   $chunk_inputs
+set_input_delay  {*}$core_edge -min $early_arrival $chunk_inputs
 set_output_delay {*}$core_edge -max 450 [get_ports chunk_ready]
 set_output_delay {*}$core_edge -min 0   [get_ports chunk_ready]
 
 # Output
 set out_outputs [get_ports {out_valid out_data[*]}]
 set_input_delay  {*}$core_edge -max 550 [get_ports out_ready]
-set_input_delay  {*}$core_edge -min 0   [get_ports out_ready]
+set_input_delay  {*}$core_edge -min $early_arrival [get_ports out_ready]
 set_output_delay {*}$core_edge -max 550 $out_outputs
 set_output_delay {*}$core_edge -min 0   $out_outputs
 
@@ -73,7 +81,7 @@ set_output_delay {*}$core_edge -min 0   $out_outputs
 set swap_inputs  [get_ports {swap_out_credit swap_in_valid swap_in_data[*]}]
 set swap_outputs [get_ports {swap_out_valid swap_out_data[*] swap_in_credit swap_link}]
 set_input_delay  {*}$core_edge -max 500 $swap_inputs
-set_input_delay  {*}$core_edge -min 0   $swap_inputs
+set_input_delay  {*}$core_edge -min $early_arrival $swap_inputs
 set_output_delay {*}$core_edge -max 500 $swap_outputs
 set_output_delay {*}$core_edge -min 0   $swap_outputs
 
@@ -82,7 +90,7 @@ set_output_delay {*}$core_edge -min 0   $swap_outputs
 set scan_inputs  [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
 set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 set_input_delay  {*}$core_edge -max 222 $scan_inputs
-set_input_delay  {*}$core_edge -min 0   $scan_inputs
+set_input_delay  {*}$core_edge -min $early_arrival $scan_inputs
 set_output_delay {*}$core_edge -max 222 $scan_outputs
 set_output_delay {*}$core_edge -min 0   $scan_outputs
 

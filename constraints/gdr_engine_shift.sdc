@@ -86,6 +86,13 @@ set_input_delay {*}$core_edge -min 0    [get_ports rst_n]
 set_input_delay {*}$apb_edge  -max 4000 [get_ports presetn]
 set_input_delay {*}$apb_edge  -min 0    [get_ports presetn]
 
+# Test mode also passes each reset pin through the bypass of the other
+# domain's synchronizer, as a clear and as a synchronous reset, so every pin
+# crosses into an asynchronous clock. The pins stand still while the chains
+# shift, so each is bounded to one shift period and takes no hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
 # -----------------------------------------------------------------------------
 # Crossings between clk and pclk
 # -----------------------------------------------------------------------------

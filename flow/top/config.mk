@@ -45,10 +45,10 @@ TOP_CTS_REPEATER_SPAN := 140
 TOP_CTS_NORTH_DEPTH  := 70
 TOP_CTS_LEAF_SKEW    := 30
 # Delay stages of each line before tuning
-TOP_CTS_STAGES       := pair 2 north 11 gate 8 sram 9
-# Latency of the routed slice from its clock pin at SS, and the lead of the
-# SRAM clocks on the flops that feed them
-TOP_SLICE_LATENCY    := 180
+TOP_CTS_STAGES       := pair 2 north 3 gate 5 sram 5
+# Latency of the routed slice from its clock pin at SS, as estimated at this
+# stage, and the lead of the SRAM clocks on the flops that feed them
+TOP_SLICE_LATENCY    := 170
 TOP_SRAM_LEAD        := 30
 
 export TOP_CTS_TRUNK_CELL TOP_CTS_DELAY_CELL TOP_CTS_LEAF_ROOT TOP_CTS_LEAF_CELLS TOP_CTS_REPEATER_SPAN
@@ -58,7 +58,10 @@ export TOP_CTS_NORTH_DEPTH TOP_CTS_LEAF_SKEW TOP_CTS_STAGES TOP_SLICE_LATENCY TO
 # Routing and sign-off
 # -----------------------------------------------------------------------------
 TOP_ROUTE_ADJUSTMENT := 0.25
+# Input hold padding past the budget, for the reference register that each
+# timing session picks anew
+TOP_INPUT_HOLD_MARGIN := 30
 # Spacing of the chip's M8 feeds along each M7 strap, in um
 TOP_FEED_PITCH       := 20
 
-export TOP_ROUTE_ADJUSTMENT
+export TOP_ROUTE_ADJUSTMENT TOP_INPUT_HOLD_MARGIN

@@ -2,6 +2,8 @@
 # cts.tcl : top clock trunk, leaf trees and timing repair
 # =============================================================================
 
+# Input hold is padded past the budget (see the constraints).
+set ::flow_input_hold_margin $::env(TOP_INPUT_HOLD_MARGIN)
 source $::env(FLOW_COMMON)/open.tcl
 source $::env(FLOW_COMMON)/save.tcl
 
@@ -139,11 +141,21 @@ foreach {half first second} {north 0 1 south 2 3} {
 }
 
 # The north end holds the prep unit and the SRAMs, above pair 0. Its tap
-# hangs on the root and makes up the trunk in its delay lines.
+# shares the trunk with pairs 0 and 1, so that paths between the north end
+# and the pairs lose little to OCV on clock branches of their own.
 set north_y [expr {$port_y - $::env(TOP_CTS_NORTH_DEPTH)}]
-set north_tap [clock_buffer clk_tap_north $trunk_cell [expr {$spine_x + 4.0}] $north_y [output_net $root]]
+set north_tap [clock_buffer clk_tap_north $trunk_cell [expr {$spine_x + 4.0}] $north_y \
+    [output_net [$block findInst clk_north]]]
 lappend trunk $north_tap
 dict set taps north $north_tap
+
+# The clock gate and the SRAMs sit deeper behind their delay lines than the
+# flops do, so their tap hangs on the trunk's last repeater, ahead of the
+# centre.
+set macro_tap [clock_buffer clk_tap_macro $trunk_cell [expr {$spine_x + 4.0}] \
+    [expr {[lindex [$driver getLocation] 1] / double($dbu)}] [output_net $driver]]
+lappend trunk $macro_tap
+dict set taps macro $macro_tap
 
 # -----------------------------------------------------------------------------
 # Delay lines and leaf nets
@@ -177,8 +189,8 @@ for {set pair 0} {$pair < 4} {incr pair} {
         [dict get $stages pair]
 }
 new_group clk_north [dict get $taps north] [expr {$spine_x - 6.0}] $north_y [dict get $stages north]
-new_group clk_gate  [dict get $taps north] [expr {$spine_x - 12.0}] $north_y [dict get $stages gate]
-new_group clk_sram  [dict get $taps north] [expr {$spine_x + 10.0}] $north_y [dict get $stages sram]
+new_group clk_gate  [dict get $taps macro] [expr {$spine_x - 12.0}] $north_y [dict get $stages gate]
+new_group clk_sram  [dict get $taps macro] [expr {$spine_x + 10.0}] $north_y [dict get $stages sram]
 
 set leaf_y [dict create]
 for {set pair 0} {$pair < 4} {incr pair} {

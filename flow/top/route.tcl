@@ -2,6 +2,8 @@
 # route.tcl : top global and detailed routing
 # =============================================================================
 
+# Input hold is padded past the budget (see the constraints).
+set ::flow_input_hold_margin $::env(TOP_INPUT_HOLD_MARGIN)
 source $::env(FLOW_COMMON)/open.tcl
 source $::env(FLOW_COMMON)/save.tcl
 
