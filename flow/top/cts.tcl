@@ -142,10 +142,16 @@ foreach {half first second} {north 0 1 south 2 3} {
 
 # The north end holds the prep unit and the SRAMs, above pair 0. Its tap
 # shares the trunk with pairs 0 and 1, so that paths between the north end
-# and the pairs lose little to OCV on clock branches of their own.
+# and the pairs lose little to OCV on clock branches of their own. A feed
+# buffer beside the north branch drives the long wire up to it, which on
+# the branch's own net made pair 0 late by 22 ps.
+set north_branch [$block findInst clk_north]
+set north_feed [clock_buffer clk_north_feed $trunk_cell [expr {$spine_x + 4.0}] \
+    [expr {[lindex [$north_branch getLocation] 1] / double($dbu)}] [output_net $centre]]
+lappend trunk $north_feed
 set north_y [expr {$port_y - $::env(TOP_CTS_NORTH_DEPTH)}]
 set north_tap [clock_buffer clk_tap_north $trunk_cell [expr {$spine_x + 4.0}] $north_y \
-    [output_net [$block findInst clk_north]]]
+    [output_net $north_feed]]
 lappend trunk $north_tap
 dict set taps north $north_tap
 

@@ -145,9 +145,11 @@ top-power-sources: top-final
 	  --layer M7 --pitch $(TOP_FEED_PITCH)
 
 # -----------------------------------------------------------------------------
-# Sign-off of the whole top, after the slice's
+# Sign-off of the whole top
 # -----------------------------------------------------------------------------
-top-signoff: slice-signoff top-final
+# make signoff runs this after the slice's own run, which builds the slice's
+# layout and views.
+top-signoff: top-final top-power-sources
 	signoff run signoff/gdr_engine.toml -j $(THREADS)
 
 # -----------------------------------------------------------------------------
@@ -172,4 +174,3 @@ top-picture: top-final
 # Levels in order
 # -----------------------------------------------------------------------------
 route: top-final
-signoff: top-signoff
