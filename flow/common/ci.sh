@@ -39,17 +39,39 @@ top_early() {
     make top-synth && signoff_run signoff/gdr_engine.toml --early "${TOP_SYNTH_NETLIST:-build/top/synth/gdr_engine.v}"
 }
 
+# The function checks of both levels run beside the flow steps, since the
+# mutants take most of the time; their logs are shown when they end.
+function_checks() {
+    local name=$1
+    signoff_run "signoff/$name.toml" --only lock,design,bench,coverage,mutants -j "${FUNCTION_THREADS:-5}" \
+        --out "build/signoff/$name.function" > "build/ci/$name.function.log" 2>&1
+}
+
 # -----------------------------------------------------------------------------
 # Steps
 # -----------------------------------------------------------------------------
-step "slice design and bench" signoff_run signoff/gdr_slice.toml --only lock,design,bench
-step "engine design and bench" signoff_run signoff/gdr_engine.toml --only lock,design,bench
+mkdir -p build/ci
+function_checks gdr_slice &
+slice_function=$!
+function_checks gdr_engine &
+engine_function=$!
 step "slice flow to global placement" make slice-gpl
 step "slice equivalence" make slice-equiv
 step "slice floorplan and scan targets" make slice-check
 step "slice early sign-off" signoff_run signoff/gdr_slice.toml --early build/slice/5_gpl.def
 step "slice views for the top" make slice-views SLICE_VIEW_STAGE=7_cts
 step "engine early sign-off" top_early
+
+wait_function() {
+    local pid=$1
+    local name=$2
+    local status=0
+    wait "$pid" || status=$?
+    cat "build/ci/$name.function.log"
+    return "$status"
+}
+step "slice design, bench, coverage and mutants" wait_function "$slice_function" gdr_slice
+step "engine design, bench, coverage and mutants" wait_function "$engine_function" gdr_engine
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
