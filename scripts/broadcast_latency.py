@@ -334,24 +334,14 @@ def port_registers(graph, directions, net):
 # -----------------------------------------------------------------------------
 # Stages from the launch register to each port register
 # -----------------------------------------------------------------------------
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--top", required=True)
-    parser.add_argument("--slice", required=True)
-    parser.add_argument("--lefs", nargs="+", required=True)
-    parser.add_argument("--report", required=True)
-    args = parser.parse_args()
-
-    try:
-        top_modules = read_netlist(args.top)
-        slice_modules = read_netlist(args.slice)
-        directions = directions_of(args.lefs, [top_modules, slice_modules])
-        if "gdr_engine" not in top_modules or "gdr_slice" not in slice_modules:
-            raise NetlistError("the netlists hold no gdr_engine or no gdr_slice")
-        top = Graph(top_modules["gdr_engine"], directions)
-        inside = Graph(slice_modules["gdr_slice"], directions)
-    except NetlistError as error:
-        sys.exit(f"broadcast_latency: {error}")
+def latency(args):
+    top_modules = read_netlist(args.top)
+    slice_modules = read_netlist(args.slice)
+    directions = directions_of(args.lefs, [top_modules, slice_modules])
+    if "gdr_engine" not in top_modules or "gdr_slice" not in slice_modules:
+        raise NetlistError("the netlists hold no gdr_engine or no gdr_slice")
+    top = Graph(top_modules["gdr_engine"], directions)
+    inside = Graph(slice_modules["gdr_slice"], directions)
 
     misses = []
     bits = [bit for field in FIELDS for bit in inside.module.bits(field)]
@@ -365,10 +355,10 @@ def main():
         if master == "gdr_slice":
             number = re.search(r"\d+", name)
             if not number:
-                sys.exit(f"broadcast_latency: no slice number in the instance name {name}")
+                raise NetlistError(f"no slice number in the instance name {name}")
             copies[int(number.group())] = (name, pins)
     if sorted(copies) != list(range(SLICES)):
-        sys.exit(f"broadcast_latency: slices {sorted(copies)} in {args.top}, not 0 to {SLICES - 1}")
+        raise NetlistError(f"slices {sorted(copies)} in {args.top}, not 0 to {SLICES - 1}")
 
     stages = {}
     chains = {}
@@ -428,6 +418,21 @@ def main():
     print("\n".join(lines))
     print(f"broadcast_latency: report in {args.report}")
     return 1 if misses else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--slice", required=True)
+    parser.add_argument("--lefs", nargs="+", required=True)
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+    try:
+        return latency(args)
+    except NetlistError as error:
+        sys.exit(f"broadcast_latency: {error}")
+    except (OSError, ValueError, KeyError) as error:
+        sys.exit(f"broadcast_latency: cannot read the inputs: {error!r}")
 
 
 if __name__ == "__main__":

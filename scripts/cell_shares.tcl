@@ -4,14 +4,41 @@
 
 set hold_limit_pct 10.0
 set slvt_limit_pct 28.0
-
-foreach lef $::env(FLOW_LEFS) {
-    read_lef $lef
-}
-read_db $::env(CELL_DB)
-set block [ord::get_db_block]
 set level $::env(CELL_LEVEL)
-set square [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+set list_path $::env(CELL_LIST)
+
+proc fail {message} {
+    puts "cell_shares: $message"
+    exit 1
+}
+
+# -----------------------------------------------------------------------------
+# Cell list from the final database
+# -----------------------------------------------------------------------------
+# Without CELL_DB the list is read as it stands, so the shares can be judged
+# in tclsh alone.
+if {[info exists ::env(CELL_DB)]} {
+    foreach lef $::env(FLOW_LEFS) {
+        read_lef $lef
+    }
+    read_db $::env(CELL_DB)
+    set block [ord::get_db_block]
+    set square [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+
+    set listing [open $list_path w]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set kind [expr {[$master isBlock] ? "macro" : "cell"}]
+        set area [expr {[$master getWidth] * [$master getHeight] / $square}]
+        puts $listing [format "%s\t%s\t%s\t%.6f" $kind [$inst getName] [$master getName] $area]
+    }
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        puts $listing [format "row\t%s\t-\t%.6f" [$row getName] [expr {[$box dx] * [$box dy] / $square}]]
+    }
+    puts $listing "end"
+    close $listing
+}
 
 # -----------------------------------------------------------------------------
 # Cells by kind
@@ -19,6 +46,9 @@ set square [expr {double([$block getDbUnitsPerMicron]) ** 2}]
 # Hold repair names its buffers hold<N>, and the HB delay cells are kept out
 # of synthesis and every other repair, so either mark makes a hold buffer.
 # Fill, decap and tap cells are no logic and count in no share.
+if {[catch {open $list_path} handle]} {
+    fail "no cell list $list_path"
+}
 set cells 0
 set cell_area 0.0
 set hold_cells 0
@@ -26,47 +56,63 @@ set hold_area 0.0
 set slvt_cells 0
 set slvt_area 0.0
 set tap_area 0.0
+set row_area 0.0
 set blocks 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set name [$master getName]
-    if {[$master isBlock]} {
-        incr blocks
+set ended 0
+set number 0
+while {[gets $handle line] >= 0} {
+    incr number
+    set fields [split $line \t]
+    if {$ended || ($line ne "end" && ([llength $fields] != 4 || ![string is double -strict [lindex $fields 3]]))} {
+        fail "$list_path:$number: unread line '$line'"
+    }
+    if {$line eq "end"} {
+        set ended 1
         continue
     }
-    set area [expr {[$master getWidth] * [$master getHeight] / $square}]
-    if {[string match FILLER* $name] || [string match DECAP* $name]} {
-        continue
-    }
-    if {[string match TAPCELL* $name]} {
-        set tap_area [expr {$tap_area + $area}]
-        continue
-    }
-    incr cells
-    set cell_area [expr {$cell_area + $area}]
-    if {[regexp {^hold\d+$} [$inst getName]] || [string match HB* $name]} {
-        incr hold_cells
-        set hold_area [expr {$hold_area + $area}]
-    }
-    if {[string match *_ASAP7_75t_SL $name]} {
-        incr slvt_cells
-        set slvt_area [expr {$slvt_area + $area}]
+    lassign $fields kind name master area
+    switch -- $kind {
+        macro {
+            incr blocks
+        }
+        row {
+            set row_area [expr {$row_area + $area}]
+        }
+        cell {
+            if {[string match FILLER* $master] || [string match DECAP* $master]} {
+                continue
+            }
+            if {[string match TAPCELL* $master]} {
+                set tap_area [expr {$tap_area + $area}]
+                continue
+            }
+            incr cells
+            set cell_area [expr {$cell_area + $area}]
+            if {[regexp {^hold\d+$} $name] || [string match HB* $master]} {
+                incr hold_cells
+                set hold_area [expr {$hold_area + $area}]
+            }
+            if {[string match *_ASAP7_75t_SL $master]} {
+                incr slvt_cells
+                set slvt_area [expr {$slvt_area + $area}]
+            }
+        }
+        default {
+            fail "$list_path:$number: unread line '$line'"
+        }
     }
 }
+close $handle
+if {!$ended} {
+    fail "$list_path stops before its end"
+}
 if {$cells == 0} {
-    puts "cell_shares: no standard cells in $::env(CELL_DB)"
-    exit 1
+    fail "no standard cells in $list_path"
 }
 
 # Rows stand only where cells may go, outside the macros and their halos.
-set row_area 0.0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set row_area [expr {$row_area + [$box dx] * [$box dy] / $square}]
-}
 if {$row_area <= 0} {
-    puts "cell_shares: no rows in $::env(CELL_DB)"
-    exit 1
+    fail "no rows in $list_path"
 }
 
 # -----------------------------------------------------------------------------
@@ -75,9 +121,10 @@ if {$row_area <= 0} {
 set hold_pct [expr {100.0 * $hold_area / $cell_area}]
 set slvt_pct [expr {100.0 * $slvt_cells / $cells}]
 set utilization_pct [expr {100.0 * ($cell_area + $tap_area) / $row_area}]
+set source [expr {[info exists ::env(CELL_DB)] ? $::env(CELL_DB) : $list_path}]
 
 set lines {}
-lappend lines "Cell shares of the $level, $::env(CELL_DB)"
+lappend lines "Cell shares of the $level, $source"
 lappend lines ""
 lappend lines [format "%-28s %9s %12s %9s %9s" figure cells "area um2" "share %" "limit %"]
 lappend lines [format "%-28s %9d %12.1f %9s %9s" "logic cells" $cells $cell_area - -]

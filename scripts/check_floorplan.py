@@ -17,6 +17,7 @@ UTILIZATION_TOLERANCE = 0.015
 ASPECT = (1.15, 1.25)
 WIDTH_STEP = 1.728
 PIN_LAYERS = {"M4", "M6"}
+PIN_EDGE = "east"
 TRACKS = {"M4": (0.012, 0.048), "M6": (0.016, 0.064)}
 HALO = 2.0
 CHAINS = 4
@@ -27,19 +28,52 @@ STATE_ORIENTS = {"N", "FN"}
 TILE_ORIENT = "FN"
 
 
+def fail(message):
+    sys.exit(f"check_floorplan: {message}")
+
+
 def read_settings(path):
     settings = {}
     with open(path) as handle:
         for line in handle:
-            match = re.match(r"\s*(\w+)\s*:?=\s*(.*?)\s*$", line)
+            match = re.match(r"\s*(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
     return settings
 
 
+def check_settings(settings, path):
+    """Faults of the flow's settings against the targets."""
+    wanted = ("SLICE_UTILIZATION", "SLICE_PIN_EDGE", "SLICE_PIN_LAYERS", "SLICE_SCAN_CHAINS",
+              "SLICE_MAX_LAYER", "SLICE_STRAP_PITCH")
+    absent = [name for name in wanted if name not in settings]
+    if absent:
+        return [f"{path} sets no {' '.join(absent)}"]
+    faults = []
+    try:
+        if abs(float(settings["SLICE_UTILIZATION"]) - UTILIZATION) > 1e-6:
+            faults.append(f"the flow aims at {settings['SLICE_UTILIZATION']}, not {UTILIZATION}")
+        if not STRAP_PITCH[0] <= float(settings["SLICE_STRAP_PITCH"]) <= STRAP_PITCH[1]:
+            faults.append(f"strap pitch {settings['SLICE_STRAP_PITCH']} um is not about 5 um")
+        if int(settings["SLICE_SCAN_CHAINS"]) != CHAINS:
+            faults.append(f"the flow stitches {settings['SLICE_SCAN_CHAINS']} chains, not {CHAINS}")
+    except ValueError as error:
+        faults.append(f"{path}: unread value ({error})")
+    if settings["SLICE_PIN_EDGE"] != PIN_EDGE:
+        faults.append(f"the flow places pins on the {settings['SLICE_PIN_EDGE']} edge, not {PIN_EDGE}")
+    if set(settings["SLICE_PIN_LAYERS"].split()) != PIN_LAYERS:
+        faults.append(f"the flow places pins on {settings['SLICE_PIN_LAYERS']}, not {' '.join(sorted(PIN_LAYERS))}")
+    if settings["SLICE_MAX_LAYER"] != MAX_LAYER:
+        faults.append(f"signals may route up to {settings['SLICE_MAX_LAYER']}, not {MAX_LAYER}")
+    return faults
+
+
 def read_def(path):
     """Die, rows, components and pins of a DEF, in microns."""
     text = open(path).read()
+    for mark in ("UNITS DISTANCE MICRONS", "DIEAREA", "\nCOMPONENTS", "END COMPONENTS", "\nPINS", "END PINS"):
+        if mark not in text:
+            fail(f"{path} has no {mark.strip()}")
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(v) / scale for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
     rows = []
@@ -59,9 +93,12 @@ def read_def(path):
         }
     pins = {}
     section = text[text.index("\nPINS"):text.index("END PINS")]
+    declared = int(re.search(r"PINS (\d+) ;", section).group(1))
+    supplies = 0
     for match in re.finditer(r"^\s*- (\S+) \+ NET.*?;", section, re.M | re.S):
         body = match.group(0)
         if "+ USE POWER" in body or "+ USE GROUND" in body:
+            supplies += 1
             continue
         layer = re.search(r"\+ LAYER (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)", body)
         place = re.search(r"\+ (?:PLACED|FIXED) \( (\S+) (\S+) \) (\S+)", body)
@@ -71,17 +108,27 @@ def read_def(path):
         x0, y0, x1, y1 = (float(v) / scale for v in layer.groups()[1:])
         px, py = float(place.group(1)) / scale, float(place.group(2)) / scale
         pins[match.group(1)] = {"layer": layer.group(1), "box": (px + x0, py + y0, px + x1, py + y1)}
+    if len(pins) + supplies != declared or not pins:
+        fail(f"{path}: {len(pins) + supplies} of {declared} pins read")
     return die, rows, components, pins
 
 
 def read_chains(path):
     chains = []
+    declared = []
     with open(path) as handle:
-        for line in handle:
-            if line.startswith("chain "):
+        for number, line in enumerate(handle, 1):
+            header = re.match(r"chain \d+ (\d+)$", line.strip())
+            if header:
                 chains.append([])
-            elif line.strip():
+                declared.append(int(header.group(1)))
+            elif line.strip() and chains:
                 chains[-1].append(line.strip())
+            elif line.strip():
+                fail(f"{path}:{number}: unread line {line.strip()!r}")
+    for index, chain in enumerate(chains):
+        if len(chain) != declared[index]:
+            fail(f"{path}: chain {index} lists {len(chain)} flops, not {declared[index]}")
     return chains
 
 
@@ -97,18 +144,23 @@ def main():
     parser.add_argument("--settings", required=True)
     args = parser.parse_args()
 
-    faults = []
-    settings = read_settings(args.settings)
-    with open(args.plan) as handle:
-        plan = json.load(handle)
-    die, rows, components, pins = read_def(args.def_file)
+    try:
+        settings = read_settings(args.settings)
+        with open(args.plan) as handle:
+            plan = json.load(handle)
+        utilization = float(plan["utilization"])
+        die, rows, components, pins = read_def(args.def_file)
+        chains = read_chains(args.chains)
+    except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
+        fail(f"cannot read the inputs: {error}")
     width, height = die[2] - die[0], die[3] - die[1]
 
+    # Settings of the flow
+    faults = check_settings(settings, args.settings)
+
     # Outline and utilization
-    if abs(plan["utilization"] - UTILIZATION) > UTILIZATION_TOLERANCE:
-        faults.append(f"utilization {100 * plan['utilization']:.1f}% is off the {100 * UTILIZATION:.0f}% target")
-    if abs(float(settings["SLICE_UTILIZATION"]) - UTILIZATION) > 1e-6:
-        faults.append(f"the flow aims at {settings['SLICE_UTILIZATION']}, not {UTILIZATION}")
+    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+        faults.append(f"utilization {100 * utilization:.1f}% is off the {100 * UTILIZATION:.0f}% target")
     if not ASPECT[0] <= height / width <= ASPECT[1]:
         faults.append(f"aspect {height / width:.3f} is outside {ASPECT}")
     if abs(width / WIDTH_STEP - round(width / WIDTH_STEP)) > 1e-6:
@@ -148,7 +200,7 @@ def main():
         if macros[name]["orient"] == "N" and box[0] - die[0] < 4.0:
             faults.append(f"the pins of {name} face the die edge")
 
-    # Pins: east edge, layers, tracks
+    # Pins: edge, layers, tracks
     for name, pin in sorted(pins.items()):
         if pin is None:
             faults.append(f"pin {name} is not placed")
@@ -158,17 +210,16 @@ def main():
             faults.append(f"pin {name} is on {layer}")
             continue
         if abs(box[2] - die[2]) > 1e-3:
-            faults.append(f"pin {name} is off the east edge")
+            faults.append(f"pin {name} is off the {PIN_EDGE} edge")
         offset, pitch = TRACKS[layer]
         centre = (box[1] + box[3]) / 2
         if abs((centre - offset) / pitch - round((centre - offset) / pitch)) > 1e-3:
             faults.append(f"pin {name} is off the {layer} tracks")
 
     # Scan chains
-    chains = read_chains(args.chains)
     scan_flops = {name for name, c in components.items() if c["master"].startswith("SDF")}
-    plain_flops = [name for name, c in components.items() if re.match(r"DFF[HL]QN", c["master"])]
-    if len(chains) != CHAINS or int(settings["SLICE_SCAN_CHAINS"]) != CHAINS:
+    plain_flops = [name for name, c in components.items() if re.match(r"(ASYNC_)?DFF", c["master"])]
+    if len(chains) != CHAINS:
         faults.append(f"{len(chains)} chains, not {CHAINS}")
     lengths = [len(chain) for chain in chains]
     if lengths and max(lengths) - min(lengths) > 1:
@@ -182,15 +233,9 @@ def main():
         if chain and any(fnmatch.fnmatch(chain[-1], pattern) for pattern in NO_CHAIN_END):
             faults.append(f"chain {index} ends on a synchronizer's first stage")
 
-    # Routing layers and grid
-    if settings["SLICE_MAX_LAYER"] != MAX_LAYER:
-        faults.append(f"signals may route up to {settings['SLICE_MAX_LAYER']}, not {MAX_LAYER}")
-    if not STRAP_PITCH[0] <= float(settings["SLICE_STRAP_PITCH"]) <= STRAP_PITCH[1]:
-        faults.append(f"strap pitch {settings['SLICE_STRAP_PITCH']} um is not about 5 um")
-
     for fault in faults:
         print(f"check_floorplan: {fault}")
-    print(f"check_floorplan: {width:.3f} x {height:.3f} um, utilization {100 * plan['utilization']:.1f}%, "
+    print(f"check_floorplan: {width:.3f} x {height:.3f} um, utilization {100 * utilization:.1f}%, "
           f"{len(pins)} pins, {len(chains)} chains of {lengths}, {len(faults)} faults")
     return 1 if faults else 0
 

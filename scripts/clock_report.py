@@ -29,15 +29,21 @@ def read_sinks(path):
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
-            if fields == ["end"]:
+            if fields == ["end"] and not ended:
                 ended = True
                 continue
-            if len(fields) != 5 or fields[2] not in dict(CORNERS):
+            if len(fields) != 5 or fields[2] not in dict(CORNERS) or ended:
                 fail(f"{path}:{number}: unread line {line.strip()!r}")
             pin, master, corner, early, late = fields
             if early == "-" or late == "-":
                 fail(f"{pin} has no rising clk arrival at {corner}")
-            sinks.setdefault(pin, (master, {}))[1][corner] = (float(early) + float(late)) / 2
+            try:
+                insertion = (float(early) + float(late)) / 2
+            except ValueError:
+                fail(f"{path}:{number}: unread line {line.strip()!r}")
+            if not abs(insertion) < 1e6:
+                fail(f"{pin} has no finite clk arrival at {corner}")
+            sinks.setdefault(pin, (master, {}))[1][corner] = insertion
     if not ended:
         fail(f"{path} stops before its end")
     for pin, (_, times) in sinks.items():
@@ -70,6 +76,8 @@ def main():
 
     # Every SRAM and every copy of the slice must be among the sinks.
     expected = SLICE_SRAMS if args.level == "slice" else SLICES * SLICE_SRAMS + TOP_SRAMS
+    if srams == len(sinks):
+        fail("no flop clock pins among the sinks")
     if srams != expected:
         fail(f"{srams} SRAM clock pins among the sinks, not {expected}")
     if args.level == "top":

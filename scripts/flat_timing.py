@@ -14,6 +14,8 @@ MODES = ("func", "shift")
 CORNERS = (("slow", "SS"), ("fast", "FF"))
 CHECKS = ("setup", "hold")
 SESSION_SECONDS = 1200
+# The timer gives an infinite slack where no path is timed.
+UNTIMED_PS = 1e6
 
 
 def fail(message):
@@ -102,6 +104,8 @@ def run(args):
                                         stdout=handle, stderr=subprocess.STDOUT, timeout=SESSION_SECONDS)
             except subprocess.TimeoutExpired:
                 fail(f"{mode} session passed {SESSION_SECONDS} s")
+            except OSError as error:
+                fail(f"{mode} session did not start: {error}")
         if result.returncode != 0:
             with open(log) as handle:
                 sys.stdout.write("".join(handle.readlines()[-15:]))
@@ -121,13 +125,16 @@ def read_session(path):
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
-            if fields == ["end"]:
-                ended = True
-            elif fields[0] == "annotation" and len(fields) == 3:
-                annotation = (int(fields[1]), int(fields[2]))
-            elif fields[0] == "slack" and len(fields) == 6:
-                slack[(fields[1], fields[2])] = (float(fields[3]), float(fields[4]), int(fields[5]))
-            else:
+            try:
+                if fields == ["end"] and not ended:
+                    ended = True
+                elif fields[0] == "annotation" and len(fields) == 3 and not ended:
+                    annotation = (int(fields[1]), int(fields[2]))
+                elif fields[0] == "slack" and len(fields) == 6 and not ended:
+                    slack[(fields[1], fields[2])] = (float(fields[3]), float(fields[4]), int(fields[5]))
+                else:
+                    raise ValueError
+            except ValueError:
                 fail(f"{path}:{number}: unread line {line.strip()!r}")
     if not ended:
         fail(f"{path} stops before its end")
@@ -157,7 +164,9 @@ def judge(args):
             for check in CHECKS:
                 wns, tns, failing = slack[(corner, check)]
                 lines.append(f"{mode:<6} {label:<6} {check:<6} {wns:>9.1f} {tns:>11.1f} {failing:>8d}")
-                if wns < 0 or failing:
+                if not abs(wns) < UNTIMED_PS:
+                    misses.append(f"{mode} {label} {check}: no path timed")
+                elif wns < 0 or failing:
                     misses.append(f"{mode} {label} {check}: WNS {wns:.1f} ps, {failing} failing endpoints")
         if unannotated:
             misses.append(f"{mode}: {unannotated} drivers without parasitics (unannotated_{mode}.txt)")

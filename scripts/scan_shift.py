@@ -200,6 +200,8 @@ def prepare(args):
             flops = scan_flops(top_module) + copies * scan_flops(slice_module)
     except NetlistError as error:
         fail(str(error))
+    except (OSError, ValueError, KeyError) as error:
+        fail(f"cannot read the inputs: {error!r}")
 
     plan = {"flops": flops, "chains": {}}
     for port, (length, inverted, out_port) in sorted(chains.items()):
@@ -236,20 +238,28 @@ def judge(args):
     for path in (plan_path, stream_path):
         if not os.path.exists(path):
             fail(f"no {path}")
-    with open(plan_path) as handle:
-        plan = json.load(handle)
-    chains = {int(chain): value for chain, value in plan["chains"].items()}
+    try:
+        with open(plan_path) as handle:
+            plan = json.load(handle)
+        chains = {int(chain): (int(value["length"]), int(value["inverted"]))
+                  for chain, value in plan["chains"].items()}
+        flops = int(plan["flops"])
+    except (ValueError, KeyError, TypeError, AttributeError) as error:
+        fail(f"{plan_path} is unread: {error!r}")
     count = len(chains)
+    if not count or sorted(chains) != list(range(count)):
+        fail(f"{plan_path} holds chains {sorted(chains)}, not 0 up")
 
     rows = []
     ended = False
     with open(stream_path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
-            if fields == ["end"]:
+            if fields == ["end"] and not ended:
                 ended = True
                 continue
-            if len(fields) != 3 or int(fields[0]) != len(rows) or len(fields[1]) != count or len(fields[2]) != count:
+            if ended or len(fields) != 3 or fields[0] != str(len(rows)) or len(fields[1]) != count \
+                    or len(fields[2]) != count or not set(fields[1]) <= set("01"):
                 fail(f"{stream_path}:{number}: unread line {line.strip()!r}")
             rows.append((fields[1][::-1], fields[2][::-1]))
     if not ended:
@@ -259,8 +269,7 @@ def judge(args):
              f"{'chain':>5} {'flops':>6} {'inverted':>8} {'first out':>9} {'compared':>8}  result"]
     misses = []
     total = 0
-    for chain, expected in sorted(chains.items()):
-        length, inverted = expected["length"], expected["inverted"]
+    for chain, (length, inverted) in sorted(chains.items()):
         total += length
         outputs = [row[1][chain] for row in rows]
         first = next((cycle for cycle, bit in enumerate(outputs) if bit in "01"), None)
@@ -286,9 +295,9 @@ def judge(args):
         lines.append(f"{chain:>5} {length:>6} {'yes' if inverted else 'no':>8} "
                      f"{'-' if first is None else first:>9} {compared:>8}  {result}")
     lines.append("")
-    lines.append(f"{total} flops on the chains, {plan['flops']} scan flops in the netlist")
-    if total != plan["flops"]:
-        misses.append(f"{plan['flops'] - total} scan flops on no chain")
+    lines.append(f"{total} flops on the chains, {flops} scan flops in the netlist")
+    if total != flops:
+        misses.append(f"{flops - total} scan flops on no chain")
     lines += [f"MISS {miss}" for miss in misses] or ["PASS every chain shifts its pattern intact"]
 
     with open(args.report, "w") as handle:

@@ -77,22 +77,24 @@ clock-report-top: checks-top-sessions
 # Hold buffer and SLVT shares from each final database
 # -----------------------------------------------------------------------------
 # Prints a session's table from its first line, or the log's tail where the
-# session ended before it, and passes the session's exit status on.
+# session ended before it. A session passes on exit 0 with a PASS line only.
 check_verdict = status=$$?; sed -n '/^$(2)/,$$p' $(1); \
-                test $$status -eq 0 || { grep -q '^$(2)' $(1) || tail -5 $(1); exit 1; }
+                test $$status -eq 0 && grep -q '^PASS' $(1) || { grep -q '^$(2)' $(1) || tail -5 $(1); exit 1; }
 
 cell-shares-slice:
 	@test -f $(CHECK_SLICE_DB) || { echo "cell-shares-slice: no routed slice database $(CHECK_SLICE_DB)"; exit 1; }
 	@mkdir -p $(CB)/slice
 	@timeout $(CHECK_SECONDS) env FLOW_LEFS="$(ALL_LEFS)" CELL_DB=$(CHECK_SLICE_DB) CELL_LEVEL=slice \
-	  CELL_REPORT=$(CB)/slice/cell_shares.rpt $(PNR) scripts/cell_shares.tcl > $(CB)/slice/cell_shares.log 2>&1; \
+	  CELL_LIST=$(CB)/slice/cell_list.tsv CELL_REPORT=$(CB)/slice/cell_shares.rpt \
+	  $(PNR) scripts/cell_shares.tcl > $(CB)/slice/cell_shares.log 2>&1; \
 	  $(call check_verdict,$(CB)/slice/cell_shares.log,Cell shares)
 
 cell-shares-top:
 	@test -f $(CHECK_TOP_DB) || { echo "cell-shares-top: no routed top database $(CHECK_TOP_DB)"; exit 1; }
 	@mkdir -p $(CB)/top
 	@timeout $(CHECK_SECONDS) env FLOW_LEFS="$(ALL_LEFS) $(TOP_SLICE_LEF)" CELL_DB=$(CHECK_TOP_DB) CELL_LEVEL=top \
-	  CELL_REPORT=$(CB)/top/cell_shares.rpt $(PNR) scripts/cell_shares.tcl > $(CB)/top/cell_shares.log 2>&1; \
+	  CELL_LIST=$(CB)/top/cell_list.tsv CELL_REPORT=$(CB)/top/cell_shares.rpt \
+	  $(PNR) scripts/cell_shares.tcl > $(CB)/top/cell_shares.log 2>&1; \
 	  $(call check_verdict,$(CB)/top/cell_shares.log,Cell shares)
 
 # -----------------------------------------------------------------------------

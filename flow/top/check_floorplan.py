@@ -23,9 +23,19 @@ def lef_sizes(paths):
     return sizes
 
 
+def fail(message):
+    sys.exit(f"check_floorplan: {message}")
+
+
 def section(text, name):
-    found = re.search(r"^%s\s+\d+\s*;(.*?)^END %s" % (name, name), text, re.S | re.M)
-    return found.group(1) if found else ""
+    found = re.search(r"^%s\s+(\d+)\s*;(.*?)^END %s" % (name, name), text, re.S | re.M)
+    if not found:
+        fail(f"the DEF has no {name} section")
+    return found.group(2)
+
+
+def declared(text, name):
+    return int(re.search(r"^%s\s+(\d+)\s*;" % name, text, re.M).group(1))
 
 
 def main():
@@ -34,11 +44,14 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     args = parser.parse_args()
 
-    text = open(args.def_file).read()
-    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [float(value) / units for value in re.search(
-        r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
-    sizes = lef_sizes(args.lef)
+    try:
+        text = open(args.def_file).read()
+        units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        die = [float(value) / units for value in re.search(
+            r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+        sizes = lef_sizes(args.lef)
+    except (OSError, AttributeError) as error:
+        fail(f"cannot read the inputs: {error}")
     faults = []
 
     # -------------------------------------------------------------------------
@@ -48,7 +61,9 @@ def main():
     for name, master, x, y, orient in re.findall(
             r"^\s*- (\S+) (\S+)\s.*?\+ (?:FIXED|FIRM|PLACED) \( (-?\d+) (-?\d+) \) (\w+)",
             section(text, "COMPONENTS"), re.M):
-        if master in sizes:
+        if master == "gdr_slice" or master.startswith("fakeram"):
+            if master not in sizes:
+                fail(f"no LEF gives the size of {master} ({name})")
             width, height = sizes[master]
             x0, y0 = float(x) / units, float(y) / units
             blocks[name] = (master, x0, y0, x0 + width, y0 + height, orient)
@@ -103,8 +118,11 @@ def main():
     # -------------------------------------------------------------------------
     # Ports
     # -------------------------------------------------------------------------
-    for name, body in re.findall(r"^\s*- (\S+) \+ NET .*?;\s*$((?:.|\n)*?)(?=^\s*- |\Z)",
-                                 section(text, "PINS"), re.M):
+    # Each port's statement runs over several lines, up to its semicolon.
+    ports = re.findall(r"^\s*- (\S+) \+ NET (.*?);", section(text, "PINS"), re.M | re.S)
+    if len(ports) != declared(text, "PINS"):
+        fail(f"{len(ports)} of {declared(text, 'PINS')} ports read")
+    for name, body in ports:
         if name in ("VDD", "VSS"):
             continue
         placed = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", body)
