@@ -14,13 +14,13 @@ CHECK_TOP_LAYOUT   = $(CHECK_TOP_DB) $(TOP_BUILD)/final.def
 
 .PHONY: checks checks-slice checks-top checks-slice-extract checks-top-extract checks-slice-sessions \
         checks-top-sessions checks-cell-models flat-timing-slice flat-timing-top clock-report-slice \
-        clock-report-top cell-shares-slice cell-shares-top broadcast-latency scan-shift-slice scan-shift-top
+        clock-report-top cell-shares-slice cell-shares-top broadcast-latency scan-shift-slice scan-shift-top xcheck
 
 # -----------------------------------------------------------------------------
 # All checks of a level, each run whatever the others give
 # -----------------------------------------------------------------------------
 checks:
-	@$(MAKE) --no-print-directory -k checks-slice checks-top
+	@$(MAKE) --no-print-directory -k checks-slice checks-top xcheck
 
 checks-slice:
 	@$(MAKE) --no-print-directory -k flat-timing-slice clock-report-slice cell-shares-slice scan-shift-slice
@@ -133,3 +133,19 @@ scan-shift-top: checks-slice-extract checks-top-extract checks-cell-models
 	@timeout $(CHECK_SECONDS) $(CHECK_SIM_RUN) $(CB)/top/scan/files.f > $(CB)/top/scan/sim.log 2>&1 \
 	  || { tail -20 $(CB)/top/scan/sim.log; echo "scan-shift-top: simulation failed"; exit 1; }
 	@$(PYTHON) scripts/scan_shift.py judge --level top --out $(CB)/top/scan --report $(CB)/top/scan_shift.rpt
+
+# -----------------------------------------------------------------------------
+# No unknown control output after reset, in four states
+# -----------------------------------------------------------------------------
+XCHECK_RTL ?= rtl
+XCHECK_OUT ?= $(CB)/xcheck
+
+xcheck:
+	@mkdir -p $(XCHECK_OUT)
+	@{ echo $(XCHECK_RTL)/gdr_pkg.sv; ls $(XCHECK_RTL)/gdr_*.sv | grep -v '/gdr_pkg\.sv$$'; ls models/*.sv; \
+	   echo tb/gdr_xcheck_tb.sv; } > $(XCHECK_OUT)/files.f
+	@timeout 300 $(XCHECK_SIM_RUN) $(XCHECK_OUT)/files.f > $(XCHECK_OUT)/xcheck.log 2>&1; status=$$?; \
+	  tail -n 5 $(XCHECK_OUT)/xcheck.log; \
+	  test $$status -eq 0 && grep -Eq 'XCHECK PASS: [0-9]+ clk samples' $(XCHECK_OUT)/xcheck.log \
+	  || { echo "xcheck: FAIL, exit $$status, log in $(XCHECK_OUT)/xcheck.log"; exit 1; }
+	@echo "xcheck: PASS"
