@@ -1,0 +1,185 @@
+# =============================================================================
+# selftest.mk : own checks run on bad inputs
+# =============================================================================
+
+# Each case passes only when its check fails with the message given, a
+# regular expression in which a dot stands for any comma.
+SELFTEST_OUT    ?= $(BUILD)/checks/selftest
+SELFTEST_CASES  := tests/cases/checks
+SELFTEST         = $(PYTHON) scripts/checks_selftest.py
+EXPECT_FAILURE   = $(SELFTEST) expect --name $(1) --message '$(2)' --log $(SELFTEST_OUT)/$(1).log --
+
+.PHONY: checks-selftest checks-selftest-cases checks-selftest-layouts \
+        selftest-flat-timing selftest-clock-report selftest-cell-shares selftest-scan-judge \
+        selftest-missing-inputs selftest-xcheck selftest-floorplan-settings selftest-top-floorplan \
+        selftest-cell-shares-db selftest-scan-cut selftest-scan-enable selftest-broadcast-stage
+
+checks-selftest:
+	@$(MAKE) --no-print-directory -k checks-selftest-cases checks-selftest-layouts
+
+# -----------------------------------------------------------------------------
+# Bad inputs from tests/cases/checks and the RTL, no build output needed
+# -----------------------------------------------------------------------------
+checks-selftest-cases:
+	@$(MAKE) --no-print-directory -k selftest-flat-timing selftest-clock-report selftest-cell-shares \
+	  selftest-scan-judge selftest-missing-inputs selftest-xcheck
+
+# The judging steps write their reports beside their inputs, so every case
+# is copied first.
+selftest-flat-timing:
+	@rm -rf $(SELFTEST_OUT)/flat_timing && mkdir -p $(SELFTEST_OUT)/flat_timing
+	@cp -r $(SELFTEST_CASES)/flat_timing/* $(SELFTEST_OUT)/flat_timing/
+	@$(call EXPECT_FAILURE,flat-timing-negative-hold,^MISS func FF hold: WNS -12.3 ps) \
+	  $(PYTHON) scripts/flat_timing.py judge --level slice --out $(SELFTEST_OUT)/flat_timing/negative_hold
+	@$(call EXPECT_FAILURE,flat-timing-unread-line,timing_shift.tsv:3: unread line) \
+	  $(PYTHON) scripts/flat_timing.py judge --level slice --out $(SELFTEST_OUT)/flat_timing/unread_line
+	@$(call EXPECT_FAILURE,flat-timing-untimed,^MISS shift SS setup: no path timed) \
+	  $(PYTHON) scripts/flat_timing.py judge --level slice --out $(SELFTEST_OUT)/flat_timing/untimed
+
+selftest-clock-report:
+	@rm -rf $(SELFTEST_OUT)/clock_report && mkdir -p $(SELFTEST_OUT)/clock_report
+	@cp -r $(SELFTEST_CASES)/clock_report/* $(SELFTEST_OUT)/clock_report/
+	@$(call EXPECT_FAILURE,clock-report-skew,^MISS SS skew 124.0 ps) \
+	  $(PYTHON) scripts/clock_report.py --level slice --out $(SELFTEST_OUT)/clock_report/skew
+	@$(call EXPECT_FAILURE,clock-report-no-arrival,has no rising clk arrival at fast) \
+	  $(PYTHON) scripts/clock_report.py --level slice --out $(SELFTEST_OUT)/clock_report/no_arrival
+
+selftest-cell-shares:
+	@mkdir -p $(SELFTEST_OUT)/cell_shares
+	@$(call EXPECT_FAILURE,cell-shares-hold-heavy,^MISS hold buffers are 20.69% of cell area) \
+	  env CELL_LIST=$(SELFTEST_CASES)/cell_shares/hold_heavy.tsv CELL_LEVEL=slice \
+	  CELL_REPORT=$(SELFTEST_OUT)/cell_shares/hold_heavy.rpt tclsh scripts/cell_shares.tcl
+	@$(call EXPECT_FAILURE,cell-shares-unread-line,unread_line.tsv:5: unread line) \
+	  env CELL_LIST=$(SELFTEST_CASES)/cell_shares/unread_line.tsv CELL_LEVEL=slice \
+	  CELL_REPORT=$(SELFTEST_OUT)/cell_shares/unread_line.rpt tclsh scripts/cell_shares.tcl
+
+selftest-scan-judge:
+	@rm -rf $(SELFTEST_OUT)/scan_judge && mkdir -p $(SELFTEST_OUT)
+	@cp -r $(SELFTEST_CASES)/scan_shift/wrong_bit $(SELFTEST_OUT)/scan_judge
+	@$(call EXPECT_FAILURE,scan-shift-wrong-bit,^MISS chain 1: wrong bit at cycle 60) \
+	  $(PYTHON) scripts/scan_shift.py judge --level slice --out $(SELFTEST_OUT)/scan_judge \
+	  --report $(SELFTEST_OUT)/scan_judge/scan_shift.rpt
+
+# Every check that reads a layout or netlist, given a path with nothing there
+SELFTEST_NONE = $(SELFTEST_OUT)/missing/none
+
+selftest-missing-inputs:
+	@mkdir -p $(SELFTEST_OUT)/missing
+	@$(call EXPECT_FAILURE,floorplan-slice-missing,check_floorplan: cannot read the inputs) \
+	  $(PYTHON) scripts/check_floorplan.py --def $(SELFTEST_NONE).def --plan $(SELFTEST_NONE).json \
+	  --chains $(SELFTEST_NONE).txt --settings flow/slice/config.mk
+	@$(call EXPECT_FAILURE,floorplan-top-missing,check_floorplan: cannot read the inputs) \
+	  $(PYTHON) flow/top/check_floorplan.py --def $(SELFTEST_NONE).def --lef $(SELFTEST_NONE).lef
+	@$(call EXPECT_FAILURE,broadcast-missing,broadcast_latency: no netlist) \
+	  $(PYTHON) scripts/broadcast_latency.py --top $(SELFTEST_NONE).v --slice $(SELFTEST_NONE).v \
+	  --lefs $(ALL_LEFS) --report $(SELFTEST_OUT)/missing/broadcast_latency.rpt
+	@$(call EXPECT_FAILURE,scan-shift-missing,scan_shift: no netlist) \
+	  $(PYTHON) scripts/scan_shift.py prepare --level slice --out $(SELFTEST_OUT)/missing/scan \
+	  --slice $(SELFTEST_NONE).v --models $(filter-out $(CB)/cells/cells.v,$(CHECK_MODELS)) --lefs $(ALL_LEFS)
+	@$(call EXPECT_FAILURE,cell-shares-missing,cell_shares: no cell list) \
+	  env CELL_LIST=$(SELFTEST_NONE).tsv CELL_LEVEL=slice CELL_REPORT=$(SELFTEST_OUT)/missing/cell_shares.rpt \
+	  tclsh scripts/cell_shares.tcl
+	@$(call EXPECT_FAILURE,flat-timing-missing,flat_timing: no sessions in) \
+	  $(PYTHON) scripts/flat_timing.py judge --level slice --out $(SELFTEST_OUT)/missing
+	@$(call EXPECT_FAILURE,clock-report-missing,clock_report: no clock arrivals) \
+	  $(PYTHON) scripts/clock_report.py --level slice --out $(SELFTEST_OUT)/missing
+
+# A copy of the RTL whose output queue comes out of reset unknown, which
+# leaves out_valid unknown
+selftest-xcheck:
+	@rm -rf $(SELFTEST_OUT)/xcheck && mkdir -p $(SELFTEST_OUT)/xcheck
+	@cp -r $(XCHECK_RTL) $(SELFTEST_OUT)/xcheck/rtl
+	@$(SELFTEST) drop-line --source $(XCHECK_RTL)/gdr_egress.sv --text "occupied <= '0;" \
+	  --out $(SELFTEST_OUT)/xcheck/rtl/gdr_egress.sv
+	@$(call EXPECT_FAILURE,xcheck-egress-reset,XCHECK FAIL: [0-9]+ clk and [0-9]+ pclk samples) \
+	  $(MAKE) --no-print-directory xcheck XCHECK_RTL=$(SELFTEST_OUT)/xcheck/rtl XCHECK_OUT=$(SELFTEST_OUT)/xcheck
+
+# -----------------------------------------------------------------------------
+# Bad inputs derived from copies of build outputs
+# -----------------------------------------------------------------------------
+# Each case names the build output it needs and stops when that is absent.
+# The slice netlist is the one the own checks extract, or any routed netlist
+# of the slice given as SELFTEST_SLICE_NETLIST.
+SELFTEST_SLICE_NETLIST ?= $(CB)/slice/final.v
+SELFTEST_TOP_NETLIST   ?= $(CB)/top/final.v
+selftest_needs = for file in $(1); do test -f $$file || { echo "$@: needs $$file"; exit 1; }; done
+
+checks-selftest-layouts:
+	@$(MAKE) --no-print-directory -k selftest-floorplan-settings selftest-top-floorplan selftest-cell-shares-db \
+	  selftest-scan-cut selftest-scan-enable selftest-broadcast-stage
+
+# Placed slice from make slice-gpl, with settings that miss the targets
+selftest-floorplan-settings:
+	@$(call selftest_needs,$(SLICE_BUILD)/5_gpl.def $(SLICE_BUILD)/2_2_plan.json $(SLICE_BUILD)/reports/scan_chains.txt)
+	@rm -rf $(SELFTEST_OUT)/floorplan && mkdir -p $(SELFTEST_OUT)/floorplan
+	@cp $(SLICE_BUILD)/5_gpl.def $(SLICE_BUILD)/2_2_plan.json $(SLICE_BUILD)/reports/scan_chains.txt \
+	  $(SELFTEST_OUT)/floorplan/
+	@$(call EXPECT_FAILURE,floorplan-slice-pin-west,the flow places pins on the west edge) \
+	  $(PYTHON) scripts/check_floorplan.py --def $(SELFTEST_OUT)/floorplan/5_gpl.def \
+	  --plan $(SELFTEST_OUT)/floorplan/2_2_plan.json --chains $(SELFTEST_OUT)/floorplan/scan_chains.txt \
+	  --settings $(SELFTEST_CASES)/floorplan/pin_west.mk
+	@$(call EXPECT_FAILURE,floorplan-slice-utilization,the flow aims at 0.60) \
+	  $(PYTHON) scripts/check_floorplan.py --def $(SELFTEST_OUT)/floorplan/5_gpl.def \
+	  --plan $(SELFTEST_OUT)/floorplan/2_2_plan.json --chains $(SELFTEST_OUT)/floorplan/scan_chains.txt \
+	  --settings $(SELFTEST_CASES)/floorplan/utilization.mk
+
+# Placed top from make top-place, with chunk_valid moved to the west edge
+selftest-top-floorplan:
+	@$(call selftest_needs,$(TOP_BUILD)/6_place.def $(TOP_SLICE_LEF))
+	@mkdir -p $(SELFTEST_OUT)/top_floorplan
+	@$(SELFTEST) move-port --source $(TOP_BUILD)/6_place.def --port chunk_valid \
+	  --out $(SELFTEST_OUT)/top_floorplan/6_place.def
+	@$(call EXPECT_FAILURE,floorplan-top-port-edge,port chunk_valid is on the side edge. not the north) \
+	  $(PYTHON) flow/top/check_floorplan.py --def $(SELFTEST_OUT)/top_floorplan/6_place.def \
+	  --lef $(TOP_SLICE_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef))
+
+# Routed slice database, its cell list with cells renamed as hold buffers
+selftest-cell-shares-db:
+	@$(call selftest_needs,$(CHECK_SLICE_DB))
+	@mkdir -p $(SELFTEST_OUT)/cell_shares_db
+	@timeout $(CHECK_SECONDS) env FLOW_LEFS="$(ALL_LEFS)" CELL_DB=$(CHECK_SLICE_DB) CELL_LEVEL=slice \
+	  CELL_LIST=$(SELFTEST_OUT)/cell_shares_db/cell_list.tsv CELL_REPORT=$(SELFTEST_OUT)/cell_shares_db/real.rpt \
+	  $(PNR) scripts/cell_shares.tcl > $(SELFTEST_OUT)/cell_shares_db/real.log 2>&1; \
+	  $(call check_verdict,$(SELFTEST_OUT)/cell_shares_db/real.log,Cell shares)
+	@$(SELFTEST) hold-cells --source $(SELFTEST_OUT)/cell_shares_db/cell_list.tsv --share 12 \
+	  --out $(SELFTEST_OUT)/cell_shares_db/hold_heavy.tsv
+	@$(call EXPECT_FAILURE,cell-shares-db-hold-heavy,^MISS hold buffers are 12.[0-9]+% of cell area) \
+	  env CELL_LIST=$(SELFTEST_OUT)/cell_shares_db/hold_heavy.tsv CELL_LEVEL=slice \
+	  CELL_REPORT=$(SELFTEST_OUT)/cell_shares_db/hold_heavy.rpt tclsh scripts/cell_shares.tcl
+
+# Slice netlist with the scan input of its 100th scan flop tied low
+selftest-scan-cut:
+	@$(call selftest_needs,$(SELFTEST_SLICE_NETLIST))
+	@mkdir -p $(SELFTEST_OUT)/scan_cut
+	@$(MAKE) --no-print-directory checks-cell-models CB=$(SELFTEST_OUT)
+	@$(SELFTEST) tie-pin --source $(SELFTEST_SLICE_NETLIST) --index 100 --pin SI \
+	  --out $(SELFTEST_OUT)/scan_cut/final.v
+	@$(call EXPECT_FAILURE,scan-shift-cut-link,^scan_shift: .* leads to nothing) \
+	  $(PYTHON) scripts/scan_shift.py prepare --level slice --out $(SELFTEST_OUT)/scan_cut/scan \
+	  --slice $(SELFTEST_OUT)/scan_cut/final.v --models $(CHECK_MODELS:$(CB)/%=$(SELFTEST_OUT)/%) --lefs $(ALL_LEFS)
+
+# The chains traced on the sound netlist, then shifted through a copy whose
+# 100th scan flop has its scan enable tied low, so it takes its D input
+selftest-scan-enable:
+	@$(call selftest_needs,$(SELFTEST_SLICE_NETLIST))
+	@mkdir -p $(SELFTEST_OUT)/scan_enable
+	@$(MAKE) --no-print-directory checks-cell-models CB=$(SELFTEST_OUT)
+	@$(PYTHON) scripts/scan_shift.py prepare --level slice --out $(SELFTEST_OUT)/scan_enable/scan \
+	  --slice $(SELFTEST_SLICE_NETLIST) --models $(CHECK_MODELS:$(CB)/%=$(SELFTEST_OUT)/%) --lefs $(ALL_LEFS)
+	@$(SELFTEST) tie-pin --source $(SELFTEST_OUT)/scan_enable/scan/slice.v --index 100 --pin SE \
+	  --out $(SELFTEST_OUT)/scan_enable/scan/slice.v
+	@$(call EXPECT_FAILURE,scan-shift-enable-low,^MISS chain [0-9]: (wrong bit|first known bit)) \
+	  bash -c 'timeout $(CHECK_SECONDS) $(CHECK_SIM_RUN) $(SELFTEST_OUT)/scan_enable/scan/files.f \
+	  > $(SELFTEST_OUT)/scan_enable/scan/sim.log 2>&1 || { echo "simulation failed"; exit 1; }; \
+	  $(PYTHON) scripts/scan_shift.py judge --level slice --out $(SELFTEST_OUT)/scan_enable/scan \
+	  --report $(SELFTEST_OUT)/scan_enable/scan_shift.rpt'
+
+# Top and slice netlists with one more register before u_slice3's bcast_valid
+selftest-broadcast-stage:
+	@$(call selftest_needs,$(SELFTEST_TOP_NETLIST) $(SELFTEST_SLICE_NETLIST))
+	@mkdir -p $(SELFTEST_OUT)/broadcast
+	@$(SELFTEST) add-stage --source $(SELFTEST_TOP_NETLIST) --slice u_slice3 --pin bcast_valid \
+	  --out $(SELFTEST_OUT)/broadcast/top.v
+	@$(call EXPECT_FAILURE,broadcast-extra-stage,^MISS bcast_valid takes \[[0-9]+. [0-9]+\] cycles across the slices) \
+	  $(PYTHON) scripts/broadcast_latency.py --top $(SELFTEST_OUT)/broadcast/top.v --slice $(SELFTEST_SLICE_NETLIST) \
+	  --lefs $(ALL_LEFS) --report $(SELFTEST_OUT)/broadcast/broadcast_latency.rpt

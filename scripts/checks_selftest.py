@@ -1,0 +1,193 @@
+#!/usr/bin/env python3
+# =============================================================================
+# checks_selftest.py : own checks on bad inputs, and those inputs
+# =============================================================================
+
+import argparse
+import re
+import subprocess
+import sys
+
+
+def fail(message):
+    sys.exit(f"checks_selftest: {message}")
+
+
+def read(path):
+    try:
+        with open(path) as handle:
+            return handle.read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+
+
+def write(path, text):
+    with open(path, "w") as handle:
+        handle.write(text)
+
+
+# -----------------------------------------------------------------------------
+# A check must fail, with the expected message
+# -----------------------------------------------------------------------------
+def expect(args):
+    with open(args.log, "w") as handle:
+        try:
+            result = subprocess.run(args.command, stdout=handle, stderr=subprocess.STDOUT, timeout=args.seconds)
+        except subprocess.TimeoutExpired:
+            fail(f"{args.name}: no verdict after {args.seconds} s (log {args.log})")
+        except OSError as error:
+            fail(f"{args.name}: did not start: {error}")
+    text = read(args.log)
+    found = re.search(args.message, text, re.M)
+    if result.returncode == 0:
+        fail(f"{args.name}: passed on a bad input (log {args.log})")
+    if not found:
+        sys.stdout.write("".join(text.splitlines(True)[-10:]))
+        fail(f"{args.name}: failed, but without '{args.message}' (log {args.log})")
+    start = text.rfind("\n", 0, found.start()) + 1
+    end = text.find("\n", found.end())
+    print(f"{args.name}: failed as expected: {text[start:end if end >= 0 else None].strip()}")
+    return 0
+
+
+# -----------------------------------------------------------------------------
+# Bad inputs derived from copies of build outputs
+# -----------------------------------------------------------------------------
+def drop_line(args):
+    """Delete the one line that reads exactly TEXT, leading blanks aside."""
+    lines = read(args.source).splitlines(True)
+    hits = [index for index, line in enumerate(lines) if line.strip() == args.text]
+    if len(hits) != 1:
+        fail(f"{args.source} holds {len(hits)} lines '{args.text}', not 1")
+    del lines[hits[0]]
+    write(args.out, "".join(lines))
+    return 0
+
+
+def tie_pin(args):
+    """Tie one pin of the Nth scan flop to a constant."""
+    text = read(args.source)
+    flops = list(re.finditer(r"^\s*SDF\w+\s+(\S+)\s*\((.*?)\);", text, re.M | re.S))
+    if len(flops) <= args.index:
+        fail(f"{args.source} holds {len(flops)} scan flops, not over {args.index}")
+    flop = flops[args.index]
+    body, count = re.subn(r"\.%s\s*\([^()]*\)" % args.pin, f".{args.pin}({args.value})", flop.group(2))
+    if count != 1:
+        fail(f"{flop.group(1)} has {count} {args.pin} pins")
+    write(args.out, text[:flop.start(2)] + body + text[flop.end(2):])
+    print(f"{args.pin} of {flop.group(1)} tied to {args.value}")
+    return 0
+
+
+def add_stage(args):
+    """Put one more register between the top and one slice's broadcast pin."""
+    text = read(args.source)
+    instance = re.search(r"^\s*gdr_slice\s+\\?%s\s*\((.*?)\);" % re.escape(args.slice), text, re.M | re.S)
+    if not instance:
+        fail(f"{args.source} has no slice {args.slice}")
+    pin = re.search(r"\.%s\s*\(\s*(\\\S+\s|[\w$]+(?:\[\d+\])?)\s*\)" % args.pin, instance.group(1))
+    if not pin:
+        fail(f"{args.slice} has no single-bit {args.pin} connection")
+    net = pin.group(1).strip()
+    body = instance.group(1)[:pin.start(1)] + "selftest_stage_q" + instance.group(1)[pin.end(1):]
+    stage = (f" wire selftest_stage_q;\n DFFHQNx1_ASAP7_75t_R selftest_stage (.CLK({args.clock}), "
+             f".D({net} ), .QN(selftest_stage_q));\n")
+    text = text[:instance.start(1)] + body + text[instance.end(1):]
+    end = text.find("endmodule", instance.start())
+    write(args.out, text[:end] + stage + text[end:])
+    print(f"{args.slice}/{args.pin} now takes {net} through selftest_stage")
+    return 0
+
+
+def move_port(args):
+    """Move one placed port of a DEF to the middle of the die's west edge."""
+    text = read(args.source)
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    port = re.search(r"^\s*- %s \+ NET .*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)" % re.escape(args.port),
+                     text, re.M | re.S)
+    if not die or not port:
+        fail(f"{args.source} has no die area or no placed port {args.port}")
+    x0, y0, _, y1 = (int(value) for value in die.groups())
+    middle = (y0 + y1) // 2
+    write(args.out, text[:port.start(1)] + f"{x0} {middle}" + text[port.end(2):])
+    print(f"{args.port} moved to ({x0}, {middle})")
+    return 0
+
+
+def hold_cells(args):
+    """Name logic cells hold<N> in a cell list until the hold share passes the target."""
+    lines = read(args.source).splitlines()
+    cells = [index for index, line in enumerate(lines) if line.startswith("cell\t")
+             and not re.match(r"(FILLER|DECAP|TAPCELL)", line.split("\t")[2])]
+    total = sum(float(lines[index].split("\t")[3]) for index in cells)
+    if not cells or total <= 0:
+        fail(f"{args.source} holds no logic cells")
+    held = sum(float(lines[index].split("\t")[3]) for index in cells
+               if re.match(r"hold\d+$", lines[index].split("\t")[1]) or lines[index].split("\t")[2].startswith("HB"))
+    number = 0
+    for index in cells:
+        if 100 * held / total >= args.share:
+            break
+        kind, name, master, area = lines[index].split("\t")
+        if re.match(r"hold\d+$", name) or master.startswith("HB"):
+            continue
+        number += 1
+        lines[index] = "\t".join((kind, f"hold{900000 + number}", master, area))
+        held += float(area)
+    write(args.out, "\n".join(lines) + "\n")
+    print(f"{number} more cells named as hold buffers, {100 * held / total:.2f}% of cell area")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    steps = parser.add_subparsers(dest="step", required=True)
+
+    step = steps.add_parser("expect")
+    step.add_argument("--name", required=True)
+    step.add_argument("--message", required=True, help="regular expression the failing check must print")
+    step.add_argument("--log", required=True)
+    step.add_argument("--seconds", type=int, default=900)
+    step.add_argument("command", nargs="+")
+    step.set_defaults(run=expect)
+
+    step = steps.add_parser("drop-line")
+    step.add_argument("--source", required=True)
+    step.add_argument("--text", required=True)
+    step.add_argument("--out", required=True)
+    step.set_defaults(run=drop_line)
+
+    step = steps.add_parser("tie-pin")
+    step.add_argument("--source", required=True)
+    step.add_argument("--index", type=int, required=True)
+    step.add_argument("--pin", required=True)
+    step.add_argument("--value", default="1'b0")
+    step.add_argument("--out", required=True)
+    step.set_defaults(run=tie_pin)
+
+    step = steps.add_parser("add-stage")
+    step.add_argument("--source", required=True)
+    step.add_argument("--slice", required=True)
+    step.add_argument("--pin", required=True)
+    step.add_argument("--clock", default="clk")
+    step.add_argument("--out", required=True)
+    step.set_defaults(run=add_stage)
+
+    step = steps.add_parser("move-port")
+    step.add_argument("--source", required=True)
+    step.add_argument("--port", required=True)
+    step.add_argument("--out", required=True)
+    step.set_defaults(run=move_port)
+
+    step = steps.add_parser("hold-cells")
+    step.add_argument("--source", required=True)
+    step.add_argument("--share", type=float, required=True)
+    step.add_argument("--out", required=True)
+    step.set_defaults(run=hold_cells)
+
+    args = parser.parse_args()
+    return args.run(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
