@@ -55,6 +55,7 @@ function_checks gdr_slice &
 slice_function=$!
 function_checks gdr_engine &
 engine_function=$!
+step "own checks on bad inputs" make checks-selftest-cases
 step "slice flow to global placement" make slice-gpl
 step "slice equivalence" make slice-equiv
 step "slice floorplan and scan targets" make slice-check
