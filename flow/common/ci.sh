@@ -55,6 +55,7 @@ function_checks gdr_slice &
 slice_function=$!
 function_checks gdr_engine &
 engine_function=$!
+step "reset check in four states" make xcheck
 step "own checks on bad inputs" make checks-selftest-cases
 step "slice flow to global placement" make slice-gpl
 step "slice equivalence" make slice-equiv
