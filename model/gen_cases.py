@@ -136,7 +136,68 @@ def case_clamp(rng):
     below = np.tril(np.ones((model.TOKENS, model.TOKENS), dtype=bool), -1)
     second.qk = np.where(below, bf16_bits(large[0]), second.qk)
     second.kk = np.where(below, bf16_bits(large[1]), second.kk)
-    return [first, second], {head: random_state(rng)}
+    state = random_state(rng)
+    edges = edge_chunk(rng)
+    payloads, payload_state = payload_chunk(rng)
+    return [first, second, edges, payloads], {head: state, payloads.head: payload_state}
+
+
+# Products at the ends of the exponent range. With no decay and K K^T at
+# zero below the diagonal, T is diag(bf16(beta)) and a zero-state chunk has
+# D = V, so phase B1 forms exactly V_new[i] = bf16(pmul(bf16(beta_i), V[i])).
+# Column c of each slice takes the pattern c mod 4:
+#   0: token 0 gives 2^-60 * 2^-65 = 2^-125, the smallest exponent that is
+#      not flushed, and Mq[0][0] = 2^20 lifts it into O[0];
+#   1: token 1 gives 1.5 * 2^64 * 1.5 * 2^64, whose significand carries, past
+#      2^128 into an infinity (and 1.5 * 2^63 in every other such column);
+#   2: token 9 gives 2^70 * 2^60, an infinity in the upper half of the tree;
+#   3: realistic values.
+EDGE_TINY_BETA = 2.0 ** -60
+EDGE_TINY_VALUE = 2.0 ** -65
+EDGE_CARRY_BETA = 1.5 * 2.0 ** 64
+EDGE_HUGE_BETA = 2.0 ** 70
+EDGE_HUGE_VALUE = 2.0 ** 60
+
+
+def edge_chunk(rng):
+    chunk = random_chunk(rng, 0x0B16, zero=True, last=True)
+    chunk.log_decays = [0] * model.TOKENS
+    below = np.tril(np.ones((model.TOKENS, model.TOKENS), dtype=bool), -1)
+    chunk.kk = np.where(below, 0, chunk.kk)
+    chunk.qk[0, 0] = int(bf16_bits([2.0 ** 20])[0])
+    chunk.beta[0] = int(fp32_bits([EDGE_TINY_BETA])[0])
+    chunk.beta[1] = int(fp32_bits([EDGE_CARRY_BETA])[0])
+    chunk.beta[9] = int(fp32_bits([EDGE_HUGE_BETA])[0])
+    for column in range(model.VALUES):
+        pattern = column % 4
+        if pattern == 0:
+            chunk.v[0, column] = int(bf16_bits([EDGE_TINY_VALUE])[0])
+        elif pattern == 1:
+            carry = 1.5 * 2.0 ** (64 if column % 8 == 1 else 63)
+            chunk.v[1, column] = int(bf16_bits([carry])[0])
+        elif pattern == 2:
+            chunk.v[9, column] = int(bf16_bits([EDGE_HUGE_VALUE])[0])
+    chunk.specials = True
+    return chunk
+
+
+# NaNs with payloads in a swapped-in state. bf16() must give 0x7FC0 for
+# each; rounding the payload as a number would give an infinity, -0 or +0
+# instead. Column c of each slice below 8 holds one in key 8 * kb + c of its
+# key block kb = c + 4, so each lane of the key block operand meets one.
+NAN_PAYLOADS = (0x7FFF8000, 0x7F800001, 0xFFFFFFFF, 0xFF808000,
+                0x7FBF8001, 0x7F80FFFF, 0xFFC08000, 0x7FFFFFFF)
+
+
+def payload_chunk(rng):
+    chunk = random_chunk(rng, 0x0A4A, last=True)
+    state = random_state(rng)
+    for value in range(model.VALUES):
+        lane = value % 16
+        if lane < 8:
+            state[8 * (lane + 4) + lane, value] = NAN_PAYLOADS[lane]
+    chunk.specials = True
+    return chunk, state
 
 
 def case_basic(rng):
@@ -202,7 +263,8 @@ def build_case(name, maker, seed, root):
     for index, chunk in enumerate(chunks):
         beats += model.encode_chunk(chunk)
         words, terms = engine.run(chunk)
-        check_finite(name, index, chunk, terms)
+        if not getattr(chunk, "specials", False):
+            check_finite(name, index, chunk, terms)
         output += words
         if name == "carry" and index == 0:
             assert np.array_equal(terms["new_state"], initial[chunk.head]), "carry: state changed"

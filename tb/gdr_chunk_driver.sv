@@ -127,13 +127,14 @@ module gdr_chunk_driver (
     return position >= stream_length;
   endfunction
 
-  // Every chunk after the first can be held once before one beat, so the
-  // engine must wait for the rest of it.
+  // Every chunk can be held once before one beat, so the engine must wait
+  // for the rest of it. The first chunk's hold finds the engine idle, so
+  // only the missing beats keep it from starting.
   function automatic bit may_offer();
     if (position >= stream_length) begin
       return 0;
     end
-    if (position > 0 && beat == hold_beat && held_position != position) begin
+    if (beat == hold_beat && held_position != position) begin
       held_position = position;
       hold_left = hold_cycles;
     end

@@ -559,7 +559,10 @@ module gdr_engine_tb;
   // --------------------------------------------------------------------------
   // Runs
   // --------------------------------------------------------------------------
+  // Flops start at random values in gate-level runs, and the assertions would
+  // judge them before the first reset has reached every register.
   initial begin
+    $assertoff;
     rst_n = 1'b0;
     presetn = 1'b0;
     scan_en = 1'b0;
@@ -594,6 +597,7 @@ module gdr_engine_tb;
     cycle_limit = (chunk_total + 4) * 2 * chunk_bound;
 
     repeat (RESET_CYCLES) @(posedge clk);
+    $asserton;
     @(posedge pclk);
     #(DRIVE_DELAY);
     presetn = 1'b1;
@@ -628,6 +632,7 @@ module gdr_engine_tb;
       u_checker.ready_percent = 85;
       u_driver.gap_percent = 5;
       u_partner.send_gap_percent = 10;
+      u_partner.credit_skip_percent = 25;
     end
     wait_done();
   endtask

@@ -40,6 +40,7 @@ module gdr_swap_partner (
   // --------------------------------------------------------------------------
   int credit_delay;
   int credit_gap;
+  int credit_skip_percent;
   bit credit_hold;
   int send_gap_percent;
   bit send_hold;
@@ -101,6 +102,7 @@ module gdr_swap_partner (
     head_count = 0;
     credit_delay = 4;
     credit_gap = 0;
+    credit_skip_percent = 0;
     credit_hold = 0;
     send_gap_percent = 0;
     send_hold = 0;
@@ -311,11 +313,14 @@ module gdr_swap_partner (
         end
       end
 
-      // Commit acknowledgements
+      // Commit acknowledgements, with a cycle skipped now and then when the
+      // knob asks for it, so that the engine's swap-out commands fall at any
+      // cycle of its beats
       if (credit_spacing > 0) begin
         credit_spacing--;
       end
-      if (ring_count > 0 && !credit_hold && credit_spacing == 0 && ring_ready[ring_read] <= cycle) begin
+      if (ring_count > 0 && !credit_hold && credit_spacing == 0 && ring_ready[ring_read] <= cycle
+          && !(credit_skip_percent > 0 && (next_random() % 100) < credit_skip_percent)) begin
         if (ring_end[ring_read]) begin
           states_credited++;
         end
