@@ -598,6 +598,7 @@ module gdr_engine_tb;
 
     repeat (RESET_CYCLES) @(posedge clk);
     $asserton;
+    u_partner.powered = 1'b1;
     @(posedge pclk);
     #(DRIVE_DELAY);
     presetn = 1'b1;

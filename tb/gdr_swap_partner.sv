@@ -46,6 +46,7 @@ module gdr_swap_partner (
   bit send_hold;
   bit inject_overrun;
   bit inject_wrong_head;
+  bit powered;
 
   // --------------------------------------------------------------------------
   // Results read by the testbench
@@ -234,9 +235,17 @@ module gdr_swap_partner (
   // --------------------------------------------------------------------------
   // Port activity
   // --------------------------------------------------------------------------
+  // The partner leaves its own reset with the first core reset of the run,
+  // since the engine's ports hold no defined value before that reset.
   always @(posedge clk) begin
-    receive_side();
-    send_side();
+    if (powered) begin
+      receive_side();
+      send_side();
+    end else begin
+      swap_out_credit <= 1'b0;
+      send_valid <= 1'b0;
+      send_data <= '0;
+    end
   end
 
   // --------------------------------------------------------------------------
