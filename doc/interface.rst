@@ -247,6 +247,13 @@ its own synchronizer. ``test_mode`` bypasses the synchronizers. A core
 reset lasts at least 16 cycles of ``clk``, and an APB reset at least 4
 cycles of ``pclk``.
 
+From the fourth rising edge of ``clk`` after ``rst_n`` is asserted until
+the reset ends, ``chunk_ready``, ``out_valid``, ``swap_out_valid``,
+``swap_in_credit`` and ``swap_link`` are low. Before that edge they hold
+whatever their registers held, which at power-up is undefined, so a
+partner must ignore the engine's ports until it has seen four edges of
+the reset.
+
 8 Slice boundary
 ================
 
