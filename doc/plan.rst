@@ -341,8 +341,10 @@ Result and swap outputs     150         0           station setup 30 + wire 40 +
 9 Power
 =======
 
-The slice grid uses M1 and M2 rails and M5 and M6 straps, and its supply
-pins are its M6 straps. The top adds M7 straps over the whole die (0.544 um
+The slice grid uses M1 and M2 rails, M5 straps every 2.496 um and M6
+straps every 4.992 um for each net, and its supply pins are its M6 straps.
+The M5 straps run at half the M6 pitch because rows that start beside an
+SRAM halo otherwise reach their nearest ground strap only along the rail. The top adds M7 straps over the whole die (0.544 um
 every 5.12 um for each net), joined to the slices' M6 pins and to the
 spine's grid. The engine is fed where the chip's M8 straps cross its M7
 straps, assumed every 20 um along each M7 strap. The static drop is shared

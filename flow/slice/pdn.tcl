@@ -18,11 +18,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # -----------------------------------------------------------------------------
 # The slice's supply pins are its M6 straps, which the top joins from M7.
 # Strap pitch is 4.992 um per net, a whole number of M5 and M6 tracks.
+# M5 straps run at half that pitch, because a row that starts beside an
+# SRAM halo otherwise reaches its nearest ground strap only along the rail.
 set pitch $::env(SLICE_STRAP_PITCH)
+set m5_pitch [expr {$pitch / 2}]
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing [expr {$pitch / 2 - 0.120}] -pitch $pitch -offset 1.2
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing [expr {$m5_pitch / 2 - 0.120}] -pitch $m5_pitch -offset 1.2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing [expr {$pitch / 2 - 0.288}] -pitch $pitch -offset 1.2
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
