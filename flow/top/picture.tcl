@@ -7,8 +7,13 @@ foreach lef $::env(FLOW_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
+set width 1500
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+
 # Supply straps and physical cells hidden so the blocks and cells show
-save_image -width 1500 \
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \

@@ -20,7 +20,7 @@ TOP_SETTINGS := flow/top/config.mk flow/common/open.tcl
 TOP_LIBS_FAST = $(LIBS_FAST) $(wildcard $(TOP_SLICE_FAST_LIB))
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-gpl top-place top-check top-cts top-route top-final \
-        top-power-sources top-signoff top-picture
+        top-power-sources top-signoff top-picture doc-picture
 
 # -----------------------------------------------------------------------------
 # Synthesis of the top's own logic, slices as hard blocks
@@ -133,7 +133,7 @@ top-final: top-route slice-final
 	  -- bash -c '$(PYTHON) flow/common/def2gds.py --def $(TB)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	       --lefs $(TOP_LEFS) --gds $(TOP_GDS_CELLS) --out $(TB)/final_top.gds && \
 	     $(PYTHON) flow/top/merge_gds.py --top $(TB)/final_top.gds --block $(SLICE_BUILD)/final.gds \
-	       --cell gdr_slice --out $(TB)/final.gds'
+	       --cell gdr_slice --def $(TB)/final.def --out $(TB)/final.gds'
 	@tail -2 $(TOP_LOGS)/10_gds.log
 
 # -----------------------------------------------------------------------------
@@ -169,6 +169,13 @@ top-picture: top-final
 	    > $(TOP_LOGS)/picture_$$stage.log 2>&1 || exit 1; \
 	  echo "top-picture: $(TB)/reports/$$stage.png"; \
 	done
+
+# The small picture of the routed top in the README
+doc-picture: top-final
+	@env QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TB)/final.def PICTURE_WIDTH=320 \
+	  PICTURE_PNG=doc/layout.png openroad -exit -no_init -no_splash flow/top/picture.tcl \
+	  > $(TOP_LOGS)/picture_doc.log 2>&1
+	@echo "doc-picture: doc/layout.png"
 
 # -----------------------------------------------------------------------------
 # Levels in order
