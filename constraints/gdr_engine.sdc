@@ -134,17 +134,6 @@ set_input_delay -clock pclk 0 [get_ports presetn]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
-# With test_mode held low the synchronizer bypass is off, so a reset pin
-# reaches no output port and no register data pin but through the first
-# synchronizer stage, whose release is timed at its clear pin above.
-# Synthesis folds the bypass mux into the gates that use the reset, and the
-# timer then keeps arcs that case analysis cannot cut, so these paths are
-# cut here.
-set bypass_ends [get_pins -of_objects [all_registers] \
-    -filter "direction == input && name !~ *SETN && name != CLK && name != clk"]
-set_false_path -from [get_ports {rst_n presetn}] -to [all_outputs]
-set_false_path -from [get_ports {rst_n presetn}] -to $bypass_ends
-
 # -----------------------------------------------------------------------------
 # Crossings between clk and pclk
 # -----------------------------------------------------------------------------
@@ -153,7 +142,13 @@ set_false_path -from [get_ports {rst_n presetn}] -to $bypass_ends
 # aside, to keep the settling time of the synchronizer, and takes no hold
 # check.
 set synchronizer_inputs [get_pins -hierarchical {*_sync.stage1*/D}]
+
+# APB domain into the core's first synchronizer stages
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to $synchronizer_inputs
+# No hold check on those crossings
 set_false_path -hold -from [get_clocks pclk] -to $synchronizer_inputs
+
+# Core domain into the APB domain's first synchronizer stages
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to $synchronizer_inputs
+# No hold check on those crossings
 set_false_path -hold -from [get_clocks clk] -to $synchronizer_inputs

@@ -79,18 +79,14 @@ set_output_delay {*}$apb_edge -min 0    $apb_outputs
 # -----------------------------------------------------------------------------
 # Resets
 # -----------------------------------------------------------------------------
-# Test mode passes each reset pin straight to its domain, so the pins are
-# timed as held inputs of the shift clocks.
-set_input_delay {*}$core_edge -max 4000 [get_ports rst_n]
-set_input_delay {*}$core_edge -min 0    [get_ports rst_n]
-set_input_delay {*}$apb_edge  -max 4000 [get_ports presetn]
-set_input_delay {*}$apb_edge  -min 0    [get_ports presetn]
-
-# Test mode also passes each reset pin through the bypass of the other
-# domain's synchronizer, as a clear and as a synchronous reset, so every pin
-# crosses into an asynchronous clock. The pins stand still while the chains
-# shift, so each is bounded to one shift period and takes no hold check.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# Test mode passes each reset pin straight to its domain, and through the
+# bypass of the other domain's synchronizer, as a clear and as a synchronous
+# reset, so every pin crosses into an asynchronous clock. The pins stand
+# still while the chains shift, so the input delay only starts the timed
+# path, each pin is bounded to one core period and none takes a hold check.
+set_input_delay {*}$core_edge 0 [get_ports rst_n]
+set_input_delay {*}$apb_edge  0 [get_ports presetn]
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # -----------------------------------------------------------------------------
@@ -100,7 +96,13 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # of a two-flop synchronizer, so each path is bounded to one core period of
 # the functional clock, latency aside, and takes no hold check.
 set synchronizer_inputs [get_pins -hierarchical {*_sync.stage1*/D}]
+
+# APB domain into the core's first synchronizer stages
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to $synchronizer_inputs
+# No hold check on those crossings
 set_false_path -hold -from [get_clocks pclk] -to $synchronizer_inputs
+
+# Core domain into the APB domain's first synchronizer stages
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to $synchronizer_inputs
+# No hold check on those crossings
 set_false_path -hold -from [get_clocks clk] -to $synchronizer_inputs

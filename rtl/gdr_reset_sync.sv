@@ -11,6 +11,13 @@ module gdr_reset_sync (
   logic [1:0] release_stage;
   logic [1:0] assert_stage;
 
+  // Each half of the bypass is kept as a net of its own, so the reset pin
+  // meets test_mode in one AND gate, which case analysis cuts in functional
+  // mode. Folded into the gates that use the reset, the pin kept timing arcs
+  // to every register with a synchronous reset.
+  (* keep *) logic bypass_term;
+  (* keep *) logic sync_term;
+
   // Synchronizer
   always_ff @(posedge clk or negedge async_rst_n) begin
     if (!async_rst_n) begin
@@ -26,6 +33,8 @@ module gdr_reset_sync (
     assert_stage <= {assert_stage[0], release_stage[1]};
   end
 
-  assign rst_n_out = test_mode ? async_rst_n : assert_stage[1];
+  assign bypass_term = test_mode & async_rst_n;
+  assign sync_term = !test_mode & assert_stage[1];
+  assign rst_n_out = bypass_term | sync_term;
 
 endmodule
