@@ -24,6 +24,10 @@ foreach region [$block getRegions] {
 # bound lets repair build them as trees rather than long chains.
 set_max_fanout $::env(TOP_MAX_FANOUT) [current_design]
 
+# Every data port gets its own buffer at the pin, so no port drives logic
+# across the spine.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
