@@ -341,10 +341,12 @@ Result and swap outputs     150         0           station setup 30 + wire 40 +
 9 Power
 =======
 
-The slice grid uses M1 and M2 rails, M5 straps every 2.496 um and M6
+The slice grid uses M1 and M2 rails, M5 straps every 3.744 um and M6
 straps every 4.992 um for each net, and its supply pins are its M6 straps.
-The M5 straps run at half the M6 pitch because rows that start beside an
-SRAM halo otherwise reach their nearest ground strap only along the rail. The top adds M7 straps over the whole die (0.544 um
+The M5 straps are closer than the M6 straps because rows that start beside
+an SRAM halo otherwise reach their nearest ground strap only along the
+rail. Half the M6 pitch on M5 also passed, but took the slice's mean clock
+latency from 196 to 221 ps. The top adds M7 straps over the whole die (0.544 um
 every 5.12 um for each net), joined to the slices' M6 pins and to the
 spine's grid. The engine is fed where the chip's M8 straps cross its M7
 straps, assumed every 20 um along each M7 strap. The static drop is shared

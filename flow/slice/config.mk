@@ -23,6 +23,7 @@ SLICE_PIN_EDGE     := east
 # Power grid
 # -----------------------------------------------------------------------------
 SLICE_STRAP_PITCH  := 4.992
+SLICE_M5_PITCH     := 3.744
 
 # -----------------------------------------------------------------------------
 # Scan
@@ -37,5 +38,5 @@ SLICE_MIN_LAYER    := M2
 SLICE_MAX_LAYER    := M6
 
 export SLICE_UTILIZATION SLICE_ASPECT SLICE_MACRO_HALO SLICE_SRAM_CHANNEL SLICE_CORE_MARGIN
-export SLICE_PIN_LAYERS SLICE_STRAP_PITCH SLICE_SCAN_CHAINS SLICE_PLACE_DENSITY
+export SLICE_PIN_LAYERS SLICE_STRAP_PITCH SLICE_M5_PITCH SLICE_SCAN_CHAINS SLICE_PLACE_DENSITY
 export SLICE_MIN_LAYER SLICE_MAX_LAYER

@@ -17,11 +17,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard-cell grid
 # -----------------------------------------------------------------------------
 # The slice's supply pins are its M6 straps, which the top joins from M7.
-# Strap pitch is 4.992 um per net, a whole number of M5 and M6 tracks.
-# M5 straps run at half that pitch, because a row that starts beside an
-# SRAM halo otherwise reaches its nearest ground strap only along the rail.
+# Strap pitch is 4.992 um per net on M6 and 3.744 um on M5, whole numbers of
+# their tracks. The closer M5 straps serve rows that start beside an SRAM
+# halo, which otherwise reach their nearest ground strap only along the rail.
 set pitch $::env(SLICE_STRAP_PITCH)
-set m5_pitch [expr {$pitch / 2}]
+set m5_pitch $::env(SLICE_M5_PITCH)
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
