@@ -79,14 +79,19 @@ set_output_delay {*}$apb_edge -min 0    $apb_outputs
 # -----------------------------------------------------------------------------
 # Resets
 # -----------------------------------------------------------------------------
-# Test mode passes each reset pin straight to its domain, and through the
-# bypass of the other domain's synchronizer, as a clear and as a synchronous
-# reset, so every pin crosses into an asynchronous clock. The pins stand
-# still while the chains shift, so the input delay only starts the timed
-# path, each pin is bounded to one core period and none takes a hold check.
-set_input_delay {*}$core_edge 0 [get_ports rst_n]
-set_input_delay {*}$apb_edge  0 [get_ports presetn]
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# Test mode passes each reset pin straight to the registers of its own
+# domain, so the pins are timed there as inputs of the shift clocks. The
+# input delay only starts the timed path, as in functional mode.
+set_input_delay -clock clk  0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
+
+# Through the bypass of the other domain's synchronizer each pin also
+# reaches that domain's registers, an asynchronous crossing, so those paths
+# are bounded to one core period, latency aside.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -clock pclk]
+# APB reset into the core domain's registers, bounded the same way
+set_max_delay 1111 -ignore_clock_latency -from [get_ports presetn] -to [all_registers -clock clk]
+# The pins stand still while the chains shift, so they take no hold check.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # -----------------------------------------------------------------------------

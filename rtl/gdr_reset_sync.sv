@@ -14,9 +14,10 @@ module gdr_reset_sync (
   // Each half of the bypass is kept as a net of its own, so the reset pin
   // meets test_mode in one AND gate, which case analysis cuts in functional
   // mode. Folded into the gates that use the reset, the pin kept timing arcs
-  // to every register with a synchronous reset.
-  (* keep *) logic bypass_term;
-  (* keep *) logic sync_term;
+  // to every register with a synchronous reset. Each synchronizer keeps its
+  // own gates, so a bypass stands beside the domain that it resets.
+  (* dont_touch *) logic bypass_term;
+  (* dont_touch *) logic sync_term;
 
   // Synchronizer
   always_ff @(posedge clk or negedge async_rst_n) begin

@@ -355,7 +355,7 @@ dict for {name group} $groups {
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-repair_timing -setup -setup_margin 10 -skip_last_gasp
+repair_timing -setup -setup_margin 30 -skip_last_gasp
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin 5 -skip_last_gasp
 detailed_placement
