@@ -97,17 +97,5 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # -----------------------------------------------------------------------------
 # Crossings between clk and pclk
 # -----------------------------------------------------------------------------
-# The clocks stay asynchronous in shift. Every crossing enters the first stage
-# of a two-flop synchronizer, so each path is bounded to one core period of
-# the functional clock, latency aside, and takes no hold check.
-set synchronizer_inputs [get_pins -hierarchical {*_sync.stage1*/D}]
-
-# APB domain into the core's first synchronizer stages
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to $synchronizer_inputs
-# No hold check on those crossings
-set_false_path -hold -from [get_clocks pclk] -to $synchronizer_inputs
-
-# Core domain into the APB domain's first synchronizer stages
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to $synchronizer_inputs
-# No hold check on those crossings
-set_false_path -hold -from [get_clocks clk] -to $synchronizer_inputs
+# scan_en holds the first stage of every synchronizer on its scan input, so
+# no functional crossing between the clocks is timed in shift mode.

@@ -53,6 +53,14 @@ read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
 set mode   $::env(FLAT_MODE)
+
+# In shift mode scan_en holds every scan flop on its scan input, so its
+# functional D pin captures nothing. This timer does not cut the D arcs of
+# the scan flops by case analysis, as the sign-off timer does, so their D
+# pins are taken out of the shift session here.
+if {$mode eq "shift"} {
+    set_false_path -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == D"]
+}
 set result [open $out/timing_$mode.tsv w]
 
 # A driver without parasitics counts only where its net has a load. Spare
