@@ -79,23 +79,19 @@ set_output_delay {*}$apb_edge -min 0    $apb_outputs
 # -----------------------------------------------------------------------------
 # Resets
 # -----------------------------------------------------------------------------
-# Test mode passes each reset pin straight to the registers of its own
-# domain, so the pins are timed there as inputs of the shift clocks. The
-# input delay only starts the timed path, as in functional mode.
-set_input_delay -clock clk  0 [get_ports rst_n]
-set_input_delay -clock pclk 0 [get_ports presetn]
-
-# Through the bypass of the other domain's synchronizer each pin also
-# reaches that domain's registers, an asynchronous crossing, so those paths
-# are bounded to one core period, latency aside.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -clock pclk]
-# APB reset into the core domain's registers, bounded the same way
-set_max_delay 1111 -ignore_clock_latency -from [get_ports presetn] -to [all_registers -clock clk]
-# The pins stand still while the chains shift, so they take no hold check.
-set_false_path -hold -from [get_ports {rst_n presetn}]
+# Both resets are held high while the chains shift, because through the
+# synchronizer bypass a low pin would clear every chain of its domain.
+set_case_analysis 1 [get_ports rst_n]
+# The APB reset likewise
+set_case_analysis 1 [get_ports presetn]
 
 # -----------------------------------------------------------------------------
 # Crossings between clk and pclk
 # -----------------------------------------------------------------------------
-# scan_en holds the first stage of every synchronizer on its scan input, so
-# no functional crossing between the clocks is timed in shift mode.
+# The clocks stay asynchronous in shift. Every crossing enters the first stage
+# of a two-flop synchronizer, so each path into one is bounded to one core
+# period of the functional clock, latency aside.
+set synchronizer_inputs [get_pins -hierarchical {*_sync.stage1*/D}]
+set_max_delay 1111 -ignore_clock_latency -to $synchronizer_inputs
+# No hold check on the crossings, whose clocks have no fixed phase
+set_false_path -hold -to $synchronizer_inputs

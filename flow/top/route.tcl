@@ -29,7 +29,7 @@ unset_dont_use [get_lib_cells HB*]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 15
-repair_timing -hold -hold_margin 12 -skip_last_gasp
+repair_timing -hold -hold_margin 25 -skip_last_gasp
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/8_congestion_repair.rpt
 check_placement -verbose
