@@ -12,6 +12,21 @@ source $::env(SITES_TCL)
 source $::env(PINS_TCL)
 
 # -----------------------------------------------------------------------------
+# Edge rows
+# -----------------------------------------------------------------------------
+# The rails of the first and last rows lie on the die edge, which cuts them in
+# half. The port buffers there drew 2.7% of static drop on VSS, so these rows
+# are removed and the buffers stand one row in.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Taps
 # -----------------------------------------------------------------------------
 # Rows are already cut, so tapcell only fills them.
