@@ -28,7 +28,7 @@ estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells HB*]
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 15
+repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 25 -skip_last_gasp
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/8_congestion_repair.rpt
