@@ -270,7 +270,7 @@ def is_repeater(master, directions):
     pins = directions.get(master, {})
     ins = [p for p, way in pins.items() if way == "input"]
     outs = [p for p, way in pins.items() if way == "output"]
-    return re.match(r"(BUF|INV|HB)", master) is not None and len(ins) == 1 and len(outs) == 1
+    return re.match(r"(BUF|INV|HB|CKINVDC)", master) is not None and len(ins) == 1 and len(outs) == 1
 
 
 def is_register(master):

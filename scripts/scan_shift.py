@@ -46,7 +46,7 @@ def next_stop(graph, directions, net, blocks):
             elif pin == "SI":
                 stops.append(("flop", name, master, inverted))
             elif is_repeater(master, directions):
-                flip = inverted ^ master.startswith("INV")
+                flip = inverted ^ master.startswith(("INV", "CKINV"))
                 pending += [(bits[0], flip) for p, bits in pins.items() if directions[master].get(p) == "output"]
     if len(stops) != 1:
         where = ", ".join(f"{kind} {name}" for kind, name, _, _ in stops) or "nothing"
