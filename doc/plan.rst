@@ -353,7 +353,9 @@ straps, assumed every 20 um along each M7 strap. The static drop is shared
 as 0.5% in the slice, fed at its M6 pins, and 2.5% in the top, fed at those
 points, so the two add to the 3% of a rail. SRAM power for the drop is
 taken as 3 mW for each 256x64 and 5 mW for each 256x128 and 64x256 SRAM,
-every macro counted as active.
+every macro counted as active. The top has no row along the north and south
+edges of the die, because the die edge cuts those rails in half and the
+port buffers in them drew 2.7% of drop on VSS.
 
 10 Sizes and budgets
 ====================
@@ -364,7 +366,7 @@ The table compares the plan's estimates with the measured figures.
 Item                   Estimate         Measured
 =====================  ===============  ==========================================
 Slice cells            24,000           29,714 at synthesis, width 8 (38,405 at 16)
-Top cells              18,000           39,278 at synthesis, slices as blocks
+Top cells              18,000           39,337 at synthesis, slices as blocks
 Chunk cycles           6,800 at 16      13,334 at width 8 (bound 16,000)
 Broadcast latency      3 cycles         3 cycles to every slice
 Slice latency          200 ps budget    188 ps at SS
@@ -374,3 +376,10 @@ The slice and top estimates are corrected to 30,000 and 40,000 cells. The
 top is larger than planned mainly because of the exponential and the solve
 (8,700 cells), the eight-lane row scaler (7,200 cells), the swap engine with
 its 8-entry buffer (6,900 cells) and the spine stations (3,600 cells).
+
+11 RTL freeze
+=============
+
+The RTL is frozen at commit e510674, the last change that the routed runs
+called for. A later change to ``rtl/`` needs a reason from a report, a
+review finding or a failing test, named in its commit message.
