@@ -33,100 +33,100 @@ The table lists every finding.
      - With the carried state rounded to BF16, S = 1 + 2^-8 comes back as 1.0, updates of 2^-10 a chunk never land, and gamma_C = 0.9984 rounds to 1.0.
      - gamma_C S is one FP32 x FP32 multiply beside the dot-product array, with gamma_C sent as FP32, so the state is never rounded on the carry path.
      - Bench runs ``carry`` (a zero-decay, zero-beta chunk keeps the state bit for bit) and ``accum100``.
-     - not yet run
+     - passed (slice-signoff-5 bench and accum100)
    * - R2
      - high
      - A core reset alone during a swap loses or doubles credits, and a swap-out count reset to full overruns the receiver.
      - ``swap_link`` output. The partner drops its counts while it is low, and the engine accepts and sends nothing then.
      - Bench run ``core_reset`` (reset during swap-out and during swap-in).
-     - not yet run
+     - passed (slice-signoff-5 bench)
    * - R3
      - high
      - At about 3.2 W/mm2, feeds 40 um apart on sparse M7 give 3 to 4% of drop at the top alone.
      - Dense M6 and M7 straps (about 5 um a net), feeds at every chip M8 crossing every 20 um, drop shared as 0.5% in the slice and 2.5% in the top.
      - Sign-off ``ir`` at both levels.
-     - not yet run
+     - passed: slice 0.34%, top 1.73% (engine-signoff-6)
    * - R4
      - medium
      - The Gram SRAM map needs 68 of 64 words, and an FP32 T row written over K K^T destroys rows not yet read.
      - T in BF16 written over its own consumed K K^T row, FP32 working rows in words 40 to 63.
      - Prep unit against the model. Bench run ``clamp`` (large off-diagonal Gram values).
-     - not yet run
+     - passed (slice-signoff-5 bench)
    * - R5
      - medium
      - A reset of one domain breaks the APB handshake, so a write never issued is performed or one is repeated.
      - Each reset is synchronized into the other domain, both ends are cleared while either is in reset, and a pending access ends with ``apb_pslverr``.
      - Bench run ``apb_reset``.
-     - not yet run
+     - passed (slice-signoff-5 bench)
    * - R6
      - medium
      - Gated flops never see their synchronous reset when the gate's enable is itself reset to idle.
      - The clock-gate wrapper holds the gate open in reset.
      - Four-state simulation after reset. Gate-level simulation from all ones at sign-off.
-     - not yet run
+     - passed: four-state check (checks-7), gate-level runs from all ones at both levels
    * - R7
      - medium
      - A set is reused before its swap-out ends. A zero-state head after a one-chunk head overwrites unsaved state, and heads A, B, A read device memory before A is committed.
      - Per-set head tag, valid and dirty flags. No head starts on a set before its swap-out is committed, a credit means a committed word, and the same head skips both transfers.
      - Bench runs ``onechunk`` and ``heads``. Slice assertion that no swap-in write precedes the swap-out read of its address.
-     - not yet run
+     - passed (slice-signoff-5 bench)
    * - R8
      - medium
      - A log-decay of minus infinity gives exp(-inf + inf) = NaN, two values of -2e38 overflow the prefix, and a positive value gives a factor above one.
      - Each log-decay is clamped to [-128, 0] at ingress.
      - Bench run ``clamp``.
-     - not yet run
+     - passed (slice-signoff-5 bench)
    * - R9
      - medium
      - SRAM inputs need 50 ps of hold, and about 1,120 inputs a slice at up to five buffers each exceed 10% of cell area.
      - SRAM clock pins are clocked about 30 ps before the flops that drive them, and HB delay cells are allowed.
      - Hold-buffer share after routing. Flat timing at FF.
-     - not yet run
+     - passed: 4.66% of cell area, flat hold +8.9 ps at FF (checks-7)
    * - R10
      - medium
      - The tree builder ignores latency set on slice clock ports, and puts SRAMs 150 ps early and the slices' flops 85 ps late.
      - Own trunk and pair taps, the tree builder on tap nets only, and the top's leaves delayed by the routed slice's latency.
      - Insertion and skew over both levels on flat timing.
-     - not yet run
+     - passed: 461.3 ps, 48.1 ps of skew at SS (checks-7)
    * - R11
      - low
      - Phase C needs a different scale in every lane and a transposed gather of K.
      - Per-lane scale select and a two-column gather register behind the K SRAM.
      - Bench run ``workload`` (phase C results).
-     - not yet run
+     - passed (slice-signoff-5 bench)
    * - R12
      - low
      - Six top macros do not fit side by side in a 60 um spine.
      - The macro stack and end regions are laid out first, and spine and die are sized from that layout.
      - Floorplan script and its check in CI.
-     - not yet run
+     - passed (make ci, top-check)
    * - S1
      - high
      - The swap port cannot name the head of a word. With heads 1, 2, 1, 3 the partner loads head 1's state as head 3 and stores head 2's as head 1.
      - A STATE header with the head number precedes each swapped state, and a REQUEST word names the head that the engine wants.
      - Bench run ``heads`` (A, B, A, C).
-     - not yet run
+     - passed (slice-signoff-5 bench)
    * - S2
      - high
      - Credits granted while ``swap_link`` is low are discarded, so no head is ever swapped in, and a swap-out count restarting from zero can never send.
      - ``swap_link`` rises in the first cycle after reset and swap-in credits are granted only after that. Swap-out uses a window of 32 words, and a head is committed when the window is full again.
      - Bench run ``core_reset``.
-     - not yet run
+     - passed (slice-signoff-5 bench)
    * - S3
      - high
      - Head 5 three times in a row: run 2 waits for a whole swap and misses the chunk bound, and run 3 starts from the state of run 1.
      - A head equal to the active set's tag stays on that set with no transfer, and a head that runs on one set clears a matching tag on the other.
      - Bench run ``heads`` (5, 5, 5).
-     - not yet run
+     - passed (slice-signoff-5 bench)
    * - S4
      - medium
      - Asynchronous reset assertion reaches synchronous logic of a running domain inside its setup window.
      - Two plain flops follow each reset synchronizer, and the last one alone drives synchronous resets and clock-gate enables.
      - Sign-off ``crossings``. Reset runs of the bench.
-     - not yet run
+     - passed: crossings at both levels (engine-signoff-6), reset runs
    * - S5
      - medium
      - A core reset during swap-out leaves device memory with a mixture of old and new words.
      - The partner commits a head's state atomically after its last word. After a core reset the host resends every chunk after each head's last committed swap-out.
      - Bench run ``core_reset`` (the partner rolls back).
-     - not yet run
+     - passed (slice-signoff-5 bench)

@@ -105,3 +105,139 @@ area without macros. An empty cell was not measured in that run.
      -
      -
      -
+   * - top-route-first
+     - top
+     - a5f61a9
+     - routed, GDS
+     - +11.6
+     - 0
+     - +12.6
+     - 0
+     - 0
+     -
+   * - top-route-tree
+     - top
+     - ae17b59
+     - routed, flat checks
+     - +45.4 (flat)
+     - 0
+     - +10.6 (flat)
+     - 0
+     - 0
+     -
+   * - slice-signoff-1
+     - slice
+     - 8b610a6
+     - whole sign-off
+     - +53.0 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - 0
+     - 0
+     - 5,534
+   * - engine-signoff-1
+     - top
+     - 8b610a6
+     - whole sign-off, stopped in DRC
+     - sign-off passed
+     - 0
+     - sign-off passed
+     - 0
+     -
+     - 8,301
+   * - slice-m5-2496
+     - slice
+     - 167f6b6
+     - routed, drop checked
+     - +50.2
+     - 0
+     - +12.0
+     - 0
+     -
+     -
+   * - slice-signoff-3
+     - slice
+     - c25bb61
+     - whole sign-off
+     - +59.7 (sign-off)
+     - 0
+     - +11.2 (sign-off)
+     - 0
+     - 0
+     - 5,522
+   * - engine-signoff-4
+     - top
+     - 667d055
+     - whole sign-off
+     - shift hold -359 (sign-off)
+     -
+     -
+     - 0
+     -
+     - 8,476
+   * - engine-exp-5
+     - top
+     - 62d13e1
+     - timing checks of sign-off
+     - +15.5 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - 0
+     -
+     -
+   * - slice-signoff-5
+     - slice
+     - 72a9396
+     - whole sign-off, OPEN
+     - +59.7 (sign-off)
+     - 0
+     - +11.2 (sign-off)
+     - 0
+     - 0
+     - 5,522
+   * - engine-signoff-6
+     - top
+     - 1d13b67
+     - whole sign-off, lvs wells failed
+     - +27.3 (sign-off)
+     - 0
+     - +16.0 (sign-off)
+     - 0
+     - 0
+     - 8,724
+   * - checks-7
+     - both
+     - 72a7ff4
+     - own checks on the build of 1d13b67
+     - +21.1 (flat)
+     - 0
+     - +8.9 (flat)
+     -
+     -
+     -
+
+2 Records
+=========
+
+The records below give the cause and fix of the runs that decided
+something.
+
+==========================================  ==========================================
+Record                                      Runs
+==========================================  ==========================================
+Run record: dot-product width               slice-synth-w16, slice-synth-w8
+Run record: first slice routes              slice-route-w8
+Run record: first top placements            top-place-first to top-place-w8
+Run record: first whole sign-off runs       slice-signoff-1 to engine-signoff-6
+Own checks on bad inputs: one run           the self-tests of the own checks
+==========================================  ==========================================
+
+3 Report excerpts
+=================
+
+Short excerpts of the last whole sign-off run of each level and of the own
+checks stand in ``runs/excerpts``, each headed by the run and commit that
+made it. ``runs/signoff.csv`` holds the figures that ``signoff run --record``
+wrote in the last whole run of each level, which later runs are compared
+with.
+
