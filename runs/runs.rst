@@ -215,6 +215,16 @@ area without macros. An empty cell was not measured in that run.
      -
      -
      -
+   * - engine-signoff-7
+     - top
+     - 9deef48
+     - whole sign-off, OPEN
+     - +27.3 (sign-off)
+     - 0
+     - +16.0 (sign-off)
+     - 0
+     - 0
+     - 8,724
 
 2 Records
 =========
@@ -228,7 +238,7 @@ Record                                      Runs
 Run record: dot-product width               slice-synth-w16, slice-synth-w8
 Run record: first slice routes              slice-route-w8
 Run record: first top placements            top-place-first to top-place-w8
-Run record: first whole sign-off runs       slice-signoff-1 to engine-signoff-6
+Run record: first whole sign-off runs       slice-signoff-1 to engine-signoff-7
 Own checks on bad inputs: one run           the self-tests of the own checks
 ==========================================  ==========================================
 

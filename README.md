@@ -66,10 +66,10 @@ Closed:
   section 11).
 
 Open:
-- Neither level is signed off. The slice's whole run ends in SIGNOFF OPEN on
-  its mutants row. The engine's whole run (engine-signoff-6) ended in SIGNOFF
-  FAIL on the n-well item alone, which was listed in signoff/pending as a
-  fault of the check only after that run had started.
+- Neither level is signed off. Both whole runs end in SIGNOFF OPEN: the
+  slice on its mutants row, and the engine (engine-signoff-7, which repeated
+  the figures of engine-signoff-6 within the record check) on its n-well row
+  and on the slice's open verdict.
 - The slice's control mutants are caught at 65% (13 of 20) against 70%. The
   seven survivors change only operand caches, SRAM indices that the next beat
   shares, or a tag clear, and no test was found that shows them at a port.
