@@ -79,3 +79,7 @@ load_ff = 10
 figure = "chunk_cycle_width"           # the chunk bound, 8,000 cycles at a width of 16, scales inversely
 value = "bench_chunk_cycles * bench_dot_width"
 max = 128000
+
+[[goal]]
+figure = "die_area_um2"                # eight slice outlines, spine and end regions (330.156 x 770.040 um)
+max = 254234

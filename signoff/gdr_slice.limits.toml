@@ -28,3 +28,7 @@ uncertainty_ns = [0.008, 0.033]
 [power]
 macro_mw.fakeram_256x64 = 3.0          # state SRAM, every one taken as active
 macro_mw.fakeram7_64x256 = 5.0         # value and partial tile SRAMs
+
+[[goal]]
+figure = "die_area_um2"                # outline at 53% starting utilization, aspect 1:1.2 (133.056 x 159.570 um)
+max = 21232
