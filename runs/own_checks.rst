@@ -117,6 +117,33 @@ The table gives each case with the line its check printed.
      - RTL copy without the reset of the output queue
      - ``XCHECK FAIL: 400 clk and 0 pclk samples with an unknown control output``
      - ae8b55e
+   * - ``nwell_taps.py``
+     - merged engine GDS, MY copy at (330.156, 25.920) um placing a duplicate of the slice without its 3,409 tap cells
+     - ``FAIL copy 5 (gdr_slice$1, MY at 330.156, 25.920 um): 742 of 742 n-wells without a tap``
+     - after 498945c
+   * - ``nwell_taps.py``
+     - no GDS
+     - ``nwell_taps: cannot read .../missing/none.gds: Unable to open file``
+     - after 498945c
+
+The n-well tap check, ``scripts/nwell_taps.py``, stands in for the n-well
+item of the engine's sign-off LVS, which names 5,648 untapped wells, all in
+the four MY slice copies. It is run by ``make nwell-taps`` within
+``make checks-top``. It reads the merged engine GDS with KLayout, finds each
+placed copy of ``gdr_slice`` by its cell name, and flattens and merges the
+n-well of every copy in its placed orientation. A well is tapped where it
+holds n+ diffusion (Active under Nselect), which is how the ``TAPCELL``
+cells draw the contact, and the layer numbers are read by name from the
+kit's layer map. Top-level wells that touch a
+copy's outline are joined to that copy's wells. On the merged GDS of the
+last build, every copy, R0 and MY alike, holds 732 wells and 3,409 tap
+contacts, and no well lacks a tap (46 s). No top-level well touches a slice
+outline, and the slice's own GDS gives the same 732 wells (3 s). The wells
+that the sign-off names at x = 232.335 um are the centres of wells from
+198.180 to 266.490 um in the MY copies. Each of them holds six taps, at the
+mirror images of the taps of the R0 copies. The two rows above were run
+with ``make selftest-nwell-taps`` and ``make selftest-missing-inputs`` on
+the work tree after commit 498945c, before the check was committed.
 
 2 Faults found in the checks
 ============================

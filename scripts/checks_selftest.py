@@ -139,6 +139,39 @@ def hold_cells(args):
     return 0
 
 
+def drop_taps(args):
+    """Point the lowest mirrored copy of a block at a duplicate without tap cells."""
+    import klayout.db as db
+
+    layout = db.Layout()
+    try:
+        layout.read(args.source)
+    except RuntimeError as error:
+        fail(f"cannot read {args.source}: {error}")
+    top = layout.top_cell()
+    block = layout.cell(args.cell)
+    if block is None:
+        fail(f"{args.source} has no cell {args.cell}")
+    mirrored = [instance for instance in top.each_inst()
+                if instance.cell_index == block.cell_index() and instance.cplx_trans.is_mirror()]
+    if not mirrored:
+        fail(f"{args.source} has no mirrored copy of {args.cell}")
+    copy = min(mirrored, key=lambda instance: instance.cplx_trans.disp.y)
+
+    duplicate = block.dup()
+    taps = [instance for instance in duplicate.each_inst() if re.match(args.tap_cells, instance.cell.name)]
+    if not taps:
+        fail(f"{args.cell} has no instance of {args.tap_cells}")
+    for instance in taps:
+        duplicate.erase(instance)
+    copy.cell_index = duplicate.cell_index()
+    layout.write(args.out)
+    origin = copy.cplx_trans.disp
+    print(f"copy at ({origin.x * layout.dbu:.3f}, {origin.y * layout.dbu:.3f}) um now places {duplicate.name}, "
+          f"{len(taps)} tap cells removed")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     steps = parser.add_subparsers(dest="step", required=True)
@@ -184,6 +217,13 @@ def main():
     step.add_argument("--share", type=float, required=True)
     step.add_argument("--out", required=True)
     step.set_defaults(run=hold_cells)
+
+    step = steps.add_parser("drop-taps")
+    step.add_argument("--source", required=True)
+    step.add_argument("--cell", required=True)
+    step.add_argument("--tap-cells", default="TAPCELL", help="regular expression matched at the start of a name")
+    step.add_argument("--out", required=True)
+    step.set_defaults(run=drop_taps)
 
     args = parser.parse_args()
     return args.run(args)

@@ -14,7 +14,8 @@ CHECK_TOP_LAYOUT   = $(CHECK_TOP_DB) $(TOP_BUILD)/final.def
 
 .PHONY: checks checks-slice checks-top checks-slice-extract checks-top-extract checks-slice-sessions \
         checks-top-sessions checks-cell-models flat-timing-slice flat-timing-top clock-report-slice \
-        clock-report-top cell-shares-slice cell-shares-top broadcast-latency scan-shift-slice scan-shift-top xcheck
+        clock-report-top cell-shares-slice cell-shares-top broadcast-latency scan-shift-slice scan-shift-top xcheck \
+        nwell-taps
 
 # -----------------------------------------------------------------------------
 # All checks of a level, each run whatever the others give
@@ -26,7 +27,8 @@ checks-slice:
 	@$(MAKE) --no-print-directory -k flat-timing-slice clock-report-slice cell-shares-slice scan-shift-slice
 
 checks-top:
-	@$(MAKE) --no-print-directory -k flat-timing-top clock-report-top cell-shares-top broadcast-latency scan-shift-top
+	@$(MAKE) --no-print-directory -k flat-timing-top clock-report-top cell-shares-top broadcast-latency scan-shift-top \
+	  nwell-taps
 
 # -----------------------------------------------------------------------------
 # Netlist and parasitics of each routed level
@@ -96,6 +98,19 @@ cell-shares-top:
 	  CELL_LIST=$(CB)/top/cell_list.tsv CELL_REPORT=$(CB)/top/cell_shares.rpt \
 	  $(PNR) scripts/cell_shares.tcl > $(CB)/top/cell_shares.log 2>&1; \
 	  $(call check_verdict,$(CB)/top/cell_shares.log,Cell shares)
+
+# -----------------------------------------------------------------------------
+# A tap in every n-well of each slice copy, merged engine GDS and slice GDS
+# -----------------------------------------------------------------------------
+CHECK_TOP_GDS   ?= $(TOP_BUILD)/final.gds
+CHECK_SLICE_GDS ?= $(SLICE_BUILD)/final.gds
+
+nwell-taps:
+	@mkdir -p $(CB)/top $(CB)/slice
+	@timeout $(CHECK_SECONDS) $(PYTHON) scripts/nwell_taps.py --gds $(CHECK_TOP_GDS) > $(CB)/top/nwell_taps.log 2>&1; \
+	  $(call check_verdict,$(CB)/top/nwell_taps.log,copy )
+	@timeout $(CHECK_SECONDS) $(PYTHON) scripts/nwell_taps.py --gds $(CHECK_SLICE_GDS) > $(CB)/slice/nwell_taps.log 2>&1; \
+	  $(call check_verdict,$(CB)/slice/nwell_taps.log,copy )
 
 # -----------------------------------------------------------------------------
 # Register stages of the broadcast in the final netlists

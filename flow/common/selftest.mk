@@ -12,7 +12,8 @@ EXPECT_FAILURE   = $(SELFTEST) expect --name $(1) --message '$(2)' --log $(SELFT
 .PHONY: checks-selftest checks-selftest-cases checks-selftest-layouts \
         selftest-flat-timing selftest-clock-report selftest-cell-shares selftest-scan-judge \
         selftest-missing-inputs selftest-xcheck selftest-floorplan-settings selftest-top-floorplan \
-        selftest-cell-shares-db selftest-scan-cut selftest-scan-enable selftest-broadcast-stage
+        selftest-cell-shares-db selftest-scan-cut selftest-scan-enable selftest-broadcast-stage \
+        selftest-nwell-taps
 
 checks-selftest:
 	@$(MAKE) --no-print-directory -k checks-selftest-cases checks-selftest-layouts
@@ -83,6 +84,8 @@ selftest-missing-inputs:
 	  $(PYTHON) scripts/flat_timing.py judge --level slice --out $(SELFTEST_OUT)/missing
 	@$(call EXPECT_FAILURE,clock-report-missing,clock_report: no clock arrivals) \
 	  $(PYTHON) scripts/clock_report.py --level slice --out $(SELFTEST_OUT)/missing
+	@$(call EXPECT_FAILURE,nwell-taps-missing,nwell_taps: cannot read) \
+	  $(PYTHON) scripts/nwell_taps.py --gds $(SELFTEST_NONE).gds
 
 # A copy of the RTL whose output queue comes out of reset unknown, which
 # leaves out_valid unknown
@@ -106,7 +109,7 @@ selftest_needs = for file in $(1); do test -f $$file || { echo "$@: needs $$file
 
 checks-selftest-layouts:
 	@$(MAKE) --no-print-directory -k selftest-floorplan-settings selftest-top-floorplan selftest-cell-shares-db \
-	  selftest-scan-cut selftest-scan-enable selftest-broadcast-stage
+	  selftest-scan-cut selftest-scan-enable selftest-broadcast-stage selftest-nwell-taps
 
 # Placed slice from make slice-gpl, with settings that miss the targets
 selftest-floorplan-settings:
@@ -183,3 +186,13 @@ selftest-broadcast-stage:
 	@$(call EXPECT_FAILURE,broadcast-extra-stage,^MISS bcast_valid takes \[[0-9]+. [0-9]+\] cycles across the slices) \
 	  $(PYTHON) scripts/broadcast_latency.py --top $(SELFTEST_OUT)/broadcast/top.v --slice $(SELFTEST_SLICE_NETLIST) \
 	  --lefs $(ALL_LEFS) --report $(SELFTEST_OUT)/broadcast/broadcast_latency.rpt
+
+# Merged engine GDS whose lowest MY slice copy places a duplicate of the
+# slice without its tap cells
+selftest-nwell-taps:
+	@$(call selftest_needs,$(CHECK_TOP_GDS))
+	@mkdir -p $(SELFTEST_OUT)/nwell_taps
+	@$(SELFTEST) drop-taps --source $(CHECK_TOP_GDS) --cell gdr_slice --out $(SELFTEST_OUT)/nwell_taps/final.gds
+	@$(call EXPECT_FAILURE,nwell-taps-mirrored-copy,^FAIL copy [0-9] .gdr_slice.1. MY at [0-9.]+. [0-9.]+ um.: [0-9]+ of [0-9]+ n-wells without a tap) \
+	  timeout $(CHECK_SECONDS) $(PYTHON) scripts/nwell_taps.py --gds $(SELFTEST_OUT)/nwell_taps/final.gds
+	@rm -f $(SELFTEST_OUT)/nwell_taps/final.gds
