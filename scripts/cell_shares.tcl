@@ -43,6 +43,29 @@ if {[info exists ::env(CELL_DB)]} {
 # -----------------------------------------------------------------------------
 # Cells by kind
 # -----------------------------------------------------------------------------
+# Classes follow the names that each flow step gives its cells.
+proc cell_class {name master} {
+    if {[string match TIE* $master]} {
+        return tie
+    }
+    if {[regexp {^hold\d+$} $name] || [string match HB* $master]} {
+        return hold
+    }
+    if {[regexp {^(input|output)\d+$} $name]} {
+        return ports
+    }
+    if {[regexp {^(load_slew|max_length|fanout)\d+$} $name]} {
+        return design
+    }
+    if {[regexp {^(rebuffer|remap|split|gate)\d+$} $name]} {
+        return timing
+    }
+    if {[string match clk* $name]} {
+        return clock
+    }
+    return logic
+}
+
 # Hold repair names its buffers hold<N>, and the HB delay cells are kept out
 # of synthesis and every other repair, so either mark makes a hold buffer.
 # Fill, decap and tap cells are no logic and count in no share.
@@ -57,6 +80,10 @@ set slvt_cells 0
 set slvt_area 0.0
 set tap_area 0.0
 set row_area 0.0
+set class_names {logic ports design timing hold clock tie}
+foreach class $class_names {
+    set class_cells($class) 0
+}
 set blocks 0
 set ended 0
 set number 0
@@ -88,6 +115,7 @@ while {[gets $handle line] >= 0} {
             }
             incr cells
             set cell_area [expr {$cell_area + $area}]
+            incr class_cells([cell_class $name $master])
             if {[regexp {^hold\d+$} $name] || [string match HB* $master]} {
                 incr hold_cells
                 set hold_area [expr {$hold_area + $area}]
@@ -132,6 +160,20 @@ lappend lines [format "%-28s %9d %12.1f %9.2f %9s" "hold buffers (share of area)
 lappend lines [format "%-28s %9d %12.1f %9.2f %9s" "SLVT (share of cells)" $slvt_cells $slvt_area $slvt_pct "<= $slvt_limit_pct"]
 lappend lines [format "%-28s %9s %12.1f %9.2f %9s" "utilization of rows" - $row_area $utilization_pct -]
 lappend lines [format "%-28s %9d %12s %9s %9s" "macros" $blocks - - -]
+lappend lines ""
+lappend lines [format "%-28s %9s" class cells]
+set class_titles {
+    logic  "synthesized logic"
+    ports  "port buffers"
+    design "slew and length repair"
+    timing "setup repair"
+    hold   "hold buffers"
+    clock  "clock tree"
+    tie    "tie cells"
+}
+foreach {class title} $class_titles {
+    lappend lines [format "%-28s %9d" $title $class_cells($class)]
+}
 lappend lines ""
 lappend lines "Hold buffers are the instances named hold<N> and the HB delay cells."
 lappend lines "Shares leave out fill, decap and tap cells, and utilization counts taps."
