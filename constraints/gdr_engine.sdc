@@ -45,8 +45,12 @@ if {![info exists ::flow_scan_free]} {
 # -----------------------------------------------------------------------------
 # Drivers and loads
 # -----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
-set_load 10 [all_outputs]
+# Timing views are written without drivers and loads, since the model would
+# count the clock port's driver into every arc and the load into each pin.
+if {![info exists ::sdc_for_views]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+    set_load 10 [all_outputs]
+}
 
 # -----------------------------------------------------------------------------
 # Port budgets on clk

@@ -18,26 +18,81 @@ output and swap leave at the south edge.
 2 Hand-off views
 ================
 
-``make handoff`` collects the views below from a routed build under
-``build/handoff``. Each is written by the flow from the committed sources,
-so none is kept in the repository.
+``make handoff`` writes the views of both levels from a routed build into
+``build/handoff/gdr_slice`` and ``build/handoff/gdr_engine``. Every file is
+made by the flow from the committed sources, so none is kept in the
+repository. The target stops before it writes anything if a file is missing
+or empty, and lists each file with its size and source when it is done.
 
-=========================  ======  ====================================================
-File                       Level   Contents
-=========================  ======  ====================================================
-``final.gds``              both    layout; the engine's GDS has the slice merged in
-``final.def``              both    routed database as DEF
-``gdr_slice.lef``          slice   abstract with the M6 supply pins and east-edge pins
-``gdr_slice_slow.lib``     slice   timing view at SS, written in a session of its own
-``gdr_slice_typ.lib``      slice   timing view at TT, written in a session of its own
-``gdr_slice_fast.lib``     slice   timing view at FF, written in a session of its own
-``final.v``                both    routed netlist
-``final.spef``             both    extracted parasitics
-``*.sdc``                  both    constraints of the modes ``func`` and ``shift``
-=========================  ======  ====================================================
+The table lists the files of one level, named after it (``gdr_slice`` or
+``gdr_engine`` for ``LEVEL``), with the stage that makes each.
 
-The slice's timing views come from an SDC without driving cells on the
-clock, so the clock-to-output arcs hold no input slew of the top's buffer.
+=========================  ==================================================  ======================================
+File                       Contents                                            Made by
+=========================  ==================================================  ======================================
+``LEVEL.odb``              routed database                                     ``slice-final``, ``top-final``
+``LEVEL.def``              routed database as DEF                              ``slice-final``, ``top-final``
+``LEVEL.gds``              layout; the engine's holds all eight slice copies   ``slice-final``, ``top-final``
+``LEVEL.v``                routed netlist; the engine's instantiates the       extraction of the final database
+                           slice as ``gdr_slice``
+``LEVEL.spef``             parasitics of the level's own nets                  extraction of the final database
+``LEVEL.sdc``              constraints of the mode ``func``                    committed, copied unchanged
+``LEVEL_shift.sdc``        constraints of the mode ``shift``                   committed, copied unchanged
+``LEVEL.lef``              abstract: outline, pins, obstructions               SS session of ``slice-views``,
+                                                                               ``top-views``
+``LEVEL_slow.lib``         timing view at SS                                   SS session of the views stage
+``LEVEL_typ.lib``          timing view at TT                                   TT session of the views stage
+``LEVEL_fast.lib``         timing view at FF                                   FF session of the views stage
+=========================  ==================================================  ======================================
+
+Every view is written from the level's routed database with extracted
+parasitics. Each corner is written in a session of its own, because with
+several corners loaded the fast view takes the slow corner's
+clock-to-output. The views read the mode ``func`` without driving cells and
+output loads (``::sdc_for_views``), since the model would otherwise count
+the clock port's driver into every arc. The engine's view at each corner
+reads the slice's view of the same corner. The extraction has one set of
+RC rules, so one SPEF serves every corner, and the engine's SPEF is read
+together with the slice's SPEF for each of the eight copies.
+
+The abstracts hold the following pins. Both block every layer they use over
+the whole outline, M1 to M6 for the slice and M1 to M7 for the engine, so
+the chip routes over the engine on M8 and M9 only.
+
+==============  ======================  ===========================  ==========================
+Level           Outline (um)            Signal pins                  Supply pins
+==============  ======================  ===========================  ==========================
+``gdr_slice``   133.056 x 159.570       426 at the east edge,        M6 straps
+                                        213 on M4 and 213 on M6
+``gdr_engine``  330.156 x 770.040       357 at the north edge and    M7 straps, 64 ``VDD`` and
+                                        775 at the south edge, M5    65 ``VSS``
+==============  ======================  ===========================  ==========================
+
+The grid's short supply stubs where the M1, M2 and M6 rails meet the
+engine's east and west edges are left out of its abstract, so the supplies
+are joined on the M7 straps alone. ``make top-views`` reads the engine's
+abstract and views back against the routed database and stops on any
+mismatch. The table gives what the engine's timing views hold. Their area
+is the sum of the contents' cell areas, not the outline, which the LEF
+gives (254,234 um2).
+
+=========  ===============  =====  ======================  ==============================
+Corner     Area (um2)       Pins   Clock-to-output arcs    Largest clock-to-output (ps)
+=========  ===============  =====  ======================  ==============================
+SS         129,577.7        1,132  522                     457.6 (estimate)
+TT         129,577.7        1,132  522                     334.6 (estimate)
+FF         129,577.7        1,132  522                     269.2 (estimate)
+=========  ===============  =====  ======================  ==============================
+
+The clock-to-output figures are taken at zero clock slew and zero load.
+They are estimates, because the engine's views time the slices through the
+slice's abstract timing view, not its netlist, and both levels time their
+SRAMs by the typical-only fakeram views, which the constraints derate by
+10% either way.
+The same holds for every arc through an SRAM in the slice's views at SS and
+FF. The parasitics between the engine's wires and a slice's own wires are
+not extracted, since the engine sees the slice as an abstract, so the
+engine's SPEF is also an estimate near the slices.
 
 3 Clocks
 ========
