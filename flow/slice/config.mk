@@ -3,7 +3,7 @@
 # =============================================================================
 
 SLICE_TOP          := gdr_slice
-SLICE_BUILD        := build/slice
+SLICE_BUILD        := $(BUILD)/slice
 SLICE_SDC          := constraints/gdr_slice.sdc
 SLICE_SHIFT_SDC    := constraints/gdr_slice_shift.sdc
 

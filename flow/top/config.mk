@@ -3,14 +3,14 @@
 # =============================================================================
 
 TOP_NAME           := gdr_engine
-TOP_BUILD          := build/top
+TOP_BUILD          := $(BUILD)/top
 TOP_SDC            := constraints/gdr_engine.sdc
 TOP_SHIFT_SDC      := constraints/gdr_engine_shift.sdc
 
 # Slice views as the slice flow publishes them
-TOP_SLICE_LEF      ?= build/slice/gdr_slice.lef
-TOP_SLICE_LIB      ?= build/slice/gdr_slice_slow.lib
-TOP_SLICE_FAST_LIB ?= build/slice/gdr_slice_fast.lib
+TOP_SLICE_LEF      ?= $(SLICE_BUILD)/gdr_slice.lef
+TOP_SLICE_LIB      ?= $(SLICE_BUILD)/gdr_slice_slow.lib
+TOP_SLICE_FAST_LIB ?= $(SLICE_BUILD)/gdr_slice_fast.lib
 
 # -----------------------------------------------------------------------------
 # Floorplan
