@@ -33,37 +33,13 @@
     "sync": true
   },
   "bench": {
-    "top": "gdr_engine_tb",
+    "top": "gdr_slice_tb",
     "files": [
-      "rtl/gdr_apb_bridge.sv",
-      "rtl/gdr_apb_registers.sv",
-      "rtl/gdr_reset_sync.sv",
-      "rtl/gdr_sync.sv",
-      "rtl/gdr_apb.sv",
-      "rtl/gdr_egress.sv",
-      "rtl/gdr_ingress.sv",
-      "rtl/gdr_exp_table.sv",
-      "rtl/gdr_exp.sv",
-      "rtl/gdr_decay.sv",
-      "rtl/gdr_gram_solve.sv",
-      "rtl/gdr_prep.sv",
-      "rtl/gdr_row_scaler.sv",
-      "rtl/gdr_sequencer_sets.sv",
-      "rtl/gdr_sequencer.sv",
-      "rtl/gdr_spine_station.sv",
-      "rtl/gdr_sram_256x128.sv",
-      "rtl/gdr_swap_engine.sv",
-      "rtl/gdr_engine.sv",
       "models/ICGx1_ASAP7_75t_L.sv",
       "models/fakeram7_64x256.sv",
-      "models/fakeram_256x128.sv",
       "models/fakeram_256x64.sv",
-      "tb/gdr_chunk_driver.sv",
-      "tb/gdr_out_checker.sv",
-      "tb/gdr_swap_partner.sv",
-      "tb/gdr_apb_master.sv",
-      "tb/gdr_port_monitor.sv",
-      "tb/gdr_engine_tb.sv"
+      "tb/gdr_slice_rules.sv",
+      "tb/gdr_slice_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -71,17 +47,19 @@
     ],
     "seconds": null,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload",
-      "+test=backpressure +seed=3",
-      "+test=onechunk",
-      "+test=heads",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=apb_traffic",
-      "+test=carry",
-      "+test=clamp"
+      "+case=slice_follow +timing=tight",
+      "+case=slice_follow +timing=gap +gap=1",
+      "+case=slice_swap +timing=tight",
+      "+case=slice_swap +timing=random +seed=1",
+      "+case=slice_swap +timing=gap +gap=3",
+      "+case=slice_sets +timing=gap +gap=1",
+      "+case=slice_sets +timing=random +seed=2",
+      "+case=slice_reset +timing=tight",
+      "+case=slice_reset +timing=random +seed=3",
+      "+case=slice_reset +timing=gap +gap=6",
+      "+case=slice_clamp +timing=tight",
+      "+case=slice_clamp +timing=random +seed=4"
     ]
   },
   "spec": "doc/plan.rst",

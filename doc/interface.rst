@@ -338,7 +338,9 @@ beat is in the port register, with the valid high.
 8.3 Rules the top keeps
 -----------------------
 
-The slice checks each rule with an assertion.
+The slice asserts the rules on beat spacing, transfers, DRAIN and V_COL
+windows and row order, and the slice testbench checks every rule on the
+beats it drives.
 
 * Compute beats (A_ROW, T_ROW, MQ_ROW and any beat with a C step) are at
   least 16 / DOT_WIDTH cycles apart, because each occupies the dot-product
@@ -357,6 +359,16 @@ The slice checks each rule with an assertion.
   at least 24 cycles after its last C step.
 * GAMMA_C comes before the first C step of the chunk and not during its
   C steps.
+* A chunk's compute beats come in the order of its phases: A rows, then
+  T rows, then Mq rows, then C steps. A rows run column c, then key block
+  kb, then token i, from (0, 0, 0) to (15, 15, 15), and T and Mq rows run
+  column, then token.
+* ``cset`` changes only between chunks, after the last C step of one
+  chunk and before the first A row of the next.
+* A key pair takes exactly 32 C steps, and no C step comes between the
+  pair's last step and the next pair's even KD_COL.
+* After a reset that cuts a chunk's Mq rows, no DRAIN comes until Mq rows
+  have run again.
 
 All compute results of a beat land in the slice's SRAMs within 24 cycles
 of the beat being in the port register.

@@ -100,6 +100,58 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 # -----------------------------------------------------------------------------
+# Engine bench
+# -----------------------------------------------------------------------------
+# The slice also runs inside the engine under the schedule of the top's
+# sequencer, with all eight copies in lockstep. Coverage and mutants count
+# these runs beside the slice's own bench.
+[[extra_bench]]
+top = "gdr_engine_tb"
+files = [
+    "rtl/gdr_apb_bridge.sv",
+    "rtl/gdr_apb_registers.sv",
+    "rtl/gdr_reset_sync.sv",
+    "rtl/gdr_sync.sv",
+    "rtl/gdr_apb.sv",
+    "rtl/gdr_egress.sv",
+    "rtl/gdr_ingress.sv",
+    "rtl/gdr_exp_table.sv",
+    "rtl/gdr_exp.sv",
+    "rtl/gdr_decay.sv",
+    "rtl/gdr_gram_solve.sv",
+    "rtl/gdr_prep.sv",
+    "rtl/gdr_row_scaler.sv",
+    "rtl/gdr_sequencer_sets.sv",
+    "rtl/gdr_sequencer.sv",
+    "rtl/gdr_spine_station.sv",
+    "rtl/gdr_sram_256x128.sv",
+    "rtl/gdr_swap_engine.sv",
+    "rtl/gdr_engine.sv",
+    "models/ICGx1_ASAP7_75t_L.sv",
+    "models/fakeram7_64x256.sv",
+    "models/fakeram_256x128.sv",
+    "models/fakeram_256x64.sv",
+    "tb/gdr_chunk_driver.sv",
+    "tb/gdr_out_checker.sv",
+    "tb/gdr_swap_partner.sv",
+    "tb/gdr_apb_master.sv",
+    "tb/gdr_port_monitor.sv",
+    "tb/gdr_engine_tb.sv"
+]
+plusargs = [
+    "+test=workload",
+    "+test=backpressure +seed=3",
+    "+test=onechunk",
+    "+test=heads",
+    "+test=core_reset",
+    "+test=apb_reset",
+    "+test=apb_traffic",
+    "+test=carry",
+    "+test=clamp"
+]
+timescale = "1ns/1ps"
+
+# -----------------------------------------------------------------------------
 # Long runs
 # -----------------------------------------------------------------------------
 # The 100-chunk accumulation takes about 45 s at a dot width of 8, more than
