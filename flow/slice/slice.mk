@@ -16,7 +16,7 @@ SLICE_PNR_ENV = env FLOW_COMMON=flow/common FLOW_LIBS="$(LIBS_SLOW)" FLOW_LEFS="
                 REPORTS=$(SB)/reports
 SLICE_SETTINGS := flow/slice/config.mk flow/common/open.tcl
 
-.PHONY: slice-outline slice-synth slice-floorplan slice-pdn slice-scan slice-gpl slice-place slice-equiv slice-check slice-cts slice-route slice-views slice-final slice-signoff slice-picture
+.PHONY: slice-outline slice-synth slice-floorplan slice-pdn slice-scan slice-gpl slice-place slice-equiv slice-check slice-cts slice-route slice-eco slice-views slice-final slice-signoff slice-picture
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -136,15 +136,33 @@ slice-route: slice-cts
 	@grep -E "^(latency|setup|hold)" $(SB)/reports/8_route_timing.rpt
 
 # -----------------------------------------------------------------------------
+# Timing ECO on extracted wires
+# -----------------------------------------------------------------------------
+# Bars in ps on the slice's own extraction. Flat timing reads hold 2.5 ps
+# worse than this session and setup 2.4 ps better. Input hold padding and
+# layer adjustment are those of the route stage.
+SLICE_ECO_SETUP_MARGIN := 10
+SLICE_ECO_HOLD_MARGIN  := 5
+
+slice-eco: slice-route
+	@$(STAGE) --name slice-eco --stamp $(SB)/9_eco.stamp --log $(SLICE_LOGS)/9_eco.log \
+	  --inputs $(SB)/8_route.odb $(SB)/8_route.def $(SB)/8_route.v flow/common/eco.tcl $(SLICE_SDC) $(SLICE_SETTINGS) \
+	  --outputs $(SB)/9_eco.odb $(SB)/9_eco.def $(SB)/9_eco.v \
+	  -- $(SLICE_PNR_ENV) FLOW_LIBS_FAST="$(LIBS_FAST)" STAGE_CLOCKED=1 STAGE_DB=$(SB)/8_route.odb STAGE_OUT=$(SB)/9_eco \
+	     ECO_INPUT_HOLD_MARGIN=20 ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) \
+	     ECO_ROUTE_ADJUSTMENT=0.25 $(PNR) flow/common/eco.tcl
+	@grep -E "^(eco_|round_|cells_added|cells_resized|setup_wns|hold_wns)" $(SB)/reports/9_eco.rpt
+
+# -----------------------------------------------------------------------------
 # Abstract and timing views for the top, one session a corner
 # -----------------------------------------------------------------------------
-# The views come from the routed slice, or from the tree stage before that
-# (SLICE_VIEW_STAGE=7_cts).
-SLICE_VIEW_STAGE ?= 8_route
+# The views come from the slice after its ECO, or from the tree stage before
+# that (SLICE_VIEW_STAGE=7_cts).
+SLICE_VIEW_STAGE ?= 9_eco
 SLICE_VIEW_DB     = $(SB)/$(SLICE_VIEW_STAGE).odb
-SLICE_VIEW_ENV    = $(SLICE_PNR_ENV) STAGE_CLOCKED=1 STAGE_DB=$(SLICE_VIEW_DB) VIEW_ROUTED=$(if $(filter 8_route,$(SLICE_VIEW_STAGE)),1,0)
+SLICE_VIEW_ENV    = $(SLICE_PNR_ENV) STAGE_CLOCKED=1 STAGE_DB=$(SLICE_VIEW_DB) VIEW_ROUTED=$(if $(filter 7_cts,$(SLICE_VIEW_STAGE)),0,1)
 
-slice-views: $(if $(filter 8_route,$(SLICE_VIEW_STAGE)),slice-route,slice-cts)
+slice-views: $(if $(filter 7_cts,$(SLICE_VIEW_STAGE)),slice-cts,slice-eco)
 	@$(STAGE) --name slice-view-slow --stamp $(SB)/views_slow.stamp --log $(SLICE_LOGS)/9_views_slow.log \
 	  --inputs $(SLICE_VIEW_DB) flow/slice/views.tcl $(SLICE_SDC) $(SLICE_SETTINGS) \
 	  --outputs $(SB)/gdr_slice.lef $(SB)/gdr_slice_slow.lib \
@@ -166,9 +184,9 @@ slice-views: $(if $(filter 8_route,$(SLICE_VIEW_STAGE)),slice-route,slice-cts)
 # -----------------------------------------------------------------------------
 SLICE_GDS_CELLS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-slice-final: slice-route
-	@cp $(SB)/8_route.odb $(SB)/final.odb
-	@cp $(SB)/8_route.def $(SB)/final.def
+slice-final: slice-eco
+	@cp $(SB)/9_eco.odb $(SB)/final.odb
+	@cp $(SB)/9_eco.def $(SB)/final.def
 	@$(STAGE) --name slice-gds --stamp $(SB)/final_gds.stamp --log $(SLICE_LOGS)/10_gds.log \
 	  --inputs $(SB)/final.def flow/common/def2gds.py \
 	  --outputs $(SB)/final.gds \

@@ -29,7 +29,10 @@ unset_dont_use [get_lib_cells HB*]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 30
-repair_timing -hold -hold_margin 25 -skip_last_gasp
+# Hold is aimed 12 ps past zero here, as in the slice. Extraction reads up
+# to 13 ps less than this stage at the top, and the ECO stage repairs the
+# few endpoints that this leaves under its bar.
+repair_timing -hold -hold_margin 12 -skip_last_gasp
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/8_congestion_repair.rpt
 check_placement -verbose

@@ -19,7 +19,7 @@ TOP_PNR_ENV = env FLOW_COMMON=flow/common FLOW_LIBS="$(TOP_LIBS)" FLOW_LEFS="$(T
 TOP_SETTINGS := flow/top/config.mk flow/common/open.tcl
 TOP_LIBS_FAST = $(LIBS_FAST) $(wildcard $(TOP_SLICE_FAST_LIB))
 
-.PHONY: top-synth top-floorplan top-pdn top-scan top-gpl top-place top-check top-cts top-route top-final \
+.PHONY: top-synth top-floorplan top-pdn top-scan top-gpl top-place top-check top-cts top-route top-eco top-final \
         top-power-sources top-signoff top-picture doc-picture
 
 # -----------------------------------------------------------------------------
@@ -119,14 +119,34 @@ top-route: top-cts
 	@grep -E "^(setup|hold)" $(TB)/reports/8_route_timing.rpt
 
 # -----------------------------------------------------------------------------
+# Timing ECO on extracted wires, the slices by their views
+# -----------------------------------------------------------------------------
+# Bars in ps on the top's own extraction. Flat timing reads the worst setup
+# path of the top (a chunk input into the ingress register) 15 to 16 ps worse
+# than this session, and hold 1 ps better.
+TOP_ECO_SETUP_MARGIN := 30
+TOP_ECO_HOLD_MARGIN  := 5
+
+top-eco: top-route slice-views
+	@$(STAGE) --name top-eco --stamp $(TB)/9_eco.stamp --log $(TOP_LOGS)/9_eco.log \
+	  --inputs $(TB)/8_route.odb $(TB)/8_route.def $(TB)/8_route.v flow/common/eco.tcl $(TOP_SDC) $(TOP_SETTINGS) \
+	           tools/top.mk $(TOP_SLICE_LEF) $(wildcard $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB)) \
+	  --outputs $(TB)/9_eco.odb $(TB)/9_eco.def $(TB)/9_eco.v \
+	  -- $(TOP_PNR_ENV) FLOW_LIBS_FAST="$(TOP_LIBS_FAST)" STAGE_CLOCKED=1 STAGE_DB=$(TB)/8_route.odb \
+	     STAGE_TOOL_SETUP="$(TOP_ROUTE_TOOL_SETUP)" STAGE_OUT=$(TB)/9_eco \
+	     ECO_INPUT_HOLD_MARGIN=$(TOP_INPUT_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	     ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) $(PNR) flow/common/eco.tcl
+	@grep -E "^(eco_|round_|cells_added|cells_resized|setup_wns|hold_wns)" $(TB)/reports/9_eco.rpt
+
+# -----------------------------------------------------------------------------
 # Final database, DEF and GDS with the slices' layout
 # -----------------------------------------------------------------------------
 TOP_GDS_CELLS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-top-final: top-route slice-final
-	@cp $(TB)/8_route.odb $(TB)/final.odb
-	@cp $(TB)/8_route.def $(TB)/final.def
-	@cp $(TB)/8_route.v $(TB)/final.v
+top-final: top-eco slice-final
+	@cp $(TB)/9_eco.odb $(TB)/final.odb
+	@cp $(TB)/9_eco.def $(TB)/final.def
+	@cp $(TB)/9_eco.v $(TB)/final.v
 	@$(STAGE) --name top-gds --stamp $(TB)/final_gds.stamp --log $(TOP_LOGS)/10_gds.log \
 	  --inputs $(TB)/final.def $(SLICE_BUILD)/final.gds flow/common/def2gds.py flow/top/merge_gds.py \
 	  --outputs $(TB)/final.gds \
@@ -180,4 +200,5 @@ doc-picture: top-final
 # -----------------------------------------------------------------------------
 # Levels in order
 # -----------------------------------------------------------------------------
-route: top-final
+# The slice's ECO and views come first, since every top stage reads them.
+route: slice-final slice-views top-final
