@@ -8,7 +8,11 @@ source $::env(FLOW_COMMON)/open.tcl
 
 set_wire_rc -clock -layer M5
 if {$::env(VIEW_ROUTED)} {
+    # The timer keeps wire-free timing until the extraction is read back.
+    set spef [file rootname $::env(VIEW_LIB)].spef
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
 } else {
     estimate_parasitics -placement
 }

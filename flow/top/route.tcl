@@ -55,7 +55,11 @@ save_stage $::env(STAGE_OUT) 1
 # -----------------------------------------------------------------------------
 # Timing on extracted wires
 # -----------------------------------------------------------------------------
+# The timer keeps its earlier parasitics until the extraction is read back.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(STAGE_OUT).spef
+read_spef -corner slow $::env(STAGE_OUT).spef
+read_spef -corner fast $::env(STAGE_OUT).spef
 set report $::env(REPORTS)/8_route_timing.rpt
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $report
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded >> $report

@@ -11,7 +11,11 @@ if {$::env(VIEW_STEP) eq "write"} {
     source $::env(FLOW_COMMON)/open.tcl
 
     set_wire_rc -clock -layer M5
+    # The timer keeps wire-free timing until the extraction is read back.
+    set spef [file rootname $::env(VIEW_LIB)].spef
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
     write_timing_model -library_name gdr_engine_$corner -cell_name gdr_engine $::env(VIEW_LIB)
 
     if {[info exists ::env(VIEW_LEF)]} {
