@@ -30,6 +30,10 @@ route: slice-final slice-views
 ci:
 	bash flow/common/ci.sh
 
+# SIGNOFF_ARGS=--record writes a run's figures to runs/signoff.csv, which
+# later runs are held to.
+SIGNOFF_ARGS ?=
+
 # Each level adds its own run, the slice's first; the own checks and the
 # hand-off views follow both runs.
 signoff: slice-signoff

@@ -198,7 +198,7 @@ slice-final: slice-eco
 # Sign-off of the whole slice
 # -----------------------------------------------------------------------------
 slice-signoff: slice-final slice-views
-	signoff run signoff/gdr_slice.toml
+	signoff run signoff/gdr_slice.toml $(SIGNOFF_ARGS)
 
 # -----------------------------------------------------------------------------
 # Pictures of the placed and the routed slice

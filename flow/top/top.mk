@@ -170,7 +170,7 @@ top-power-sources: top-final
 # make signoff runs this after the slice's own run, which builds the slice's
 # layout and views.
 top-signoff: top-final top-power-sources
-	signoff run signoff/gdr_engine.toml -j $(THREADS)
+	signoff run signoff/gdr_engine.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 # -----------------------------------------------------------------------------
 # Floorplan and scan rules on the placed layout
