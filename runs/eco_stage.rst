@@ -113,12 +113,23 @@ stood at the input of the worst path. A first try with a setup bar of
 4 Failed or unchecked
 =====================
 
+Both runs were made before the timing views read the extraction back, so
+the ECO's own figures at the top were taken with wire-free slice views.
+
 A slice ECO with a setup bar of 1,000 ps ran two rounds, wrote
 ``9_eco_failed`` and its report line ``eco_result FAIL: setup 188.8 ps at
 SS, bar 1000.0``, and stopped ``make slice-eco`` with exit 2. A session
 without its bars stops with exit 1. No sign-off run was made on either
-build, so sign-off's slack and electrical checks on the lower margin are
-still open. The ECO's own figures are taken with the slice's timing views,
-which are written after ``extract_parasitics`` without reading the SPEF
-back, so they hold no wire parasitics. The router's stop on a pin without
+build. The router's stop on a pin without
 access point after an ECO was not met, and the stage has no cure for it.
+
+5 Later runs
+============
+
+Once the views and the route reports read the extraction back (commit
+3e9bad9), the top's route stage read setup +60.5 ps and hold +10.7 ps on
+its own extraction, and neither ECO acted in pre-release-1 or in the
+release run. The lower margin held at sign-off there: the engine's
+sign-off read setup +72.8 ps and hold +11.3 ps, flat timing +53.1 ps and
++8.9 ps, and hold buffers were 3.44% of the top's cell area (Run record:
+release 1.0).

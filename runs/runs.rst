@@ -225,6 +225,66 @@ area without macros. An empty cell was not measured in that run.
      - 0
      - 0
      - 8,724
+   * - eco-top-12
+     - top
+     - 05475f8
+     - route and ECO, hold margin 12 at global route
+     - +33.3 (ECO)
+     - 0
+     - +11.5 (ECO)
+     -
+     - 0
+     -
+   * - drc-seeds
+     - both
+     - 5c0843b
+     - sign-off DRC on 8 slice and 3 engine draws, layout of 1d13b67
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - pre-release-1
+     - both
+     - 3e9bad9
+     - route, ECO and views, then sign-off slack, electrical and clocks
+     - +53.1 (flat)
+     - 0
+     - +8.9 (flat)
+     -
+     -
+     -
+   * - slice-signoff-6
+     - slice
+     - ca651f1
+     - release-1.0: whole sign-off, OPEN
+     - +59.7 (sign-off)
+     - 0
+     - +11.2 (sign-off)
+     - 0
+     - 0
+     - 5,522
+   * - engine-signoff-8
+     - top
+     - ca651f1
+     - release-1.0: whole sign-off, OPEN
+     - +72.8 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - 2 edges
+     - 0
+     - 8,445
+   * - checks-8
+     - both
+     - ca651f1
+     - release-1.0: own checks, all pass
+     - +53.1 (flat)
+     - 0
+     - +8.9 (flat)
+     -
+     -
+     -
 
 2 Records
 =========
@@ -239,6 +299,9 @@ Run record: dot-product width               slice-synth-w16, slice-synth-w8
 Run record: first slice routes              slice-route-w8
 Run record: first top placements            top-place-first to top-place-w8
 Run record: first whole sign-off runs       slice-signoff-1 to engine-signoff-7
+Run record: timing ECO after routing        eco-top-12
+Run record: DRC on further windows          drc-seeds
+Run record: release 1.0                     pre-release-1 to checks-8
 Own checks on bad inputs: one run           the self-tests of the own checks
 ==========================================  ==========================================
 

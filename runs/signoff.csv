@@ -1,22 +1,20 @@
 name,figure,value
 gdr_engine,bench_chunk_cycles,13334
 gdr_engine,bench_dot_width,8
-gdr_engine,cell_area_um2,8724.41
+gdr_engine,cell_area_um2,8445.49
 gdr_engine,chunk_cycle_width,106672
 gdr_engine,core_area_um2,254055
 gdr_engine,die_area_um2,254233
 gdr_engine,excepted_endpoints,188
 gdr_engine,exceptions,14
-gdr_engine,hold_slack_ns,0.016023
+gdr_engine,hold_slack_ns,0.011259
 gdr_engine,max_delays_ns,1.111
 gdr_engine,period_ns,1.111
-gdr_engine,power_mw,665.776
-gdr_engine,setup_slack_ns,0.027264
-gdr_engine,synth_cells,39323
+gdr_engine,power_mw,663.763
+gdr_engine,setup_slack_ns,0.072825
+gdr_engine,synth_cells,39301
 gdr_engine,timed_endpoints,51904
-gdr_engine,wire_length_um,1.58797e+06
-gdr_slice,bench_chunk_cycles,13334
-gdr_slice,bench_dot_width,8
+gdr_engine,wire_length_um,1.55749e+06
 gdr_slice,cell_area_um2,5521.77
 gdr_slice,core_area_um2,20604.3
 gdr_slice,die_area_um2,21231.7
@@ -24,7 +22,7 @@ gdr_slice,excepted_endpoints,0
 gdr_slice,exceptions,4
 gdr_slice,hold_slack_ns,0.01123
 gdr_slice,period_ns,1.111
-gdr_slice,power_mw,74.2944
+gdr_slice,power_mw,74.0587
 gdr_slice,setup_slack_ns,0.059735
 gdr_slice,synth_cells,29704
 gdr_slice,timed_endpoints,34098
