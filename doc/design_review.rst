@@ -9,7 +9,8 @@ The plan was reviewed twice against the requirements by reviewers who had
 no part in it. They worked concrete cases through it (area and pin counts,
 budgets across boundaries and corners, clocks, power, and the design's own
 hazards) and reported only faults that they could show. Findings R1 to R12
-come from the first review and S1 to S5 from the second. Each row gives the
+come from the first review and S1 to S5 from the second. Rows C1 to C4
+are faults that the closure runs uncovered after the reviews. Each row gives the
 failing case, its severity, the fix taken into the specification, the test
 or run that covers it, and its result.
 
@@ -130,3 +131,27 @@ The table lists every finding.
      - The partner commits a head's state atomically after its last word. After a core reset the host resends every chunk after each head's last committed swap-out.
      - Bench run ``core_reset`` (the partner rolls back).
      - passed (slice-signoff-5 bench)
+   * - C1
+     - high
+     - The route reports and the timing views were taken after extraction without reading it back, so the timer kept its earlier parasitics. The slice's views that the engine's sign-off reads held wire-free delays, and the top's route report showed hold at exactly its 25 ps repair margin.
+     - The extraction is written and read back at both corners before every report and view.
+     - Flat timing over both levels against the engine's sign-off with the slice's views.
+     - passed: sign-off +72.8 ps setup and +11.3 ps hold, flat +53.1 ps and +8.9 ps (release 1.0)
+   * - C2
+     - medium
+     - The slice was tested only under the top's schedule, and seven of its control mutants survived.
+     - The slice has its own testbench from the slice boundary, and the rules that forbid every sequence showing a survivor (phase and row order, set changes between chunks, 32 steps a key pair, no DRAIN after a reset until the Mq rows have run again) are stated in the interface and asserted by the testbench.
+     - Slice testbench, sign-off ``mutants``.
+     - open: 13 of 20 control mutants (release 1.0), each survivor listed with its rule
+   * - C3
+     - low
+     - A hold margin of 25 ps at global route on the top's estimated wires put 6.05% of its cell area in hold buffers, where extraction read up to 13 ps less than the estimate.
+     - A timing ECO on the extracted wires after routing, with the top's margin at global route lowered to 12 ps.
+     - ECO stage, flat timing, sign-off ``slack``.
+     - passed: hold buffers 3.44% of the top's area (release 1.0)
+   * - C4
+     - low
+     - The sign-off n-well item names 5,648 wells without a tap, all in the MY slice copies, which hold 2,928 wells.
+     - None in the design. An own check counts the wells and taps of every copy in the merged GDS.
+     - ``make nwell-taps``.
+     - passed: 732 wells with taps in each of the eight copies (release 1.0); the sign-off item stays open as a fault of the command

@@ -15,6 +15,12 @@ delta-rule state engine: ports and registers, section 2). Chunk input, APB
 and both clocks enter at the north edge within the width of the spine, and
 output and swap leave at the south edge.
 
+All 1,132 signal pins are on M5, 357 at the north edge and 775 at the
+south edge. The engine blocks M1 to M7 over its whole outline, so the
+chip routes over it on M8 and M9 only. Its supplies are reached on the M7
+straps (section 6), and the chip's tree balances its ``clk`` leaf against
+the insertion of section 3.
+
 2 Hand-off views
 ================
 
@@ -74,17 +80,20 @@ are joined on the M7 straps alone. ``make top-views`` reads the engine's
 abstract and views back against the routed database and stops on any
 mismatch. The table gives what the engine's timing views hold. Their area
 is the sum of the contents' cell areas, not the outline, which the LEF
-gives (254,234 um2).
+gives (254,233 um2).
 
 =========  ===============  =====  ======================  ==============================
 Corner     Area (um2)       Pins   Clock-to-output arcs    Largest clock-to-output (ps)
 =========  ===============  =====  ======================  ==============================
-SS         129,577.7        1,132  522                     457.6 (estimate)
-TT         129,577.7        1,132  522                     334.6 (estimate)
-FF         129,577.7        1,132  522                     269.2 (estimate)
+SS         129,466.9        1,132  522                     1,057.9 (estimate)
+TT         129,466.9        1,132  522                     797.6 (estimate)
+FF         129,466.9        1,132  522                     656.0 (estimate)
 =========  ===============  =====  ======================  ==============================
 
-The clock-to-output figures are taken at zero clock slew and zero load.
+The clock-to-output figures are taken at zero clock slew and zero load,
+and they count the engine's own clock insertion (about 450 ps at SS).
+The largest arcs are those of the scan outputs, which are timed only in
+shift mode. The figures come from the release 1.0 build.
 They are estimates, because the engine's views time the slices through the
 slice's abstract timing view, not its netlist, and both levels time their
 SRAMs by the typical-only fakeram views, which the constraints derate by
@@ -104,28 +113,28 @@ the table, as its own leaf delay. In shift mode both clocks run at 100 MHz.
 
 The table gives the insertion delay from the ``clk`` pin over both levels,
 measured by flat timing of the routed engine with every slice's
-parasitics.
+parasitics, in the own checks of release 1.0.
 
 =============  =======  ========  ========  ========  ========
 Sinks          Count    SS min    SS max    FF min    FF max
 =============  =======  ========  ========  ========  ========
-``u_slice0``   7,908    433.4     458.7     299.3     314.9
-``u_slice1``   7,908    432.5     457.9     298.4     314.1
-``u_slice2``   7,908    434.7     460.0     300.9     316.6
-``u_slice3``   7,908    434.1     459.4     300.3     315.9
-``u_slice4``   7,908    418.7     444.1     285.7     301.3
-``u_slice5``   7,908    419.3     444.7     286.3     301.9
-``u_slice6``   7,908    418.1     443.4     285.3     301.0
-``u_slice7``   7,908    417.5     442.8     284.7     300.4
-top SRAMs      6        413.3     415.9     287.5     290.4
-top flops      10,931   416.6     461.3     282.0     328.3
-all            74,201   413.3     461.3     282.0     328.3
+``u_slice0``   7,908    425.4     450.8     292.6     308.3
+``u_slice1``   7,908    424.7     450.1     291.9     307.6
+``u_slice2``   7,908    422.0     447.3     289.5     305.1
+``u_slice3``   7,908    421.7     447.1     289.3     304.9
+``u_slice4``   7,908    414.3     439.6     282.3     297.9
+``u_slice5``   7,908    414.0     439.3     282.0     297.6
+``u_slice6``   7,908    413.1     438.4     281.2     296.8
+``u_slice7``   7,908    412.5     437.8     280.6     296.2
+top SRAMs      6        397.2     400.4     274.2     277.1
+top flops      10,931   410.6     450.0     279.0     310.4
+all            74,201   397.2     450.8     274.2     310.4
 =============  =======  ========  ========  ========  ========
 
 Times are in ps, midway between early and late arrival. The skew over both
-levels is 48.1 ps at SS and 46.3 ps at FF. The slice alone inserts 162.8
-to 188.1 ps at SS. Hold buffers take 4.38% of the slice's cell area, 6.05%
-of the top's and 4.66% of the engine's.
+levels is 53.6 ps at SS and 36.2 ps at FF. The slice alone inserts 162.8
+to 188.1 ps at SS and 99.8 to 115.5 ps at FF. Hold buffers take 4.38% of
+the slice's cell area, 3.44% of the top's and 4.23% of the engine's.
 
 4 Port timing
 =============
@@ -201,3 +210,59 @@ Chain  Clock       Flops    Path
 4      ``clk``     10,927   top, inverted at the output
 5      ``pclk``    82       APB domain
 =====  ==========  =======  =====================
+
+8 Slice budgets
+===============
+
+One slice database serves all eight placements, so the slice was closed
+alone against the budgets of the specification (Gated delta-rule state
+engine: specification, section 8). The table compares each budget with the
+slice's own sign-off run in release 1.0, counted from the mean clock
+arrival at the slice's port registers.
+
+==================================  ======================  ==================================
+Budget                              Value                   Measured
+==================================  ======================  ==================================
+Clock latency at SS                 200 ps                  179.5 ps mean at the port registers
+Latency window at SS                40 ps                   25.3 ps over all sinks
+Port register skew at SS (bar)      55.6 ps                 12.9 ps over 420 port registers
+Broadcast inputs, late and early    200 ps, -40 ps          met, worst slack of the slice +59.7 ps
+                                                            setup and +11.2 ps hold
+Result and swap outputs, late       150 ps                  +609.6 ps setup slack at SS
+Result and swap outputs, early      0 ps                    +60.7 ps hold slack at FF
+==================================  ======================  ==================================
+
+The worst setup and hold paths of the slice are internal, so every input
+path has at least that slack against its budget.
+
+9 Cell counts
+=============
+
+The table gives the placed cells of each level by the flow step that made
+them, from the release 1.0 build. Fill, decap and tap cells are left out.
+Resized cells keep their class, and a buffer that hold repair turned into
+a delay cell counts as a hold buffer.
+
+==========================  ==========  ==========  ===========
+Class                       Slice       Top         Engine
+==========================  ==========  ==========  ===========
+Synthesized logic           28,844      38,979      269,731
+Port buffers                0           679         679
+Slew and length repair      14          10,262      10,374
+Setup repair                2,821       3,233       25,801
+Hold buffers                3,545       4,212       32,572
+Clock tree                  384         519         3,591
+Tie cells                   65          33          553
+Total                       35,673      57,917      343,301
+==========================  ==========  ==========  ===========
+
+The slice synthesizes to 29,704 cells and the top to 39,301, with the
+slices as blocks. The top grows by about half from synthesis to routing.
+Most of the growth is slew repair on high-fanout nets that synthesis
+leaves unbuffered. Most of those nets feed the wide registers of the pair
+stations, the swap engine, the row scaler, the preparation unit, the
+egress and the sequencer. The engine's total is above the plan's
+estimate of about 210,000 cells because each slice is 35,673 cells against
+the 24,000 estimated (Gated delta-rule state engine: specification,
+section 10).
+

@@ -12,80 +12,87 @@ modes `func` and `shift`, with its own clock distribution and hold closure.
 
 ![Routed engine: eight slices in mirrored pairs beside the spine, top SRAMs in a row at the north end](doc/layout.png)
 
-The picture is written by `make doc-picture` from the routed top.
+The picture is written by `make doc-picture` from the routed top of release 1.0.
 
 ## 1 Results
 
-The table compares the targets with the measured results. Figures come from
-the build of commit 1d13b67, with the own checks at 72a7ff4, which changed
-only two check scripts. Sign-off runs are `signoff run` of the whole
-level (slice-signoff-5 and engine-signoff-6 in runs/runs.rst), and the own
-checks are `make checks` on the same build (checks-7).
+Release 1.0 is the build of commit ca651f1 by one `make signoff` from a
+fresh clone with an empty build folder (runs/release_1_0.rst). The table
+compares the targets with that run: its whole `signoff run` of each level
+(slice-signoff-6, engine-signoff-8) and its own checks (checks-8).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, SS, flat over both levels | met | +21.1 ps | checks-7 |
-| Hold, func, FF, flat over both levels | met | +8.9 ps | checks-7 |
-| Setup and hold, shift, flat | met | +5,207.8 ps, +8.9 ps at FF | checks-7 |
-| Setup and hold, slice alone, both modes | met | +59.7 ps, +11.2 ps | slice-signoff-5 |
-| Setup and hold, top with slice views, both modes | met | setup +27.3 ps at SS, hold +16.0 ps at FF | engine-signoff-6 |
-| Port budgets (chunk 450 ps, out 550 ps, swap 500 ps, APB 2.25 ns) | met | worst input path +27.3 ps (chunk_data), output hold +43.6 ps at FF | engine-signoff-6 |
-| Insertion delay, clk pin to any flop or SRAM | 600 ps | 461.3 ps at SS, 328.3 ps at FF | checks-7 |
-| Skew over both levels | 100 ps | 48.1 ps at SS, 46.3 ps at FF | checks-7 |
-| Hold buffers | < 10% of cell area | 4.66% (slice 4.38%, top 6.05%) | checks-7 |
-| SLVT cells | 28% | 4.78% (slice 4.23%, top 7.30%) | checks-7 |
-| Static IR drop per rail | 3% (0.5% slice, 2.5% top) | slice 0.34%, top 1.73% (VDD), 1.67% (VSS) | slice-signoff-5, engine-signoff-6 |
-| Chunk cycles x dot width | 128,000 | 13,334 x 8 = 106,672 | bench `workload` |
-| Broadcast latency | 4 cycles | 3 cycles to every slice | checks-7 |
-| Slice clock latency budget | 200 ps, 40 ps window | 162.8 to 188.1 ps at SS | checks-7 |
+| Setup, func, SS, flat over both levels | met | +53.1 ps | checks-8 |
+| Hold, func, FF, flat over both levels | met | +8.9 ps | checks-8 |
+| Setup and hold, shift, flat | met | +5,259.4 ps, +8.9 ps at FF | checks-8 |
+| Setup and hold, slice alone, both modes | met | +59.7 ps, +11.2 ps | slice-signoff-6 |
+| Setup and hold, top with slice views, both modes | met | +72.8 ps at SS, +11.3 ps at FF | engine-signoff-8 |
+| Port budgets (chunk 450 ps, out 550 ps, swap 500 ps, APB 2.25 ns) | met | all 39 slack items pass, output hold +55.9 ps at FF | engine-signoff-8 |
+| Insertion delay, clk pin to any flop or SRAM | 600 ps | 450.8 ps at SS, 310.4 ps at FF | checks-8 |
+| Skew over both levels | 100 ps | 53.6 ps at SS, 36.2 ps at FF | checks-8 |
+| Hold buffers | < 10% of cell area | 4.23% (slice 4.38%, top 3.44%) | checks-8 |
+| SLVT cells | 28% | 5.54% (slice 4.23%, top 12.01%) | checks-8 |
+| Static IR drop per rail | 3% (0.5% slice, 2.5% top) | slice 0.35% (VDD), 0.31% (VSS); top 1.72%, 1.67% | slice-signoff-6, engine-signoff-8 |
+| Chunk cycles x dot width | 128,000 | 13,334 x 8 = 106,672 | engine-signoff-8 bench `workload` |
+| Broadcast latency | 4 cycles | 3 cycles to every slice | checks-8 |
+| Slice clock latency budget | 200 ps, 40 ps window | 162.8 to 188.1 ps at SS | checks-8 |
+| Die area | 21,232 um2 slice, 254,234 um2 engine | 21,232 um2, 254,233 um2 | both runs |
 
 Cell counts are above the plan's estimates, which the specification corrects
 (Gated delta-rule state engine: specification, section 10). A slice
-synthesizes to 29,714 cells at a dot width of 8 (estimate 24,000, corrected to
-30,000) and the top to 39,337 cells (estimate 18,000, corrected to 40,000).
-Placed and routed, a slice holds 35,673 logic cells and the top 62,178, so the
-engine has 347,562 logic cells against the estimate of about 210,000.
-
-The outlines derived from the starting utilization of 53% are:
-
-| Level | Width | Height | Area |
-|---|---|---|---|
-| `gdr_slice` | 133.056 um | 159.570 um | 21,232 um2 |
-| `gdr_engine` | 330.156 um | 770.040 um | 254,233 um2 |
+synthesizes to 29,704 cells at a dot width of 8 (estimate 24,000, corrected
+to 30,000) and the top to 39,301 cells (estimate 18,000, corrected to
+40,000). Placed and routed, a slice holds 35,673 logic cells and the top
+57,917, so the engine has 343,301 logic cells against the estimate of about
+210,000. The integration notes break them down by class.
 
 ## 2 Status
 
-Closed:
-- RTL, testbench and reference model; all bench runs pass, coverage at both
-  levels above 97% of lines and branches.
-- Both levels placed, clock trees built, routed, streamed and merged to GDS.
-- Flat timing over the top and all eight slices, insertion and skew, hold
-  buffer and SLVT shares, broadcast latency, scan shift through all chains
-  and the four-state reset check all pass.
-- RTL freeze at commit e510674 (Gated delta-rule state engine: specification,
-  section 11).
+Signed off: neither level. Both whole runs of release 1.0 end in
+SIGNOFF OPEN, with every failing item listed in signoff/pending:
 
-Open:
-- Neither level is signed off. Both whole runs end in SIGNOFF OPEN: the
-  slice on its mutants row, and the engine (engine-signoff-7, which repeated
-  the figures of engine-signoff-6 within the record check) on its n-well row
-  and on the slice's open verdict.
-- The slice's control mutants are caught at 65% (13 of 20) against 70%. The
-  seven survivors change only operand caches, SRAM indices that the next beat
-  shares, or a tag clear, and no test was found that shows them at a port.
-- The n-well check of the engine's layout reports 5,648 wells without a tap,
-  all that it names in the four MY slices. This is taken as a fault of the
-  check (a 'tool:' row): the R0 and MY copies are the same cell with the same
-  taps, the slice's own run passes the check, and the GDS merge fails unless
-  every copy lands on its DEF outline.
-- LVT is not the main flavour. Synthesis and repair chose RVT for 86% of the
-  logic cells (LVT 9%, SLVT 5%), and timing closes with that mix.
-- The engine has 347,562 placed logic cells against the estimate of about
-  210,000, and runs at a dot-product width of 8 with 13,334 cycles a chunk,
-  inside the chunk bound scaled to that width.
-- The sign-off DRC runs on a sample of windows (531 of the top's 2,652), and
-  the SRAMs are black boxes with typical timing views only, so paths through
-  them are estimates.
+```
+SIGNOFF OPEN gdr_slice (not signed off): 26 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF OPEN gdr_engine (not signed off): 26 passed; open: lvs, levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+```
+
+Closed:
+- RTL (frozen at e510674), reference model, the engine's testbench and the
+  slice's own testbench; every bench run passes on RTL and on both
+  netlists, and coverage is above 97% of lines and branches at both levels.
+- Both levels built to GDS with a timing ECO stage, merged, and handed off
+  by `make handoff` (database, DEF, GDS, netlist, SPEF, SDCs, LEF and
+  SS/TT/FF timing views of each level).
+- All own checks pass: flat timing over the top and all eight slices,
+  insertion and skew, hold-buffer and SLVT shares, broadcast latency, scan
+  shift through every chain, the n-well tap check of every slice copy and
+  the four-state reset check.
+- Sign-off DRC found no judged marker in the default windows and in further
+  draws covering 58.5% of the slice's windows and 42.8% of the engine's
+  (runs/drc_seeds.rst).
+
+Open (signoff/pending):
+- `gdr_slice:mutants:control`: 13 of 20 control mutants caught (65%, bar
+  70%). Each of the seven survivors differs only under a beat sequence that
+  a rule of the slice boundary forbids; the rules are in the interface
+  (Gated delta-rule state engine: ports and registers, section 8.3) and the
+  slice testbench asserts each of them.
+- `gdr_engine:lvs:wells`: a fault of the sign-off command ('tool:' row). It
+  names 5,648 untapped n-wells in the four MY slice copies, which hold
+  2,928 wells. The own check `make nwell-taps` stands in and finds 732
+  wells, every one tapped, in each of the eight copies.
+- `gdr_engine:levels` follows from the slice's open verdict.
+
+Other open points:
+- LVT is not the main flavour. Synthesis and repair chose RVT for 85.6% of
+  the engine's logic cells (LVT 8.9%, SLVT 5.5%), and timing closes with
+  that mix.
+- The SRAMs are black boxes with typical timing views only, so paths
+  through them are estimates, and the engine's sign-off times the slices
+  by their timing views.
+- The hand-off SDCs source the sign-off command's helper for the port
+  budgets, so they need it where they are read.
 
 ## 3 Use
 
