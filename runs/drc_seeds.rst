@@ -38,13 +38,14 @@ engine     whole   531       0           224,737         2,762   523
 engine     1       531       0           228,318         4,866   780
 engine     2       531       0           226,183         5,518   975
 engine     4       531       0           226,106         5,853   1,136
+engine     3       531       0           225,205         4,533   1,255
 =========  ======  ========  ==========  ==============  ======  ===========
 
 The union counts distinct windows by the position of the V1 shapes in
 each window's clipped GDS, so windows that hold no such shapes
 (over an SRAM black box) can fall together, and the union may be a few
 windows low. In union the draws checked 131 of the slice's 224 windows
-(58.5%) and 1,136 of the engine's 2,652 (42.8%). The draws overlap more
+(58.5%) and 1,255 of the engine's 2,652 (47.3%). The draws overlap more
 than independent uniform draws would, since nine draws of a fifth would
 reach about 87% of the slice.
 
@@ -53,28 +54,27 @@ reach about 87% of the slice.
 
 No draw found a judged marker. Every marker lies in a rule that stock
 blocks of the kit break too, which the sign-off command counts but does not
-judge. The table gives the classes, summed over the engine draws 1, 2
-and 4.
+judge. The table gives the classes, summed over the engine draws 1 to 4.
 
 =====================  ========
 Rule                   Markers
 =====================  ========
-V4.M5.AUX.2            204,883
-V5.M6.AUX.2            184,845
-V2.M3.AUX.2            85,360
-V6.M7.AUX.2            67,717
-M1.S.2                 50,076
-LIG.S.4-5              49,280
-M4.S.5                 22,657
-M5.S.5                 9,162
-GATE.S.1               4,697
-LIG.LISD.S.7           848
-M4.S.3                 505
-V0.S.1                 348
-M4.S.4                 186
-V1.S.4                 26
-LIG.SDT.S.8            14
-GATE.ACTIVE.S.4        3
+V4.M5.AUX.2            273,368
+V5.M6.AUX.2            245,909
+V2.M3.AUX.2            113,239
+V6.M7.AUX.2            90,356
+M1.S.2                 66,547
+LIG.S.4-5              65,475
+M4.S.5                 30,134
+M5.S.5                 12,147
+GATE.S.1               6,083
+LIG.LISD.S.7           1,081
+M4.S.3                 664
+V0.S.1                 499
+M4.S.4                 254
+V1.S.4                 34
+LIG.SDT.S.8            18
+GATE.ACTIVE.S.4        4
 =====================  ========
 
 The slice's nine draws show the same classes without V6.M7.AUX.2 (no M7 in
@@ -84,6 +84,6 @@ needed a fix in the flow.
 4 Not run
 =========
 
-Engine seed 3 was started last and had not ended when this record was
-written. No draw was run on the release layout beyond the release run's
-own windows.
+No draw was run on the release layout beyond the release run's own
+windows, which showed no judged marker either (slice-signoff-6,
+engine-signoff-8).

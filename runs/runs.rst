@@ -238,7 +238,7 @@ area without macros. An empty cell was not measured in that run.
    * - drc-seeds
      - both
      - 5c0843b
-     - sign-off DRC on 8 slice and 3 engine draws, layout of 1d13b67
+     - sign-off DRC on 8 slice and 4 engine draws, layout of 1d13b67
      -
      -
      -

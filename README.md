@@ -69,7 +69,7 @@ Closed:
   shift through every chain, the n-well tap check of every slice copy and
   the four-state reset check.
 - Sign-off DRC found no judged marker in the default windows and in further
-  draws covering 58.5% of the slice's windows and 42.8% of the engine's
+  draws covering 58.5% of the slice's windows and 47.3% of the engine's
   (runs/drc_seeds.rst).
 
 Open (signoff/pending):
