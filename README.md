@@ -91,8 +91,8 @@ Other open points:
 - The SRAMs are black boxes with typical timing views only, so paths
   through them are estimates, and the engine's sign-off times the slices
   by their timing views.
-- The hand-off SDCs source the sign-off command's helper for the port
-  budgets, so they need it where they are read.
+- The hand-off SDCs source the sign-off command's Tcl procedures for the
+  port budgets, so they need them where they are read.
 
 ## 3 Use
 
