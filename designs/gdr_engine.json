@@ -66,6 +66,7 @@
   "bench": {
     "top": "gdr_engine_tb",
     "files": [
+      "models/gdr_sram_access.sv",
       "models/ICGx1_ASAP7_75t_L.sv",
       "models/fakeram7_64x256.sv",
       "models/fakeram_256x128.sv",

@@ -35,6 +35,7 @@
   "bench": {
     "top": "gdr_slice_tb",
     "files": [
+      "models/gdr_sram_access.sv",
       "models/ICGx1_ASAP7_75t_L.sv",
       "models/fakeram7_64x256.sv",
       "models/fakeram_256x64.sv",

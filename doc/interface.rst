@@ -372,3 +372,95 @@ beats it drives.
 
 All compute results of a beat land in the slice's SRAMs within 24 cycles
 of the beat being in the port register.
+
+8.4 SRAM accesses
+-----------------
+
+The slice holds ten single-port SRAMs: state SRAMs 0 to 3 of sets 0 and 1
+(256 x 64) and the value and partial tiles (64 x 256), laid out as the plan
+gives (Plan, section 4.2). An access is a rising edge of ``clk`` with the
+macro's chip enable high, and a write when its write enable is high too.
+Each beat causes the accesses in the table below, and no others.
+
+===============================  ==============================  ===========================
+Beat                             SRAM                            Access
+===============================  ==============================  ===========================
+A_ROW (c, kb, i), zero clear     state SRAMs 0 to 3, active set  read of address 16kb + c,
+                                                                 unless the key block is held
+A_ROW (c, 0, i)                  value tile                      read of word 16 slot + c,
+                                                                 unless held
+A_ROW (c, 15, 15)                value tile                      write of D, word 16 slot + c
+A_ROW (c, 15, 15)                partial tile                    writes of P_Q, words 2c and
+                                                                 2c + 1
+T_ROW (c, i)                     value tile                      read of word 16 slot + c,
+                                                                 unless held
+T_ROW (c, 15)                    value tile                      write of V_new, word 32 + c
+MQ_ROW (c, i)                    value tile                      read of word 32 + c, unless
+                                                                 held
+MQ_ROW (c, i)                    partial tile                    read of word 2c + i / 8,
+                                                                 unless held
+MQ_ROW (c, 15)                   partial tile                    write of O, word 32 + c
+C step 2c + e of key pair p      state SRAM p mod 4, active set  e = 0 and zero clear: read
+                                                                 of address 16(p / 4) + c;
+                                                                 e = 1: write of it
+C step 2c + e                    value tile                      read of word 32 + c, unless
+                                                                 held
+V_COL of the slice               value tile                      write of word 16 slot + c
+SWAP_IN of the slice's group     state SRAM p, inactive set      write of address a
+SWAP_OUT of the slice's group    state SRAMs 0 to 3, inactive    read of the next address
+                                 set
+DRAIN of the slice               partial tile                    read of word 32 + the next
+                                                                 output column
+===============================  ==============================  ===========================
+
+A word read as an operand is held, with its set and address or word, until
+an event drops it, so that the rows that use the same word read it once.
+The slice holds one key block, one value tile word and one partial tile
+word. A beat whose word is held reads nothing, and a read replaces the held
+word of its kind. The events that drop a held word are listed below, and a
+reset drops all three.
+
+* The key block is dropped by every C step and by every SWAP_IN of the
+  slice's group. A_ROW beats with zero set neither read nor change it.
+* The value tile word is dropped by a V_COL or a D or V_new write to the
+  same word.
+* The partial tile word is dropped by a DRAIN of the slice and by a P_Q or
+  O write to the same word. A DRAIN in the beat of an MQ_ROW that reads
+  leaves the new word held.
+
+A beat's own reads and writes (A_ROW key block and value tile reads, T_ROW
+and C step value tile reads, V_COL, SWAP_IN, SWAP_OUT and DRAIN) reach the
+macros at the second rising edge after the beat is in the port register.
+The MQ_ROW partial tile read, the C step state reads and writes and the
+column writes come later, and all of them within 24 cycles, as section 8.3
+gives. A column write waits while a beat's own access takes its tile.
+
+Under the order of section 8.3, a chunk of nonzero state with no SWAP_IN in
+its A rows reads each state SRAM of the active set 512 times (256 in phase
+A, 256 in phase C) and writes it 256 times. It reads the value tile 1,072
+times (16 in each of phases A, B1 and B2, 1,024 in phase C) and the
+partial tile 32 times in phase B2, and it writes the value tile 32 times
+and the partial tile 48 times. Each SWAP_IN in the A rows costs one more
+read of the key block. The table below gives the reads and writes of each
+SRAM of slice 5 in the testbench case ``slice_swap``, window by window. A
+window runs from one chunk's first A row to the next chunk's, window 0
+holds the beats before the first chunk, and a reset ends a window. Window 1
+runs head A on set 1 while head B is swapped into set 0, window 2 runs
+head B on set 0 while A is swapped out and in again, and window 3 runs A on
+set 1 while B is swapped out and ends with A swapped out.
+
+==============  ==========  ===========  ==========  ==========
+SRAM            Window 0    Window 1     Window 2    Window 3
+                (R / W)     (R / W)      (R / W)     (R / W)
+==============  ==========  ===========  ==========  ==========
+Set 0, SRAM p   0 / 0       0 / 256      849 / 256   256 / 0
+Set 1, SRAM p   0 / 256     1,108 / 256  256 / 256   768 / 256
+Value tile      0 / 16      1,072 / 48   1,072 / 48  1,072 / 32
+Partial tile    0 / 0       48 / 48      48 / 48     48 / 48
+==============  ==========  ===========  ==========  ==========
+
+Every state SRAM of a set has the same counts in this case. The slice
+testbench counts the accesses at each macro's pins and compares them with
+the model's counts, window by window. A window of a state SRAM closes 25
+cycles after the last C step on its set if that is later than the next
+chunk's first A row, and a window that a reset ends is not compared.

@@ -384,6 +384,145 @@ class SliceModel:
             self.running = None
 
 
+
+# ----------------------------------------------------------------------------
+# SRAM accesses
+# ----------------------------------------------------------------------------
+MACROS = 10
+VALUE_TILE, PARTIAL_TILE = 8, 9
+NOT_JUDGED = 0xFFFFFFFF
+
+
+class AccessModel:
+    """Counts the reads and writes of each slice SRAM from the beats, by the
+    rules of the slice's memory accesses. State SRAM p of set s is macro
+    4s + p, then the value tile and the partial tile. A window runs from one
+    chunk's first A row to the next one's, and a reset ends a window that is
+    then not judged."""
+
+    def __init__(self, slice_id):
+        self.slice_id = slice_id
+        self.group = slice_id >> 2
+        self.windows = []
+        self.open_window()
+        self.clear()
+
+    def clear(self):
+        self.block_tag = None
+        self.tile_tag = None
+        self.partial_tag = None
+        self.step = 0
+        self.pair = 0
+        self.drain_count = 0
+        self.swap_count = 0
+
+    def open_window(self):
+        self.reads = [0] * MACROS
+        self.writes = [0] * MACROS
+        self.windows.append((self.reads, self.writes))
+
+    def cut_window(self):
+        self.windows[-1] = None
+        self.open_window()
+
+    def tile_read(self, word):
+        if self.tile_tag != word:
+            self.reads[VALUE_TILE] += 1
+            self.tile_tag = word
+
+    def tile_write(self, word):
+        self.writes[VALUE_TILE] += 1
+        if self.tile_tag == word:
+            self.tile_tag = None
+
+    def partial_write(self, word):
+        self.writes[PARTIAL_TILE] += 1
+        if self.partial_tag == word:
+            self.partial_tag = None
+
+    def beat(self, beat):
+        if beat.reset:
+            self.cut_window()
+            self.clear()
+        if beat.dop == DOP_A_ROW and beat.darg == 0:
+            self.open_window()
+
+        cset = beat.cset
+        column, block, token = (beat.darg >> 8) & 15, (beat.darg >> 4) & 15, beat.darg & 15
+        row_column = (beat.darg >> 4) & 15
+
+        # operand reads of the compute beats
+        if beat.dop == DOP_A_ROW:
+            address = (block << 4) | column
+            if not beat.zero and self.block_tag != (cset, address):
+                for sram in range(4):
+                    self.reads[4 * cset + sram] += 1
+                self.block_tag = (cset, address)
+            if block == 0:
+                self.tile_read(16 * beat.slot + column)
+        if beat.dop == DOP_T_ROW:
+            self.tile_read(16 * beat.slot + row_column)
+        partial_fetch = False
+        if beat.dop == DOP_MQ_ROW:
+            self.tile_read(32 + row_column)
+            word = 2 * row_column + (token >> 3)
+            if self.partial_tag != word:
+                self.reads[PARTIAL_TILE] += 1
+                self.partial_tag = word
+                partial_fetch = True
+
+        # phase C steps
+        if beat.dop == DOP_KD_COL and beat.darg & 1 == 0:
+            self.step = 0
+            self.pair = (beat.darg >> 1) & 63
+        if beat.cstep:
+            sram = 4 * cset + (self.pair & 3)
+            if self.step & 1:
+                self.writes[sram] += 1
+            elif not beat.zero:
+                self.reads[sram] += 1
+            self.tile_read(32 + (self.step >> 1))
+            self.block_tag = None
+            self.step = (self.step + 1) & 31
+
+        # data beats and side commands
+        if beat.dop == DOP_V_COL and (beat.darg >> 9) == self.slice_id:
+            self.tile_write(16 * ((beat.darg >> 4) & 1) + (beat.darg & 15))
+        if beat.dop == DOP_SWAP_IN and (beat.darg >> 11) == self.group:
+            self.writes[4 * (1 - cset) + ((beat.darg >> 9) & 3)] += 1
+            self.block_tag = None
+        if beat.sop == SOP_DRAIN and beat.sslice == self.slice_id:
+            self.reads[PARTIAL_TILE] += 1
+            if not partial_fetch:
+                self.partial_tag = None
+            self.drain_count = (self.drain_count + 1) % COLUMNS
+        if beat.sop == SOP_SWAP_OUT and (beat.sslice >> 2) == self.group:
+            for sram in range(4):
+                self.reads[4 * (1 - cset) + sram] += 1
+            self.swap_count = (self.swap_count + 1) % 256
+
+        # column results written back after the column's last row
+        if beat.dop == DOP_A_ROW and block == 15 and token == 15:
+            self.tile_write(16 * beat.slot + column)
+            self.partial_write(2 * column)
+            self.partial_write(2 * column + 1)
+        if beat.dop == DOP_T_ROW and token == 15:
+            self.tile_write(32 + row_column)
+        if beat.dop == DOP_MQ_ROW and token == 15:
+            self.partial_write(32 + row_column)
+
+    def words(self):
+        """The windows for access.hex: their number, then for each window
+        the reads and then the writes of macros 0 to 9."""
+        lines = [[len(self.windows)]]
+        for window in self.windows:
+            if window is None:
+                lines.append([NOT_JUDGED] * (2 * MACROS))
+            else:
+                lines.append(list(window[0]) + list(window[1]))
+        return lines
+
+
 def full_state(rng):
     return random_state(rng)
 
@@ -578,6 +717,13 @@ def play(builder):
     return slice_model
 
 
+def count_accesses(builder):
+    access_model = AccessModel(builder.slice_id)
+    for beat in builder.beats:
+        access_model.beat(beat)
+    return access_model
+
+
 def write_case(name, builder, slice_model, root):
     folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)
@@ -590,6 +736,9 @@ def write_case(name, builder, slice_model, root):
     model.write_hex(os.path.join(folder, "swap.hex"), slice_model.swaps, 16)
     meta = [builder.slice_id, len(beats), len(slice_model.results), len(slice_model.swaps), len(resets)] + resets
     model.write_hex(os.path.join(folder, "meta.hex"), meta, 8)
+    with open(os.path.join(folder, "access.hex"), "w") as handle:
+        for line in count_accesses(builder).words():
+            handle.write(" ".join("%08x" % word for word in line) + "\n")
     size = sum(os.path.getsize(os.path.join(folder, file)) for file in os.listdir(folder))
     print("%-14s slice %d %6d beats %4d result %5d swap pieces %d resets %8.1f kB"
           % (name, builder.slice_id, len(beats), len(slice_model.results),

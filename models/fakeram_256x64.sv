@@ -12,6 +12,15 @@ module fakeram_256x64 (
 
   logic [63:0] memory [0:255];
 
+  // Accesses at the pins, counted for the testbench
+  int access_index;
+
+  initial access_index = gdr_sram_access::macro_index($sformatf("%m"));
+
+  always @(posedge clk) begin
+    if (ce_in === 1'b1) gdr_sram_access::note(access_index, we_in === 1'b1);
+  end
+
   // Read data is undefined in a cycle after ce_in was low, as in the macro.
   always_ff @(posedge clk) begin
     if (ce_in) begin

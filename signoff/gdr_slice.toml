@@ -17,11 +17,11 @@ sdc = ["constraints/gdr_slice_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["models/fakeram_256x64.sv"]
+model = ["models/gdr_sram_access.sv", "models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["models/fakeram7_64x256.sv"]           # the kit ships an empty stub
+model = ["models/gdr_sram_access.sv", "models/fakeram7_64x256.sv"]           # the kit ships an empty stub
 
 [[allow]]
 what = "unread_input"
@@ -127,6 +127,7 @@ files = [
     "rtl/gdr_sram_256x128.sv",
     "rtl/gdr_swap_engine.sv",
     "rtl/gdr_engine.sv",
+    "models/gdr_sram_access.sv",
     "models/ICGx1_ASAP7_75t_L.sv",
     "models/fakeram7_64x256.sv",
     "models/fakeram_256x128.sv",
@@ -179,6 +180,7 @@ files = [
     "rtl/gdr_sram_256x128.sv",
     "rtl/gdr_swap_engine.sv",
     "rtl/gdr_engine.sv",
+    "models/gdr_sram_access.sv",
     "models/ICGx1_ASAP7_75t_L.sv",
     "models/fakeram7_64x256.sv",
     "models/fakeram_256x128.sv",
@@ -192,3 +194,16 @@ files = [
 ]
 plusargs = ["+test=accum100"]
 timescale = "1ns/1ps"
+
+# -----------------------------------------------------------------------------
+# Faults
+# -----------------------------------------------------------------------------
+# serializer valid held high after a word's fourth piece
+[[fault]]
+patch = "tests/faults/slice_valid_held.patch"
+fails = "bench:run/case=slice_follow,timing=tight"
+
+# 25,000 idle cycles between beats, past the watchdog
+[[fault]]
+patch = "tests/faults/slice_beat_stall.patch"
+fails = "bench:run/case=slice_follow,timing=gap,gap=25000"

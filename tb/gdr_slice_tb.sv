@@ -9,6 +9,8 @@ module gdr_slice_tb;
   localparam int MAX_BEATS    = 65536;
   localparam int MAX_PIECES   = 16384;
   localparam int MAX_META     = 16;
+  localparam int MACROS       = 10;
+  localparam int MAX_WINDOWS  = 16;
   localparam int DOT_WIDTH    = 8;
   localparam int BEAT_CYCLES  = 16 / DOT_WIDTH;
   localparam int LANDING      = 24;
@@ -107,12 +109,14 @@ module gdr_slice_tb;
   logic [255:0] data_word    [MAX_BEATS];
   logic [63:0]  result_piece [MAX_PIECES];
   logic [63:0]  swap_piece   [MAX_PIECES];
+  logic [15:0]  gap_word     [MAX_BEATS];
 
   int beats;
   int result_count;
   int swap_count;
   int reset_count;
   int reset_beat [8];
+  int gap_index;
 
   // Only the first failure is reported, and nothing runs on after it.
   logic failed = 1'b0;
@@ -169,6 +173,11 @@ module gdr_slice_tb;
     $readmemh({folder, "/data.hex"}, data_word, 0, beats - 1);
     if (result_count > 0) $readmemh({folder, "/result.hex"}, result_piece, 0, result_count - 1);
     if (swap_count > 0) $readmemh({folder, "/swap.hex"}, swap_piece, 0, swap_count - 1);
+    gap_index = 0;
+    if (timing == "replay") begin
+      check_lines("gap.hex", beats);
+      $readmemh({folder, "/gap.hex"}, gap_word, 0, beats - 1);
+    end
     for (int n = 0; n < reset_count; n++) begin
       reset_beat[n] = int'(meta[5 + n]);
     end
@@ -199,10 +208,16 @@ module gdr_slice_tb;
     return word;
   endfunction
 
+  // The main sequence asks once for each beat, in order, so the replay keeps
+  // its own index into gap.hex.
   function automatic int next_gap();
     int roll;
     if (timing == "tight") return 0;
     if (timing == "gap") return gap;
+    if (timing == "replay") begin
+      gap_index++;
+      return int'(gap_word[gap_index - 1]);
+    end
     roll = int'(next_random() % 100);
     if (roll < 55) return 0;
     if (roll < 75) return 1;
@@ -346,6 +361,104 @@ module gdr_slice_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // SRAM access windows
+  // --------------------------------------------------------------------------
+  // Each macro's reads and writes are counted at its pins by the macro model
+  // and compared, window by window, with access.hex. A window ends at the
+  // next chunk's first A row. Its own accesses reach the macros from the
+  // second edge after the port register on, and a state set's C-step writes
+  // land up to LANDING cycles after the step, so the window of a state SRAM
+  // closes after the later of the two.
+  localparam longint NEVER = -64'sd1;
+
+  logic [31:0]     access_word   [1 + 2 * MACROS * MAX_WINDOWS];
+  int              windows;
+  int              window        [MACROS];
+  longint unsigned window_reads  [MACROS];
+  longint unsigned window_writes [MACROS];
+  longint          window_close  [MACROS];
+
+  task automatic read_access();
+    for (int n = 0; n < $size(access_word); n++) begin
+      access_word[n] = '1;
+    end
+    check_lines("access.hex", -1);
+    $readmemh({folder, "/access.hex"}, access_word);
+    windows = int'(access_word[0]);
+    if (windows <= 0 || windows > MAX_WINDOWS) begin
+      fail("access.hex out of range");
+    end
+    check_lines("access.hex", 1 + windows);
+    for (int macro = 0; macro < MACROS; macro++) begin
+      window[macro]       = 0;
+      window_close[macro] = NEVER;
+    end
+  endtask
+
+  function automatic string macro_name(input int macro);
+    if (macro == 8) return "value tile";
+    if (macro == 9) return "partial tile";
+    return $sformatf("state set %0d SRAM %0d", macro / 4, macro % 4);
+  endfunction
+
+  task automatic start_windows();
+    for (int macro = 0; macro < MACROS; macro++) begin
+      window_reads[macro]  = gdr_sram_access::reads[macro];
+      window_writes[macro] = gdr_sram_access::writes[macro];
+    end
+  endtask
+
+  // A window that a reset cuts short is not judged, since the reset drops
+  // the accesses still in the pipeline.
+  task automatic close_window(input int macro, input logic judge);
+    int          first;
+    logic [31:0] reads;
+    logic [31:0] writes;
+    if (window[macro] >= windows) begin
+      fail($sformatf("cycle %0d: %s ends window %0d of the %0d in access.hex",
+                     cycle, macro_name(macro), window[macro], windows));
+    end
+    first  = 1 + 2 * MACROS * window[macro];
+    reads  = 32'(gdr_sram_access::reads[macro] - window_reads[macro]);
+    writes = 32'(gdr_sram_access::writes[macro] - window_writes[macro]);
+    if (judge) begin
+      if (reads !== access_word[first + macro] || writes !== access_word[first + MACROS + macro]) begin
+        fail($sformatf("cycle %0d: %s window %0d has %0d reads and %0d writes where %0d and %0d are expected",
+                       cycle, macro_name(macro), window[macro], reads, writes,
+                       access_word[first + macro], access_word[first + MACROS + macro]));
+      end
+    end else if (access_word[first + macro] !== '1 || access_word[first + MACROS + macro] !== '1) begin
+      fail($sformatf("cycle %0d: access.hex judges window %0d, which a reset cuts", cycle, window[macro]));
+    end
+    window[macro]++;
+    window_reads[macro]  = gdr_sram_access::reads[macro];
+    window_writes[macro] = gdr_sram_access::writes[macro];
+  endtask
+
+  task automatic schedule_windows();
+    for (int macro = 0; macro < MACROS; macro++) begin
+      window_close[macro] = cycle + 2;
+      if (macro < 8) window_close[macro] = latest(cycle + 2, last_step[macro / 4] + LANDING + 1);
+    end
+  endtask
+
+  task automatic cut_windows();
+    for (int macro = 0; macro < MACROS; macro++) begin
+      close_window(macro, 1'b0);
+      window_close[macro] = NEVER;
+    end
+  endtask
+
+  task automatic due_windows();
+    for (int macro = 0; macro < MACROS; macro++) begin
+      if (window_close[macro] == cycle) begin
+        close_window(macro, 1'b1);
+        window_close[macro] = NEVER;
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main sequence
   // --------------------------------------------------------------------------
   int     beat;
@@ -374,13 +487,14 @@ module gdr_slice_tb;
     void'($value$plusargs("timing=%s", timing));
     void'($value$plusargs("gap=%d", gap));
     void'($value$plusargs("seed=%d", seed));
-    if (timing != "tight" && timing != "gap" && timing != "random") begin
+    if (timing != "tight" && timing != "gap" && timing != "random" && timing != "replay") begin
       fail({"unknown timing ", timing});
     end
     folder       = {"tests/cases/", case_name};
     random_state = 32'h9E37_79B9 ^ seed;
     if (random_state == 0) random_state = 1;
     read_case();
+    read_access();
     $display("case %s, slice %0d, %0d beats, %0d result and %0d swap pieces, %0d resets, timing %s gap %0d seed %0d, clk period %0.3f ns",
              case_name, slice_id, beats, result_count, swap_count, reset_count, timing, gap, seed, clk_period);
 
@@ -399,6 +513,8 @@ module gdr_slice_tb;
     while (!done) begin
       @(negedge clk);
       cycle++;
+
+      due_windows();
 
       // outputs of this cycle, once the reset has reached the output flops
       if (!rst_n && cycle > 3) judged = 1'b1;
@@ -421,6 +537,7 @@ module gdr_slice_tb;
         reset_left--;
         if (reset_left == 0) begin
           rst_n = 1'b1;
+          start_windows();
           clear_history();
           target = LONG_AGO;
         end
@@ -432,6 +549,7 @@ module gdr_slice_tb;
           if (result_due.size() == 0 && swap_due.size() == 0) begin
             resets_done++;
             reset_left = RESET_CYCLES;
+            cut_windows();
             rst_n = 1'b0;
             drive_idle();
           end else begin
@@ -448,6 +566,7 @@ module gdr_slice_tb;
             bcast_ctrl  = ctrl_word[beat];
             bcast_data  = ctrl_word[beat][2:0] == 3'd0 ? random_word() : data_word[beat];
             note_beat(ctrl_word[beat]);
+            if (ctrl_word[beat][2:0] == 3'd1 && ctrl_word[beat][18:7] == 12'd0) schedule_windows();
             last_activity = cycle;
             beat++;
             target = LONG_AGO;
@@ -463,6 +582,15 @@ module gdr_slice_tb;
       end
     end
 
+    for (int macro = 0; macro < MACROS; macro++) begin
+      if (window_close[macro] != NEVER) begin
+        fail($sformatf("%s window %0d still open at the end", macro_name(macro), window[macro]));
+      end
+      close_window(macro, 1'b1);
+      if (window[macro] != windows) begin
+        fail($sformatf("%s saw %0d of the %0d access windows", macro_name(macro), window[macro], windows));
+      end
+    end
     if (result_next != result_count || swap_next != swap_count) begin
       fail($sformatf("%0d of %0d result and %0d of %0d swap pieces seen",
                      result_next, result_count, swap_next, swap_count));
@@ -470,6 +598,7 @@ module gdr_slice_tb;
     if (!failed) begin
       $display("%0d beats, %0d result and %0d swap pieces matched in %0d cycles",
                beats, result_count, swap_count, cycle);
+      $display("SRAM reads and writes of %0d macros matched in %0d windows", MACROS, windows);
       $display("BENCH PASS");
     end
     $finish;
