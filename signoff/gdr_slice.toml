@@ -100,6 +100,18 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 # -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+# The replay of slice 0's beats in the engine's workload. The window starts at
+# the first chunk's first A row (cycle 4,746) and ends when the sixth chunk's
+# last C step has landed (cycle 84,734), so the swap-in and the preparation
+# before the first chunk, 2,420 idle cycles among them, are left out.
+[power]
+workload = "case=slice_workload,timing=replay"
+from_ns  = 5272
+to_ns    = 94140
+
+# -----------------------------------------------------------------------------
 # Engine bench
 # -----------------------------------------------------------------------------
 # The slice also runs inside the engine under the schedule of the top's
@@ -206,4 +218,9 @@ fails = "bench:run/case=slice_follow,timing=tight"
 # 25,000 idle cycles between beats, past the watchdog
 [[fault]]
 patch = "tests/faults/slice_beat_stall.patch"
-fails = "bench:run/case=slice_follow,timing=gap,gap=25000"
+fails = "bench:run/case=slice_clamp,timing=gap,gap=25000"
+
+# partial tile word never held, so every MQ_ROW reads again
+[[fault]]
+patch = "tests/faults/slice_partial_tag.patch"
+fails = "bench:run/case=slice_follow,timing=tight"
