@@ -50,7 +50,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+case=slice_follow +timing=tight",
-      "+case=slice_follow +timing=gap +gap=1",
+      "+case=slice_workload +timing=replay",
       "+case=slice_swap +timing=tight",
       "+case=slice_swap +timing=random +seed=1",
       "+case=slice_swap +timing=gap +gap=3",

@@ -11,7 +11,7 @@ EXPECT_FAILURE   = $(SELFTEST) expect --name $(1) --message '$(2)' --log $(SELFT
 
 .PHONY: checks-selftest checks-selftest-cases checks-selftest-layouts \
         selftest-flat-timing selftest-clock-report selftest-cell-shares selftest-scan-judge \
-        selftest-missing-inputs selftest-xcheck selftest-floorplan-settings selftest-top-floorplan \
+        selftest-missing-inputs selftest-xcheck selftest-slice-workload selftest-floorplan-settings selftest-top-floorplan \
         selftest-cell-shares-db selftest-scan-cut selftest-scan-enable selftest-broadcast-stage \
         selftest-nwell-taps
 
@@ -23,7 +23,7 @@ checks-selftest:
 # -----------------------------------------------------------------------------
 checks-selftest-cases:
 	@$(MAKE) --no-print-directory -k selftest-flat-timing selftest-clock-report selftest-cell-shares \
-	  selftest-scan-judge selftest-missing-inputs selftest-xcheck
+	  selftest-scan-judge selftest-missing-inputs selftest-xcheck selftest-slice-workload
 
 # The judging steps write their reports beside their inputs, so every case
 # is copied first.
@@ -96,6 +96,23 @@ selftest-xcheck:
 	  --out $(SELFTEST_OUT)/xcheck/rtl/gdr_egress.sv
 	@$(call EXPECT_FAILURE,xcheck-egress-reset,XCHECK FAIL: [0-9]+ clk and [0-9]+ pclk samples) \
 	  $(MAKE) --no-print-directory xcheck XCHECK_RTL=$(SELFTEST_OUT)/xcheck/rtl XCHECK_OUT=$(SELFTEST_OUT)/xcheck
+
+# The engine workload's capture with one A row changed, and the slice case
+# made from it replayed with the last line of gap.hex gone
+SELFTEST_REPLAY = $(SELFTEST_OUT)/slice_workload/short_gap
+
+selftest-slice-workload: slice-capture
+	@rm -rf $(SELFTEST_OUT)/slice_workload && mkdir -p $(SELFTEST_OUT)/slice_workload
+	@awk '!done && $$2 == "1" && $$3 ~ /^0000[0-7]1$$/ { $$4 = substr($$4, 1, 63) (substr($$4, 64, 1) == "0" ? "1" : "0"); done = 1 } \
+	  { print }' $(SLICE_CAPTURE) > $(SELFTEST_OUT)/slice_workload/a_row.txt
+	@$(call EXPECT_FAILURE,slice-workload-a-row,^slice_workload: beat [0-9]+: A row is) \
+	  $(PYTHON) model/slice_workload.py --capture $(SELFTEST_OUT)/slice_workload/a_row.txt --out $(SELFTEST_OUT)/slice_workload
+	@cp -r tests/cases/slice_workload $(SELFTEST_REPLAY) && sed -i '$$d' $(SELFTEST_REPLAY)/gap.hex
+	@printf '%s\n' $(call design_files,designs/gdr_slice.json) > $(SELFTEST_OUT)/slice_workload/files.f
+	@$(call EXPECT_FAILURE,slice-replay-short-gap,^BENCH FAIL: gap.hex has [0-9]+ lines) \
+	  $(SHELL) -c '$(SLICE_BENCH_SIM_RUN) $(SELFTEST_OUT)/slice_workload/files.f +timing=replay \
+	  +case=$(shell realpath -m --relative-to=tests/cases $(SELFTEST_REPLAY)) > $(SELFTEST_REPLAY).log 2>&1; \
+	  cat $(SELFTEST_REPLAY).log; grep -q "^BENCH PASS" $(SELFTEST_REPLAY).log'
 
 # -----------------------------------------------------------------------------
 # Bad inputs derived from copies of build outputs
