@@ -9,7 +9,7 @@ The plan was reviewed twice against the requirements by reviewers who had
 no part in it. They worked concrete cases through it (area and pin counts,
 budgets across boundaries and corners, clocks, power, and the design's own
 hazards) and reported only faults that they could show. Findings R1 to R12
-come from the first review and S1 to S5 from the second. Rows C1 to C4
+come from the first review and S1 to S5 from the second. Rows C1 to C5
 are faults that the closure runs uncovered after the reviews. Each row gives the
 failing case, its severity, the fix taken into the specification, the test
 or run that covers it, and its result.
@@ -142,7 +142,7 @@ The table lists every finding.
      - The slice was tested only under the top's schedule, and seven of its control mutants survived.
      - The slice has its own testbench from the slice boundary, and the rules that forbid every sequence showing a survivor (phase and row order, set changes between chunks, 32 steps a key pair, no DRAIN after a reset until the Mq rows have run again) are stated in the interface and asserted by the testbench.
      - Slice testbench, sign-off ``mutants``.
-     - open: 13 of 20 control mutants (release 1.0), each survivor listed with its rule
+     - passed with C5: 17 of 20 control mutants (slice-access-mutants), after 13 of 20 in release 1.0
    * - C3
      - low
      - A hold margin of 25 ps at global route on the top's estimated wires put 6.05% of its cell area in hold buffers, where extraction read up to 13 ps less than the estimate.
@@ -155,3 +155,9 @@ The table lists every finding.
      - None in the design. An own check counts the wells and taps of every copy in the merged GDS.
      - ``make nwell-taps``.
      - passed: 732 wells with taps in each of the eight copies (release 1.0); the sign-off item stays open as a fault of the command
+   * - C5
+     - medium
+     - A mutant that defeats an operand cache of the slice (the key block tag set from the wrong set or stuck, the partial tile tag never valid, the value tile tag dropped without a late write) changes no result at the ports. Each only reads a word again from its SRAM, which costs the SRAM power that the power and IR budgets count, and four of the seven surviving control mutants were of this kind.
+     - The slice's SRAM accesses are specified beat by beat with the held words and what drops them (interface, section 8.4). The reference model counts every SRAM's reads and writes from those rules, and the slice testbench compares them with the counts at each macro's pins, window by window, in RTL and gate-level runs.
+     - Slice testbench, sign-off ``faults`` (partial tile tag defeated), ``mutants``.
+     - passed: the fault fails the bench on the partial tile's read count, and mutants 95, 97, 105 and 106 are caught (slice-access-mutants)
