@@ -37,6 +37,13 @@ SLICE_PLACE_DENSITY := 0.62
 SLICE_MIN_LAYER    := M2
 SLICE_MAX_LAYER    := M6
 
+# -----------------------------------------------------------------------------
+# Clock tree, routing and ECO
+# -----------------------------------------------------------------------------
+SLICE_ROUTE_ADJUSTMENT  := 0.25
+# Input hold padding past the budget, in ps (see the constraints)
+SLICE_INPUT_HOLD_MARGIN := 20
+
 export SLICE_UTILIZATION SLICE_ASPECT SLICE_MACRO_HALO SLICE_SRAM_CHANNEL SLICE_CORE_MARGIN
 export SLICE_PIN_LAYERS SLICE_STRAP_PITCH SLICE_M5_PITCH SLICE_SCAN_CHAINS SLICE_PLACE_DENSITY
-export SLICE_MIN_LAYER SLICE_MAX_LAYER
+export SLICE_MIN_LAYER SLICE_MAX_LAYER SLICE_ROUTE_ADJUSTMENT SLICE_INPUT_HOLD_MARGIN

@@ -23,7 +23,7 @@ set_propagated_clock [all_clocks]
 # Port budgets count from the mean arrival of the built tree, so the
 # constraints are read again now.
 set ::clock_tree_built 1
-set ::flow_input_hold_margin 20
+set ::flow_input_hold_margin $::env(SLICE_INPUT_HOLD_MARGIN)
 foreach sdc $::env(STAGE_SDC) {
     read_sdc $sdc
 }

@@ -2,8 +2,7 @@
 # route.tcl : slice global and detailed routing
 # =============================================================================
 
-# Input hold is padded 20 ps past the budget (see the constraints).
-set ::flow_input_hold_margin 20
+set ::flow_input_hold_margin $::env(SLICE_INPUT_HOLD_MARGIN)
 source $::env(FLOW_COMMON)/open.tcl
 source $::env(FLOW_COMMON)/save.tcl
 
@@ -12,7 +11,7 @@ set_wire_rc -clock -layer M5
 # -----------------------------------------------------------------------------
 # Global routing and repair on its wires
 # -----------------------------------------------------------------------------
-set_global_routing_layer_adjustment $::env(STAGE_LAYERS) 0.25
+set_global_routing_layer_adjustment $::env(STAGE_LAYERS) $::env(SLICE_ROUTE_ADJUSTMENT)
 set_routing_layers -clock M4-$::env(SLICE_MAX_LAYER)
 global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS)/8_congestion.rpt
 

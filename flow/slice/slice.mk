@@ -139,8 +139,7 @@ slice-route: slice-cts
 # Timing ECO on extracted wires
 # -----------------------------------------------------------------------------
 # Bars in ps on the slice's own extraction. Flat timing reads hold 2.5 ps
-# worse than this session and setup 2.4 ps better. Input hold padding and
-# layer adjustment are those of the route stage.
+# worse than this session and setup 2.4 ps better.
 SLICE_ECO_SETUP_MARGIN := 10
 SLICE_ECO_HOLD_MARGIN  := 5
 
@@ -149,8 +148,8 @@ slice-eco: slice-route
 	  --inputs $(SB)/8_route.odb $(SB)/8_route.def $(SB)/8_route.v flow/common/eco.tcl $(SLICE_SDC) $(SLICE_SETTINGS) \
 	  --outputs $(SB)/9_eco.odb $(SB)/9_eco.def $(SB)/9_eco.v \
 	  -- $(SLICE_PNR_ENV) FLOW_LIBS_FAST="$(LIBS_FAST)" STAGE_CLOCKED=1 STAGE_DB=$(SB)/8_route.odb STAGE_OUT=$(SB)/9_eco \
-	     ECO_INPUT_HOLD_MARGIN=20 ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) \
-	     ECO_ROUTE_ADJUSTMENT=0.25 $(PNR) flow/common/eco.tcl
+	     ECO_INPUT_HOLD_MARGIN=$(SLICE_INPUT_HOLD_MARGIN) ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) \
+	     ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) ECO_ROUTE_ADJUSTMENT=$(SLICE_ROUTE_ADJUSTMENT) $(PNR) flow/common/eco.tcl
 	@grep -E "^(eco_|round_|cells_added|cells_resized|setup_wns|hold_wns)" $(SB)/reports/9_eco.rpt
 
 # -----------------------------------------------------------------------------
