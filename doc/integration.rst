@@ -27,29 +27,38 @@ the insertion of section 3.
 ``make handoff`` writes the views of both levels from a routed build into
 ``build/handoff/gdr_slice`` and ``build/handoff/gdr_engine``. Every file is
 made by the flow from the committed sources, so none is kept in the
-repository. The target stops before it writes anything if a file is missing
-or empty, and lists each file with its size and source when it is done.
+repository. The target brings the slice, the engine, their extraction and
+the hand-off files up to date in that order, each step in a make of its
+own, so it can run with ``-j`` (``make handoff -j4`` took 36 s on a routed
+build with every stage up to date). It stops before it writes anything if
+a file is missing or empty, and lists each file with its size and source
+when it is done.
 
 The table lists the files of one level, named after it (``gdr_slice`` or
 ``gdr_engine`` for ``LEVEL``), with the stage that makes each.
 
-=========================  ==================================================  ======================================
-File                       Contents                                            Made by
-=========================  ==================================================  ======================================
-``LEVEL.odb``              routed database                                     ``slice-final``, ``top-final``
-``LEVEL.def``              routed database as DEF                              ``slice-final``, ``top-final``
-``LEVEL.gds``              layout; the engine's holds all eight slice copies   ``slice-final``, ``top-final``
-``LEVEL.v``                routed netlist; the engine's instantiates the       extraction of the final database
-                           slice as ``gdr_slice``
-``LEVEL.spef``             parasitics of the level's own nets                  extraction of the final database
-``LEVEL.sdc``              constraints of the mode ``func``                    committed, copied unchanged
-``LEVEL_shift.sdc``        constraints of the mode ``shift``                   committed, copied unchanged
-``LEVEL.lef``              abstract: outline, pins, obstructions               SS session of ``slice-views``,
-                                                                               ``top-views``
-``LEVEL_slow.lib``         timing view at SS                                   SS session of the views stage
-``LEVEL_typ.lib``          timing view at TT                                   TT session of the views stage
-``LEVEL_fast.lib``         timing view at FF                                   FF session of the views stage
-=========================  ==================================================  ======================================
+============================  ==================================================  ======================================
+File                          Contents                                            Made by
+============================  ==================================================  ======================================
+``LEVEL.odb``                 routed database                                     ``slice-final``, ``top-final``
+``LEVEL.def``                 routed database as DEF                              ``slice-final``, ``top-final``
+``LEVEL.gds``                 layout; the engine's holds all eight slice copies   ``slice-final``, ``top-final``
+``LEVEL.v``                   routed netlist; the engine's instantiates the       extraction of the final database
+                              slice as ``gdr_slice``
+``LEVEL.spef``                parasitics of the level's own nets                  extraction of the final database
+``LEVEL_func_resolved.sdc``   constraints of the mode ``func``, resolved          timer on the final database,
+                              (section 2.1)                                       ``handoff-sdc-slice``, ``-top``
+``LEVEL_shift_resolved.sdc``  constraints of the mode ``shift``, resolved         timer on the final database,
+                              (section 2.1)                                       ``handoff-sdc-slice``, ``-top``
+``LEVEL.lef``                 abstract: outline, pins, obstructions               SS session of ``slice-views``,
+                                                                                  ``top-views``
+``LEVEL_slow.lib``            timing view at SS, outline as area (section 2.2)    SS session of the views stage,
+                                                                                  area by ``handoff-lib-slice``, ``-top``
+``LEVEL_typ.lib``             timing view at TT, outline as area                  TT session of the views stage,
+                                                                                  area as above
+``LEVEL_fast.lib``            timing view at FF, outline as area                  FF session of the views stage,
+                                                                                  area as above
+============================  ==================================================  ======================================
 
 Every view is written from the level's routed database with extracted
 parasitics. Each corner is written in a session of its own, because with
@@ -78,9 +87,9 @@ The grid's short supply stubs where the M1, M2 and M6 rails meet the
 engine's east and west edges are left out of its abstract, so the supplies
 are joined on the M7 straps alone. ``make top-views`` reads the engine's
 abstract and views back against the routed database and stops on any
-mismatch. The table gives what the engine's timing views hold. Their area
-is the sum of the contents' cell areas, not the outline, which the LEF
-gives (254,233 um2).
+mismatch. The table gives what the engine's timing views hold as the views
+stage writes them, with the sum of the contents' cell areas as their area.
+The handed-off copies give the outline instead (section 2.2).
 
 =========  ===============  =====  ======================  ==============================
 Corner     Area (um2)       Pins   Clock-to-output arcs    Largest clock-to-output (ps)
@@ -102,6 +111,84 @@ The same holds for every arc through an SRAM in the slice's views at SS and
 FF. The parasitics between the engine's wires and a slice's own wires are
 not extracted, since the engine sees the slice as an abstract, so the
 engine's SPEF is also an estimate near the slices.
+
+2.1 Resolved constraints
+------------------------
+
+The project's constraints count every port budget from the mean clock
+arrival of the built tree, through procedures of the sign-off command that
+an integrator may not have. The hand-off therefore carries resolved copies.
+Each is written by the timer once it has read the project's SDC of the mode
+on the level's final database, with the extracted SPEF at SS and the clock
+tree built, as sign-off reads it in its SS session. Every budget in a copy
+is a number against its clock, counted from the register that sign-off
+picks at SS, which the copy names by ``-reference_pin``. The clocks are
+propagated, and drivers, loads, case analysis, derates and exceptions stand
+as the timer holds them. The committed constraints are unchanged, and the
+flow and sign-off still read them.
+
+``make handoff`` reads each copy back on the same database with the
+extracted SPEF, one corner a session, and compares it with the project's
+SDC in sessions of the same kind. It stops when the worst setup slack at SS
+or the worst hold slack at FF differs by more than 0.1 ps or cannot be
+read, and a copy that fails is not handed off. The table gives the figures
+of a routed build at commit ea22482. They are those of the router's timer
+on the flow's own extraction, not sign-off's.
+
+==============  =====  ====================  ====================  ====================  ====================
+Level           Mode   Setup at SS, source   Setup at SS, copy     Hold at FF, source    Hold at FF, copy
+==============  =====  ====================  ====================  ====================  ====================
+``gdr_slice``   func   +53.17 ps             +53.17 ps             +8.90 ps              +8.90 ps
+``gdr_slice``   shift  +5,575.74 ps          +5,575.74 ps          +8.90 ps              +8.90 ps
+``gdr_engine``  func   +66.84 ps             +66.84 ps             +12.10 ps             +12.10 ps
+``gdr_engine``  shift  +824.92 ps            +824.92 ps            +12.10 ps             +12.10 ps
+==============  =====  ====================  ====================  ====================  ====================
+
+Sign-off picks the reference register anew at FF, and one register serves
+both corners in a copy. The table gives the registers of that build and
+their distance from the mean arrival at each corner.
+
+==============  ========  ================================================================  ========  ========
+Level           Clock     Reference register                                                SS (ps)   FF (ps)
+==============  ========  ================================================================  ========  ========
+``gdr_slice``   ``clk``   ``u_dot_array.u_last_add.sum[18]$_DFF_P_/CLK``                    0.00      +0.45
+``gdr_engine``  ``clk``   ``u_sequencer.bcast_data_n[237]$_DFF_P_/CLK``                     +0.27     -0.79
+``gdr_engine``  ``pclk``  ``u_apb.u_response_sync.stage1[25]$_DFF_P_/CLK``                  +0.03     -0.18
+==============  ========  ================================================================  ========  ========
+
+A port path at FF can therefore read up to about a picosecond apart from
+sign-off's FF session. The engine's worst setup slack at FF, which the
+check does not judge, reads +275.19 ps with the copy against +274.03 ps
+with the project's SDC. OpenSTA reads a copy without the sign-off
+procedures, from the handed-off netlist and SPEF alone. It gave the slice
++54.34 ps of setup at SS, where the router's timer reads +53.17 ps, and
++8.90 ps of hold at FF.
+
+2.2 Area of the timing views
+----------------------------
+
+A floorplanner reads a block's area from its timing view, so the
+handed-off views give each level's die outline as the area of its cell.
+The views stage writes the sum of the cells' areas, and the level folders
+keep it, because the engine's flow and the engine's sign-off configuration
+read the slice's views from there. Only the handed-off copies change, so
+no sign-off figure moves. ``make handoff`` takes the outline from the
+level's final DEF, reads each copy back in the timer and stops unless its
+area equals the die of the final database. The table gives which files
+carry which area.
+
+=============================================  ==================  =======================================
+Files                                          Area (um2)          Read by
+=============================================  ==================  =======================================
+``build/slice/gdr_slice_{slow,typ,fast}.lib``  14,060.357          the engine's flow and sign-off
+``build/top/gdr_engine_{slow,typ,fast}.lib``   129,466.940         ``make top-views``
+``gdr_slice/gdr_slice_{slow,typ,fast}.lib``    21,231.746          the chip, from ``build/handoff``
+                                               (133.056 x 159.570
+                                               um)
+``gdr_engine/gdr_engine_{slow,typ,fast}.lib``  254,233.326         the chip, from ``build/handoff``
+                                               (330.156 x 770.040
+                                               um)
+=============================================  ==================  =======================================
 
 3 Clocks
 ========

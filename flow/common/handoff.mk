@@ -2,9 +2,12 @@
 # handoff.mk : views handed to chip integration
 # =============================================================================
 
-HANDOFF := $(BUILD)/handoff
+HANDOFF       := $(BUILD)/handoff
+HANDOFF_VIEWS  = $(PYTHON) flow/common/handoff_views.py
+SLICE_HANDOFF  = $(SLICE_BUILD)/handoff_views
+TOP_HANDOFF    = $(TOP_BUILD)/handoff_views
 
-.PHONY: handoff
+.PHONY: handoff handoff-sdc-slice handoff-sdc-top handoff-lib-slice handoff-lib-top handoff-copy
 
 # -----------------------------------------------------------------------------
 # Files of each level, as handed name=source
@@ -14,22 +17,84 @@ handoff_level = $(2)/$(2).odb=$(1)/final.odb \
                 $(2)/$(2).gds=$(1)/final.gds \
                 $(2)/$(2).v=$(3)/final.v \
                 $(2)/$(2).spef=$(3)/final.spef \
-                $(2)/$(2).sdc=constraints/$(2).sdc \
-                $(2)/$(2)_shift.sdc=constraints/$(2)_shift.sdc \
+                $(2)/$(2)_func_resolved.sdc=$(1)/handoff_views/$(2)_func_resolved.sdc \
+                $(2)/$(2)_shift_resolved.sdc=$(1)/handoff_views/$(2)_shift_resolved.sdc \
                 $(2)/$(2).lef=$(1)/$(2).lef \
-                $(2)/$(2)_slow.lib=$(1)/$(2)_slow.lib \
-                $(2)/$(2)_typ.lib=$(1)/$(2)_typ.lib \
-                $(2)/$(2)_fast.lib=$(1)/$(2)_fast.lib
+                $(2)/$(2)_slow.lib=$(1)/handoff_views/$(2)_slow.lib \
+                $(2)/$(2)_typ.lib=$(1)/handoff_views/$(2)_typ.lib \
+                $(2)/$(2)_fast.lib=$(1)/handoff_views/$(2)_fast.lib
 
 HANDOFF_FILES = $(call handoff_level,$(SLICE_BUILD),gdr_slice,$(CB)/slice) \
                 $(call handoff_level,$(TOP_BUILD),gdr_engine,$(CB)/top)
+
+# -----------------------------------------------------------------------------
+# Levels, extraction and hand-off views in order
+# -----------------------------------------------------------------------------
+# Each phase runs in a make of its own, so that make -j keeps their order.
+# The final targets copy their database anew on every call, and every top
+# stage reads the slice's views, so no phase may run beside the one before.
+# Within a phase the targets share no file that one writes and another reads.
+handoff:
+	@$(MAKE) --no-print-directory slice-final slice-views
+	@$(MAKE) --no-print-directory top-final top-views
+	@$(MAKE) --no-print-directory checks-slice-extract checks-top-extract
+	@$(MAKE) --no-print-directory handoff-sdc-slice handoff-sdc-top handoff-lib-slice handoff-lib-top
+	@$(MAKE) --no-print-directory handoff-copy
+
+# -----------------------------------------------------------------------------
+# Constraints resolved by the timer, read back against the source
+# -----------------------------------------------------------------------------
+# Each mode is written with SS and FF loaded, and the source and its copy are
+# then timed one corner a session on the final database.
+handoff_needs = for file in $(1); do test -s $$file || { echo "$@: no $$file, run make route and the extraction"; exit 1; }; done
+
+SLICE_HANDOFF_ENV = env FLOW_LEFS="$(ALL_LEFS)" FLOW_LIBS="$(LIBS_SLOW)" FLOW_LIBS_FAST="$(LIBS_FAST)"
+SLICE_HANDOFF_SDC = $(SLICE_HANDOFF_ENV) $(HANDOFF_VIEWS) --level gdr_slice --db $(SLICE_BUILD)/final.odb \
+                    --spef $(CB)/slice/final.spef --pnr "$(PNR)"
+TOP_HANDOFF_ENV   = env FLOW_LEFS="$(TOP_LEFS)" FLOW_LIBS="$(LIBS_SLOW) $(TOP_SLICE_LIB)" \
+                    FLOW_LIBS_FAST="$(LIBS_FAST) $(TOP_SLICE_FAST_LIB)"
+TOP_HANDOFF_SDC   = $(TOP_HANDOFF_ENV) $(HANDOFF_VIEWS) --level gdr_engine --db $(TOP_BUILD)/final.odb \
+                    --spef $(CB)/top/final.spef --pnr "$(PNR)"
+
+handoff-sdc-slice:
+	@$(call handoff_needs,$(SLICE_BUILD)/final.odb $(CB)/slice/final.spef)
+	@$(SLICE_HANDOFF_SDC) resolve --mode func --source $(SLICE_SDC) --out $(SLICE_HANDOFF) \
+	  --resolved $(SLICE_HANDOFF)/gdr_slice_func_resolved.sdc
+	@$(SLICE_HANDOFF_SDC) resolve --mode shift --source $(SLICE_SHIFT_SDC) --out $(SLICE_HANDOFF) \
+	  --resolved $(SLICE_HANDOFF)/gdr_slice_shift_resolved.sdc
+
+handoff-sdc-top:
+	@$(call handoff_needs,$(TOP_BUILD)/final.odb $(CB)/top/final.spef $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB))
+	@$(TOP_HANDOFF_SDC) resolve --mode func --source $(TOP_SDC) --out $(TOP_HANDOFF) \
+	  --resolved $(TOP_HANDOFF)/gdr_engine_func_resolved.sdc
+	@$(TOP_HANDOFF_SDC) resolve --mode shift --source $(TOP_SHIFT_SDC) --out $(TOP_HANDOFF) \
+	  --resolved $(TOP_HANDOFF)/gdr_engine_shift_resolved.sdc
+
+# -----------------------------------------------------------------------------
+# Timing views with the die outline as their area
+# -----------------------------------------------------------------------------
+# The views in the level folders keep the sum of cell areas, since the top
+# flow and the engine's sign-off read the slice's. Only the copies change.
+handoff_libs = slow=$(1)/$(2)_slow.lib typ=$(1)/$(2)_typ.lib fast=$(1)/$(2)_fast.lib
+
+handoff-lib-slice:
+	@$(call handoff_needs,$(SLICE_BUILD)/final.def $(SLICE_BUILD)/final.odb)
+	@$(SLICE_HANDOFF_ENV) $(HANDOFF_VIEWS) liberty --cell gdr_slice --def $(SLICE_BUILD)/final.def \
+	  --db $(SLICE_BUILD)/final.odb --libs $(call handoff_libs,$(SLICE_BUILD),gdr_slice) \
+	  --out $(SLICE_HANDOFF) --pnr "$(PNR)"
+
+handoff-lib-top:
+	@$(call handoff_needs,$(TOP_BUILD)/final.def $(TOP_BUILD)/final.odb)
+	@$(TOP_HANDOFF_ENV) $(HANDOFF_VIEWS) liberty --cell gdr_engine --def $(TOP_BUILD)/final.def \
+	  --db $(TOP_BUILD)/final.odb --libs $(call handoff_libs,$(TOP_BUILD),gdr_engine) \
+	  --out $(TOP_HANDOFF) --pnr "$(PNR)"
 
 # -----------------------------------------------------------------------------
 # Check every source, then copy and list
 # -----------------------------------------------------------------------------
 # Nothing is copied unless every source is there and holds data, so a
 # partial hand-off is never left behind.
-handoff: slice-final slice-views top-final top-views checks-slice-extract checks-top-extract
+handoff-copy:
 	@rm -rf $(HANDOFF)
 	@missing=0; \
 	  for entry in $(HANDOFF_FILES); do \
@@ -38,11 +103,11 @@ handoff: slice-final slice-views top-final top-views checks-slice-extract checks
 	  done; \
 	  test $$missing -eq 0 || { echo "handoff: FAIL, nothing written"; exit 1; }
 	@mkdir -p $(HANDOFF)/gdr_slice $(HANDOFF)/gdr_engine
-	@printf "%-32s %11s  %s\n" "File" "Bytes" "Made from"
+	@printf "%-40s %11s  %s\n" "File" "Bytes" "Made from"
 	@for entry in $(HANDOFF_FILES); do \
 	    name=$${entry%%=*}; origin=$${entry#*=}; \
 	    cp $$origin $(HANDOFF)/$$name && test -s $(HANDOFF)/$$name \
 	      || { echo "handoff: FAIL, $(HANDOFF)/$$name not written"; exit 1; }; \
-	    printf "%-32s %11s  %s\n" $$name $$(stat -c %s $(HANDOFF)/$$name) $$origin; \
+	    printf "%-40s %11s  %s\n" $$name $$(stat -c %s $(HANDOFF)/$$name) $$origin; \
 	  done
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"

@@ -126,7 +126,7 @@ selftest_needs = for file in $(1); do test -f $$file || { echo "$@: needs $$file
 
 checks-selftest-layouts:
 	@$(MAKE) --no-print-directory -k selftest-floorplan-settings selftest-top-floorplan selftest-cell-shares-db \
-	  selftest-scan-cut selftest-scan-enable selftest-broadcast-stage selftest-nwell-taps
+	  selftest-scan-cut selftest-scan-enable selftest-broadcast-stage selftest-nwell-taps selftest-handoff-views
 
 # Placed slice from make slice-gpl, with settings that miss the targets
 selftest-floorplan-settings:
@@ -213,3 +213,30 @@ selftest-nwell-taps:
 	@$(call EXPECT_FAILURE,nwell-taps-mirrored-copy,^FAIL copy [0-9] .gdr_slice.1. MY at [0-9.]+. [0-9.]+ um.: [0-9]+ of [0-9]+ n-wells without a tap) \
 	  timeout $(CHECK_SECONDS) $(PYTHON) scripts/nwell_taps.py --gds $(SELFTEST_OUT)/nwell_taps/final.gds
 	@rm -f $(SELFTEST_OUT)/nwell_taps/final.gds
+
+# Hand-off views of the slice from make handoff: the resolved constraints once
+# with the late budget of bcast_valid raised from 200 ps to 1.5 ns, past the
+# period, and once sourcing the helper again, then the outline timing views
+# from a DEF whose die is 0.43 um taller than the database's
+SELFTEST_RESOLVED = $(SLICE_BUILD)/handoff_views/gdr_slice_func_resolved.sdc
+
+.PHONY: selftest-handoff-views
+
+selftest-handoff-views:
+	@$(call selftest_needs,$(SELFTEST_RESOLVED) $(CHECK_SLICE_DB) $(CB)/slice/final.spef $(SLICE_BUILD)/final.def)
+	@rm -rf $(SELFTEST_OUT)/handoff_views && mkdir -p $(SELFTEST_OUT)/handoff_views
+	@sed '/ -max .*\[get_ports {bcast_valid}\]$$/s/^set_input_delay 200.0000 /set_input_delay 1500.0000 /' \
+	  $(SELFTEST_RESOLVED) > $(SELFTEST_OUT)/handoff_views/budget.sdc
+	@$(call EXPECT_FAILURE,resolved-sdc-budget,^MISMATCH func SS setup: source [-0-9.]+ ps. resolved [-0-9.]+ ps) \
+	  $(SLICE_HANDOFF_SDC) check --mode func --source $(SLICE_SDC) --resolved $(SELFTEST_OUT)/handoff_views/budget.sdc \
+	  --out $(SELFTEST_OUT)/handoff_views
+	@{ cat $(SELFTEST_RESOLVED); echo "source /opt/signoff/sdc.tcl"; } > $(SELFTEST_OUT)/handoff_views/helper.sdc
+	@$(call EXPECT_FAILURE,resolved-sdc-helper,helper.sdc:[0-9]+: still reads the helper) \
+	  $(SLICE_HANDOFF_SDC) check --mode func --source $(SLICE_SDC) --resolved $(SELFTEST_OUT)/handoff_views/helper.sdc \
+	  --out $(SELFTEST_OUT)/handoff_views
+	@sed -n '1,/^DIEAREA/{s/^DIEAREA .*/DIEAREA ( 0 0 ) ( 133056 160000 ) ;/;p}' $(SLICE_BUILD)/final.def \
+	  > $(SELFTEST_OUT)/handoff_views/taller.def
+	@$(call EXPECT_FAILURE,outline-lib-die,^MISMATCH database die 21231.746 um2 against 21288.960 um2) \
+	  $(SLICE_HANDOFF_ENV) $(HANDOFF_VIEWS) liberty --cell gdr_slice --def $(SELFTEST_OUT)/handoff_views/taller.def \
+	  --db $(SLICE_BUILD)/final.odb --libs $(call handoff_libs,$(SLICE_BUILD),gdr_slice) \
+	  --out $(SELFTEST_OUT)/handoff_views --pnr "$(PNR)"
