@@ -132,8 +132,9 @@ extracted SPEF, one corner a session, and compares it with the project's
 SDC in sessions of the same kind. It stops when the worst setup slack at SS
 or the worst hold slack at FF differs by more than 0.1 ps or cannot be
 read, and a copy that fails is not handed off. The table gives the figures
-of a routed build at commit ea22482. They are those of the router's timer
-on the flow's own extraction, not sign-off's.
+of the release 1.1 build (commit bc441d1), whose layout is that of release
+1.0. They are those of the router's timer on the flow's own extraction, not
+sign-off's.
 
 ==============  =====  ====================  ====================  ====================  ====================
 Level           Mode   Setup at SS, source   Setup at SS, copy     Hold at FF, source    Hold at FF, copy

@@ -285,6 +285,56 @@ area without macros. An empty cell was not measured in that run.
      -
      -
      -
+   * - slice-access-mutants
+     - slice
+     - 6019691
+     - function: mutants with SRAM access counts, 17 of 20 control, 29 of 30 all
+     -
+     -
+     -
+     -
+     -
+     -
+   * - slice-power-replay
+     - slice
+     - a1549f3
+     - power and IR on the workload replay: 75.84 mW (74.06 on the first bench run), VSS 0.34%
+     -
+     -
+     -
+     -
+     -
+     -
+   * - slice-signoff-7
+     - slice
+     - bc441d1
+     - release-1.1: whole sign-off, PASS
+     - +59.7 (sign-off)
+     - 0
+     - +11.2 (sign-off)
+     - 0
+     - 0
+     - 5,522
+   * - engine-signoff-9
+     - top
+     - bc441d1
+     - release-1.1: whole sign-off, OPEN (lvs wells)
+     - +72.8 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - 2 edges
+     - 0
+     - 8,445
+   * - checks-9
+     - both
+     - bc441d1
+     - release-1.1: own checks, all pass
+     - +53.1 (flat)
+     - 0
+     - +8.9 (flat)
+     -
+     -
+     -
 
 2 Records
 =========
@@ -302,6 +352,7 @@ Run record: first whole sign-off runs       slice-signoff-1 to engine-signoff-7
 Run record: timing ECO after routing        eco-top-12
 Run record: DRC on further windows          drc-seeds
 Run record: release 1.0                     pre-release-1 to checks-8
+Run record: release 1.1                     slice-access-mutants to checks-9
 Own checks on bad inputs: one run           the self-tests of the own checks
 ==========================================  ==========================================
 

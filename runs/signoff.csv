@@ -10,7 +10,7 @@ gdr_engine,exceptions,14
 gdr_engine,hold_slack_ns,0.011259
 gdr_engine,max_delays_ns,1.111
 gdr_engine,period_ns,1.111
-gdr_engine,power_mw,663.763
+gdr_engine,power_mw,677.99
 gdr_engine,setup_slack_ns,0.072825
 gdr_engine,synth_cells,39301
 gdr_engine,timed_endpoints,51904
@@ -22,7 +22,7 @@ gdr_slice,excepted_endpoints,0
 gdr_slice,exceptions,4
 gdr_slice,hold_slack_ns,0.01123
 gdr_slice,period_ns,1.111
-gdr_slice,power_mw,74.0587
+gdr_slice,power_mw,75.837
 gdr_slice,setup_slack_ns,0.059735
 gdr_slice,synth_cells,29704
 gdr_slice,timed_endpoints,34098

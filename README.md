@@ -12,32 +12,37 @@ modes `func` and `shift`, with its own clock distribution and hold closure.
 
 ![Routed engine: eight slices in mirrored pairs beside the spine, top SRAMs in a row at the north end](doc/layout.png)
 
-The picture is written by `make doc-picture` from the routed top of release 1.0.
+The picture is written by `make doc-picture` from the routed top of release 1.1.
 
 ## 1 Results
 
-Release 1.0 is the build of commit ca651f1 by one `make signoff` from a
-fresh clone with an empty build folder (runs/release_1_0.rst). The table
+Release 1.1 is the build of commit bc441d1 by one `make signoff` from a
+fresh clone with an empty build folder (runs/release_1_1.rst). The table
 compares the targets with that run: its whole `signoff run` of each level
-(slice-signoff-6, engine-signoff-8) and its own checks (checks-8).
+(slice-signoff-7, engine-signoff-9) and its own checks (checks-9). Its
+layout is that of release 1.0, so the timing and layout figures repeat.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, SS, flat over both levels | met | +53.1 ps | checks-8 |
-| Hold, func, FF, flat over both levels | met | +8.9 ps | checks-8 |
-| Setup and hold, shift, flat | met | +5,259.4 ps, +8.9 ps at FF | checks-8 |
-| Setup and hold, slice alone, both modes | met | +59.7 ps, +11.2 ps | slice-signoff-6 |
-| Setup and hold, top with slice views, both modes | met | +72.8 ps at SS, +11.3 ps at FF | engine-signoff-8 |
-| Port budgets (chunk 450 ps, out 550 ps, swap 500 ps, APB 2.25 ns) | met | all 39 slack items pass, output hold +55.9 ps at FF | engine-signoff-8 |
-| Insertion delay, clk pin to any flop or SRAM | 600 ps | 450.8 ps at SS, 310.4 ps at FF | checks-8 |
-| Skew over both levels | 100 ps | 53.6 ps at SS, 36.2 ps at FF | checks-8 |
-| Hold buffers | < 10% of cell area | 4.23% (slice 4.38%, top 3.44%) | checks-8 |
-| SLVT cells | 28% | 5.54% (slice 4.23%, top 12.01%) | checks-8 |
-| Static IR drop per rail | 3% (0.5% slice, 2.5% top) | slice 0.35% (VDD), 0.31% (VSS); top 1.72%, 1.67% | slice-signoff-6, engine-signoff-8 |
-| Chunk cycles x dot width | 128,000 | 13,334 x 8 = 106,672 | engine-signoff-8 bench `workload` |
-| Broadcast latency | 4 cycles | 3 cycles to every slice | checks-8 |
-| Slice clock latency budget | 200 ps, 40 ps window | 162.8 to 188.1 ps at SS | checks-8 |
+| Setup, func, SS, flat over both levels | met | +53.1 ps | checks-9 |
+| Hold, func, FF, flat over both levels | met | +8.9 ps | checks-9 |
+| Setup and hold, shift, flat | met | +5,259.4 ps, +8.9 ps at FF | checks-9 |
+| Setup and hold, slice alone, both modes | met | +59.7 ps, +11.2 ps | slice-signoff-7 |
+| Setup and hold, top with slice views, both modes | met | +72.8 ps at SS, +11.3 ps at FF | engine-signoff-9 |
+| Port budgets (chunk 450 ps, out 550 ps, swap 500 ps, APB 2.25 ns) | met | all 39 slack items pass, output hold +55.9 ps at FF | engine-signoff-9 |
+| Insertion delay, clk pin to any flop or SRAM | 600 ps | 450.8 ps at SS, 310.4 ps at FF | checks-9 |
+| Skew over both levels | 100 ps | 53.6 ps at SS, 36.2 ps at FF | checks-9 |
+| Hold buffers | < 10% of cell area | 4.23% (slice 4.38%, top 3.44%) | checks-9 |
+| SLVT cells | 28% | 5.54% (slice 4.23%, top 12.01%) | checks-9 |
+| Static IR drop per rail | 3% (0.5% slice, 2.5% top) | slice 0.35% (VDD), 0.34% (VSS); top 1.76%, 1.71% | slice-signoff-7, engine-signoff-9 |
+| Chunk cycles x dot width | 128,000 | 13,334 x 8 = 106,672 | engine-signoff-9 bench `workload` |
+| Broadcast latency | 4 cycles | 3 cycles to every slice | checks-9 |
+| Slice clock latency budget | 200 ps, 40 ps window | 162.8 to 188.1 ps at SS | checks-9 |
 | Die area | 21,232 um2 slice, 254,234 um2 engine | 21,232 um2, 254,233 um2 | both runs |
+
+The IR drops rose from release 1.0 (slice VSS 0.31%, top 1.72% and 1.67%)
+because the slice's activity now comes from the workload replay, which
+raises each slice's power from 74.06 to 75.84 mW.
 
 Cell counts are above the plan's estimates, which the specification corrects
 (Gated delta-rule state engine: specification, section 10). A slice
@@ -49,21 +54,33 @@ to 30,000) and the top to 39,301 cells (estimate 18,000, corrected to
 
 ## 2 Status
 
-Signed off: neither level. Both whole runs of release 1.0 end in
-SIGNOFF OPEN, with every failing item listed in signoff/pending:
+Signed off: `gdr_slice`. The engine's whole run of release 1.1 ends in
+SIGNOFF OPEN on one item of signoff/pending, a fault of the sign-off
+command:
 
 ```
-SIGNOFF OPEN gdr_slice (not signed off): 26 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-SIGNOFF OPEN gdr_engine (not signed off): 26 passed; open: lvs, levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+SIGNOFF PASS gdr_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+SIGNOFF OPEN gdr_engine (not signed off): 29 passed; open: lvs; not applicable: frozen, antenna, rebuilt, record
 ```
 
 Closed:
 - RTL (frozen at e510674), reference model, the engine's testbench and the
   slice's own testbench; every bench run passes on RTL and on both
   netlists, and coverage is above 97% of lines and branches at both levels.
+- The slice's SRAM accesses, specified beat by beat (Gated delta-rule state
+  engine: ports and registers, section 8.4), are counted by the model and
+  at every macro's pins and compared window by window. The slice's control
+  mutants are 17 of 20 (bar 14), all mutants 29 of 30.
+- A sustained slice run replays the beats of slice 0 in the engine's
+  workload and gives the slice's activity for power (75.84 mW).
+- The sign-off faults check plants four faults, each caught by its check's
+  own message: a held output valid, a stalled slice run, an engine whose
+  chunk_ready stays low (both watchdogs) and a defeated SRAM operand cache.
 - Both levels built to GDS with a timing ECO stage, merged, and handed off
-  by `make handoff` (database, DEF, GDS, netlist, SPEF, SDCs, LEF and
-  SS/TT/FF timing views of each level).
+  by `make handoff`, which is safe with `-j` (database, DEF, GDS, netlist,
+  SPEF, LEF, SS/TT/FF timing views with the die outline as area, and
+  constraints of both modes resolved by the timer and read back to the same
+  worst setup and hold as the project's own).
 - All own checks pass: flat timing over the top and all eight slices,
   insertion and skew, hold-buffer and SLVT shares, broadcast latency, scan
   shift through every chain, the n-well tap check of every slice copy and
@@ -73,16 +90,11 @@ Closed:
   (runs/drc_seeds.rst).
 
 Open (signoff/pending):
-- `gdr_slice:mutants:control`: 13 of 20 control mutants caught (65%, bar
-  70%). Each of the seven survivors differs only under a beat sequence that
-  a rule of the slice boundary forbids; the rules are in the interface
-  (Gated delta-rule state engine: ports and registers, section 8.3) and the
-  slice testbench asserts each of them.
-- `gdr_engine:lvs:wells`: a fault of the sign-off command ('tool:' row). It
-  names 5,648 untapped n-wells in the four MY slice copies, which hold
-  2,928 wells. The own check `make nwell-taps` stands in and finds 732
-  wells, every one tapped, in each of the eight copies.
-- `gdr_engine:levels` follows from the slice's open verdict.
+- `gdr_engine:lvs:wells`: a fault of the sign-off command ('tool:' row),
+  tried again in release 1.1 with the same result. It names 5,648 untapped
+  n-wells in the four MY slice copies, which hold 2,928 wells. The own
+  check `make nwell-taps` stands in and finds 732 wells, every one tapped,
+  in each of the eight copies.
 
 Other open points:
 - LVT is not the main flavour. Synthesis and repair chose RVT for 85.6% of
@@ -91,8 +103,12 @@ Other open points:
 - The SRAMs are black boxes with typical timing views only, so paths
   through them are estimates, and the engine's sign-off times the slices
   by their timing views.
-- The hand-off SDCs source the sign-off command's Tcl procedures for the
-  port budgets, so they need them where they are read.
+- Slice mutants 90, 91 and 104 (control) and 19 survive. The first three
+  differ only under beat sequences that the rules of the slice boundary
+  forbid (interface, section 8.3), which is reasoning, not a proof; 19, in
+  an adder of the dot-product tree, has not been analysed.
+- The project's own SDCs still source the sign-off command's procedures;
+  only the handed-off copies are resolved.
 
 ## 3 Use
 
