@@ -107,8 +107,8 @@ steps), so no finding was added for a cache that never serves.
 ``make checks-selftest-layouts`` in the release build made every own check
 of the layouts fail on its bad input, the three new cases of the hand-off
 constraints and views among them. The gate-level runs of the new workload
-replay passed in the sign-off's
-``gatesim`` check of this run. The DRC covered the default windows only.
+replay passed in the sign-off's ``gatesim`` check of this run. The DRC
+covered the default windows only.
 CI in a clean clone of bc441d1, run with an empty environment apart from
 the search path on an otherwise quiet machine, passed (10 passed, 0
 failed) in 20 minutes 8 seconds.
