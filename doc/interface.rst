@@ -236,6 +236,103 @@ With ``enable`` low the engine finishes the chunk in progress and holds
 ``chunk_ready`` low at the next header. A write of ``enable`` that meets a
 header in the same cycle takes effect from the next header.
 
+The table describes release 1.1. The engine after change 1 adds the chunk
+cycle monitor of section 6.3, and in release 1.1 the offsets 0x024 to
+0x02C end with ``apb_pslverr`` and ERRORS bit 2 reads as zero.
+
+6.3 Chunk cycle monitor (engine after change 1)
+-----------------------------------------------
+
+The monitor measures how long each chunk takes, so that the host can
+compare it with the chunk bound without tracing the ports. It adds the
+registers below and bit 2 of ERRORS. Write data bits 15:0 reach the core
+for every register from this build on, and bits 31:16 are ignored.
+
+=======  ===========  =========================  ==========  ===============================================
+Offset   Name         Access                     Reset       Fields
+=======  ===========  =========================  ==========  ===============================================
+0x00C    ERRORS       W1C                        0           bit 2 ``slow``: a chunk's count went above
+                                                             CYCLE_LIMIT
+0x024    CYCLES_LAST  RO                         0           bits 15:0 count of the last completed chunk
+0x028    CYCLES_MAX   RO, any write clears it    0           bits 15:0 largest CYCLES_LAST since the core
+                                                             reset or the last clear
+0x02C    CYCLE_LIMIT  RW                         16,000      bits 15:0 limit for ``slow``
+=======  ===========  =========================  ==========  ===============================================
+
+The reset value of CYCLE_LIMIT is 128,000 / DOT_WIDTH, which is the chunk
+bound at the built dot-product width of 8.
+
+Count
+~~~~~
+
+Every event is a rising edge of ``clk`` at a port. H(k) is the edge at
+which beat 0 (the header) of chunk k moves on the chunk input, and E(k) the
+edge at which its 128th output word moves. Chunk k starts at S(k), the
+later of H(k) and E(k-1), and its count is E(k) - S(k), in cycles. The
+first chunk after a core reset starts at its header. A lone chunk thus
+gives its latency from header to last word, and a chunk in a stream that
+keeps the engine busy gives the interval between two completions, which is
+the figure that the chunk bound limits. Output back-pressure is counted.
+
+At any edge t with S(k) < t <= E(k), chunk k is open and its running count
+is t - S(k). The count saturates at 65,535, and a count of 65,535 is above
+every limit. Up to three chunks can lie between their header and their last
+output word, because the engine holds two input slots and the output drains
+behind the next chunk's first phase. Only the oldest of them counts.
+
+Registers
+~~~~~~~~~
+
+CYCLES_LAST and CYCLES_MAX change only at completion. ``slow`` is set in
+the first cycle in which the running count of an open chunk goes above
+CYCLE_LIMIT, without waiting for the chunk to complete, so a chunk whose
+output is held back for good, or whose swap-out never gets its credits, is
+still reported. A chunk sets ``slow`` at most once. A chunk whose count
+equals CYCLE_LIMIT when it completes is not slow, unless both are 65,535.
+
+The monitor sees each port event two cycles after its edge, so a chunk
+that completes at E updates CYCLES_LAST and CYCLES_MAX at edge E + 2, and
+the chunk that first exceeds the limit at edge t sets ``slow`` at edge
+t + 2. A register access takes effect at the fifth rising edge of ``clk``
+after the rising edge of ``pclk`` that ends its setup phase, provided the
+previous access ended at least four ``pclk`` cycles earlier and no ``clk``
+edge coincides with that ``pclk`` edge. A read returns the values held just
+before that edge. In silicon the synchronizers can add one ``clk`` cycle.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+The table gives the outcome when two requests take effect at the same
+edge of ``clk``.
+
+=====================================  ==================================================
+Requests at one edge                   Outcome
+=====================================  ==================================================
+completion and a write to CYCLES_MAX   the clear is applied first, so CYCLES_MAX holds
+                                       the completed chunk's count
+completion and a read of CYCLES_LAST   the read returns the value before the completion
+or CYCLES_MAX
+W1C of ``slow`` and a new crossing     ``slow`` stays set, as for the other error bits
+write to CYCLE_LIMIT and a crossing    the count is compared with the old limit at that
+                                       edge, and the new limit holds from the next edge
+completion and a header                the next chunk starts at that edge
+completion and a crossing              ``slow`` is set and CYCLES_LAST takes the count
+=====================================  ==================================================
+
+A write of CYCLE_LIMIT below the running count sets ``slow`` at the next
+edge. Clearing ``slow`` while the same chunk is still above the limit does
+not set it again.
+
+Resets
+~~~~~~
+
+A core reset returns all four fields to their reset values (CYCLE_LIMIT to
+16,000) and drops the running count and the waiting headers. A chunk cut
+by the reset is never counted, and the first chunk after it starts at its
+header. A reset of the APB domain alone changes none of them, and the
+count runs on. An access that it aborts has no effect, as for every
+register.
+
 7 Resets
 ========
 

@@ -383,3 +383,84 @@ its 8-entry buffer (6,900 cells) and the spine stations (3,600 cells).
 The RTL is frozen at commit e510674, the last change that the routed runs
 called for. A later change to ``rtl/`` needs a reason from a report, a
 review finding or a failing test, named in its commit message.
+
+12 Change 1: chunk cycle monitor
+================================
+
+Change 1 adds the chunk cycle monitor of the interface specification
+(section 6.3) to the APB register unit. It is made as an ECO on the routed
+top of release 1.1. The slices, the top's SRAMs, ports, pins and outline
+stay as they are, and the frozen RTL and flow still rebuild release 1.1.
+The RTL and testbench changes are patches in ``eco/change1``, applied to a
+copy in the build folder.
+
+12.1 Logic
+----------
+
+The completion event already runs from output egress to the CHUNKS counter
+beside the APB unit, and the header event leaves the ingress unit at the
+north end, so no new path runs along the spine. The monitor delays the
+header one cycle, which puts both events two cycles behind their port
+edges, so the registers read exactly the port-observed count. One counter
+serves the oldest open chunk and a count of 0 to 2 headers waits behind
+it, so nothing wraps and no edge is stored.
+
+CYCLE_LIMIT is the first register that takes more than two write data
+bits. Release 1.1 carries only ``apb_pwdata[1:0]`` into the core, so the
+bridge's held payload and its synchronizer grow by 14 bits. The new bits
+take the payload's top positions, so the seven routed synchronizer bits
+keep their meaning. The table counts the new flip-flops of the first
+synthesis of the patched RTL.
+
+==============================  =====  ======  =========================================
+Group                           Flops  Clock   Contents
+==============================  =====  ======  =========================================
+Monitor                         69     clk     count, waiting headers, running, above,
+                                               header stage, CYCLES_LAST, CYCLES_MAX,
+                                               CYCLE_LIMIT
+ERRORS bit 2                    1      clk     ``slow``
+Payload synchronizer            28     clk     two stages of write data bits 15:2
+Bridge payload                  14     pclk    write data bits 15:2
+Total                           112    \-      \-
+==============================  =====  ======  =========================================
+
+12.2 Clock and scan
+-------------------
+
+The new ``clk`` flops have no clock gate of their own. They cannot hang on
+the solve unit's gated leaf, whose gate stops in idle phases so that a
+completion would be missed, nor on a leaf that clocks SRAMs, which runs
+about 30 ps early. They take an ungated flop leaf beside the APB unit that
+has room for them, or new leaf buffers on the north tap's net, sized for
+them and delayed like the other top leaves. The ``pclk`` flops join the
+``pclk`` tree. Every new flop is a scan flop, on chain 4 for ``clk`` and on
+chain 5 for ``pclk``.
+
+12.3 Estimates and targets
+--------------------------
+
+The estimates below come from the first synthesis of the patched RTL,
+before any ECO was run. The fan-in cones of the new flops hold 312 gates,
+and those of the 23 existing registers whose function changes (the read
+data register bits 15:0, the two old error bits, and the bridge's state,
+request, ready and error, which see three more mapped offsets) hold 177,
+part of them shared. The ECO copies these cones and removes the old cones
+that lose their loads.
+
+========================  ==========  ============================================
+Figure                    Estimate    Basis
+========================  ==========  ============================================
+Gates of the cones        450         312 + 177, less the shared part
+Flops                     112         table in section 12.1
+Synthesized cells         560         gates and flops
+Repair and clock cells    60          14 port buffers for ``apb_pwdata[15:2]``,
+                                      about 40 hold buffers, a few leaf buffers
+Cells added               620         synthesized, scan and repair
+Cells removed             180         old read data and decode cones
+Nets rerouted             850         about 620 new nets, 230 nets whose loads change
+========================  ==========  ============================================
+
+The ECO's own targets add a margin of 25% to the estimates: at most 780
+cells added and at most 1,070 nets rerouted, with no placed cell of the
+start moved. Every limit of the top is met as before, and flat timing,
+insertion and skew are measured again on the changed engine.
