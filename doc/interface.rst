@@ -73,7 +73,9 @@ A beat moves when ``chunk_valid`` and ``chunk_ready`` are both high at a
 rising edge of ``clk``. ``chunk_valid`` may rise at any time and, once
 high, must hold with its data until the beat moves. ``chunk_ready`` can
 fall at any beat, for example while Q and K beats are written (at most one
-Q or K beat every two cycles) or while both chunk slots are full. The
+Q or K beat every two cycles) or while both chunk slots are full. At a
+header beat ``chunk_ready`` stays low while both slots are held, so at most
+three chunks lie between their header and their last output word. The
 engine accepts no beat while the core is in reset, and the first beat can
 move in the first cycle after the core reset ends.
 
@@ -208,7 +210,9 @@ Accesses follow APB with wait states. Every register is in the core
 domain, so each access waits for a handshake into the core and back. An
 access while the core is in reset, or pending when a core reset starts,
 ends with ``apb_pslverr`` high and no effect. An address with no register
-ends with ``apb_pslverr``. A reset of the APB domain alone aborts a
+ends with ``apb_pslverr``, and so does an address that is not a multiple of
+four. A write to a read-only register has no effect and ends without
+``apb_pslverr``. A reset of the APB domain alone aborts a
 pending access without effect on the core, and the core keeps running.
 
 6.2 Register map
@@ -287,17 +291,27 @@ CYCLES_LAST and CYCLES_MAX change only at completion. ``slow`` is set in
 the first cycle in which the running count of an open chunk goes above
 CYCLE_LIMIT, without waiting for the chunk to complete, so a chunk whose
 output is held back for good, or whose swap-out never gets its credits, is
-still reported. A chunk sets ``slow`` at most once. A chunk whose count
+still reported. A chunk that waits for a swap-out whose credits never
+return is reported in the same way, but a stalled swap-out with no chunk
+after it shows only in SWAPS_OUT and STATUS. A chunk sets ``slow`` at most
+once. A chunk whose count
 equals CYCLE_LIMIT when it completes is not slow, unless both are 65,535.
 
 The monitor sees each port event two cycles after its edge, so a chunk
-that completes at E updates CYCLES_LAST and CYCLES_MAX at edge E + 2, and
-the chunk that first exceeds the limit at edge t sets ``slow`` at edge
-t + 2. A register access takes effect at the fifth rising edge of ``clk``
-after the rising edge of ``pclk`` that ends its setup phase, provided the
-previous access ended at least four ``pclk`` cycles earlier and no ``clk``
-edge coincides with that ``pclk`` edge. A read returns the values held just
-before that edge. In silicon the synchronizers can add one ``clk`` cycle.
+that completes at E updates CYCLES_LAST and CYCLES_MAX at edge E + 2. At
+every edge u the monitor compares the open chunk's count c(u - 2) with
+CYCLE_LIMIT as it stood before u, and sets ``slow`` at u when the count is
+above the limit (or is 65,535) and the chunk has not set it before. A
+chunk that first exceeds an unchanged limit at edge t therefore sets
+``slow`` at t + 2.
+
+A register access takes effect at an edge W, the fifth rising edge of
+``clk`` after the rising edge of ``pclk`` that ends its setup phase. This
+holds when the previous access ended at least four ``pclk`` cycles earlier
+and no ``clk`` edge lies within 1 ns of that ``pclk`` edge at the ports.
+Otherwise, and in silicon, W can be one edge earlier or later. A read
+returns the values held just before W, and a write of CYCLE_LIMIT is in
+force from W + 1.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -319,9 +333,9 @@ completion and a header                the next chunk starts at that edge
 completion and a crossing              ``slow`` is set and CYCLES_LAST takes the count
 =====================================  ==================================================
 
-A write of CYCLE_LIMIT below the running count sets ``slow`` at the next
-edge. Clearing ``slow`` while the same chunk is still above the limit does
-not set it again.
+A write of CYCLE_LIMIT at W with a value below c(W - 1) sets ``slow`` at
+W + 1, unless the chunk has set it before. Clearing ``slow`` while the same
+chunk is still above the limit does not set it again.
 
 Resets
 ~~~~~~
@@ -350,6 +364,26 @@ the reset ends, ``chunk_ready``, ``out_valid``, ``swap_out_valid``,
 whatever their registers held, which at power-up is undefined, so a
 partner must ignore the engine's ports until it has seen four edges of
 the reset.
+
+A register access meets a reset as follows, with W the edge at which the
+access takes effect (section 6.3) and no edge of one clock within 1 ns of
+an edge of the other.
+
+* A core reset clears every register of the core from the third rising
+  edge of ``clk`` after ``rst_n`` falls. A pending access ends with
+  ``apb_pslverr`` once the reset has crossed to ``pclk``, two rising
+  edges of ``pclk`` after ``rst_n`` falls, unless its acknowledge crossed
+  first, in which case it ends without error. Either way the registers
+  hold their reset values after the reset.
+* An APB reset alone aborts a pending access from the third rising edge of
+  ``clk`` after ``presetn`` falls. A write whose W is that edge or earlier
+  still takes effect in the core.
+* After a core reset, an access whose setup phase ends at the fifth rising
+  edge of ``pclk`` after ``rst_n`` rises, or later, is served. An earlier
+  one ends with ``apb_pslverr``.
+* After an APB reset, the bridge takes no access before the sixth rising
+  edge of ``pclk`` after ``presetn`` rises. An access offered earlier waits
+  with ``apb_pready`` low and is then served.
 
 8 Slice boundary
 ================
