@@ -8,6 +8,11 @@ THREADS := 4
 PYTHON  ?= python3
 STAGE   := $(PYTHON) flow/common/stage.py
 
+# Copies a file only when its content differs, through a temporary name in
+# the same folder, so that a reader never sees half a file and a second make
+# rewrites nothing.
+copy_changed = cmp -s $(1) $(2) || { cp $(1) $(2).part && mv -f $(2).part $(2); }
+
 include $(sort $(wildcard flow/common/*.mk))
 include $(sort $(wildcard tools/*.mk))
 include $(sort $(filter-out flow/common/%,$(wildcard flow/*/*.mk)))
@@ -34,9 +39,19 @@ ci:
 # later runs are held to.
 SIGNOFF_ARGS ?=
 
-# Each level adds its own run, the slice's first; the own checks and the
-# hand-off views follow both runs.
-signoff: slice-signoff
-	$(MAKE) --no-print-directory top-signoff
-	$(MAKE) --no-print-directory -k checks
-	$(MAKE) --no-print-directory handoff
+# Steps of make signoff in the order they run. A level's whole run goes after
+# the runs of the levels that it contains and before the own checks. The
+# engine after change 1 follows release 1.1, whose routed top is its start.
+SIGNOFF_STEPS := slice-signoff top-signoff change1-signoff checks change1-checks handoff
+
+signoff: $(SIGNOFF_STEPS)
+
+# Under make signoff each step waits for the one before it. Only one whole run
+# may go at a time, the engine's run reads the slice's verdict, and the checks
+# read both runs. The inputs of every step are still made as soon as make -j
+# finds room. The order is set only when signoff is a goal, so that make
+# top-signoff alone still runs the engine's sign-off alone.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+signoff_before :=
+$(foreach step,$(SIGNOFF_STEPS),$(if $(signoff_before),$(eval $(step): | $(signoff_before)))$(eval signoff_before := $(step)))
+endif

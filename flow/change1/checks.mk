@@ -26,8 +26,10 @@ change1-xcheck: change1-src
 # -----------------------------------------------------------------------------
 # The ECO leaves the power grid as it was, so the feeds are those of the top.
 change1-power-sources: change1-final
-	$(PYTHON) flow/top/power_sources.py --def $(CHANGE1_BUILD)/final.def --toml signoff/gdr_engine_change1.toml \
+	@cp signoff/gdr_engine_change1.toml $(CHANGE1_BUILD)/power_sources.toml
+	$(PYTHON) flow/top/power_sources.py --def $(CHANGE1_BUILD)/final.def --toml $(CHANGE1_BUILD)/power_sources.toml \
 	  --layer M7 --pitch $(TOP_FEED_PITCH)
+	@$(call copy_changed,$(CHANGE1_BUILD)/power_sources.toml,signoff/gdr_engine_change1.toml)
 
-change1-signoff: change1-final change1-power-sources
+change1-signoff: change1-final change1-power-sources slice-views
 	signoff run signoff/gdr_engine_change1.toml -j $(THREADS) $(SIGNOFF_ARGS)

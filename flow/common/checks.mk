@@ -7,6 +7,7 @@ CB              = $(BUILD)/checks
 CHECK_SLICE_DB ?= $(SLICE_BUILD)/final.odb
 CHECK_TOP_DB   ?= $(TOP_BUILD)/final.odb
 CHECK_SIGNOFF   = $(BUILD)/signoff
+CHECK_TOP_RUN  ?= $(CHECK_SIGNOFF)/gdr_engine
 CHECK_SECONDS  := 1800
 
 CHECK_SLICE_LAYOUT = $(CHECK_SLICE_DB) $(SLICE_BUILD)/final.def
@@ -20,20 +21,25 @@ CHECK_TOP_LAYOUT   = $(CHECK_TOP_DB) $(TOP_BUILD)/final.def
 # -----------------------------------------------------------------------------
 # All checks of a level, each run whatever the others give
 # -----------------------------------------------------------------------------
-checks:
-	@$(MAKE) --no-print-directory -k checks-slice checks-top xcheck
+CHECKS_SLICE := flat-timing-slice clock-report-slice cell-shares-slice scan-shift-slice
+CHECKS_TOP   := flat-timing-top clock-report-top cell-shares-top broadcast-latency scan-shift-top nwell-taps
 
-checks-slice:
-	@$(MAKE) --no-print-directory -k flat-timing-slice clock-report-slice cell-shares-slice scan-shift-slice
+# Every check asked for runs in one make under -k, and the extraction and
+# cell models that several checks read are made before it starts. Two makes
+# side by side would each write them.
+checks: checks-slice-extract checks-top-extract checks-cell-models
+	@$(MAKE) --no-print-directory -k $(CHECKS_SLICE) $(CHECKS_TOP) xcheck
 
-checks-top:
-	@$(MAKE) --no-print-directory -k flat-timing-top clock-report-top cell-shares-top broadcast-latency scan-shift-top \
-	  nwell-taps
+checks-slice: checks-slice-extract checks-cell-models
+	@$(MAKE) --no-print-directory -k $(CHECKS_SLICE)
+
+checks-top: checks-slice-extract checks-top-extract checks-cell-models
+	@$(MAKE) --no-print-directory -k $(CHECKS_TOP)
 
 # -----------------------------------------------------------------------------
 # Netlist and parasitics of each routed level
 # -----------------------------------------------------------------------------
-checks-slice-extract:
+checks-slice-extract: slice-final
 	@mkdir -p $(CB)/slice
 	@$(STAGE) --name checks-slice-extract --stamp $(CB)/slice/extract.stamp --log $(CB)/slice/extract.log \
 	  --inputs $(CHECK_SLICE_DB) scripts/flat_timing.tcl \
@@ -41,7 +47,7 @@ checks-slice-extract:
 	  -- timeout $(CHECK_SECONDS) env FLOW_LEFS="$(ALL_LEFS)" FLAT_STEP=extract FLAT_DB=$(CHECK_SLICE_DB) \
 	     FLAT_OUT=$(CB)/slice $(PNR) scripts/flat_timing.tcl
 
-checks-top-extract:
+checks-top-extract: top-final slice-views
 	@mkdir -p $(CB)/top
 	@$(STAGE) --name checks-top-extract --stamp $(CB)/top/extract.stamp --log $(CB)/top/extract.log \
 	  --inputs $(CHECK_TOP_DB) $(TOP_SLICE_LEF) scripts/flat_timing.tcl \
@@ -61,7 +67,7 @@ checks-slice-sessions: checks-slice-extract
 
 checks-top-sessions: checks-slice-extract checks-top-extract
 	@$(CHECK_FLAT_RUN) --level top --out $(CB)/top --sdc-func $(TOP_SDC) --sdc-shift $(TOP_SHIFT_SDC) \
-	  --top-own $(CB)/top --top-signoff $(CHECK_SIGNOFF)/gdr_engine --top-layout $(CHECK_TOP_LAYOUT)
+	  --top-own $(CB)/top --top-signoff $(CHECK_TOP_RUN) --top-layout $(CHECK_TOP_LAYOUT)
 
 flat-timing-slice: checks-slice-sessions
 	@$(PYTHON) scripts/flat_timing.py judge --level slice --out $(CB)/slice
@@ -83,7 +89,7 @@ clock-report-top: checks-top-sessions
 check_verdict = status=$$?; sed -n '/^$(2)/,$$p' $(1); \
                 test $$status -eq 0 && grep -q '^PASS' $(1) || { grep -q '^$(2)' $(1) || tail -5 $(1); exit 1; }
 
-cell-shares-slice:
+cell-shares-slice: slice-final
 	@test -f $(CHECK_SLICE_DB) || { echo "cell-shares-slice: no routed slice database $(CHECK_SLICE_DB)"; exit 1; }
 	@mkdir -p $(CB)/slice
 	@timeout $(CHECK_SECONDS) env FLOW_LEFS="$(ALL_LEFS)" CELL_DB=$(CHECK_SLICE_DB) CELL_LEVEL=slice \
@@ -91,7 +97,7 @@ cell-shares-slice:
 	  $(PNR) scripts/cell_shares.tcl > $(CB)/slice/cell_shares.log 2>&1; \
 	  $(call check_verdict,$(CB)/slice/cell_shares.log,Cell shares)
 
-cell-shares-top:
+cell-shares-top: top-final slice-views
 	@test -f $(CHECK_TOP_DB) || { echo "cell-shares-top: no routed top database $(CHECK_TOP_DB)"; exit 1; }
 	@mkdir -p $(CB)/top
 	@timeout $(CHECK_SECONDS) env FLOW_LEFS="$(ALL_LEFS) $(TOP_SLICE_LEF)" CELL_DB=$(CHECK_TOP_DB) CELL_LEVEL=top \
@@ -105,7 +111,7 @@ cell-shares-top:
 CHECK_TOP_GDS   ?= $(TOP_BUILD)/final.gds
 CHECK_SLICE_GDS ?= $(SLICE_BUILD)/final.gds
 
-nwell-taps:
+nwell-taps: top-final
 	@mkdir -p $(CB)/top $(CB)/slice
 	@timeout $(CHECK_SECONDS) $(PYTHON) scripts/nwell_taps.py --gds $(CHECK_TOP_GDS) > $(CB)/top/nwell_taps.log 2>&1; \
 	  $(call check_verdict,$(CB)/top/nwell_taps.log,copy )
@@ -154,11 +160,12 @@ scan-shift-top: checks-slice-extract checks-top-extract checks-cell-models
 # -----------------------------------------------------------------------------
 XCHECK_RTL ?= rtl
 XCHECK_OUT ?= $(CB)/xcheck
+XCHECK_TB  ?= tb/gdr_xcheck_tb.sv
 
 xcheck:
 	@mkdir -p $(XCHECK_OUT)
 	@{ echo $(XCHECK_RTL)/gdr_pkg.sv; ls $(XCHECK_RTL)/gdr_*.sv | grep -v '/gdr_pkg\.sv$$'; ls models/*.sv; \
-	   echo tb/gdr_xcheck_tb.sv; } > $(XCHECK_OUT)/files.f
+	   echo $(XCHECK_TB); } > $(XCHECK_OUT)/files.f
 	@timeout 300 $(XCHECK_SIM_RUN) $(XCHECK_OUT)/files.f > $(XCHECK_OUT)/xcheck.log 2>&1; status=$$?; \
 	  tail -n 5 $(XCHECK_OUT)/xcheck.log; \
 	  test $$status -eq 0 && grep -Eq 'XCHECK PASS: [0-9]+ clk samples' $(XCHECK_OUT)/xcheck.log \

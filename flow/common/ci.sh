@@ -36,7 +36,7 @@ signoff_run() {
 }
 
 top_early() {
-    make top-synth && signoff_run signoff/gdr_engine.toml --early "${TOP_SYNTH_NETLIST:-build/top/synth/gdr_engine.v}"
+    make top-synth SLICE_VIEW_STAGE=7_cts && signoff_run signoff/gdr_engine.toml --early "${TOP_SYNTH_NETLIST:-build/top/synth/gdr_engine.v}"
 }
 
 # The function checks of both levels run beside the flow steps, since the

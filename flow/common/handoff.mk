@@ -31,10 +31,12 @@ HANDOFF_FILES = $(call handoff_level,$(SLICE_BUILD),gdr_slice,$(CB)/slice) \
 # Levels, extraction and hand-off views in order
 # -----------------------------------------------------------------------------
 # Each phase runs in a make of its own, so that make -j keeps their order.
-# The final targets copy their database anew on every call, and every top
-# stage reads the slice's views, so no phase may run beside the one before.
-# Within a phase the targets share no file that one writes and another reads.
-handoff:
+# The hand-off targets name no prerequisites, so no phase may run beside the
+# one before. Within a phase the targets share no file that one writes and
+# another reads. The levels and their extraction are made by the calling make
+# first, so that checks or route asked for beside handoff never make them a
+# second time in another make.
+handoff: checks-slice-extract checks-top-extract
 	@$(MAKE) --no-print-directory slice-final slice-views
 	@$(MAKE) --no-print-directory top-final top-views
 	@$(MAKE) --no-print-directory checks-slice-extract checks-top-extract

@@ -184,8 +184,8 @@ slice-views: $(if $(filter 7_cts,$(SLICE_VIEW_STAGE)),slice-cts,slice-eco)
 SLICE_GDS_CELLS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 slice-final: slice-eco
-	@cp $(SB)/9_eco.odb $(SB)/final.odb
-	@cp $(SB)/9_eco.def $(SB)/final.def
+	@$(call copy_changed,$(SB)/9_eco.odb,$(SB)/final.odb)
+	@$(call copy_changed,$(SB)/9_eco.def,$(SB)/final.def)
 	@$(STAGE) --name slice-gds --stamp $(SB)/final_gds.stamp --log $(SLICE_LOGS)/10_gds.log \
 	  --inputs $(SB)/final.def flow/common/def2gds.py \
 	  --outputs $(SB)/final.gds \

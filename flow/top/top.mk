@@ -25,7 +25,7 @@ TOP_LIBS_FAST = $(LIBS_FAST) $(wildcard $(TOP_SLICE_FAST_LIB))
 # -----------------------------------------------------------------------------
 # Synthesis of the top's own logic, slices as hard blocks
 # -----------------------------------------------------------------------------
-top-synth:
+top-synth: slice-views
 	@mkdir -p $(TB)/synth $(TB)/reports $(TOP_LOGS)
 	@$(STAGE) --name top-synth --stamp $(TB)/synth/stamp --log $(TOP_LOGS)/1_synth.log \
 	  --inputs $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) flow/common/platform.mk $(wildcard $(TOP_SLICE_LIB)) \
@@ -39,7 +39,7 @@ top-synth:
 # -----------------------------------------------------------------------------
 # Floorplan: plan and pins in Python, built in the router
 # -----------------------------------------------------------------------------
-top-floorplan: top-synth
+top-floorplan: top-synth slice-views
 	@$(STAGE) --name top-plan --stamp $(TB)/2_1_plan.stamp --log $(TOP_LOGS)/2_1_plan.log \
 	  --inputs $(TOP_SLICE_LEF) $(SRAM_LEFS) $(TB)/synth/$(TOP_NAME).v flow/top/floorplan.py flow/top/pins.py flow/top/config.mk \
 	  --outputs $(TB)/2_1_sites.tcl $(TB)/2_1_regions.tcl $(TB)/2_1_pins.tcl \
@@ -60,7 +60,7 @@ top-floorplan: top-synth
 # -----------------------------------------------------------------------------
 # Power grid
 # -----------------------------------------------------------------------------
-top-pdn: top-floorplan
+top-pdn: top-floorplan slice-views
 	@$(STAGE) --name top-pdn --stamp $(TB)/3_pdn.stamp --log $(TOP_LOGS)/3_pdn.log \
 	  --inputs $(TB)/2_floorplan.odb flow/top/pdn.tcl $(TOP_SDC) $(TOP_SETTINGS) \
 	  --outputs $(TB)/3_pdn.odb \
@@ -69,7 +69,7 @@ top-pdn: top-floorplan
 # -----------------------------------------------------------------------------
 # Scan flops
 # -----------------------------------------------------------------------------
-top-scan: top-pdn
+top-scan: top-pdn slice-views
 	@$(STAGE) --name top-scan --stamp $(TB)/4_scan.stamp --log $(TOP_LOGS)/4_scan.log \
 	  --inputs $(TB)/3_pdn.odb flow/common/scan_swap.tcl $(TOP_SDC) $(TOP_SETTINGS) \
 	  --outputs $(TB)/4_scan.odb \
@@ -78,7 +78,7 @@ top-scan: top-pdn
 # -----------------------------------------------------------------------------
 # Global placement, with the chains stitched after a first pass
 # -----------------------------------------------------------------------------
-top-gpl: top-scan
+top-gpl: top-scan slice-views
 	@$(STAGE) --name top-gpl --stamp $(TB)/5_gpl.stamp --log $(TOP_LOGS)/5_gpl.log \
 	  --inputs $(TB)/4_scan.odb $(TB)/2_1_regions.tcl flow/top/gpl.tcl flow/top/scan_stitch.tcl \
 	           flow/common/checks.tcl $(TOP_SDC) $(TOP_SETTINGS) \
@@ -89,7 +89,7 @@ top-gpl: top-scan
 # -----------------------------------------------------------------------------
 # Repair and detailed placement
 # -----------------------------------------------------------------------------
-top-place: top-gpl
+top-place: top-gpl slice-views
 	@$(STAGE) --name top-place --stamp $(TB)/6_place.stamp --log $(TOP_LOGS)/6_place.log \
 	  --inputs $(TB)/5_gpl.odb flow/top/place.tcl $(TOP_SDC) $(TOP_SETTINGS) \
 	  --outputs $(TB)/6_place.odb $(TB)/6_place.def $(TB)/6_place.v \
@@ -99,7 +99,7 @@ top-place: top-gpl
 # -----------------------------------------------------------------------------
 # Clock trunk and leaf trees, setup and hold repair at both corners
 # -----------------------------------------------------------------------------
-top-cts: top-place
+top-cts: top-place slice-views
 	@$(STAGE) --name top-cts --stamp $(TB)/7_cts.stamp --log $(TOP_LOGS)/7_cts.log \
 	  --inputs $(TB)/6_place.odb flow/top/cts.tcl $(TOP_SDC) $(TOP_SETTINGS) $(wildcard $(TOP_SLICE_FAST_LIB)) \
 	  --outputs $(TB)/7_cts.odb $(TB)/7_cts.def $(TB)/7_cts.v \
@@ -110,7 +110,7 @@ top-cts: top-place
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
-top-route: top-cts
+top-route: top-cts slice-views
 	@$(STAGE) --name top-route --stamp $(TB)/8_route.stamp --log $(TOP_LOGS)/8_route.log \
 	  --inputs $(TB)/7_cts.odb flow/top/route.tcl $(TOP_SDC) $(TOP_SETTINGS) tools/top.mk \
 	  --outputs $(TB)/8_route.odb $(TB)/8_route.def $(TB)/8_route.v \
@@ -143,10 +143,10 @@ top-eco: top-route slice-views
 # -----------------------------------------------------------------------------
 TOP_GDS_CELLS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-top-final: top-eco slice-final
-	@cp $(TB)/9_eco.odb $(TB)/final.odb
-	@cp $(TB)/9_eco.def $(TB)/final.def
-	@cp $(TB)/9_eco.v $(TB)/final.v
+top-final: top-eco slice-final slice-views
+	@$(call copy_changed,$(TB)/9_eco.odb,$(TB)/final.odb)
+	@$(call copy_changed,$(TB)/9_eco.def,$(TB)/final.def)
+	@$(call copy_changed,$(TB)/9_eco.v,$(TB)/final.v)
 	@$(STAGE) --name top-gds --stamp $(TB)/final_gds.stamp --log $(TOP_LOGS)/10_gds.log \
 	  --inputs $(TB)/final.def $(SLICE_BUILD)/final.gds flow/common/def2gds.py flow/top/merge_gds.py \
 	  --outputs $(TB)/final.gds \
@@ -159,30 +159,34 @@ top-final: top-eco slice-final
 # -----------------------------------------------------------------------------
 # Supply feed points for sign-off
 # -----------------------------------------------------------------------------
-# The chip's M8 straps are taken to cross each M7 strap every 20 um.
+# The chip's M8 straps are taken to cross each M7 strap every 20 um. The
+# points are written into a copy of the configuration, which replaces the
+# committed one only when they moved.
 top-power-sources: top-final
-	$(PYTHON) flow/top/power_sources.py --def $(TB)/final.def --toml signoff/gdr_engine.toml \
+	@cp signoff/gdr_engine.toml $(TB)/power_sources.toml
+	$(PYTHON) flow/top/power_sources.py --def $(TB)/final.def --toml $(TB)/power_sources.toml \
 	  --layer M7 --pitch $(TOP_FEED_PITCH)
+	@$(call copy_changed,$(TB)/power_sources.toml,signoff/gdr_engine.toml)
 
 # -----------------------------------------------------------------------------
 # Sign-off of the whole top
 # -----------------------------------------------------------------------------
 # make signoff runs this after the slice's own run, which builds the slice's
 # layout and views.
-top-signoff: top-final top-power-sources
+top-signoff: top-final top-power-sources slice-views
 	signoff run signoff/gdr_engine.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 # -----------------------------------------------------------------------------
 # Floorplan and scan rules on the placed layout
 # -----------------------------------------------------------------------------
-top-check: top-place
+top-check: top-place slice-views
 	@$(PYTHON) flow/top/check_floorplan.py --def $(TB)/6_place.def --lef $(TOP_SLICE_LEF) \
 	  $(foreach lef,$(SRAM_LEFS),--lef $(lef))
 
 # -----------------------------------------------------------------------------
 # Pictures of the floorplan, the placement and the routed top
 # -----------------------------------------------------------------------------
-top-picture: top-final
+top-picture: top-final slice-views
 	@for stage in 2_floorplan 6_place final; do \
 	  env QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TB)/$$stage.def \
 	    PICTURE_PNG=$(TB)/reports/$$stage.png openroad -exit -no_init -no_splash flow/top/picture.tcl \
@@ -191,7 +195,7 @@ top-picture: top-final
 	done
 
 # The small picture of the routed top in the README
-doc-picture: top-final
+doc-picture: top-final slice-views
 	@env QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TB)/final.def PICTURE_WIDTH=320 \
 	  PICTURE_PNG=doc/layout.png openroad -exit -no_init -no_splash flow/top/picture.tcl \
 	  > $(TOP_LOGS)/picture_doc.log 2>&1

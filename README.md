@@ -127,7 +127,10 @@ Python 3 with the klayout module.
 | `make handoff` | the hand-off views under `build/handoff` |
 
 `build/` may be a link to a folder elsewhere. Every stage is redone when the
-content of its inputs changes, and each saves its database.
+content of its inputs changes, and each saves its database. The targets
+`route`, `signoff`, `checks` and `handoff` can run with `make -jN`, and
+`make signoff` still runs the slice's sign-off, the engine's, the own checks
+and the hand-off in that order.
 
 ## 4 Contents
 
