@@ -12,7 +12,7 @@ EXPECT_FAILURE   = $(SELFTEST) expect --name $(1) --message '$(2)' --log $(SELFT
 .PHONY: checks-selftest checks-selftest-cases checks-selftest-layouts \
         selftest-flat-timing selftest-clock-report selftest-cell-shares selftest-scan-judge \
         selftest-missing-inputs selftest-xcheck selftest-slice-workload selftest-floorplan-settings selftest-top-floorplan \
-        selftest-cell-shares-db selftest-scan-cut selftest-scan-enable selftest-broadcast-stage \
+        selftest-cell-shares-db selftest-cell-models selftest-scan-cut selftest-scan-enable selftest-broadcast-stage \
         selftest-nwell-taps
 
 checks-selftest:
@@ -126,7 +126,8 @@ selftest_needs = for file in $(1); do test -f $$file || { echo "$@: needs $$file
 
 checks-selftest-layouts:
 	@$(MAKE) --no-print-directory -k selftest-floorplan-settings selftest-top-floorplan selftest-cell-shares-db \
-	  selftest-scan-cut selftest-scan-enable selftest-broadcast-stage selftest-nwell-taps selftest-handoff-views
+	  selftest-scan-cut selftest-scan-enable selftest-broadcast-stage selftest-nwell-taps selftest-handoff-views \
+	  selftest-change1-patch
 
 # Placed slice from make slice-gpl, with settings that miss the targets
 selftest-floorplan-settings:
@@ -167,11 +168,15 @@ selftest-cell-shares-db:
 	  env CELL_LIST=$(SELFTEST_OUT)/cell_shares_db/hold_heavy.tsv CELL_LEVEL=slice \
 	  CELL_REPORT=$(SELFTEST_OUT)/cell_shares_db/hold_heavy.rpt tclsh scripts/cell_shares.tcl
 
+# Cell models of both scan cases, made once before either starts, since two
+# makes of them side by side would write the same files
+selftest-cell-models:
+	@$(MAKE) --no-print-directory checks-cell-models CB=$(SELFTEST_OUT)
+
 # Slice netlist with the scan input of its 100th scan flop tied low
-selftest-scan-cut:
+selftest-scan-cut: selftest-cell-models
 	@$(call selftest_needs,$(SELFTEST_SLICE_NETLIST))
 	@mkdir -p $(SELFTEST_OUT)/scan_cut
-	@$(MAKE) --no-print-directory checks-cell-models CB=$(SELFTEST_OUT)
 	@$(SELFTEST) tie-pin --source $(SELFTEST_SLICE_NETLIST) --index 100 --pin SI \
 	  --out $(SELFTEST_OUT)/scan_cut/final.v
 	@$(call EXPECT_FAILURE,scan-shift-cut-link,^scan_shift: .* leads to nothing) \
@@ -180,10 +185,9 @@ selftest-scan-cut:
 
 # The chains traced on the sound netlist, then shifted through a copy whose
 # 100th scan flop has its scan enable tied low, so it takes its D input
-selftest-scan-enable:
+selftest-scan-enable: selftest-cell-models
 	@$(call selftest_needs,$(SELFTEST_SLICE_NETLIST))
 	@mkdir -p $(SELFTEST_OUT)/scan_enable
-	@$(MAKE) --no-print-directory checks-cell-models CB=$(SELFTEST_OUT)
 	@$(PYTHON) scripts/scan_shift.py prepare --level slice --out $(SELFTEST_OUT)/scan_enable/scan \
 	  --slice $(SELFTEST_SLICE_NETLIST) --models $(CHECK_MODELS:$(CB)/%=$(SELFTEST_OUT)/%) --lefs $(ALL_LEFS)
 	@$(SELFTEST) tie-pin --source $(SELFTEST_OUT)/scan_enable/scan/slice.v --index 100 --pin SE \
@@ -240,3 +244,17 @@ selftest-handoff-views:
 	  $(SLICE_HANDOFF_ENV) $(HANDOFF_VIEWS) liberty --cell gdr_slice --def $(SELFTEST_OUT)/handoff_views/taller.def \
 	  --db $(SLICE_BUILD)/final.odb --libs $(call handoff_libs,$(SLICE_BUILD),gdr_slice) \
 	  --out $(SELFTEST_OUT)/handoff_views --pnr "$(PNR)"
+
+# Change 1 patch with the last gate before u_apb.u_bridge.error left out and
+# its loads joined to that gate's first input, which only the proof can see
+SELFTEST_CHANGE1 = $(SELFTEST_OUT)/change1_patch
+
+.PHONY: selftest-change1-patch
+
+selftest-change1-patch: change1-diff
+	@rm -rf $(SELFTEST_CHANGE1) && mkdir -p $(SELFTEST_CHANGE1)
+	@$(call change1_diff,$(SELFTEST_CHANGE1)) --leave-out-last-gate 'u_apb.u_bridge.error$$_DFF_P_' \
+	  > $(SELFTEST_CHANGE1)/diff.log
+	@$(call EXPECT_FAILURE,change1-patch-last-gate,^EQUIV FAIL gdr_engine: not equivalent) \
+	  $(MAKE) --no-print-directory change1-diff-check CHANGE1_CHECK_PATCH=$(SELFTEST_CHANGE1)/patch.tcl \
+	  CHANGE1_CHECK_DIR=$(SELFTEST_CHANGE1)/check
