@@ -24,7 +24,7 @@ CHANGE1_EQUIV_ENV = env EQUIV_TOP=$(TOP_NAME) EQUIV_LIBS="$(TOP_LIBS)" EQUIV_BLA
 # -----------------------------------------------------------------------------
 # Synthesis of the patched RTL, settings of top-synth
 # -----------------------------------------------------------------------------
-change1-synth: change1-src
+change1-synth: change1-src slice-views
 	@mkdir -p $(CHANGE1_SYNTH_DIR) $(CHANGE1_LOGIC_LOGS)
 	@$(STAGE) --name change1-synth --stamp $(CHANGE1_SYNTH_DIR)/stamp --log $(CHANGE1_LOGIC_LOGS)/1_synth.log \
 	  --inputs $(CHANGE1_LOGIC_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) flow/common/platform.mk $(wildcard $(TOP_SLICE_LIB)) \
@@ -41,7 +41,7 @@ change1-synth: change1-src
 # The equivalence checker finds the points, register by register, between
 # the new netlist and the routed one, whose flops hold the same polarity.
 # The RTL cannot be the golden of that search (Tools of the flow, section 4).
-change1-diff: change1-synth
+change1-diff: change1-synth top-eco
 	@mkdir -p $(CHANGE1_DIFF_DIR)
 	@$(STAGE) --name change1-points --stamp $(CHANGE1_DIFF_DIR)/points.stamp --log $(CHANGE1_LOGIC_LOGS)/2_points.log \
 	  --inputs $(CHANGE1_SYNTH_DIR)/$(TOP_NAME).v $(CHANGE1_BASE_NETLIST) tools/change1_equiv.sh $(TOP_LIBS) \
