@@ -24,34 +24,42 @@ the insertion of section 3.
 2 Hand-off views
 ================
 
-``make handoff`` writes the views of both levels from a routed build into
-``build/handoff/gdr_slice`` and ``build/handoff/gdr_engine``. Every file is
-made by the flow from the committed sources, so none is kept in the
-repository. The target brings the slice, the engine, their extraction and
-the hand-off files up to date in that order, each step in a make of its
-own, so it can run with ``-j`` (``make handoff -j4`` took 36 s on a routed
-build with every stage up to date). It stops before it writes anything if
-a file is missing or empty, and lists each file with its size and source
-when it is done.
+The engine handed off is the engine after change 1, which adds the chunk
+cycle monitor to the APB registers (Gated delta-rule state engine: ports
+and registers, section 6.3). It is made as an ECO on the routed top of
+release 1.1 and keeps that top's ports, pins and outline, and its slices
+are those of release 1.1. ``make handoff`` writes the views of both levels
+into ``build/handoff/gdr_slice`` and ``build/handoff/gdr_engine``. Every
+file is made by the flow from the committed sources, so none is kept in
+the repository. The target first brings the slice, the changed engine,
+their views and their extraction up to date, and then writes the hand-off
+files in makes of their own, so it can run with ``-j`` (``make handoff
+-j4`` took 36 s on a build with every stage up to date). It stops before
+it writes anything if a file is missing or empty, and lists each file with
+its size and source when it is done. Release 1.1's views stay buildable
+(section 2.3).
 
 The table lists the files of one level, named after it (``gdr_slice`` or
-``gdr_engine`` for ``LEVEL``), with the stage that makes each.
+``gdr_engine`` for ``LEVEL``), with the stage that makes each. The
+engine's layout is that of ``change1-final``, the last stage of the ECO, in
+``build/change1``.
 
 ============================  ==================================================  ======================================
 File                          Contents                                            Made by
 ============================  ==================================================  ======================================
-``LEVEL.odb``                 routed database                                     ``slice-final``, ``top-final``
-``LEVEL.def``                 routed database as DEF                              ``slice-final``, ``top-final``
-``LEVEL.gds``                 layout; the engine's holds all eight slice copies   ``slice-final``, ``top-final``
-``LEVEL.v``                   routed netlist; the engine's instantiates the       extraction of the final database
-                              slice as ``gdr_slice``
-``LEVEL.spef``                parasitics of the level's own nets                  extraction of the final database
+``LEVEL.odb``                 routed database                                     ``slice-final``, ``change1-final``
+``LEVEL.def``                 routed database as DEF                              ``slice-final``, ``change1-final``
+``LEVEL.gds``                 layout; the engine's holds all eight slice copies   ``slice-final``, ``change1-final``
+``LEVEL.v``                   routed netlist; the engine's instantiates the       extraction of the final database,
+                              slice as ``gdr_slice``                              ``change1-extract`` for the engine
+``LEVEL.spef``                parasitics of the level's own nets                  extraction of the final database,
+                                                                                  ``change1-extract`` for the engine
 ``LEVEL_func_resolved.sdc``   constraints of the mode ``func``, resolved          timer on the final database,
                               (section 2.1)                                       ``handoff-sdc-slice``, ``-top``
 ``LEVEL_shift_resolved.sdc``  constraints of the mode ``shift``, resolved         timer on the final database,
                               (section 2.1)                                       ``handoff-sdc-slice``, ``-top``
 ``LEVEL.lef``                 abstract: outline, pins, obstructions               SS session of ``slice-views``,
-                                                                                  ``top-views``
+                                                                                  ``change1-views``
 ``LEVEL_slow.lib``            timing view at SS, outline as area (section 2.2)    SS session of the views stage,
                                                                                   area by ``handoff-lib-slice``, ``-top``
 ``LEVEL_typ.lib``             timing view at TT, outline as area                  TT session of the views stage,
@@ -63,12 +71,13 @@ File                          Contents                                          
 Every view is written from the level's routed database with extracted
 parasitics. Each corner is written in a session of its own, because with
 several corners loaded the fast view takes the slow corner's
-clock-to-output. The views read the mode ``func`` without driving cells and
-output loads (``::sdc_for_views``), since the model would otherwise count
-the clock port's driver into every arc. The engine's view at each corner
-reads the slice's view of the same corner. The extraction has one set of
-RC rules, so one SPEF serves every corner, and the engine's SPEF is read
-together with the slice's SPEF for each of the eight copies.
+clock-to-output and hides hold misses. The views read the mode ``func``
+without driving cells and output loads (``::sdc_for_views``), since the
+model would otherwise count the clock port's driver into every arc. The
+engine's view at each corner reads the slice's view of the same corner.
+The extraction has one set of RC rules, so one SPEF serves every corner,
+and the engine's SPEF is read together with the slice's SPEF for each of
+the eight copies.
 
 The abstracts hold the following pins. Both block every layer they use over
 the whole outline, M1 to M6 for the slice and M1 to M7 for the engine, so
@@ -85,11 +94,12 @@ Level           Outline (um)            Signal pins                  Supply pins
 
 The grid's short supply stubs where the M1, M2 and M6 rails meet the
 engine's east and west edges are left out of its abstract, so the supplies
-are joined on the M7 straps alone. ``make top-views`` reads the engine's
-abstract and views back against the routed database and stops on any
-mismatch. The table gives what the engine's timing views hold as the views
-stage writes them, with the sum of the contents' cell areas as their area.
-The handed-off copies give the outline instead (section 2.2).
+are joined on the M7 straps alone. ``make change1-views`` reads the changed
+engine's abstract and views back against its routed database, as ``make
+top-views`` does for release 1.1, and stops on any mismatch. The table
+gives what release 1.1's timing views of the engine hold as the views stage
+writes them, with the sum of the contents' cell areas as their area. The
+handed-off copies give the outline instead (section 2.2).
 
 =========  ===============  =====  ======================  ==============================
 Corner     Area (um2)       Pins   Clock-to-output arcs    Largest clock-to-output (ps)
@@ -102,7 +112,8 @@ FF         129,466.9        1,132  522                     656.0 (estimate)
 The clock-to-output figures are taken at zero clock slew and zero load,
 and they count the engine's own clock insertion (about 450 ps at SS).
 The largest arcs are those of the scan outputs, which are timed only in
-shift mode. The figures come from the release 1.0 build.
+shift mode. The figures come from the release 1.0 build, and those of the
+changed engine come from the release build of change 1.
 They are estimates, because the engine's views time the slices through the
 slice's abstract timing view, not its netlist, and both levels time their
 SRAMs by the typical-only fakeram views, which the constraints derate by
@@ -145,6 +156,8 @@ Level           Mode   Setup at SS, source   Setup at SS, copy     Hold at FF, s
 ``gdr_engine``  shift  +824.92 ps            +824.92 ps            +12.10 ps             +12.10 ps
 ==============  =====  ====================  ====================  ====================  ====================
 
+The figures of the changed engine come from the release build of change 1.
+
 Sign-off picks the reference register anew at FF, and one register serves
 both corners in a copy. The table gives the registers of that build and
 their distance from the mean arrival at each corner.
@@ -178,18 +191,38 @@ level's final DEF, reads each copy back in the timer and stops unless its
 area equals the die of the final database. The table gives which files
 carry which area.
 
-=============================================  ==================  =======================================
-Files                                          Area (um2)          Read by
-=============================================  ==================  =======================================
-``build/slice/gdr_slice_{slow,typ,fast}.lib``  14,060.357          the engine's flow and sign-off
-``build/top/gdr_engine_{slow,typ,fast}.lib``   129,466.940         ``make top-views``
-``gdr_slice/gdr_slice_{slow,typ,fast}.lib``    21,231.746          the chip, from ``build/handoff``
-                                               (133.056 x 159.570
-                                               um)
-``gdr_engine/gdr_engine_{slow,typ,fast}.lib``  254,233.326         the chip, from ``build/handoff``
-                                               (330.156 x 770.040
-                                               um)
-=============================================  ==================  =======================================
+==================================================  ==================  =======================================
+Files                                               Area (um2)          Read by
+==================================================  ==================  =======================================
+``build/slice/gdr_slice_{slow,typ,fast}.lib``       14,060.357          the engine's flow and sign-off
+``build/top/gdr_engine_{slow,typ,fast}.lib``        129,466.940         ``make top-views``
+``build/change1/gdr_engine_{slow,typ,fast}.lib``    sum of cell areas   ``make change1-views``
+``gdr_slice/gdr_slice_{slow,typ,fast}.lib``         21,231.746          the chip, from ``build/handoff``
+                                                    (133.056 x 159.570
+                                                    um)
+``gdr_engine/gdr_engine_{slow,typ,fast}.lib``       254,233.326         the chip, from ``build/handoff``
+                                                    (330.156 x 770.040
+                                                    um)
+==================================================  ==================  =======================================
+
+2.3 Views of release 1.1
+------------------------
+
+The views of release 1.1 are still built from its routed top in
+``build/top``, and the changed engine is never built for them. ``make
+top-views`` writes and checks that top's abstract and timing views there.
+``make handoff HANDOFF_TOP=release-1.1`` hands off that top with the same
+files and checks as above, into ``build/handoff-release-1.1``, so that
+``build/handoff`` always holds the changed engine. The slice's files are
+the same in both hand-offs. The table gives where each top's files are
+made.
+
+==================  ==============================  ================================================
+Top handed off      Hand-off folder                 Layout, views and extraction
+==================  ==============================  ================================================
+changed engine      ``build/handoff``               ``build/change1``, ``build/change1/checks/top``
+release 1.1         ``build/handoff-release-1.1``   ``build/top``, ``build/checks/top``
+==================  ==============================  ================================================
 
 3 Clocks
 ========

@@ -2,12 +2,33 @@
 # handoff.mk : views handed to chip integration
 # =============================================================================
 
-HANDOFF       := $(BUILD)/handoff
 HANDOFF_VIEWS  = $(PYTHON) flow/common/handoff_views.py
 SLICE_HANDOFF  = $(SLICE_BUILD)/handoff_views
-TOP_HANDOFF    = $(TOP_BUILD)/handoff_views
+TOP_HANDOFF    = $(HANDOFF_TOP_DIR)/handoff_views
 
 .PHONY: handoff handoff-sdc-slice handoff-sdc-top handoff-lib-slice handoff-lib-top handoff-copy
+
+# -----------------------------------------------------------------------------
+# Top handed off: the changed engine, or release 1.1's with HANDOFF_TOP
+# -----------------------------------------------------------------------------
+# Release 1.1 goes to a folder of its own, so that its top is never taken
+# for the changed one. Paths are set late, since the levels' settings are
+# read after this file.
+HANDOFF_TOP ?= change1
+
+ifeq ($(HANDOFF_TOP),release-1.1)
+HANDOFF            = $(BUILD)/handoff-release-1.1
+HANDOFF_TOP_DIR    = $(TOP_BUILD)
+HANDOFF_TOP_CHECKS = $(CB)/top
+HANDOFF_TOP_STEPS  = top-views checks-top-extract
+else ifeq ($(HANDOFF_TOP),change1)
+HANDOFF            = $(BUILD)/handoff
+HANDOFF_TOP_DIR    = $(CHANGE1_BUILD)
+HANDOFF_TOP_CHECKS = $(CHANGE1_CHECKS)/top
+HANDOFF_TOP_STEPS  = change1-views change1-extract
+else
+$(error HANDOFF_TOP is "$(HANDOFF_TOP)", not change1 or release-1.1)
+endif
 
 # -----------------------------------------------------------------------------
 # Files of each level, as handed name=source
@@ -25,21 +46,17 @@ handoff_level = $(2)/$(2).odb=$(1)/final.odb \
                 $(2)/$(2)_fast.lib=$(1)/handoff_views/$(2)_fast.lib
 
 HANDOFF_FILES = $(call handoff_level,$(SLICE_BUILD),gdr_slice,$(CB)/slice) \
-                $(call handoff_level,$(TOP_BUILD),gdr_engine,$(CB)/top)
+                $(call handoff_level,$(HANDOFF_TOP_DIR),gdr_engine,$(HANDOFF_TOP_CHECKS))
 
 # -----------------------------------------------------------------------------
 # Levels, extraction and hand-off views in order
 # -----------------------------------------------------------------------------
-# Each phase runs in a make of its own, so that make -j keeps their order.
-# The hand-off targets name no prerequisites, so no phase may run beside the
-# one before. Within a phase the targets share no file that one writes and
-# another reads. The levels and their extraction are made by the calling make
-# first, so that checks or route asked for beside handoff never make them a
-# second time in another make.
-handoff: checks-slice-extract checks-top-extract
-	@$(MAKE) --no-print-directory slice-final slice-views
-	@$(MAKE) --no-print-directory top-final top-views
-	@$(MAKE) --no-print-directory checks-slice-extract checks-top-extract
+# The levels, their views and their extraction are made by the calling make,
+# so that route, checks or the change's checks asked for beside handoff never
+# make them a second time in another make. The hand-off targets name no
+# prerequisites, so each later phase runs in a make of its own. Within a
+# phase the targets share no file that one writes and another reads.
+handoff: slice-views checks-slice-extract $(HANDOFF_TOP_STEPS)
 	@$(MAKE) --no-print-directory handoff-sdc-slice handoff-sdc-top handoff-lib-slice handoff-lib-top
 	@$(MAKE) --no-print-directory handoff-copy
 
@@ -48,15 +65,15 @@ handoff: checks-slice-extract checks-top-extract
 # -----------------------------------------------------------------------------
 # Each mode is written with SS and FF loaded, and the source and its copy are
 # then timed one corner a session on the final database.
-handoff_needs = for file in $(1); do test -s $$file || { echo "$@: no $$file, run make route and the extraction"; exit 1; }; done
+handoff_needs = for file in $(1); do test -s $$file || { echo "$@: no $$file, run make handoff"; exit 1; }; done
 
 SLICE_HANDOFF_ENV = env FLOW_LEFS="$(ALL_LEFS)" FLOW_LIBS="$(LIBS_SLOW)" FLOW_LIBS_FAST="$(LIBS_FAST)"
 SLICE_HANDOFF_SDC = $(SLICE_HANDOFF_ENV) $(HANDOFF_VIEWS) --level gdr_slice --db $(SLICE_BUILD)/final.odb \
                     --spef $(CB)/slice/final.spef --pnr "$(PNR)"
 TOP_HANDOFF_ENV   = env FLOW_LEFS="$(TOP_LEFS)" FLOW_LIBS="$(LIBS_SLOW) $(TOP_SLICE_LIB)" \
                     FLOW_LIBS_FAST="$(LIBS_FAST) $(TOP_SLICE_FAST_LIB)"
-TOP_HANDOFF_SDC   = $(TOP_HANDOFF_ENV) $(HANDOFF_VIEWS) --level gdr_engine --db $(TOP_BUILD)/final.odb \
-                    --spef $(CB)/top/final.spef --pnr "$(PNR)"
+TOP_HANDOFF_SDC   = $(TOP_HANDOFF_ENV) $(HANDOFF_VIEWS) --level gdr_engine --db $(HANDOFF_TOP_DIR)/final.odb \
+                    --spef $(HANDOFF_TOP_CHECKS)/final.spef --pnr "$(PNR)"
 
 handoff-sdc-slice:
 	@$(call handoff_needs,$(SLICE_BUILD)/final.odb $(CB)/slice/final.spef)
@@ -66,7 +83,7 @@ handoff-sdc-slice:
 	  --resolved $(SLICE_HANDOFF)/gdr_slice_shift_resolved.sdc
 
 handoff-sdc-top:
-	@$(call handoff_needs,$(TOP_BUILD)/final.odb $(CB)/top/final.spef $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB))
+	@$(call handoff_needs,$(HANDOFF_TOP_DIR)/final.odb $(HANDOFF_TOP_CHECKS)/final.spef $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB))
 	@$(TOP_HANDOFF_SDC) resolve --mode func --source $(TOP_SDC) --out $(TOP_HANDOFF) \
 	  --resolved $(TOP_HANDOFF)/gdr_engine_func_resolved.sdc
 	@$(TOP_HANDOFF_SDC) resolve --mode shift --source $(TOP_SHIFT_SDC) --out $(TOP_HANDOFF) \
@@ -86,9 +103,9 @@ handoff-lib-slice:
 	  --out $(SLICE_HANDOFF) --pnr "$(PNR)"
 
 handoff-lib-top:
-	@$(call handoff_needs,$(TOP_BUILD)/final.def $(TOP_BUILD)/final.odb)
-	@$(TOP_HANDOFF_ENV) $(HANDOFF_VIEWS) liberty --cell gdr_engine --def $(TOP_BUILD)/final.def \
-	  --db $(TOP_BUILD)/final.odb --libs $(call handoff_libs,$(TOP_BUILD),gdr_engine) \
+	@$(call handoff_needs,$(HANDOFF_TOP_DIR)/final.def $(HANDOFF_TOP_DIR)/final.odb)
+	@$(TOP_HANDOFF_ENV) $(HANDOFF_VIEWS) liberty --cell gdr_engine --def $(HANDOFF_TOP_DIR)/final.def \
+	  --db $(HANDOFF_TOP_DIR)/final.odb --libs $(call handoff_libs,$(HANDOFF_TOP_DIR),gdr_engine) \
 	  --out $(TOP_HANDOFF) --pnr "$(PNR)"
 
 # -----------------------------------------------------------------------------
@@ -112,4 +129,4 @@ handoff-copy:
 	      || { echo "handoff: FAIL, $(HANDOFF)/$$name not written"; exit 1; }; \
 	    printf "%-40s %11s  %s\n" $$name $$(stat -c %s $(HANDOFF)/$$name) $$origin; \
 	  done
-	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
+	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF), gdr_engine of $(HANDOFF_TOP) from $(HANDOFF_TOP_DIR)"
