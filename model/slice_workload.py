@@ -17,12 +17,9 @@ NAME = "slice_workload"
 STEPS_PER_CHUNK = 2048
 GAP_DIGITS = 4
 
-# The slice testbench holds at most 65,536 beats and the whole workload
-# sends 88,112, so the case stops before the first A row of chunk 6. The
-# six chunks still hold the swap-in before the first chunk, the next head's
-# swap-in on the fourth chunk's C steps and the swap-out of the first head.
-CHUNKS = 6
-BENCH_BEATS = 65536
+# The slice testbench holds at most 131,072 beats, and the whole workload
+# sends slice 0 88,112 of them.
+BENCH_BEATS = 131072
 
 
 class CaptureError(Exception):
@@ -253,8 +250,8 @@ def build(capture, engine_case, chunks):
     starts = [n for n, (_, ctrl, _) in enumerate(captured) if ctrl & 7 == DOP_A_ROW and (ctrl >> 7) & 0xFFF == 0]
     if not starts:
         raise CaptureError("%s holds no A row" % capture)
-    cut = starts[chunks] if len(starts) > chunks else len(captured)
-    captured = captured[:cut]
+    if chunks is not None and len(starts) > chunks:
+        captured = captured[:starts[chunks]]
     if len(captured) > BENCH_BEATS:
         raise CaptureError("%d beats, more than the %d that the testbench holds" % (len(captured), BENCH_BEATS))
 
@@ -273,6 +270,9 @@ def build(capture, engine_case, chunks):
         raise CaptureError("a gap of %d cycles does not fit gap.hex" % max(gaps))
     if follower.run is not None and follower.steps != STEPS_PER_CHUNK:
         raise CaptureError("the last chunk stops after %d of its C steps" % follower.steps)
+    if chunks is None and follower.started != len(chunk_list):
+        raise CaptureError("the capture holds %d of the %d chunks of the engine case"
+                           % (follower.started, len(chunk_list)))
 
     # the slice model on the same beats, held to the engine model
     slice_model = SliceModel(slice_id)
@@ -301,7 +301,7 @@ def main(arguments):
     parser.add_argument("--capture", required=True)
     parser.add_argument("--engine-case", default=os.path.join(CASES, "workload"))
     parser.add_argument("--out", default=CASES)
-    parser.add_argument("--chunks", type=int, default=CHUNKS)
+    parser.add_argument("--chunks", type=int, default=None, help="chunks to keep (default: all)")
     options = parser.parse_args(arguments)
 
     try:

@@ -102,15 +102,15 @@ load_ff = 10
 # -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
-# The replay of slice 0's beats in the engine's workload. The window starts at
-# the first chunk's first A row (testbench cycle 4,746 at 1.111 ns) and ends
-# when the sixth chunk's last C step has landed (cycle 84,734), so the swap-in
-# and the preparation before the first chunk, 2,420 idle cycles among them,
-# are left out.
+# The replay of slice 0's beats in the whole of the engine's workload. The
+# window starts at the first chunk's first A row (testbench cycle 4,746 at
+# 1.111 ns) and ends when the twelfth chunk's last C step has landed (cycle
+# 164,722), so the swap-in and the preparation before the first chunk and the
+# last head's swap-out are left out.
 [power]
 workload = "case=slice_workload,timing=replay"
 from_ns  = 5272
-to_ns    = 94140
+to_ns    = 183007
 
 # -----------------------------------------------------------------------------
 # Engine bench

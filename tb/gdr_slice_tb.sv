@@ -6,7 +6,7 @@ module gdr_slice_tb;
   // --------------------------------------------------------------------------
   // Sizes and timing
   // --------------------------------------------------------------------------
-  localparam int MAX_BEATS    = 65536;
+  localparam int MAX_BEATS    = 131072;
   localparam int MAX_PIECES   = 16384;
   localparam int MAX_META     = 16;
   localparam int MACROS       = 10;

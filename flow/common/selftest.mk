@@ -23,7 +23,7 @@ checks-selftest:
 # -----------------------------------------------------------------------------
 checks-selftest-cases:
 	@$(MAKE) --no-print-directory -k selftest-flat-timing selftest-clock-report selftest-cell-shares \
-	  selftest-scan-judge selftest-missing-inputs selftest-xcheck selftest-slice-workload
+	  selftest-scan-judge selftest-missing-inputs selftest-xcheck selftest-slice-workload selftest-mutant19
 
 # The judging steps write their reports beside their inputs, so every case
 # is copied first.
