@@ -21,7 +21,7 @@ CHECK_TOP_LAYOUT   = $(CHECK_TOP_DB) $(TOP_BUILD)/final.def
 # -----------------------------------------------------------------------------
 # All checks of a level, each run whatever the others give
 # -----------------------------------------------------------------------------
-CHECKS_SLICE := flat-timing-slice clock-report-slice cell-shares-slice scan-shift-slice
+CHECKS_SLICE := flat-timing-slice clock-report-slice cell-shares-slice scan-shift-slice mutant19-proof
 CHECKS_TOP   := flat-timing-top clock-report-top cell-shares-top broadcast-latency scan-shift-top nwell-taps
 
 # Every check asked for runs in one make under -k, and the extraction and
