@@ -308,7 +308,7 @@ chunk that first exceeds an unchanged limit at edge t therefore sets
 A register access takes effect at an edge W, the fifth rising edge of
 ``clk`` after the rising edge of ``pclk`` that ends its setup phase. This
 holds when the previous access ended at least four ``pclk`` cycles earlier
-and no ``clk`` edge lies within 1 ns of that ``pclk`` edge at the ports.
+and no ``clk`` edge lies within 250 ps of that ``pclk`` edge at the ports.
 Otherwise, and in silicon, W can be one edge earlier or later. A read
 returns the values held just before W, and a write of CYCLE_LIMIT is in
 force from W + 1.
@@ -366,8 +366,8 @@ partner must ignore the engine's ports until it has seen four edges of
 the reset.
 
 A register access meets a reset as follows, with W the edge at which the
-access takes effect (section 6.3) and no edge of one clock within 1 ns of
-an edge of the other.
+access takes effect (section 6.3) and no edge of one clock within 250 ps
+of an edge of the other.
 
 * A core reset clears every register of the core from the third rising
   edge of ``clk`` after ``rst_n`` falls. A pending access ends with

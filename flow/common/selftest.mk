@@ -9,7 +9,7 @@ SELFTEST_CASES  := tests/cases/checks
 SELFTEST         = $(PYTHON) scripts/checks_selftest.py
 EXPECT_FAILURE   = $(SELFTEST) expect --name $(1) --message '$(2)' --log $(SELFTEST_OUT)/$(1).log --
 
-.PHONY: checks-selftest checks-selftest-cases checks-selftest-layouts \
+.PHONY: checks-selftest checks-selftest-cases checks-selftest-layouts selftest-change1-xcheck \
         selftest-flat-timing selftest-clock-report selftest-cell-shares selftest-scan-judge \
         selftest-missing-inputs selftest-xcheck selftest-slice-workload selftest-floorplan-settings selftest-top-floorplan \
         selftest-cell-shares-db selftest-cell-models selftest-scan-cut selftest-scan-enable selftest-broadcast-stage \
@@ -23,7 +23,8 @@ checks-selftest:
 # -----------------------------------------------------------------------------
 checks-selftest-cases:
 	@$(MAKE) --no-print-directory -k selftest-flat-timing selftest-clock-report selftest-cell-shares \
-	  selftest-scan-judge selftest-missing-inputs selftest-xcheck selftest-slice-workload selftest-mutant19
+	  selftest-scan-judge selftest-missing-inputs selftest-xcheck selftest-slice-workload selftest-mutant19 \
+	  selftest-change1-xcheck
 
 # The judging steps write their reports beside their inputs, so every case
 # is copied first.
@@ -96,6 +97,14 @@ selftest-xcheck:
 	  --out $(SELFTEST_OUT)/xcheck/rtl/gdr_egress.sv
 	@$(call EXPECT_FAILURE,xcheck-egress-reset,XCHECK FAIL: [0-9]+ clk and [0-9]+ pclk samples) \
 	  $(MAKE) --no-print-directory xcheck XCHECK_RTL=$(SELFTEST_OUT)/xcheck/rtl XCHECK_OUT=$(SELFTEST_OUT)/xcheck
+
+# The changed engine's reset check run on release 1.1's RTL, which has no
+# register at the monitor's offsets
+selftest-change1-xcheck: change1-src
+	@rm -rf $(SELFTEST_OUT)/change1_xcheck && mkdir -p $(SELFTEST_OUT)/change1_xcheck
+	@$(call EXPECT_FAILURE,change1-xcheck-release-rtl,XCHECK FAIL: 0 register reads with unknown bits, 3 with pslverr) \
+	  $(MAKE) --no-print-directory xcheck XCHECK_RTL=rtl XCHECK_TB=$(CHANGE1_SRC)/tb/gdr_xcheck_tb.sv \
+	  XCHECK_OUT=$(SELFTEST_OUT)/change1_xcheck
 
 # The engine workload's capture with one A row changed, and the slice case
 # made from it replayed with the last line of gap.hex gone
