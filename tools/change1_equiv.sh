@@ -13,6 +13,7 @@ job=${EQUIV_JOB:-proof}
 dir=$(realpath -m "$EQUIV_DIR")
 rm -rf "$dir"
 mkdir -p "$dir/in"
+EQUIV_LIBS=$(for lib in $EQUIV_LIBS; do realpath "$lib"; done)
 libs=$(for lib in $EQUIV_LIBS; do echo "--lib $lib"; done)
 boxes=$(for box in ${EQUIV_BLACKBOX:-}; do echo "--blackbox $box"; done)
 
