@@ -321,16 +321,20 @@ the chains, each stitched by placement and ending on no synchronizer's
 first stage. SDFHx1 has only an inverted output, so a chain's bits may come
 out inverted, which the test program must take from the scan netlist.
 
-=====  ==========  =======  =====================
-Chain  Clock       Flops    Path
-=====  ==========  =======  =====================
-0      ``clk``     15,792   chain 0 of each slice
-1      ``clk``     15,800   chain 1 of each slice
-2      ``clk``     15,792   chain 2 of each slice
-3      ``clk``     15,800   chain 3 of each slice
-4      ``clk``     10,927   top, inverted at the output
-5      ``pclk``    82       APB domain
-=====  ==========  =======  =====================
+=====  ==========  ===========  ===========  ===========================
+Chain  Clock       Release 1.1  Change 1     Path
+=====  ==========  ===========  ===========  ===========================
+0      ``clk``     15,792       15,792       chain 0 of each slice
+1      ``clk``     15,800       15,800       chain 1 of each slice
+2      ``clk``     15,792       15,792       chain 2 of each slice
+3      ``clk``     15,800       15,800       chain 3 of each slice
+4      ``clk``     10,927       11,025       top, inverted at the output
+5      ``pclk``    82           96           APB domain
+=====  ==========  ===========  ===========  ===========================
+
+Change 1 appends its 98 new ``clk`` flops to chain 4 and its 14 new
+``pclk`` flops to chain 5, so only those two chains are longer in the
+engine after change 1.
 
 8 Slice budgets
 ===============
@@ -386,4 +390,28 @@ egress and the sequencer. The engine's total is above the plan's
 estimate of about 210,000 cells because each slice is 35,673 cells against
 the 24,000 estimated (Gated delta-rule state engine: specification,
 section 10).
+
+10 Registers of change 1
+========================
+
+The engine after change 1 adds the chunk cycle monitor to the APB
+registers. Its registers and their rules are specified in the interface
+document (Gated delta-rule state engine: ports and registers, section 6.3).
+The table gives what the chip's software needs to know first.
+
+=======  ===========  ======  =======  ==============================================
+Offset   Name         Access  Reset    Use
+=======  ===========  ======  =======  ==============================================
+0x00C    ERRORS       W1C     0        bit 2 ``slow``: a chunk's count went above
+                                       CYCLE_LIMIT
+0x024    CYCLES_LAST  RO      0        cycles of the last completed chunk
+0x028    CYCLES_MAX   RO      0        largest CYCLES_LAST, any write clears it
+0x02C    CYCLE_LIMIT  RW      16,000   limit for ``slow``, bits 15:0
+=======  ===========  ======  =======  ==============================================
+
+In a stream that keeps the engine busy, CYCLES_LAST gives the interval
+between completions, which the chunk bound limits (16,000 cycles at the
+built width of 8). Write data bits 15:0 now reach the core for every
+register, so ``apb_pwdata[15:2]`` are read, and bits 31:16 stay unused.
+The ports, pins and timing budgets of the engine are those of release 1.1.
 

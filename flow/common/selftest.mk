@@ -136,7 +136,7 @@ selftest_needs = for file in $(1); do test -f $$file || { echo "$@: needs $$file
 checks-selftest-layouts:
 	@$(MAKE) --no-print-directory -k selftest-floorplan-settings selftest-top-floorplan selftest-cell-shares-db \
 	  selftest-scan-cut selftest-scan-enable selftest-broadcast-stage selftest-nwell-taps selftest-handoff-views \
-	  selftest-change1-patch
+	  selftest-change1-patch change1-eco-selftest
 
 # Placed slice from make slice-gpl, with settings that miss the targets
 selftest-floorplan-settings:
