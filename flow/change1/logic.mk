@@ -13,7 +13,6 @@ CHANGE1_LOGIC_RTL = $(patsubst build/%,$(BUILD)/%,$(CHANGE1_RTL))
 # Routed release 1.1 top, after its timing ECO
 CHANGE1_BASE_DB      = $(TOP_BUILD)/9_eco.odb
 CHANGE1_BASE_NETLIST = $(TOP_BUILD)/9_eco.v
-CHANGE1_BASE_DEF     = $(TOP_BUILD)/9_eco.def
 
 # Equivalence settings of every job: scan held off, scan outputs left out
 CHANGE1_EQUIV_ENV = env EQUIV_TOP=$(TOP_NAME) EQUIV_LIBS="$(TOP_LIBS)" EQUIV_BLACKBOX=gdr_slice \
@@ -53,7 +52,7 @@ change1-diff: change1-synth top-eco
 	@tail -1 $(CHANGE1_LOGIC_LOGS)/2_points.log
 	@$(STAGE) --name change1-diff --stamp $(CHANGE1_DIFF_DIR)/stamp --log $(CHANGE1_LOGIC_LOGS)/3_diff.log \
 	  --inputs $(CHANGE1_SYNTH_DIR)/$(TOP_NAME).v $(CHANGE1_BASE_NETLIST) $(CHANGE1_DIFF_DIR)/points/points.json \
-	           $(CHANGE1_BASE_DEF) flow/change1/logic_diff.py flow/top/config.mk $(TOP_LIBS) \
+	           flow/change1/logic_diff.py flow/top/config.mk $(TOP_LIBS) \
 	  --outputs $(CHANGE1_DIFF_DIR)/patch.tcl $(CHANGE1_DIFF_DIR)/logic_diff.rpt \
 	  -- $(call change1_diff,$(CHANGE1_DIFF_DIR))
 	@tail -1 $(CHANGE1_LOGIC_LOGS)/3_diff.log
@@ -61,8 +60,7 @@ change1-diff: change1-synth top-eco
 # Patch and report into a folder, also for the self-test with a gate left out
 change1_diff = $(PYTHON) flow/change1/logic_diff.py \
   --new-netlist $(CHANGE1_SYNTH_DIR)/$(TOP_NAME).v --old-netlist $(CHANGE1_BASE_NETLIST) \
-  --points $(CHANGE1_DIFF_DIR)/points/points.json --def $(CHANGE1_BASE_DEF) --libs $(TOP_LIBS) \
-  --max-fanout $(TOP_MAX_FANOUT) \
+  --points $(CHANGE1_DIFF_DIR)/points/points.json --libs $(TOP_LIBS) --max-fanout $(TOP_MAX_FANOUT) \
   --patch $(1)/patch.tcl --report $(1)/logic_diff.rpt
 
 # -----------------------------------------------------------------------------

@@ -266,24 +266,6 @@ def fresh_name(prefix, name):
 # -----------------------------------------------------------------------------
 # Points that differ between the new netlist and the routed one
 # -----------------------------------------------------------------------------
-def read_locations(path):
-    """Placed origin of every component of a DEF, in database units."""
-    locations = {}
-    inside = False
-    for line in read_text(path).splitlines():
-        if line.startswith("COMPONENTS"):
-            inside = True
-        elif line.startswith("END COMPONENTS"):
-            break
-        elif inside:
-            match = re.match(r"\s*-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
-            if match:
-                locations[match.group(1)] = (int(match.group(2)), int(match.group(3)))
-    if not locations:
-        fail(f"no placed component in {path}")
-    return locations
-
-
 def read_points(path):
     try:
         with open(path) as handle:
@@ -308,7 +290,6 @@ class Patch:
         self.new = Netlist(args.new_netlist, self.cells)
         self.old = Netlist(args.old_netlist, self.cells)
         self.points = read_points(args.points)
-        self.locations = read_locations(args.def_file)
 
         # Registers keep their names through the layout flow.
         self.partner = {name: name for name in self.new.instances
@@ -447,30 +428,15 @@ class Patch:
                         queue.append((output, depth + 1))
         return found
 
-    def distance(self, net):
-        """Distance from the driver of a database net to the changed registers."""
-        source, _ = self.old.driver.get(net, ("port", net))
-        where = self.locations.get(db_name(source)) if source != "port" else None
-        if where is None:
-            return 0
-        return abs(where[0] - self.target[0]) + abs(where[1] - self.target[1])
-
     def choose_copy(self, net, added):
-        """Copy nearest to the changed registers with room for the new loads, else the least loaded one.
-
-        A buffer chain that carried the net to the old cone across the spine
-        keeps its place, so the new cone takes the signal where it arrives."""
+        """Nearest copy with room for the new loads, else the least loaded one."""
         best = None
-        fitting = []
         for candidate, depth in self.copies(net):
             loads = len(self.old.loads.get(candidate, []))
             if loads + added <= self.args.max_fanout:
-                fitting.append((self.distance(candidate), depth, candidate))
+                return candidate, depth
             if best is None or loads < best[2]:
                 best = (candidate, depth, loads)
-        if fitting:
-            _, depth, candidate = min(fitting)
-            return candidate, depth
         return best[0], best[1]
 
     def clock_net(self, register):
@@ -533,13 +499,7 @@ class Patch:
                 self.net_map[net] = fresh
                 self.new_nets.add(fresh)
 
-        # Leaves on database nets. The new cells are placed beside the APB
-        # unit, so each leaf is sought near the changed registers.
-        places = [self.locations[db_name(self.partner[key])] for key, _ in self.changes
-                  if db_name(self.partner[key]) in self.locations]
-        if not places:
-            fail("no changed register is placed in the DEF")
-        self.target = (sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places))
+        # Leaves on database nets
         self.demand = collections.Counter()
         for name in self.gates:
             for pin in self.new.input_pins(name):
@@ -785,7 +745,6 @@ def main():
     parser.add_argument("--new-netlist", required=True)
     parser.add_argument("--old-netlist", required=True)
     parser.add_argument("--points", required=True)
-    parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--libs", nargs="+", required=True)
     parser.add_argument("--max-fanout", type=int, default=20)
     parser.add_argument("--prefix", default="change1_")
