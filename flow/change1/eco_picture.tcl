@@ -45,7 +45,7 @@ foreach {kind group} {logic 0 clock 1 scan 1} {
     }
 }
 gui::clear_selections
-save_image -area $area -width 1600 \
+save_image -area $area -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}] \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Nets/Signal false} \

@@ -189,3 +189,11 @@ change1-eco-selftest:
 	  $(PYTHON) flow/change1/eco_report.py --start-def $(CHANGE1_START).def --final-def $(CHANGE1_SELFTEST)/moved.def \
 	  $(CHANGE1_RECORD_ARGS) --out $(CHANGE1_SELFTEST)/change1_eco.rpt
 	@rm -f $(CHANGE1_SELFTEST)/moved.def
+
+# The cropped picture of the new cells in the run record of change 1
+.PHONY: doc-change1-picture
+doc-change1-picture: change1-eco-final
+	@env QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(CHANGE1_BUILD)/final.def \
+	  PICTURE_CHANGES="$(CHANGE1_CHANGES)" PICTURE_WIDTH=640 PICTURE_PNG=runs/change1_cells.png \
+	  openroad -gui -no_init -no_splash flow/change1/eco_picture.tcl > $(CHANGE1_LOGS)/picture_doc.log 2>&1
+	@echo "doc-change1-picture: runs/change1_cells.png"
