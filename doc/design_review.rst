@@ -10,7 +10,10 @@ no part in it. They worked concrete cases through it (area and pin counts,
 budgets across boundaries and corners, clocks, power, and the design's own
 hazards) and reported only faults that they could show. Findings R1 to R12
 come from the first review and S1 to S5 from the second. Rows C1 to C5
-are faults that the closure runs uncovered after the reviews. Each row gives the
+are faults that the closure runs uncovered after the reviews. Change 1,
+the chunk cycle monitor, was reviewed in the same way: E1 to E4 come from
+the review of the plan's section on it, E5 to E11 from a review of the
+change's specification, and C6 from writing the change's RTL. Each row gives the
 failing case, its severity, the fix taken into the specification, the test
 or run that covers it, and its result.
 
@@ -161,3 +164,75 @@ The table lists every finding.
      - The slice's SRAM accesses are specified beat by beat with the held words and what drops them (interface, section 8.4). The reference model counts every SRAM's reads and writes from those rules, and the slice testbench compares them with the counts at each macro's pins, window by window, in RTL and gate-level runs.
      - Slice testbench, sign-off ``faults`` (partial tile tag defeated), ``mutants``.
      - passed: the fault fails the bench on the partial tile's read count, and mutants 95, 97, 105 and 106 are caught (slice-access-mutants)
+   * - E1
+     - medium
+     - With CYCLE_LIMIT at 8,000 and the last output word held back for good, a ``slow`` judged only at completion never sets, and CYCLES_LAST keeps the previous chunk's figure.
+     - ``slow`` is set in the first cycle in which the running count of an open chunk goes above the limit. CYCLES_LAST and CYCLES_MAX change only at completion.
+     - Engine bench of the changed engine: last output word held back past the limit, ``slow`` read while the chunk is open, then released.
+     - passed: clamp chunk 3, ``slow`` set while its last word was held (change1-signoff-1 bench)
+   * - E2
+     - medium
+     - On the nearest leaf, the new flops would stop with the solve unit's gated clock and miss a completion, or run 30 ps early on an SRAM leaf, and 70 new sinks would move the clock of the flops already on a leaf.
+     - An ungated flop leaf with room, or new leaf buffers on the north tap's net sized for the new flops and delayed like the other top leaves. Flat timing, insertion and skew are measured again.
+     - ECO record (leaf and load), flat timing and clock scripts on the changed engine.
+     - passed: four new leaves of 14 to 50 flops within 7 ps of the north group at SS (change1-eco); flat timing, insertion and skew in change1-checks-1
+   * - E3
+     - low
+     - A chunk held 70,000 cycles with CYCLE_LIMIT at 65,535 saturates at 65,535 and is not above the limit, and stored 16-bit header stamps would wrap and read 4,464.
+     - A saturated count is above every limit. One counter for the oldest open chunk and a count of waiting headers, no stored stamps.
+     - Engine bench: a chunk held past 65,535 cycles with the limit at 65,535.
+     - passed: a last word held 66,538 cycles with the limit at 65,535 sets ``slow`` and reads 65,535 (change1-signoff-1 bench)
+   * - E4
+     - low
+     - A reset value of 16,000 holds only at a width of 8, and a core reset that clears all four fields would set the limit to 0, so every chunk would be slow.
+     - The reset value is 128,000 / DOT_WIDTH from the package, and a core reset returns every field to its reset value.
+     - Engine bench: CYCLE_LIMIT read after each reset. Four-state check with the new registers.
+     - passed: 16,000 after each core reset, unchanged after an APB reset; four-state check reads the new registers known (change1-checks-1)
+   * - E5
+     - medium
+     - An APB reset that falls while a write of CYCLE_LIMIT is pending reaches the core through a synchronizer, so the write can land although the specification called the access aborted. The outcome of an access that meets a core reset, and the first access served after each reset, were not given.
+     - Interface section 7 gives the edge from which each reset aborts an access, when a pending access ends with ``apb_pslverr``, and the first ``pclk`` edge at which an access is served after each reset.
+     - Engine bench runs ``apb_reset`` and ``core_reset`` of the changed engine.
+     - passed: a write that meets an APB reset at its own edge lands, one an edge later does not; a read at the fourth pclk edge after a core reset ends with ``apb_pslverr`` and one at the fifth is served (change1-signoff-1 bench). Not run: an acknowledge that crosses before the core reset
+   * - E6
+     - medium
+     - A chunk that set ``slow``, had it cleared and then had CYCLE_LIMIT lowered below its count was set again under one sentence and not under another.
+     - A chunk sets ``slow`` at most once. A lowered limit sets it only if the chunk has not set it before.
+     - Engine bench: limit lowered below a running count after a clear.
+     - passed (change1-signoff-1 bench, ``apb_traffic``)
+   * - E7
+     - low
+     - A limit written just below the running count gave three different edges for ``slow`` under three rules, so a bench could not check it to the edge.
+     - The comparison is stated in the monitor's time: at edge u the count c(u - 2) is compared with the limit that stood before u.
+     - Engine bench: the write of CYCLE_LIMIT forced at the crossing edge and one edge either side.
+     - passed for the outcome at the crossing edge and one edge either side; the exact edge W + 1 of a lowered limit is not checked, since two accesses cannot be one cycle apart
+   * - E8
+     - low
+     - In a netlist simulation with delays, a ``clk`` edge 150 ps before the ``pclk`` edge reaches the synchronizer after the request, so the access takes effect one edge early, which the timing rule did not allow.
+     - The exact rule needs no ``clk`` edge within 250 ps of the ``pclk`` edge, which one of two neighbouring ``pclk`` edges always meets. Otherwise, and in silicon, the access can take effect one edge earlier or later.
+     - Engine bench: each exact access starts on a ``pclk`` edge at least 250 ps clear of ``clk``.
+     - passed (every run of change1-signoff-1 bench)
+   * - E9
+     - low
+     - The bound of three open chunks rested on no port rule: the chunk input could take a header while both slots were held.
+     - Interface section 3.1 states that ``chunk_ready`` stays low at a header while both slots are held.
+     - Engine bench: the open chunks counted from the ports never exceed three.
+     - passed (every run of change1-signoff-1 bench)
+   * - E10
+     - low
+     - A swap-out whose credits never return, with no chunk after it, was said to set ``slow``, but no chunk is then open.
+     - The specification says that only a chunk waiting for such a swap-out is reported, and that a stalled swap-out alone shows in SWAPS_OUT and STATUS.
+     - Specification text. No bench run.
+     - specification only
+   * - E11
+     - low
+     - The outcome of a write to a read-only register and of an address that is not a multiple of four was not given.
+     - A write to a read-only register has no effect and ends without ``apb_pslverr``. An address that is not a multiple of four has no register.
+     - Engine bench run ``apb_traffic``.
+     - passed (change1-signoff-1 bench, ``apb_traffic``)
+   * - C6
+     - medium
+     - CYCLE_LIMIT takes 16 write data bits, but release 1.1 carries only ``apb_pwdata[1:0]`` across the clock crossing, so the plan's count of about 70 new flops left out the write path.
+     - The bridge's held payload and its synchronizer grow by 14 bits (42 flops). The new bits take the payload's top positions, so the seven routed bits keep their meaning.
+     - Plan section 12.1. Engine bench writes of CYCLE_LIMIT with every bit set and clear.
+     - passed: CYCLE_LIMIT written with every bit set and clear reads back (change1-signoff-1 bench)
