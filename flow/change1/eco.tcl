@@ -64,6 +64,53 @@ dict for {name state} $start {
 # New cells take their supplies from the rules that the grid stage stored.
 global_connect
 
+# -----------------------------------------------------------------------------
+# Input buffers
+# -----------------------------------------------------------------------------
+# Every data port of the top meets a buffer before any logic. Release 1.1
+# left apb_pwdata[15:2] unread, so the patch's gates would load those ports
+# directly. Each such port gets a buffer of the kind that the top's flow
+# put at its other inputs.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+    }
+    set loads [$net getITerms]
+    if {![llength $loads]} {
+        continue
+    }
+    set direct 1
+    foreach iterm $loads {
+        if {![dict exists $listed [[$iterm getInst] getName]]} {
+            set direct 0
+        }
+    }
+    if {!$direct} {
+        continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]] \
+        -buffer_name change1_input -net_name change1_input
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {[llength [$net getITerms]] != 1 || ![string match change1_input* [$buffer getName]]} {
+        error "eco: no input buffer on [$bterm getName]"
+    }
+    lappend ::change1_added [$buffer getName]
+    dict set listed [$buffer getName] 1
+    foreach iterm [$buffer getITerms] {
+        set pin_net [$iterm getNet]
+        if {$pin_net ne "NULL" && [$pin_net getSigType] ni {POWER GROUND}} {
+            lappend ::change1_nets [$pin_net getName]
+        }
+    }
+    incr port_buffers
+}
+global_connect
+puts $report [format "%-28s %d" port_buffers $port_buffers]
+
 set added_masters {}
 foreach name $::change1_added {
     dict incr added_masters [[[$block findInst $name] getMaster] getName]
