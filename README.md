@@ -54,6 +54,16 @@ to 30,000) and the top to 39,301 cells (estimate 18,000, corrected to
 
 ## 2 Status
 
+Release 1.2 (runs/release_1_2.rst, built from commit 1786bb7 by `make -j4
+signoff`) adds change 1, the chunk cycle monitor (interface, section 6.3),
+as an ECO on the routed top of release 1.1, whose rebuild was byte-identical.
+The slice passed and release 1.1's engine stayed open on the n-well item
+alone. The changed engine failed on `port_buffers` (14 unbuffered
+`apb_pwdata` inputs). The ECO now buffers them, and a partial run passes
+that item, but the whole sign-off of the fixed ECO has not been run, so the
+changed engine is not signed off. Its nets rerouted (1,493) miss the ECO's
+own target of 1,070 (signoff/pending). The table above is release 1.1's.
+
 Signed off: `gdr_slice`. The engine's whole run of release 1.1 ends in
 SIGNOFF OPEN on one item of signoff/pending, a fault of the sign-off
 command:
