@@ -260,7 +260,12 @@ foreach inst $cells {
 # -----------------------------------------------------------------------------
 # Legalization of the new cells alone
 # -----------------------------------------------------------------------------
+# Each new cell keeps a free site on either side, so that its pins stay
+# reachable beside the held wires of its neighbours.
+set padded [get_cells [lmap inst $cells { $inst getName }]]
+set_placement_padding -instances $padded -left 1 -right 1
 legalize_only $block $cells
+set_placement_padding -instances $padded -left 0 -right 0
 
 set moved [moved_cells $block $start $removed]
 puts $report [format "%-28s %d" start_cells_moved [llength $moved]]

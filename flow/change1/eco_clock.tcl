@@ -108,8 +108,11 @@ foreach net [$block getNets] {
 # APB unit's flops. A north leaf is loaded about as far as the tree builder
 # sized it, the gated leaves stop while the solve unit idles and the SRAM
 # leaves run about 30 ps early. The new flops therefore get leaf buffers of
-# their own on the tap's net, each behind a delay line of its own that is
-# tuned to the north group's arrival, as the tree stage tuned its lines.
+# their own. Each is fed from the net that feeds the nearest north leaves,
+# where its flops then fall within the north group's arrivals at SS and FF.
+# A leaf that does not is fed from the tap's net instead, behind a delay line
+# of its own that is tuned to the north group's arrival, as the tree stage
+# tuned its lines.
 set tap        [$block findInst clk_tap_north]
 set tap_net    [output_net $tap]
 set north_net  [$block findNet clk_north_leaf]
@@ -165,19 +168,111 @@ proc spread_line {line from to} {
     }
 }
 
-# The tree stage left the trunk's nets dont_touch, so the tap's net is
-# opened for the new lines and closed again once they are tuned.
-$tap_net setDoNotTouch 0
-set tap_place [centre $tap]
+# Feeds of the north leaves, with the leaf buffers on each
+set north_sinks [clock_sinks clk_north_leaf]
+set feeds {}
+foreach leaf $north_tree {
+    set driver [lindex $leaf 1]
+    dict lappend feeds [[[$driver findITerm A] getNet] getName] $driver
+}
+
+# The tree stage left the trunk's and the feeds' nets dont_touch, so they
+# are opened while the leaves are joined and closed again after.
+set closed [list $tap_net]
+foreach name [dict keys $feeds] {
+    lappend closed [$block findNet $name]
+}
+foreach net $closed {
+    $net setDoNotTouch 0
+}
+
 set leaves {}
-set lines  {}
-set serial 0
-set stages [expr {$north_line + $north_depth - 1}]
 foreach centre $centres group $members {
     set index [llength $leaves]
     set leaf [clock_buffer change1_clk_leaf$index $leaf_cell [expr {[lindex $centre 0] / $units}] \
         [expr {[lindex $centre 1] / $units}] $tap_net]
     connect_clocks [lmap point $group { lindex $point 0 }] [output_net $leaf]
+    lappend leaves $leaf
+    puts $report [format "%-28s %-22s %s, 0 loads before, %d after" leaf_clk [[output_net $leaf] getName] \
+        $leaf_cell [llength $group]]
+}
+legalize_only $block $leaves
+foreach leaf $leaves {
+    [$leaf findITerm A] disconnect
+}
+
+# Each leaf tries the four feeds nearest to it, one new leaf a feed, and
+# keeps the one that brings its flops closest to the north group's mean. It
+# is fed so where all its flops then lie within half the tree's leaf skew
+# allowance of that mean at SS and FF.
+proc leaf_spread {leaf scene} {
+    lrange [arrival_spread [input_pins [output_net $leaf]] $scene] 0 2
+}
+
+estimate_parasitics -placement
+set north {}
+foreach scene {slow fast} {
+    dict set north $scene [lindex [arrival_spread $north_sinks $scene] 0]
+}
+report_spread $report arrival_north_before $north_sinks
+set window [expr {$::env(TOP_CTS_LEAF_SKEW) / 2.0}]
+set fed {}
+set off {}
+foreach leaf $leaves {
+    set near {}
+    dict for {name drivers} $feeds {
+        if {![dict exists $fed $name]} {
+            lappend near [list $name [tcl::mathfunc::min {*}[lmap driver $drivers { distance [centre $driver] [centre $leaf] }]]]
+        }
+    }
+    set best {}
+    foreach candidate [lrange [lsort -real -index 1 $near] 0 3] {
+        set feed [$block findNet [lindex $candidate 0]]
+        set pin  [$leaf findITerm A]
+        $pin connect $feed
+        estimate_parasitics -placement
+        set fits 1
+        set spreads {}
+        foreach scene {slow fast} {
+            lassign [leaf_spread $leaf $scene] mean least most
+            dict set spreads $scene [list $mean $least $most]
+            set centre_time [dict get $north $scene]
+            if {$least < $centre_time - $window || $most > $centre_time + $window} {
+                set fits 0
+            }
+        }
+        set gap [expr {abs([lindex [dict get $spreads slow] 0] - [dict get $north slow])}]
+        if {$best eq {} || $gap < [lindex $best 1]} {
+            set best [list $feed $gap $fits $spreads]
+        }
+        $pin disconnect
+    }
+    lassign $best feed gap fits spreads
+    foreach scene {slow fast} {
+        lassign [dict get $spreads $scene] mean least most
+        puts $report [format "%-28s %-18s %-30s %s %6.1f to %6.1f ps, north mean %6.1f" leaf_feed [$leaf getName] \
+            [$feed getName] $scene $least $most [dict get $north $scene]]
+    }
+    if {$fits} {
+        $pin connect $feed
+        dict set fed [$feed getName] [$leaf getName]
+        touched $feed
+    } else {
+        $pin connect $tap_net
+        lappend off $leaf
+    }
+}
+puts $report [format "%-28s %d of %d" leaves_fed_from_tree [expr {[llength $leaves] - [llength $off]}] [llength $leaves]]
+
+foreach net [lrange $closed 1 end] {
+    $net setDoNotTouch 1
+}
+
+set tap_place [centre $tap]
+set lines  {}
+set serial 0
+set stages [expr {$north_line + $north_depth - 1}]
+foreach leaf $off {
     set line {}
     for {set stage 0} {$stage < $stages} {incr stage} {
         set buffer [clock_buffer change1_clk_delay$serial $delay_cell 0 0 $tap_net]
@@ -193,12 +288,11 @@ foreach centre $centres group $members {
     $pin disconnect
     $pin connect [output_net [lindex $line end]]
     spread_line $line $tap_place [centre $leaf]
-    lappend leaves $leaf
     lappend lines $line
-    puts $report [format "%-28s %-22s %s, 0 loads before, %d after" leaf_clk [[output_net $leaf] getName] \
-        $leaf_cell [llength $group]]
 }
-legalize_only $block [concat $leaves {*}$lines]
+if {[llength $lines]} {
+    legalize_only $block [concat {*}$lines]
+}
 
 # -----------------------------------------------------------------------------
 # Delay lines tuned to the north group
@@ -207,19 +301,18 @@ legalize_only $block [concat $leaves {*}$lines]
 # that the extraction after routing moves them alike. Each line gains or
 # loses whole stages at its head until its leaf is within half a stage of
 # the north group's mean arrival.
-set north_sinks [clock_sinks clk_north_leaf]
-set new_sinks   {}
+set new_sinks {}
 foreach leaf $leaves {
     lappend new_sinks {*}[input_pins [output_net $leaf]]
 }
 
-for {set round 0} {1} {incr round} {
+for {set round 0} {[llength $lines]} {incr round} {
     estimate_parasitics -placement
     set aim [lindex [arrival_spread $north_sinks slow] 0]
     set changed {}
     set missed 0
     set next_lines {}
-    foreach leaf $leaves line $lines {
+    foreach leaf $off line $lines {
         set arrival  [lindex [arrival_spread [input_pins [output_net $leaf]] slow] 0]
         set head_in  [clock_arrival [get_pins [[lindex $line 0] getName]/A] slow]
         set tail_out [clock_arrival [get_pins [[lindex $line end] getName]/Y] slow]

@@ -7,7 +7,7 @@
 # -----------------------------------------------------------------------------
 # Each stage lists what it made or touched, one kind, name and master a line.
 proc read_changes {paths} {
-    set changes [dict create logic {} removed {} clock {} scan {} net {}]
+    set changes [dict create logic {} removed {} clock {} scan {} repair {} net {}]
     foreach path $paths {
         set handle [open $path]
         foreach line [split [read $handle] \n] {
@@ -255,4 +255,93 @@ proc arrival_spread {pins scene} {
     }
     set sum [tcl::mathop::+ {*}$times]
     list [expr {$sum / [llength $times]}] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]
+}
+
+# -----------------------------------------------------------------------------
+# Timing repair confined to the patch
+# -----------------------------------------------------------------------------
+# Every start cell and every net whose pins the change left alone is held
+# untouchable, so the resizer buffers and sizes only the patch. Buffers are
+# never removed and logic is never rebuilt, since the record and the proof
+# must find each patch cell in the layout. The new cells come back.
+proc patch_repair {block patch_cells patch_nets setup_aim} {
+    set cells {}
+    foreach name $patch_cells {
+        dict set cells $name 1
+    }
+    set nets {}
+    foreach name $patch_nets {
+        dict set nets $name 1
+    }
+    set before {}
+    set held_cells {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+        if {![dict exists $cells [$inst getName]]} {
+            lappend held_cells [$inst getName]
+        }
+    }
+    set held_nets {}
+    foreach net [$block getNets] {
+        if {![dict exists $nets [$net getName]] && ![$net isSpecial]} {
+            lappend held_nets [$net getName]
+        }
+    }
+    set_dont_touch [get_cells $held_cells]
+    set_dont_touch [get_nets $held_nets]
+    # The resizer shifts neighbours to make room where it sizes up, so the
+    # other cells are locked as well.
+    set locked {}
+    foreach name $held_cells {
+        set inst [$block findInst $name]
+        set status [$inst getPlacementStatus]
+        if {$status in {PLACED FIRM}} {
+            lappend locked $inst $status
+            $inst setPlacementStatus LOCKED
+        }
+    }
+
+    repair_design
+    if {[worst_slack -max -corner slow] < $setup_aim} {
+        repair_timing -setup -setup_margin $setup_aim -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+    }
+
+    unset_dont_touch [get_cells $held_cells]
+    unset_dont_touch [get_nets $held_nets]
+    foreach {inst status} $locked {
+        $inst setPlacementStatus $status
+    }
+    foreach name $patch_cells {
+        if {[$block findInst $name] eq "NULL"} {
+            error "eco: the repair removed $name of the patch"
+        }
+    }
+    set made {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            lappend made $inst
+        }
+    }
+    return $made
+}
+
+# Slack and limit misses against the timing ECO's bars
+proc patch_figures {} {
+    dict create \
+        setup_wns [worst_slack -max -corner slow] \
+        hold_wns  [worst_slack -min -corner fast] \
+        max_slew        [sta::max_slew_violation_count] \
+        max_capacitance [sta::max_capacitance_violation_count] \
+        max_fanout      [sta::max_fanout_violation_count]
+}
+
+proc patch_misses {figures setup_bar} {
+    expr {[dict get $figures setup_wns] < $setup_bar || [dict get $figures max_slew] ||
+          [dict get $figures max_capacitance] || [dict get $figures max_fanout]}
+}
+
+proc write_figures {report tag figures} {
+    dict for {key value} $figures {
+        puts $report [format "%-28s %s" ${tag}_$key [expr {[string match *_wns $key] ? [format %.1f $value] : $value}]]
+    }
 }

@@ -110,7 +110,7 @@ def nets(path):
 # Stage records and reports
 # -----------------------------------------------------------------------------
 def changes(paths):
-    kinds = {"logic": {}, "removed": {}, "clock": {}, "scan": {}, "net": {}}
+    kinds = {"logic": {}, "removed": {}, "clock": {}, "scan": {}, "repair": {}, "net": {}}
     for path in paths:
         try:
             lines = open(path).read().splitlines()
@@ -182,6 +182,7 @@ def main():
     parser.add_argument("--timing-start", nargs=2, required=True, metavar=("FUNC", "SHIFT"))
     parser.add_argument("--timing-final", nargs=2, required=True, metavar=("FUNC", "SHIFT"))
     parser.add_argument("--clock-report", required=True)
+    parser.add_argument("--repair-report", required=True)
     parser.add_argument("--route-report", required=True)
     parser.add_argument("--eco-report", required=True)
     parser.add_argument("--times", nargs="+", required=True)
@@ -238,6 +239,7 @@ def main():
         if row not in before or row not in after:
             fail(f"no {' '.join(row)} slack in the timing sessions")
     clock = keyed_report(args.clock_report)
+    repair = keyed_report(args.repair_report)
     route = keyed_report(args.route_report)
     eco = keyed_report(args.eco_report)
     times = []
@@ -264,7 +266,7 @@ def main():
              + (" ..." if len(resized) > 3 else "")),
             ("moved", len(moved), ", ".join(moved[:4]))]
     lines += table(("change", "cells", "examples"), rows) + [""]
-    lines.append(f"New cells of the patch that the timing ECO resized: {len(patch_resized)}")
+    lines.append(f"New cells of the patch that the repairs resized: {len(patch_resized)}")
     lines.append("")
 
     lines.append("Nets against the start, with wires on some layer:")
@@ -280,7 +282,8 @@ def main():
     lines += table(("mode", "corner", "check", "before", "after", "TNS after"), rows) + [""]
 
     lines.append("Clock leaves of the new flops, at placement and after routing:")
-    for key in ("north_tree", "north_line", "leaf_clk", "line_clk", "cts_target", "path_clk", "leaf_pclk", "path_pclk"):
+    for key in ("north_tree", "north_line", "leaf_clk", "leaf_feed", "leaves_fed_from_tree", "line_clk", "cts_target",
+                "path_clk", "leaf_pclk", "path_pclk"):
         for value in clock.get(key, []):
             lines.append(f"  {key} {value}")
     rows = []
@@ -294,6 +297,15 @@ def main():
     lines.append("Scan:")
     for key in sorted(key for key in clock if key.startswith(("chain_", "segment_")) or key == "scan_enable"):
         for value in clock[key]:
+            lines.append(f"  {key} {value}")
+    lines.append("")
+
+    lines.append("Patch repair before and after routing:")
+    for key in sorted(key for key in repair if key.startswith(("before_", "after_"))) + ["repair_cells"]:
+        for value in repair.get(key, []):
+            lines.append(f"  {key} {value}")
+    for key in sorted(key for key in route if key.startswith(("route_", "repair_pass_", "hold_pass_"))) + ["hold_cells"]:
+        for value in route.get(key, []):
             lines.append(f"  {key} {value}")
     lines.append("")
 

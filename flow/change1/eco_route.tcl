@@ -19,6 +19,7 @@ if {[info exists ::env(STAGE_TOOL_SETUP)]} {
 set block   [ord::get_db_block]
 set units   [$block getDbUnitsPerMicron]
 set changes [read_changes $::env(ECO_CHANGES)]
+set before  [placements $block]
 set report  [open $::env(ECO_REPORT) w]
 set drc     $::env(REPORTS)/change1_route_drc.rpt
 set spef    $::env(STAGE_OUT).spef
@@ -89,6 +90,7 @@ proc route_nets {block names} {
         dict set routed $name 1
     }
     set held {}
+    set clocks_released {}
     foreach net [$block getNets] {
         if {[signal_net $net] && [$net getWire] ne "NULL" && ![dict exists $routed [$net getName]]} {
             $net setSpecial
@@ -153,6 +155,12 @@ proc route_nets {block names} {
         }
         set free [concat [lmap name [lsort -unique $named] { dict get $held $name }] \
             [nets_crossing [dict values $held] $boxes]]
+        # Clock nets are let go last, since a rerouted leaf moves the arrival
+        # at every flop on it.
+        set signals [lmap net $free { expr {[$net getSigType] eq "CLOCK" ? [continue] : $net} }]
+        if {[llength $signals]} {
+            set free $signals
+        }
         if {($failed && ![llength $free]) || $attempt == 12} {
             dict for {name net} $held {
                 $net clearSpecial
@@ -164,6 +172,9 @@ proc route_nets {block names} {
             $net clearSpecial
             dict unset held [$net getName]
             incr released
+            if {[$net getSigType] eq "CLOCK"} {
+                lappend clocks_released [$net getName]
+            }
         }
         # A net that DRT-1231 names loses its wire and is routed anew.
         if {[llength $named] && $failed} {
@@ -183,6 +194,9 @@ proc route_nets {block names} {
         }
     }
     puts $report [format "%-28s %d nets routed, %d held nets let go, %d runs" route_run [llength $names] $released $attempt]
+    if {[llength $clocks_released]} {
+        puts $report [format "%-28s %s" route_clocks_let_go [lsort -unique $clocks_released]]
+    }
 }
 
 # The timer keeps its earlier parasitics until the extraction is read back.
@@ -204,7 +218,8 @@ foreach name [dict get $changes net] {
         dict set touched $name 1
     }
 }
-foreach name [concat [dict get $changes logic] [dict get $changes clock] [dict get $changes scan]] {
+foreach name [concat [dict get $changes logic] [dict get $changes clock] [dict get $changes scan] \
+                  [dict get $changes repair]] {
     foreach iterm [[$block findInst $name] getITerms] {
         if {[signal_net [$iterm getNet]]} {
             dict set touched [[$iterm getNet] getName] 1
@@ -233,6 +248,66 @@ route_nets $block [dict keys $touched]
 extract $spef
 
 # -----------------------------------------------------------------------------
+# Patch timing on extracted wires
+# -----------------------------------------------------------------------------
+# What the repair before routing left is mended here, and only the nets whose
+# pins it changed are routed again, with the others held as before.
+set setup_aim    $::env(ECO_SETUP_AIM)
+set repair_cells [dict get $changes repair]
+for {set pass 1} {1} {incr pass} {
+    set figures [patch_figures]
+    write_figures $report route_$pass $figures
+    if {![patch_misses $figures $setup_aim]} {
+        break
+    }
+    if {$pass == 7} {
+        close $report
+        error "eco_route: the patch still misses its setup aim or a limit after [expr {$pass - 1}] repairs"
+    }
+    set masters {}
+    foreach name [concat [dict get $changes logic] $repair_cells] {
+        dict set masters $name [[[$block findInst $name] getMaster] getName]
+    }
+    set nets_before {}
+    foreach net [$block getNets] {
+        dict set nets_before [$net getName] [pin_count $net]
+    }
+    remove_fillers
+    set made [patch_repair $block [dict keys $masters] [dict keys $touched] $setup_aim]
+    set movable $made
+    dict for {name master} $masters {
+        set inst [$block findInst $name]
+        if {[[$inst getMaster] getName] ne $master} {
+            lappend movable $inst
+        }
+    }
+    legalize_only $block $movable
+    set nets {}
+    foreach inst $movable {
+        lappend repair_cells [$inst getName]
+        foreach iterm [$inst getITerms] {
+            if {[signal_net [$iterm getNet]]} {
+                dict set nets [[$iterm getNet] getName] 1
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[signal_net $net] && (![dict exists $nets_before [$net getName]] ||
+                                  [dict get $nets_before [$net getName]] != [pin_count $net])} {
+            dict set nets [$net getName] 1
+        }
+    }
+    foreach name [dict keys $nets] {
+        dict set touched $name 1
+    }
+    puts $report [format "%-28s %d cells made, %d resized, %d nets" repair_pass_$pass [llength $made] \
+        [expr {[llength $movable] - [llength $made]}] [dict size $nets]]
+    route_nets $block [dict keys $nets]
+    extract $spef
+}
+set repair_cells [lsort -unique $repair_cells]
+
+# -----------------------------------------------------------------------------
 # Hold of the change's own endpoints
 # -----------------------------------------------------------------------------
 # Once the timing ECO's hold repair runs, it also pads every endpoint of the
@@ -242,7 +317,7 @@ extract $spef
 # instead, beside it, so that the ECO finds no hold miss. Every endpoint of
 # the start meets the aim, so those that miss are the change's.
 unset_dont_use [get_lib_cells HB*]
-set hold_aim   [expr {$::env(ECO_HOLD_MARGIN) + 2.0}]
+set hold_aim   $::env(ECO_HOLD_AIM)
 set delay_cell HB2xp67_ASAP7_75t_R
 set hold_cells {}
 remove_fillers
@@ -313,8 +388,13 @@ if {$markers} {
 # one can move. The start cells are held FIRM through it, so repairs leave
 # them as they are, and the final stage makes them PLACED again.
 set new $hold_cells
-foreach name [concat [dict get $changes logic] [dict get $changes clock] [dict get $changes scan]] {
+foreach name [concat [dict get $changes logic] [dict get $changes clock] [dict get $changes scan] $repair_cells] {
     dict set new $name 1
+}
+set moved [moved_cells $block $before $new]
+if {[llength $moved]} {
+    close $report
+    error "eco_route: [llength $moved] cells of the start moved or changed, first [lindex $moved 0]"
 }
 set held [open $::env(ECO_HELD) w]
 set count 0
@@ -334,7 +414,7 @@ save_stage $::env(STAGE_OUT) 1
 # -----------------------------------------------------------------------------
 # Clock arrival and timing on extracted wires
 # -----------------------------------------------------------------------------
-set groups [list north_group [clock_sinks clk_north_leaf] pclk_others {} new_clk {} new_pclk {}]
+set groups [list north_group {} pclk_others {} new_clk {} new_pclk {}]
 set new_pins {}
 foreach name [dict get $changes logic] {
     set inst [$block findInst $name]
@@ -342,6 +422,11 @@ foreach name [dict get $changes logic] {
         set pin [sta::db_to_sta_pin [$inst findITerm CLK]]
         dict lappend groups new_[lindex [clock_path [$inst findITerm CLK]] end] $pin
         dict set new_pins $pin 1
+    }
+}
+foreach pin [clock_sinks clk_north_leaf] {
+    if {![dict exists $new_pins $pin]} {
+        dict lappend groups north_group $pin
     }
 }
 foreach pin [clock_sinks pclk] {

@@ -17,12 +17,13 @@ CHANGE1_PNR_ENV = env FLOW_COMMON=flow/common FLOW_LIBS="$(TOP_LIBS)" FLOW_LEFS=
                   STAGE_TOP=$(TOP_NAME) STAGE_SDC="$(TOP_SDC)" STAGE_LAYERS=$(TOP_MIN_LAYER)-$(TOP_MAX_LAYER) \
                   STAGE_DONT_USE="$(SYNTH_DONT_USE)" REPORTS=$(CHANGE1_REPORTS)
 CHANGE1_INPUTS  = $(TOP_SDC) $(TOP_SETTINGS) flow/change1/eco_procs.tcl $(TOP_LEFS)
-CHANGE1_CHANGES = $(CHANGE1_LAYOUT)/1_place_changes.tsv $(CHANGE1_LAYOUT)/2_clock_changes.tsv
+CHANGE1_CHANGES = $(CHANGE1_LAYOUT)/1_place_changes.tsv $(CHANGE1_LAYOUT)/2_clock_changes.tsv \
+                  $(CHANGE1_LAYOUT)/2_repair_changes.tsv
 
 # Wall time of a stage's command, kept for the run record
 change1_timed = bash -c 'SECONDS=0; "$$@"; status=$$?; echo "$(1) $$SECONDS" > $(CHANGE1_LAYOUT)/$(1).time; exit $$status' $(1)
 
-.PHONY: change1-eco change1-eco-place change1-eco-clock change1-eco-route change1-eco-timing change1-eco-final \
+.PHONY: change1-eco change1-eco-place change1-eco-clock change1-eco-repair change1-eco-route change1-eco-timing change1-eco-final \
         change1-eco-report change1-scan-shift change1-eco-selftest
 
 change1-eco: change1-eco-report
@@ -52,23 +53,47 @@ change1-eco-clock: change1-eco-place
 	     STAGE_DB=$(CHANGE1_LAYOUT)/1_place.odb ECO_CHANGES=$(CHANGE1_LAYOUT)/1_place_changes.tsv \
 	     ECO_CHANGES_OUT=$(CHANGE1_LAYOUT)/2_clock_changes.tsv ECO_REPORT=$(CHANGE1_REPORTS)/2_clock.rpt \
 	     ECO_CHAINS=$(CHANGE1_REPORTS)/scan_chains.txt STAGE_OUT=$(CHANGE1_LAYOUT)/2_clock $(PNR) flow/change1/eco_clock.tcl
-	@grep -E "^(flops_|leaf_|line_clk|tune_round|arrival_(north|new)|scan_enable|segment_|chain_|cells_moved)" $(CHANGE1_REPORTS)/2_clock.rpt
+	@grep -E "^(flops_|leaf_|leaves_|line_clk|tune_round|arrival_(north|new)|scan_enable|segment_|chain_|cells_moved)" $(CHANGE1_REPORTS)/2_clock.rpt
+
+# -----------------------------------------------------------------------------
+# Patch timing before routing
+# -----------------------------------------------------------------------------
+# The patch is buffered and sized on estimated wires, so that the timing
+# ECO, whose own router run moves unchanged nets, finds nothing to do. The
+# route stage aims just under the start's worst slacks on its own
+# extraction (60.5 ps setup at SS, 10.7 ps hold at FF), which every start
+# path meets, so that the change lowers neither. The repair before it adds
+# 30 ps for the detours of the held route.
+CHANGE1_ROUTE_AIM  := 60
+CHANGE1_HOLD_AIM   := 10
+CHANGE1_REPAIR_AIM := 90
+
+change1-eco-repair: change1-eco-clock
+	@$(STAGE) --name change1-eco-repair --stamp $(CHANGE1_LAYOUT)/2_repair.stamp --log $(CHANGE1_LOGS)/2_repair.log \
+	  --inputs $(CHANGE1_LAYOUT)/2_clock.odb $(wordlist 1,2,$(CHANGE1_CHANGES)) flow/change1/eco_repair.tcl \
+	           $(CHANGE1_INPUTS) tools/top.mk $(wildcard $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB)) \
+	  --outputs $(CHANGE1_LAYOUT)/2_repair.odb $(CHANGE1_LAYOUT)/2_repair_changes.tsv \
+	  -- $(call change1_timed,2_repair) $(CHANGE1_PNR_ENV) FLOW_LIBS_FAST="$(TOP_LIBS_FAST)" STAGE_CLOCKED=1 \
+	     STAGE_DB=$(CHANGE1_LAYOUT)/2_clock.odb ECO_CHANGES="$(wordlist 1,2,$(CHANGE1_CHANGES))" \
+	     ECO_CHANGES_OUT=$(CHANGE1_LAYOUT)/2_repair_changes.tsv ECO_SETUP_AIM=$(CHANGE1_REPAIR_AIM) \
+	     ECO_REPORT=$(CHANGE1_REPORTS)/2_repair.rpt STAGE_OUT=$(CHANGE1_LAYOUT)/2_repair $(PNR) flow/change1/eco_repair.tcl
+	@grep -E "^(before_|after_|repair_cells)" $(CHANGE1_REPORTS)/2_repair.rpt
 
 # -----------------------------------------------------------------------------
 # Incremental routing of the changed nets
 # -----------------------------------------------------------------------------
-change1-eco-route: change1-eco-clock
+change1-eco-route: change1-eco-repair
 	@$(STAGE) --name change1-eco-route --stamp $(CHANGE1_LAYOUT)/3_route.stamp --log $(CHANGE1_LOGS)/3_route.log \
-	  --inputs $(CHANGE1_LAYOUT)/2_clock.odb $(CHANGE1_CHANGES) flow/change1/eco_route.tcl $(CHANGE1_INPUTS) tools/top.mk \
+	  --inputs $(CHANGE1_LAYOUT)/2_repair.odb $(CHANGE1_CHANGES) flow/change1/eco_route.tcl $(CHANGE1_INPUTS) tools/top.mk \
 	           $(wildcard $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB)) \
 	  --outputs $(CHANGE1_LAYOUT)/3_route.odb $(CHANGE1_LAYOUT)/3_route.def $(CHANGE1_LAYOUT)/3_route.v \
 	            $(CHANGE1_LAYOUT)/3_route_held.txt \
 	  -- $(call change1_timed,3_route) $(CHANGE1_PNR_ENV) FLOW_LIBS_FAST="$(TOP_LIBS_FAST)" STAGE_CLOCKED=1 \
-	     STAGE_DB=$(CHANGE1_LAYOUT)/2_clock.odb ECO_CHANGES="$(CHANGE1_CHANGES)" STAGE_TOOL_SETUP="$(TOP_ROUTE_TOOL_SETUP)" \
-	     ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_REPORT=$(CHANGE1_REPORTS)/3_route.rpt \
+	     STAGE_DB=$(CHANGE1_LAYOUT)/2_repair.odb ECO_CHANGES="$(CHANGE1_CHANGES)" STAGE_TOOL_SETUP="$(TOP_ROUTE_TOOL_SETUP)" \
+	     ECO_HOLD_AIM=$(CHANGE1_HOLD_AIM) ECO_SETUP_AIM=$(CHANGE1_ROUTE_AIM) ECO_REPORT=$(CHANGE1_REPORTS)/3_route.rpt \
 	     ECO_HELD=$(CHANGE1_LAYOUT)/3_route_held.txt \
 	     STAGE_OUT=$(CHANGE1_LAYOUT)/3_route $(PNR) flow/change1/eco_route.tcl
-	@grep -E "^(nets_|hold_|start_cells_firm|arrival_(north|new)|setup_)" $(CHANGE1_REPORTS)/3_route.rpt
+	@grep -E "^(nets_|route_|repair_pass|hold_|start_cells_firm|arrival_(north|new)|setup_)" $(CHANGE1_REPORTS)/3_route.rpt
 
 # -----------------------------------------------------------------------------
 # Timing ECO of the release on the changed database
@@ -99,6 +124,7 @@ change1-eco-final: change1-eco-timing
 	@grep "^eco_final:" $(CHANGE1_LOGS)/5_final.log
 	@$(STAGE) --name change1-gds --stamp $(CHANGE1_LAYOUT)/final_gds.stamp --log $(CHANGE1_LOGS)/6_gds.log \
 	  --inputs $(CHANGE1_BUILD)/final.def $(SLICE_BUILD)/final.gds flow/common/def2gds.py flow/top/merge_gds.py \
+	           $(TOP_LEFS) $(TOP_GDS_CELLS) \
 	  --outputs $(CHANGE1_BUILD)/final.gds \
 	  -- $(call change1_timed,6_gds) bash -c '$(PYTHON) flow/common/def2gds.py --def $(CHANGE1_BUILD)/final.def \
 	       --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lefs $(TOP_LEFS) --gds $(TOP_GDS_CELLS) \
@@ -118,14 +144,15 @@ change1_timing = $(STAGE) --name change1-timing-$(1)-$(3) --stamp $(CHANGE1_LAYO
      FLOW_LIBS_FAST="$(TOP_LIBS_FAST)" TIMING_DB=$(2) TIMING_MODE=$(3) TIMING_SDC=$(4) \
      TIMING_OUT=$(CHANGE1_LAYOUT)/timing_$(1)_$(3) $(PNR) flow/change1/eco_timing.tcl
 
-CHANGE1_TIMES = $(foreach stage,1_place 2_clock 3_route 4_eco 5_final 6_gds timing_start_func timing_start_shift \
+CHANGE1_TIMES = $(foreach stage,1_place 2_clock 2_repair 3_route 4_eco 5_final 6_gds timing_start_func timing_start_shift \
                   timing_final_func timing_final_shift picture,$(CHANGE1_LAYOUT)/$(stage).time)
 CHANGE1_TIMING = $(foreach tag,start final,$(foreach mode,func shift,$(CHANGE1_LAYOUT)/timing_$(tag)_$(mode).tsv))
-CHANGE1_STAGE_REPORTS = $(foreach stage,2_clock 3_route 9_eco,$(CHANGE1_REPORTS)/$(stage).rpt)
+CHANGE1_STAGE_REPORTS = $(foreach stage,2_clock 2_repair 3_route 9_eco,$(CHANGE1_REPORTS)/$(stage).rpt)
 CHANGE1_RECORDS = $(CHANGE1_CHANGES) $(CHANGE1_TIMING) $(CHANGE1_STAGE_REPORTS) $(CHANGE1_TIMES)
 CHANGE1_RECORD_ARGS = --changes $(CHANGE1_CHANGES) --timing-start $(wordlist 1,2,$(CHANGE1_TIMING)) \
                       --timing-final $(wordlist 3,4,$(CHANGE1_TIMING)) --clock-report $(word 1,$(CHANGE1_STAGE_REPORTS)) \
-                      --route-report $(word 2,$(CHANGE1_STAGE_REPORTS)) --eco-report $(word 3,$(CHANGE1_STAGE_REPORTS)) \
+                      --repair-report $(word 2,$(CHANGE1_STAGE_REPORTS)) --route-report $(word 3,$(CHANGE1_STAGE_REPORTS)) \
+                      --eco-report $(word 4,$(CHANGE1_STAGE_REPORTS)) \
                       --times $(CHANGE1_TIMES)
 
 change1-eco-report: change1-eco-final
