@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -18,10 +19,15 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
+    missing = [path for path in args.lefs if not os.path.isfile(path)]
+    if missing:
+        sys.exit(f"def2gds: cannot read {' '.join(missing)}")
+
     technology = db.Technology()
     technology.load(args.tech)
     options = technology.load_layout_options
-    options.lefdef_config.lef_files = args.lefs
+    # The reader takes a relative LEF path from the DEF's folder.
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lefs]
     options.lefdef_config.read_lef_with_def = False
 
     layout = db.Layout()
@@ -43,7 +49,17 @@ def main():
     used = {layout.cell(index).name for index in layout.top_cell().called_cells()}
     abstract = sorted(used - replaced)
     print(f"def2gds: {len(replaced & used)} cells drawn, {len(abstract)} from LEF: {' '.join(abstract)}")
-    layout.write(args.out)
+
+    # The DEF reader only warns of a macro that no LEF gives and puts in an
+    # empty cell, which the GDS then carries in place of the abstract.
+    dummies = [name for name in abstract if layout.cell(name).is_empty() and not layout.cell(name).is_ghost_cell()]
+    if dummies:
+        sys.exit(f"def2gds: no LEF macro for {' '.join(dummies)}")
+
+    # No write time in the header, so that the same DEF gives the same bytes
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     return 0
 
 

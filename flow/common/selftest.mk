@@ -13,7 +13,7 @@ EXPECT_FAILURE   = $(SELFTEST) expect --name $(1) --message '$(2)' --log $(SELFT
         selftest-flat-timing selftest-clock-report selftest-cell-shares selftest-scan-judge \
         selftest-missing-inputs selftest-xcheck selftest-slice-workload selftest-floorplan-settings selftest-top-floorplan \
         selftest-cell-shares-db selftest-cell-models selftest-scan-cut selftest-scan-enable selftest-broadcast-stage \
-        selftest-nwell-taps
+        selftest-nwell-taps selftest-gds-lef
 
 checks-selftest:
 	@$(MAKE) --no-print-directory -k checks-selftest-cases checks-selftest-layouts
@@ -24,7 +24,7 @@ checks-selftest:
 checks-selftest-cases:
 	@$(MAKE) --no-print-directory -k selftest-flat-timing selftest-clock-report selftest-cell-shares \
 	  selftest-scan-judge selftest-missing-inputs selftest-xcheck selftest-slice-workload selftest-mutant19 \
-	  selftest-change1-xcheck
+	  selftest-change1-xcheck selftest-gds-lef
 
 # The judging steps write their reports beside their inputs, so every case
 # is copied first.
@@ -267,3 +267,10 @@ selftest-change1-patch: change1-diff
 	@$(call EXPECT_FAILURE,change1-patch-last-gate,^EQUIV FAIL gdr_engine: not equivalent) \
 	  $(MAKE) --no-print-directory change1-diff-check CHANGE1_CHECK_PATCH=$(SELFTEST_CHANGE1)/patch.tcl \
 	  CHANGE1_CHECK_DIR=$(SELFTEST_CHANGE1)/check
+
+# A stream whose LEF list names a file that is not there
+selftest-gds-lef:
+	@mkdir -p $(SELFTEST_OUT)
+	@$(call EXPECT_FAILURE,gds-missing-lef,^def2gds: cannot read $(SELFTEST_OUT)/absent.lef) \
+	  $(PYTHON) flow/common/def2gds.py --def $(SELFTEST_OUT)/absent.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lefs $(SELFTEST_OUT)/absent.lef --gds $(SELFTEST_OUT)/absent.gds --out $(SELFTEST_OUT)/absent_out.gds

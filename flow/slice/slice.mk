@@ -187,7 +187,7 @@ slice-final: slice-eco
 	@$(call copy_changed,$(SB)/9_eco.odb,$(SB)/final.odb)
 	@$(call copy_changed,$(SB)/9_eco.def,$(SB)/final.def)
 	@$(STAGE) --name slice-gds --stamp $(SB)/final_gds.stamp --log $(SLICE_LOGS)/10_gds.log \
-	  --inputs $(SB)/final.def flow/common/def2gds.py \
+	  --inputs $(SB)/final.def flow/common/def2gds.py $(ALL_LEFS) $(SLICE_GDS_CELLS) \
 	  --outputs $(SB)/final.gds \
 	  -- $(PYTHON) flow/common/def2gds.py --def $(SB)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	     --lefs $(ALL_LEFS) --gds $(SLICE_GDS_CELLS) --out $(SB)/final.gds

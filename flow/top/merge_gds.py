@@ -85,7 +85,11 @@ def main():
         sys.exit(f"merge_gds: copies of {args.cell} do not land on their DEF outlines")
     print(f"merge_gds: {placed} copies of {args.cell} ({box.width() * layout.dbu:.3f} x "
           f"{box.height() * layout.dbu:.3f} um) in {top.name}, {layout.cells()} cells")
-    layout.write(args.out)
+
+    # Written without a time stamp
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     return 0
 
 

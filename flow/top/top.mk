@@ -148,7 +148,7 @@ top-final: top-eco slice-final slice-views
 	@$(call copy_changed,$(TB)/9_eco.def,$(TB)/final.def)
 	@$(call copy_changed,$(TB)/9_eco.v,$(TB)/final.v)
 	@$(STAGE) --name top-gds --stamp $(TB)/final_gds.stamp --log $(TOP_LOGS)/10_gds.log \
-	  --inputs $(TB)/final.def $(SLICE_BUILD)/final.gds flow/common/def2gds.py flow/top/merge_gds.py \
+	  --inputs $(TB)/final.def $(SLICE_BUILD)/final.gds flow/common/def2gds.py flow/top/merge_gds.py $(TOP_LEFS) $(TOP_GDS_CELLS) \
 	  --outputs $(TB)/final.gds \
 	  -- bash -c '$(PYTHON) flow/common/def2gds.py --def $(TB)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	       --lefs $(TOP_LEFS) --gds $(TOP_GDS_CELLS) --out $(TB)/final_top.gds && \
