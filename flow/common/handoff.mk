@@ -63,8 +63,8 @@ handoff: slice-views checks-slice-extract $(HANDOFF_TOP_STEPS)
 # -----------------------------------------------------------------------------
 # Constraints resolved by the timer, read back against the source
 # -----------------------------------------------------------------------------
-# Each mode is written with SS and FF loaded, and the source and its copy are
-# then timed one corner a session on the final database.
+# Each mode is written once a corner, and the source and its copy are then
+# timed one corner a session on the final database.
 handoff_needs = for file in $(1); do test -s $$file || { echo "$@: no $$file, run make handoff"; exit 1; }; done
 
 SLICE_HANDOFF_ENV = env FLOW_LEFS="$(ALL_LEFS)" FLOW_LIBS="$(LIBS_SLOW)" FLOW_LIBS_FAST="$(LIBS_FAST)"

@@ -12,8 +12,9 @@ set out  [open $::env(HANDOFF_RESULT) w]
 # Resolved constraints, written at SS
 # -----------------------------------------------------------------------------
 # The helper picks the reference register anew in every session, nearest the
-# mean arrival of the corners loaded. The copy takes the SS pick, as sign-off
-# makes it in its SS session.
+# mean arrival of the corners loaded. The copy is written once a corner, and
+# takes its -max budgets from the SS pick and its -min budgets from the FF
+# pick, as sign-off makes them in its SS and FF sessions.
 if {$step eq "sdc-write"} {
     foreach lib $::env(FLOW_LIBS) {
         read_liberty $lib

@@ -243,6 +243,10 @@ selftest-handoff-views:
 	@$(call EXPECT_FAILURE,resolved-sdc-budget,^MISMATCH func SS setup: source [-0-9.]+ ps. resolved [-0-9.]+ ps) \
 	  $(SLICE_HANDOFF_SDC) check --mode func --source $(SLICE_SDC) --resolved $(SELFTEST_OUT)/handoff_views/budget.sdc \
 	  --out $(SELFTEST_OUT)/handoff_views
+	@$(call EXPECT_FAILURE,resolved-sdc-corners,the SS and FF copies differ beyond their reference registers) \
+	  $(PYTHON) -c "import sys; sys.path.insert(0, 'flow/common'); import handoff_views; \
+	    handoff_views.min_references(open(sys.argv[1]).read(), open(sys.argv[2]).read())" \
+	  $(SELFTEST_RESOLVED) $(SELFTEST_OUT)/handoff_views/budget.sdc
 	@{ cat $(SELFTEST_RESOLVED); echo "source /opt/signoff/sdc.tcl"; } > $(SELFTEST_OUT)/handoff_views/helper.sdc
 	@$(call EXPECT_FAILURE,resolved-sdc-helper,helper.sdc:[0-9]+: still reads the helper) \
 	  $(SLICE_HANDOFF_SDC) check --mode func --source $(SLICE_SDC) --resolved $(SELFTEST_OUT)/handoff_views/helper.sdc \
