@@ -431,8 +431,10 @@ The new ``clk`` flops have no clock gate of their own. They cannot hang on
 the solve unit's gated leaf, whose gate stops in idle phases so that a
 completion would be missed, nor on a leaf that clocks SRAMs, which runs
 about 30 ps early. They take an ungated flop leaf beside the APB unit that
-has room for them, or new leaf buffers on the north tap's net, sized for
-them and delayed like the other top leaves. The ``pclk`` flops join the
+has room for them, or new leaf buffers fed from the north tree's nets that
+feed the nearest north leaves, where that holds them within the north
+group's arrival at SS and FF, and else from the north tap behind delay
+lines like the other top leaves. The ``pclk`` flops join the
 ``pclk`` tree. Every new flop is a scan flop, on chain 4 for ``clk`` and on
 chain 5 for ``pclk``.
 
