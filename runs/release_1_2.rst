@@ -42,3 +42,44 @@ extraction. ``signoff run --only electrical,frozen,goals`` then passed
 still open at 1,493 against 1,070. The final netlist was proved equal to
 the patched RTL again. A whole sign-off run of the fixed ECO, its own
 checks and the hand-off were not run in this session.
+
+3 Own checks and hand-off of the run
+====================================
+
+The run's make stopped on the changed engine's sign-off, so its own checks
+and hand-off were run afterwards in the same build (``make -k checks
+change1-checks handoff THREADS=8``). Every own check passed on both engines,
+the changed one included (flat timing in both modes, insertion and skew,
+hold-buffer and SLVT shares, broadcast latency, scan shift through every
+chain, the n-well check, the four-state reset check and the proof against
+the patched RTL). The hand-off failed on the changed engine's resolved
+constraints::
+
+   MISMATCH func FF hold: source 12.10 ps, resolved 11.62 ps
+
+The copy named the ``pclk`` register nearest the mean at SS, while the
+source picks the one nearest the mean at FF in its FF session, and with
+the 14 new ``pclk`` flops the two are different registers, 0.5 ps apart.
+The copy is now written once a corner, with its ``-max`` budgets counting
+from the SS pick and its ``-min`` budgets from the FF pick (commit
+cee4df9). On the same build both modes then read back within 0.00 ps.
+
+4 Work after the run
+====================
+
+The ECO was reworked at its causes (runs/change1_eco.rst, section 6), and
+reroutes 1,083 nets. A whole ``signoff run`` of it in the working build at
+commit 44d1337 gave::
+
+   SIGNOFF FAIL gdr_engine_change1 (not signed off): 28 passed; failed: levels, record; open: lvs, goals; not applicable: antenna, rebuilt
+
+That build reused the slice's sign-off run of the release build, which
+had judged a slice GDS written with time stamps, so ``levels`` found no
+run of the slice for the new GDS and the slices' power was left out of
+the engine's (71.5 mW against 678.5 mW in ``record``). A release run
+repeats the slice's own run first. The run also read the worst hold at FF
+as 9.6 ps, on ``apb_pwdata[13]`` into ``u_apb.u_bridge.request_data[13]``,
+whose ``pclk`` leaf now clocks 25 flops and comes 11 ps after the register
+that the budgets count from. Release 1.1's engine reads 11.3 ps there.
+Setup at SS read 72.8 ps, as in release 1.1. The release run of the final
+ECO has not been made.

@@ -335,6 +335,66 @@ area without macros. An empty cell was not measured in that run.
      -
      -
      -
+   * - change1-eco
+     - top
+     - 1b6743a
+     - change 1 ECO on release 1.1's routed top, timing ECO after routing
+     - +36.4
+     - 0
+     - +10.2
+     -
+     - 0
+     - 1,520 nets rerouted
+   * - slice-signoff-8
+     - slice
+     - 1786bb7
+     - release-1.2: whole sign-off, PASS
+     - +59.7 (sign-off)
+     - 0
+     - +11.2 (sign-off)
+     - 0
+     - 0
+     - 5,522
+   * - engine-signoff-10
+     - top
+     - 1786bb7
+     - release-1.2: release 1.1's engine, whole sign-off, OPEN (lvs wells)
+     - +72.8 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     -
+     - 0
+     - 8,445
+   * - change1-signoff-1
+     - top
+     - 1786bb7
+     - release-1.2: changed engine, whole sign-off, FAIL (port_buffers)
+     - +63.5 (sign-off)
+     - 0
+     - +10.6 (sign-off)
+     -
+     - 0
+     - 8,526
+   * - change1-eco-a1 to a6b
+     - top
+     - ff9780b
+     - ECO attempts on the rerouted nets (runs/change1_eco.rst, section 6)
+     - +32.9 to +60.5
+     - 0
+     - +7.7 to +10.7
+     -
+     - 0
+     - 1,078 to 1,192 nets rerouted
+   * - change1-eco-7
+     - top
+     - ff9780b
+     - change 1 ECO, repair before and within the held route
+     - +60.5
+     - 0
+     - +10.6
+     -
+     - 0
+     - 1,083 nets rerouted
 
 2 Records
 =========
@@ -353,6 +413,8 @@ Run record: timing ECO after routing        eco-top-12
 Run record: DRC on further windows          drc-seeds
 Run record: release 1.0                     pre-release-1 to checks-8
 Run record: release 1.1                     slice-access-mutants to checks-9
+Run record: change 1 as an ECO              change1-eco, change1-eco-a1 to a6b, change1-eco-7
+Run record: release 1.2                     slice-signoff-8 to change1-signoff-1
 Own checks on bad inputs: one run           the self-tests of the own checks
 ==========================================  ==========================================
 

@@ -59,10 +59,20 @@ signoff`) adds change 1, the chunk cycle monitor (interface, section 6.3),
 as an ECO on the routed top of release 1.1, whose rebuild was byte-identical.
 The slice passed and release 1.1's engine stayed open on the n-well item
 alone. The changed engine failed on `port_buffers` (14 unbuffered
-`apb_pwdata` inputs). The ECO now buffers them, and a partial run passes
-that item, but the whole sign-off of the fixed ECO has not been run, so the
-changed engine is not signed off. Its nets rerouted (1,493) miss the ECO's
-own target of 1,070 (signoff/pending). The table above is release 1.1's.
+`apb_pwdata` inputs), which the ECO now buffers. The changed engine is not
+signed off, and the table above is release 1.1's.
+
+Since that run the ECO closes its own timing before and within its held
+route, so the release's timing ECO finds nothing to do, and its nets
+rerouted fell from 1,493 to 1,083 against its own target of 1,070, which
+stays open (runs/change1_eco.rst, change1-eco-7). A whole sign-off of this
+ECO in the working build at commit 44d1337 passed 28 items. It failed
+`levels` and `record` only because that build reused the slice's run of
+another build, which had judged a GDS with time stamps, so the slices'
+power was left out. It also read the worst hold at FF as 9.6 ps, on the
+new `apb_pwdata[13]` input path into the `pclk` leaf that now clocks 25
+flops, against 11.3 ps for release 1.1's engine. That is open, as is the
+release run of the final ECO.
 
 Signed off: `gdr_slice`. The engine's whole run of release 1.1 ends in
 SIGNOFF OPEN on one item of signoff/pending, a fault of the sign-off
@@ -86,6 +96,8 @@ Closed:
 - The sign-off faults check plants four faults, each caught by its check's
   own message: a held output valid, a stalled slice run, an engine whose
   chunk_ready stays low (both watchdogs) and a defeated SRAM operand cache.
+- The merged GDS repeats byte for byte (`make gds-repeat`, two merges of
+  the changed engine at commit 44d1337 gave sha256 62cca361...).
 - Both levels built to GDS with a timing ECO stage, merged, and handed off
   by `make handoff`, which is safe with `-j` (database, DEF, GDS, netlist,
   SPEF, LEF, SS/TT/FF timing views with the die outline as area, and
@@ -104,9 +116,14 @@ Open (signoff/pending):
   tried again in release 1.1 with the same result. It names 5,648 untapped
   n-wells in the four MY slice copies, which hold 2,928 wells. The own
   check `make nwell-taps` stands in and finds 732 wells, every one tapped,
-  in each of the eight copies.
+  in each of the eight copies. Tried again with signoff 1.6d on the
+  changed engine (`gdr_engine_change1:lvs:wells`), with the same result.
+- `gdr_engine_change1:goals:nets_rerouted`: 1,083 nets rerouted against
+  the ECO's own target of 1,070, after three attempts at named causes.
 
 Other open points:
+- The changed engine's release run, and its hold at FF on the new APB
+  data inputs (9.6 ps against release 1.1's 11.3 ps, above).
 - LVT is not the main flavour. Synthesis and repair chose RVT for 85.6% of
   the engine's logic cells (LVT 8.9%, SLVT 5.5%), and timing closes with
   that mix.
