@@ -81,5 +81,25 @@ repeats the slice's own run first. The run also read the worst hold at FF
 as 9.6 ps, on ``apb_pwdata[13]`` into ``u_apb.u_bridge.request_data[13]``,
 whose ``pclk`` leaf now clocks 25 flops and comes 11 ps after the register
 that the budgets count from. Release 1.1's engine reads 11.3 ps there.
-Setup at SS read 72.8 ps, as in release 1.1. The release run of the final
-ECO has not been made.
+Setup at SS read 72.8 ps, as in release 1.1.
+
+The own checks and the hand-off of the reworked ECO then ran in the same
+build (``make -k change1-checks handoff THREADS=8``, commit 4e0539b, run
+change1-checks-1), and every one passed. The table compares them with
+release 1.1's checks-9.
+
+============================================  ===================  ===================
+Check                                         Release 1.1          Changed engine
+============================================  ===================  ===================
+Flat setup, func, SS                          +53.1 ps             +53.1 ps
+Flat hold, func and shift, FF                 +8.9 ps              +8.9 ps
+Flat setup, shift, SS                         +5,259.4 ps          +5,259.7 ps
+Insertion at SS and FF                        450.8 ps, 310.4 ps   450.8 ps, 314.2 ps
+Skew at SS and FF                             53.6 ps, 36.2 ps     53.0 ps, 39.7 ps
+Hold buffers and SLVT cells of the top        3.44%, 12.01%        3.41%, 11.97%
+Broadcast latency                             3 cycles             3 cycles
+Scan shift, every chain                       intact               intact (74,305 flops)
+Resolved constraints, worst setup and hold    within 0.1 ps        within 0.00 ps
+============================================  ===================  ===================
+
+The release run of the final ECO has not been made.

@@ -395,6 +395,26 @@ area without macros. An empty cell was not measured in that run.
      -
      - 0
      - 1,083 nets rerouted
+   * - change1-signoff-2
+     - top
+     - 44d1337
+     - reworked ECO, whole sign-off in the working build, FAIL (levels, record: reused slice run)
+     - +72.8 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     -
+     - 0
+     - 8,525
+   * - change1-checks-1
+     - both
+     - 4e0539b
+     - reworked ECO: own checks and hand-off, all pass
+     - +53.1 (flat)
+     - 0
+     - +8.9 (flat)
+     -
+     -
+     -
 
 2 Records
 =========
@@ -414,7 +434,7 @@ Run record: DRC on further windows          drc-seeds
 Run record: release 1.0                     pre-release-1 to checks-8
 Run record: release 1.1                     slice-access-mutants to checks-9
 Run record: change 1 as an ECO              change1-eco, change1-eco-a1 to a6b, change1-eco-7
-Run record: release 1.2                     slice-signoff-8 to change1-signoff-1
+Run record: release 1.2                     slice-signoff-8 to change1-checks-1
 Own checks on bad inputs: one run           the self-tests of the own checks
 ==========================================  ==========================================
 

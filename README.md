@@ -71,7 +71,10 @@ ECO in the working build at commit 44d1337 passed 28 items. It failed
 another build, which had judged a GDS with time stamps, so the slices'
 power was left out. It also read the worst hold at FF as 9.6 ps, on the
 new `apb_pwdata[13]` input path into the `pclk` leaf that now clocks 25
-flops, against 11.3 ps for release 1.1's engine. That is open, as is the
+flops, against 11.3 ps for release 1.1's engine. The changed engine's own
+checks and hand-off all passed in that build (change1-checks-1), with flat
+setup at SS and hold at FF equal to release 1.1's (+53.1 ps, +8.9 ps) and
+skew at FF 39.7 ps against 36.2 ps. The hold at FF above is open, as is the
 release run of the final ECO.
 
 Signed off: `gdr_slice`. The engine's whole run of release 1.1 ends in
