@@ -217,6 +217,15 @@ change1-eco-selftest:
 	  $(CHANGE1_RECORD_ARGS) --out $(CHANGE1_SELFTEST)/change1_eco.rpt
 	@rm -f $(CHANGE1_SELFTEST)/moved.def
 
+# The small picture of the released top in the README: the engine after
+# change 1, whose layout is release 1.1's with the ECO's cells added
+.PHONY: doc-picture
+doc-picture: change1-eco-final slice-views
+	@env QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(CHANGE1_BUILD)/final.def PICTURE_WIDTH=320 \
+	  PICTURE_PNG=doc/layout.png openroad -exit -no_init -no_splash flow/top/picture.tcl \
+	  > $(CHANGE1_LOGS)/picture_doc.log 2>&1
+	@echo "doc-picture: doc/layout.png"
+
 # The cropped picture of the new cells in the run record of change 1
 .PHONY: doc-change1-picture
 doc-change1-picture: change1-eco-final

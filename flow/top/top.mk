@@ -20,7 +20,7 @@ TOP_SETTINGS := flow/top/config.mk flow/common/open.tcl
 TOP_LIBS_FAST = $(LIBS_FAST) $(wildcard $(TOP_SLICE_FAST_LIB))
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-gpl top-place top-check top-cts top-route top-eco top-final \
-        top-power-sources top-signoff top-picture doc-picture
+        top-power-sources top-signoff top-picture
 
 # -----------------------------------------------------------------------------
 # Synthesis of the top's own logic, slices as hard blocks
@@ -193,13 +193,6 @@ top-picture: top-final slice-views
 	    > $(TOP_LOGS)/picture_$$stage.log 2>&1 || exit 1; \
 	  echo "top-picture: $(TB)/reports/$$stage.png"; \
 	done
-
-# The small picture of the routed top in the README
-doc-picture: top-final slice-views
-	@env QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TB)/final.def PICTURE_WIDTH=320 \
-	  PICTURE_PNG=doc/layout.png openroad -exit -no_init -no_splash flow/top/picture.tcl \
-	  > $(TOP_LOGS)/picture_doc.log 2>&1
-	@echo "doc-picture: doc/layout.png"
 
 # -----------------------------------------------------------------------------
 # Levels in order
