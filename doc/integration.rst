@@ -132,51 +132,58 @@ an integrator may not have. The hand-off therefore carries resolved copies.
 Each is written by the timer once it has read the project's SDC of the mode
 on the level's final database, with the extracted SPEF at SS and the clock
 tree built, as sign-off reads it in its SS session. Every budget in a copy
-is a number against its clock, counted from the register that sign-off
-picks at SS, which the copy names by ``-reference_pin``. The clocks are
-propagated, and drivers, loads, case analysis, derates and exceptions stand
-as the timer holds them. The committed constraints are unchanged, and the
-flow and sign-off still read them.
+is a number against its clock. Sign-off picks its reference register anew
+in each corner's session, so a copy is written once a corner: its ``-max``
+budgets count from the register that sign-off picks at SS and its ``-min``
+budgets from the one that it picks at FF, each named by
+``-reference_pin``. The clocks are propagated, and drivers, loads, case
+analysis, derates and exceptions stand as the timer holds them. The
+committed constraints are unchanged, and the flow and sign-off still read
+them.
 
 ``make handoff`` reads each copy back on the same database with the
 extracted SPEF, one corner a session, and compares it with the project's
 SDC in sessions of the same kind. It stops when the worst setup slack at SS
 or the worst hold slack at FF differs by more than 0.1 ps or cannot be
 read, and a copy that fails is not handed off. The table gives the figures
-of the release 1.1 build (commit bc441d1), whose layout is that of release
-1.0. They are those of the router's timer on the flow's own extraction, not
-sign-off's.
+of the release 1.2 build (commit af005db), whose engine is the one after
+change 1. They are those of the router's timer on the flow's own
+extraction, not sign-off's.
 
 ==============  =====  ====================  ====================  ====================  ====================
 Level           Mode   Setup at SS, source   Setup at SS, copy     Hold at FF, source    Hold at FF, copy
 ==============  =====  ====================  ====================  ====================  ====================
 ``gdr_slice``   func   +53.17 ps             +53.17 ps             +8.90 ps              +8.90 ps
 ``gdr_slice``   shift  +5,575.74 ps          +5,575.74 ps          +8.90 ps              +8.90 ps
-``gdr_engine``  func   +66.84 ps             +66.84 ps             +12.10 ps             +12.10 ps
-``gdr_engine``  shift  +824.92 ps            +824.92 ps            +12.10 ps             +12.10 ps
+``gdr_engine``  func   +65.59 ps             +65.59 ps             +12.11 ps             +12.11 ps
+``gdr_engine``  shift  +788.10 ps            +788.10 ps            +12.11 ps             +12.11 ps
 ==============  =====  ====================  ====================  ====================  ====================
 
-The figures of the changed engine come from the release build of change 1.
+Release 1.1's engine read +66.84 ps and +824.92 ps of setup at SS and
++12.10 ps of hold at FF in the release 1.1 build. The next table gives the
+reference registers of the release 1.2 build, the corner whose budgets
+count from each, and its distance from the mean arrival at each corner as
+the read-back measures it.
 
-Sign-off picks the reference register anew at FF, and one register serves
-both corners in a copy. The table gives the registers of that build and
-their distance from the mean arrival at each corner.
+==============  ========  ========================================================================  ========  ========
+Level           Clock     Reference register                                                        SS (ps)   FF (ps)
+==============  ========  ========================================================================  ========  ========
+``gdr_slice``   ``clk``   ``u_dot_array.u_last_add.sum[18]$_DFF_P_/CLK`` (SS)                       -0.00     +0.45
+``gdr_slice``   ``clk``   ``x[63]$_DFF_P_/CLK`` (FF)                                                -0.77     0.00
+``gdr_engine``  ``clk``   ``u_row_scaler.g_split_row.lower_row[60]$_DFF_P_/CLK`` (SS)               +0.01     -0.35
+``gdr_engine``  ``clk``   ``u_sequencer.bcast_data_n[24]$_DFF_P_/CLK`` (FF)                         +0.51     0.00
+``gdr_engine``  ``pclk``  ``u_apb.u_response_sync.stage1[11]$_DFF_P_/CLK`` (both)                   -0.31     -0.36
+==============  ========  ========================================================================  ========  ========
 
-==============  ========  ================================================================  ========  ========
-Level           Clock     Reference register                                                SS (ps)   FF (ps)
-==============  ========  ================================================================  ========  ========
-``gdr_slice``   ``clk``   ``u_dot_array.u_last_add.sum[18]$_DFF_P_/CLK``                    0.00      +0.45
-``gdr_engine``  ``clk``   ``u_sequencer.bcast_data_n[237]$_DFF_P_/CLK``                     +0.27     -0.79
-``gdr_engine``  ``pclk``  ``u_apb.u_response_sync.stage1[25]$_DFF_P_/CLK``                  +0.03     -0.18
-==============  ========  ================================================================  ========  ========
-
-A port path at FF can therefore read up to about a picosecond apart from
-sign-off's FF session. The engine's worst setup slack at FF, which the
-check does not judge, reads +275.19 ps with the copy against +274.03 ps
-with the project's SDC. OpenSTA reads a copy without the sign-off
-procedures, from the handed-off netlist and SPEF alone. It gave the slice
-+54.34 ps of setup at SS, where the router's timer reads +53.17 ps, and
-+8.90 ps of hold at FF.
+One ``pclk`` register serves both corners on the flow's extraction.
+Sign-off's own FF session of the changed engine, on its own extraction,
+counted the ``pclk`` hold paths from ``u_apb.u_response_sync.stage2[3]``,
+so a ``pclk`` input path can read a few picoseconds apart between the
+copy and sign-off. OpenSTA
+reads a copy without the sign-off procedures, from the handed-off netlist
+and SPEF alone. In the release 1.1 build it gave the slice +54.34 ps of
+setup at SS, where the router's timer reads +53.17 ps, and +8.90 ps of
+hold at FF; it was not run on the release 1.2 copies.
 
 2.2 Area of the timing views
 ----------------------------

@@ -415,6 +415,56 @@ area without macros. An empty cell was not measured in that run.
      -
      -
      -
+   * - slice-signoff-9
+     - slice
+     - af005db
+     - release-1.2 run 2: whole sign-off, PASS
+     - +59.7 (sign-off)
+     - 0
+     - +11.2 (sign-off)
+     - 0
+     - 0
+     - 5,522
+   * - engine-signoff-11
+     - top
+     - af005db
+     - release-1.2 run 2: release 1.1's engine, whole sign-off, OPEN (lvs wells)
+     - +72.8 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     -
+     - 0
+     - 8,445
+   * - change1-signoff-3
+     - top
+     - af005db
+     - release-1.2 run 2: changed engine, whole sign-off, OPEN (lvs wells, nets_rerouted)
+     - +72.8 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     -
+     - 0
+     - 8,525
+   * - checks-10
+     - both
+     - af005db
+     - release-1.2 run 2: own checks of release 1.1's engine, all pass
+     - +53.1 (flat)
+     - 0
+     - +8.9 (flat)
+     -
+     -
+     -
+   * - change1-checks-2
+     - both
+     - af005db
+     - release-1.2 run 2: own checks and hand-off of the changed engine, all pass; gds-repeat PASS
+     - +53.1 (flat)
+     - 0
+     - +8.9 (flat)
+     -
+     -
+     -
 
 2 Records
 =========
@@ -434,7 +484,7 @@ Run record: DRC on further windows          drc-seeds
 Run record: release 1.0                     pre-release-1 to checks-8
 Run record: release 1.1                     slice-access-mutants to checks-9
 Run record: change 1 as an ECO              change1-eco, change1-eco-a1 to a6b, change1-eco-7
-Run record: release 1.2                     slice-signoff-8 to change1-checks-1
+Run record: release 1.2                     slice-signoff-8 to change1-checks-2
 Own checks on bad inputs: one run           the self-tests of the own checks
 ==========================================  ==========================================
 
@@ -443,7 +493,8 @@ Own checks on bad inputs: one run           the self-tests of the own checks
 
 Short excerpts of the last whole sign-off run of each level and of the own
 checks stand in ``runs/excerpts``, each headed by the run and commit that
-made it. ``runs/signoff.csv`` holds the figures that ``signoff run --record``
+made it, with short excerpts of the changed engine's timing, power and IR
+reports in ``runs/excerpts/change1_reports.txt``. ``runs/signoff.csv`` holds the figures that ``signoff run --record``
 wrote in the last whole run of each level, which later runs are compared
 with.
 

@@ -17,20 +17,20 @@ gdr_engine,timed_endpoints,51904
 gdr_engine,wire_length_um,1.55749e+06
 gdr_engine_change1,bench_chunk_cycles,13334
 gdr_engine_change1,bench_dot_width,8
-gdr_engine_change1,cell_area_um2,8525.93
+gdr_engine_change1,cell_area_um2,8524.85
 gdr_engine_change1,chunk_cycle_width,106672
 gdr_engine_change1,core_area_um2,254055
 gdr_engine_change1,die_area_um2,254233
 gdr_engine_change1,excepted_endpoints,246
 gdr_engine_change1,exceptions,14
-gdr_engine_change1,hold_slack_ns,0.010612
+gdr_engine_change1,hold_slack_ns,0.009586
 gdr_engine_change1,max_delays_ns,1.111
 gdr_engine_change1,period_ns,1.111
-gdr_engine_change1,power_mw,678.478
-gdr_engine_change1,setup_slack_ns,0.063504
+gdr_engine_change1,power_mw,678.42
+gdr_engine_change1,setup_slack_ns,0.072825
 gdr_engine_change1,synth_cells,39644
 gdr_engine_change1,timed_endpoints,52353
-gdr_engine_change1,wire_length_um,1.56916e+06
+gdr_engine_change1,wire_length_um,1.56909e+06
 gdr_slice,cell_area_um2,5521.77
 gdr_slice,core_area_um2,20604.3
 gdr_slice,die_area_um2,21231.7
