@@ -40,9 +40,8 @@ ci:
 SIGNOFF_ARGS ?=
 
 # Steps of make signoff in the order they run. A level's whole run goes after
-# the runs of the levels that it contains and before the own checks. The
-# engine after change 1 follows release 1.1, whose routed top is its start.
-SIGNOFF_STEPS := slice-signoff top-signoff change1-signoff checks change1-checks handoff
+# the runs of the levels that it contains and before the own checks.
+SIGNOFF_STEPS := slice-signoff top-signoff checks handoff
 
 signoff: $(SIGNOFF_STEPS)
 
@@ -55,3 +54,13 @@ ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 signoff_before :=
 $(foreach step,$(SIGNOFF_STEPS),$(if $(signoff_before),$(eval $(step): | $(signoff_before)))$(eval signoff_before := $(step)))
 endif
+
+# -----------------------------------------------------------------------------
+# README picture of the routed engine
+# -----------------------------------------------------------------------------
+.PHONY: doc-picture
+doc-picture: top-final slice-views
+	@env QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_WIDTH=320 \
+	  PICTURE_PNG=doc/layout.png openroad -exit -no_init -no_splash flow/top/picture.tcl \
+	  > $(TOP_BUILD)/logs/picture_doc.log 2>&1
+	@echo "doc-picture: doc/layout.png"

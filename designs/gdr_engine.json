@@ -3,6 +3,7 @@
   "files": [
     "rtl/gdr_pkg.sv",
     "rtl/gdr_apb_bridge.sv",
+    "rtl/gdr_chunk_monitor.sv",
     "rtl/gdr_apb_registers.sv",
     "rtl/gdr_reset_sync.sv",
     "rtl/gdr_sync.sv",

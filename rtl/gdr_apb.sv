@@ -25,6 +25,7 @@ module gdr_apb (
   input  logic         error_head,
   input  logic         error_overrun,
   input  logic         chunk_done,
+  input  logic         header_taken,
   input  logic         swap_out_done,
   input  logic         swap_in_done,
   input  logic [15:0]  tag0,
@@ -40,10 +41,10 @@ module gdr_apb (
   logic        acknowledge_seen;
   logic [3:0]  request_register;
   logic        request_write;
-  logic [1:0]  request_data;
+  logic [15:0] request_data;
   logic [3:0]  access_register;
   logic        access_write;
-  logic [1:0]  access_data;
+  logic [15:0] access_data;
   logic [31:0] response_data;
   logic [31:0] response_seen;
 
@@ -82,10 +83,12 @@ module gdr_apb (
     .q   (request_seen)
   );
 
-  gdr_sync #(.WIDTH(7)) u_payload_sync (
+  // Write data bits 15:2 take the top of the payload, so that the bits
+  // below keep their places in the routed synchronizer.
+  gdr_sync #(.WIDTH(21)) u_payload_sync (
     .clk (clk),
-    .d   ({request_register, request_write, request_data}),
-    .q   ({access_register, access_write, access_data})
+    .d   ({request_data[15:2], request_register, request_write, request_data[1:0]}),
+    .q   ({access_data[15:2], access_register, access_write, access_data[1:0]})
   );
 
   gdr_sync #(.WIDTH(1)) u_acknowledge_sync (
@@ -111,7 +114,7 @@ module gdr_apb (
     .apb_penable      (apb_penable),
     .apb_pwrite       (apb_pwrite),
     .apb_paddr        (apb_paddr),
-    .apb_pwdata       (apb_pwdata[1:0]),
+    .apb_pwdata       (apb_pwdata[15:0]),
     .apb_prdata       (apb_prdata),
     .apb_pready       (apb_pready),
     .apb_pslverr      (apb_pslverr),
@@ -142,6 +145,7 @@ module gdr_apb (
     .error_head        (error_head),
     .error_overrun     (error_overrun),
     .chunk_done        (chunk_done),
+    .header_taken      (header_taken),
     .swap_out_done     (swap_out_done),
     .swap_in_done      (swap_in_done),
     .tag0              (tag0),

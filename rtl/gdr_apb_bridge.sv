@@ -9,14 +9,14 @@ module gdr_apb_bridge (
   input  logic        apb_penable,
   input  logic        apb_pwrite,
   input  logic [11:0] apb_paddr,
-  input  logic [1:0]  apb_pwdata,
+  input  logic [15:0] apb_pwdata,
   output logic [31:0] apb_prdata,
   output logic        apb_pready,
   output logic        apb_pslverr,
   output logic        request,
   output logic [3:0]  request_register,
   output logic        request_write,
-  output logic [1:0]  request_data,
+  output logic [15:0] request_data,
   input  logic        acknowledge_seen,
   input  logic [31:0] response_data
 );
@@ -27,7 +27,7 @@ module gdr_apb_bridge (
     BRIDGE_WAIT
   } bridge_state_t;
 
-  localparam logic [9:0] LAST_REGISTER = 10'd8;
+  localparam logic [9:0] LAST_REGISTER = 10'd11;
 
   bridge_state_t state;
   logic          mapped;

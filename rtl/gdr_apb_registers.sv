@@ -8,7 +8,7 @@ module gdr_apb_registers (
   input  logic        request_seen,
   input  logic [3:0]  access_register,
   input  logic        access_write,
-  input  logic [1:0]  access_data,
+  input  logic [15:0] access_data,
   output logic        acknowledge,
   output logic [31:0] response_data,
   output logic        control_enable,
@@ -20,6 +20,7 @@ module gdr_apb_registers (
   input  logic        error_head,
   input  logic        error_overrun,
   input  logic        chunk_done,
+  input  logic        header_taken,
   input  logic        swap_out_done,
   input  logic        swap_in_done,
   input  logic [15:0] tag0,
@@ -35,22 +36,25 @@ module gdr_apb_registers (
 
   localparam logic [31:0] ID_VALUE = 32'h4744_5201;
 
-  localparam logic [3:0] REG_ID        = 4'd0;
-  localparam logic [3:0] REG_CONTROL   = 4'd1;
-  localparam logic [3:0] REG_STATUS    = 4'd2;
-  localparam logic [3:0] REG_ERRORS    = 4'd3;
-  localparam logic [3:0] REG_CHUNKS    = 4'd4;
-  localparam logic [3:0] REG_SWAPS_OUT = 4'd5;
-  localparam logic [3:0] REG_SWAPS_IN  = 4'd6;
-  localparam logic [3:0] REG_TAG0      = 4'd7;
-  localparam logic [3:0] REG_TAG1      = 4'd8;
+  localparam logic [3:0] REG_ID          = 4'd0;
+  localparam logic [3:0] REG_CONTROL     = 4'd1;
+  localparam logic [3:0] REG_STATUS      = 4'd2;
+  localparam logic [3:0] REG_ERRORS      = 4'd3;
+  localparam logic [3:0] REG_CHUNKS      = 4'd4;
+  localparam logic [3:0] REG_SWAPS_OUT   = 4'd5;
+  localparam logic [3:0] REG_SWAPS_IN    = 4'd6;
+  localparam logic [3:0] REG_TAG0        = 4'd7;
+  localparam logic [3:0] REG_TAG1        = 4'd8;
+  localparam logic [3:0] REG_CYCLES_LAST = 4'd9;
+  localparam logic [3:0] REG_CYCLES_MAX  = 4'd10;
+  localparam logic [3:0] REG_CYCLE_LIMIT = 4'd11;
 
   core_state_t state;
   logic        link_clear;
   logic        execute;
   logic        enable;
-  logic [1:0]  errors;
-  logic [1:0]  errors_cleared;
+  logic [2:0]  errors;
+  logic [2:0]  errors_cleared;
   logic        chunk_event;
   logic        swap_out_event;
   logic        swap_in_event;
@@ -58,6 +62,12 @@ module gdr_apb_registers (
   logic [31:0] swaps_out;
   logic [31:0] swaps_in;
   logic [31:0] read_value;
+  logic        limit_write;
+  logic        max_clear;
+  logic [15:0] cycles_last;
+  logic [15:0] cycles_max;
+  logic [15:0] cycle_limit;
+  logic        slow_crossing;
 
   // --------------------------------------------------------------------------
   // Handshake
@@ -101,14 +111,14 @@ module gdr_apb_registers (
   // Register file
   // --------------------------------------------------------------------------
   // A set pulse wins over a clear in the same cycle, so no event is lost.
-  assign errors_cleared = (execute && access_write && access_register == REG_ERRORS) ? access_data : 2'b00;
+  assign errors_cleared = (execute && access_write && access_register == REG_ERRORS) ? access_data[2:0] : 3'b000;
 
   // Counter pulses are registered first, so a whole cycle is left for the
   // 32-bit increment.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       enable         <= 1'b1;
-      errors         <= 2'b00;
+      errors         <= 3'b000;
       chunk_event    <= 1'b0;
       swap_out_event <= 1'b0;
       swap_in_event  <= 1'b0;
@@ -119,7 +129,7 @@ module gdr_apb_registers (
       if (execute && access_write && access_register == REG_CONTROL) begin
         enable <= access_data[0];
       end
-      errors         <= (errors & ~errors_cleared) | {error_overrun, error_head};
+      errors         <= (errors & ~errors_cleared) | {slow_crossing, error_overrun, error_head};
       chunk_event    <= chunk_done;
       swap_out_event <= swap_out_done;
       swap_in_event  <= swap_in_done;
@@ -135,19 +145,42 @@ module gdr_apb_registers (
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Chunk cycle monitor
+  // --------------------------------------------------------------------------
+  assign limit_write = execute && access_write && access_register == REG_CYCLE_LIMIT;
+  assign max_clear   = execute && access_write && access_register == REG_CYCLES_MAX;
+
+  gdr_chunk_monitor u_monitor (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .header_taken  (header_taken),
+    .chunk_done    (chunk_done),
+    .limit_write   (limit_write),
+    .max_clear     (max_clear),
+    .write_data    (access_data),
+    .cycles_last   (cycles_last),
+    .cycles_max    (cycles_max),
+    .cycle_limit   (cycle_limit),
+    .slow_crossing (slow_crossing)
+  );
+
   // Read
   always_comb begin
     case (access_register)
-      REG_ID:        read_value = ID_VALUE;
-      REG_CONTROL:   read_value = {31'd0, enable};
-      REG_STATUS:    read_value = {25'd0, status_dirty, status_valid, status_active_set, status_link, status_busy};
-      REG_ERRORS:    read_value = {30'd0, errors};
-      REG_CHUNKS:    read_value = chunks;
-      REG_SWAPS_OUT: read_value = swaps_out;
-      REG_SWAPS_IN:  read_value = swaps_in;
-      REG_TAG0:      read_value = {16'd0, tag0};
-      REG_TAG1:      read_value = {16'd0, tag1};
-      default:       read_value = 32'd0;
+      REG_ID:          read_value = ID_VALUE;
+      REG_CONTROL:     read_value = {31'd0, enable};
+      REG_STATUS:      read_value = {25'd0, status_dirty, status_valid, status_active_set, status_link, status_busy};
+      REG_ERRORS:      read_value = {29'd0, errors};
+      REG_CHUNKS:      read_value = chunks;
+      REG_SWAPS_OUT:   read_value = swaps_out;
+      REG_SWAPS_IN:    read_value = swaps_in;
+      REG_TAG0:        read_value = {16'd0, tag0};
+      REG_TAG1:        read_value = {16'd0, tag1};
+      REG_CYCLES_LAST: read_value = {16'd0, cycles_last};
+      REG_CYCLES_MAX:  read_value = {16'd0, cycles_max};
+      REG_CYCLE_LIMIT: read_value = {16'd0, cycle_limit};
+      default:         read_value = 32'd0;
     endcase
   end
 

@@ -722,6 +722,7 @@ module gdr_engine (
     .error_head        (error_head),
     .error_overrun     (error_overrun),
     .chunk_done        (chunk_done),
+    .header_taken      (header_valid),
     .swap_out_done     (out_commit),
     .swap_in_done      (in_done),
     .tag0              (tag0),

@@ -122,6 +122,7 @@ to_ns    = 183007
 top = "gdr_engine_tb"
 files = [
     "rtl/gdr_apb_bridge.sv",
+    "rtl/gdr_chunk_monitor.sv",
     "rtl/gdr_apb_registers.sv",
     "rtl/gdr_reset_sync.sv",
     "rtl/gdr_sync.sv",
@@ -175,6 +176,7 @@ timescale = "1ns/1ps"
 top = "gdr_engine_tb"
 files = [
     "rtl/gdr_apb_bridge.sv",
+    "rtl/gdr_chunk_monitor.sv",
     "rtl/gdr_apb_registers.sv",
     "rtl/gdr_reset_sync.sv",
     "rtl/gdr_sync.sv",

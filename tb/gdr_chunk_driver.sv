@@ -30,6 +30,7 @@ module gdr_chunk_driver (
   int           gap_percent;
   int           hold_beat;
   int           hold_cycles;
+  int           headers_allowed;
   int           errors;
   int           headers_accepted;
   int           chunks_sent;
@@ -61,6 +62,7 @@ module gdr_chunk_driver (
     gap_percent = 0;
     hold_beat = -1;
     hold_cycles = 0;
+    headers_allowed = MAX_STREAM;
     held_position = -1;
     hold_left = 0;
     headers_accepted = 0;
@@ -132,6 +134,9 @@ module gdr_chunk_driver (
   // only the missing beats keep it from starting.
   function automatic bit may_offer();
     if (position >= stream_length) begin
+      return 0;
+    end
+    if (beat == 0 && position >= headers_allowed) begin
       return 0;
     end
     if (beat == hold_beat && held_position != position) begin

@@ -22,7 +22,12 @@ module gdr_engine_tb;
   localparam logic [11:0] REG_SWAPS_IN  = 12'h018;
   localparam logic [11:0] REG_TAG0      = 12'h01C;
   localparam logic [11:0] REG_TAG1      = 12'h020;
+  localparam logic [11:0] REG_CYCLES_LAST = 12'h024;
+  localparam logic [11:0] REG_CYCLES_MAX  = 12'h028;
+  localparam logic [11:0] REG_CYCLE_LIMIT = 12'h02C;
+  localparam logic [11:0] REG_UNMAPPED    = 12'h030;
   localparam logic [31:0] ID_VALUE      = 32'h4744_5201;
+  localparam logic [31:0] SLOW_CLEAR    = 32'h0000_0004;
 
   // Stimulus from initial blocks changes a little after the clock edge,
   // because the simulator runs their non-blocking assignments as blocking.
@@ -33,6 +38,29 @@ module gdr_engine_tb;
   localparam int SLOW_DELAY    = 48;
   localparam int SLOW_GAP      = 3;
   localparam int STATE_TOTAL   = 2049;
+
+  // --------------------------------------------------------------------------
+  // Chunk cycle monitor and register access timing
+  // --------------------------------------------------------------------------
+  localparam int     COUNT_TOP      = 65535;
+  localparam int     LIMIT_RESET    = 128000 / gdr_pkg::DOT_WIDTH;
+  localparam int     IDLE_LIMIT     = 60000;
+  localparam int     EVENT_DELAY    = 2;
+  localparam int     ACCESS_EDGES   = 5;
+  localparam int     ACCESS_GAP     = 4;
+  localparam int     CORE_GAP       = 5;
+  localparam int     APB_GAP        = 6;
+  localparam int     MAX_EVENTS     = 256;
+  localparam int     NO_MEETING     = 99;
+  localparam longint EDGE_MARGIN_PS = 250;
+  localparam longint ACCESS_LEAD_PS = 300000;
+
+  localparam int MEET_READ_LAST  = 0;
+  localparam int MEET_READ_MAX   = 1;
+  localparam int MEET_WRITE_MAX  = 2;
+  localparam int MEET_LIMIT      = 3;
+  localparam int MEET_SLOW_CLEAR = 4;
+  localparam int MEET_HELD_OPEN  = 5;
 
   // --------------------------------------------------------------------------
   // Ports of the engine
@@ -158,8 +186,15 @@ module gdr_engine_tb;
   // --------------------------------------------------------------------------
   // Clocks
   // --------------------------------------------------------------------------
-  real clk_period;
-  real clk_high;
+  localparam real PCLK_OFFSET = 1.3;
+  localparam real PCLK_HALF   = 2.5;
+
+  real    clk_period;
+  real    clk_high;
+  longint clk_first_ps;
+  longint clk_period_ps;
+  longint pclk_first_ps;
+  longint pclk_period_ps;
 
   // The high phase is rounded to the picosecond and the low phase takes the
   // rest, so the period stays exact at 1.111 ns.
@@ -167,6 +202,8 @@ module gdr_engine_tb;
     clk_period = 1.111;
     void'($value$plusargs("period_ns=%f", clk_period));
     clk_high = real'(int'(clk_period * 500.0)) / 1000.0;
+    clk_first_ps = longint'((clk_period - clk_high) * 1000.0);
+    clk_period_ps = clk_first_ps + longint'(clk_high * 1000.0);
     clk = 1'b0;
     forever begin
       #(clk_period - clk_high);
@@ -177,12 +214,14 @@ module gdr_engine_tb;
   end
 
   initial begin
+    pclk_first_ps = longint'((PCLK_OFFSET + PCLK_HALF) * 1000.0);
+    pclk_period_ps = longint'(2.0 * PCLK_HALF * 1000.0);
     pclk = 1'b0;
-    #1.3;
+    #(PCLK_OFFSET);
     forever begin
-      #2.5;
+      #(PCLK_HALF);
       pclk = 1'b1;
-      #2.5;
+      #(PCLK_HALF);
       pclk = 1'b0;
     end
   end
@@ -217,6 +256,8 @@ module gdr_engine_tb;
   logic [31:0] control_expected;
   logic [31:0] errors_expected;
   int          credited_history [0:15];
+  bit          reader_on;
+  int          hold_activity;
 
   always @(posedge clk) begin
     credited_history[cycle % 16] <= u_partner.states_credited;
@@ -316,6 +357,7 @@ module gdr_engine_tb;
     u_driver.restart();
     u_checker.restart();
     u_partner.new_epoch();
+    monitor_reset();
   endfunction
 
   // Device memory holds each head as of its last committed swap-out, so every
@@ -378,11 +420,13 @@ module gdr_engine_tb;
   endtask
 
   task automatic core_reset_pulse(input int low_cycles);
+    claim_bus();
     @(posedge clk);
     #(DRIVE_DELAY);
     start_core_reset();
     repeat (low_cycles) @(posedge clk);
     end_core_reset();
+    free_bus();
   endtask
 
   // --------------------------------------------------------------------------
@@ -404,20 +448,213 @@ module gdr_engine_tb;
   // --------------------------------------------------------------------------
   // Register access
   // --------------------------------------------------------------------------
-  task automatic read_register(input logic [11:0] address, output logic [31:0] value);
-    bit error;
-    u_apb.read(address, value, error);
-    if (error) begin
-      fail($sformatf("read of register %h ended with pslverr", address));
+  // An access takes effect at the fifth clk edge after the pclk edge that
+  // ends its setup phase, when the previous access ended four pclk cycles
+  // before that edge and no clk edge is near it. The bench keeps to both,
+  // so it knows the cycle of every access.
+  localparam int JUDGE_RAW   = 0;
+  localparam int JUDGE_NONE  = 1;
+  localparam int JUDGE_LAST  = 2;
+  localparam int JUDGE_MAX   = 3;
+  localparam int JUDGE_SLOW  = 4;
+  localparam int JUDGE_LIMIT = 5;
+
+  longint access_end_ps;
+  longint apb_reset_end_ps;
+  longint core_reset_end_ps;
+  int     bus_claims;
+  bit     reader_busy;
+  bit     check_asked;
+
+  always @(posedge pclk) begin
+    if (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1) begin
+      access_end_ps = now_ps();
+    end
+  end
+
+  always @(posedge presetn) begin
+    apb_reset_end_ps = now_ps();
+  end
+
+  always @(posedge rst_n) begin
+    core_reset_end_ps = now_ps();
+  end
+
+  // The time goes through a real variable, because one of the simulators
+  // drops the fraction of $realtime inside a longer expression.
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  // clk edge k, seen as cycle k, falls at clk_first_ps + k * clk_period_ps.
+  // At 1.111 ns every instant lies within 556 ps of a clk edge, and one of
+  // two neighbouring pclk edges is always 277 ps clear of them.
+  function automatic bit clear_of_clk(input longint time_ps);
+    longint phase;
+    phase = (time_ps - clk_first_ps) % clk_period_ps;
+    return phase >= EDGE_MARGIN_PS && phase <= clk_period_ps - EDGE_MARGIN_PS;
+  endfunction
+
+  function automatic int cycle_after(input longint time_ps);
+    return int'((time_ps - clk_first_ps) / clk_period_ps) + 1;
+  endfunction
+
+  function automatic longint setup_end(input longint start_ps);
+    return start_ps + 2 * pclk_period_ps;
+  endfunction
+
+  // After a core reset the setup phase ends at the fifth pclk edge or
+  // later, and after an APB reset at the sixth.
+  function automatic bit access_allowed(input longint start_ps);
+    longint setup_ps;
+    setup_ps = setup_end(start_ps);
+    return clear_of_clk(setup_ps) && setup_ps >= access_end_ps + ACCESS_GAP * pclk_period_ps
+           && setup_ps > core_reset_end_ps + (CORE_GAP - 1) * pclk_period_ps
+           && setup_ps > apb_reset_end_ps + (APB_GAP - 1) * pclk_period_ps;
+  endfunction
+
+  // First pclk edge after after_ps from which an access keeps to the rule
+  function automatic longint access_start(input longint after_ps);
+    longint start_ps;
+    start_ps = pclk_first_ps;
+    if (after_ps >= pclk_first_ps) begin
+      start_ps = pclk_first_ps + ((after_ps - pclk_first_ps) / pclk_period_ps + 1) * pclk_period_ps;
+    end
+    while (!access_allowed(start_ps)) begin
+      start_ps += pclk_period_ps;
+    end
+    return start_ps;
+  endfunction
+
+  function automatic int access_cycle(input longint start_ps);
+    return cycle_after(setup_end(start_ps)) + ACCESS_EDGES - 1;
+  endfunction
+
+  // One process makes every access and judges what it reads, so that this
+  // code is built once and not at each call.
+  bit          request_pending;
+  longint      request_start_ps;
+  bit          request_write;
+  logic [11:0] request_address;
+  logic [31:0] request_wdata;
+  int          request_judge;
+  string       request_label;
+  logic [31:0] reply_rdata;
+  bit          reply_error;
+  bit          reply_aborted;
+  int          reply_cycle;
+  int          reply_want;
+
+  // A reset edge in the time step of a request may be seen after it, so an
+  // access that is not planned looks again for its start.
+  initial begin
+    longint start_ps;
+    string  ending;
+    request_pending = 0;
+    forever begin
+      wait (request_pending);
+      start_ps = request_start_ps;
+      if (request_start_ps < 0) begin
+        do begin
+          start_ps = access_start(now_ps());
+          while (now_ps() < start_ps) begin
+            @(posedge pclk);
+          end
+        end while (!access_allowed(start_ps));
+      end
+      while (now_ps() < start_ps) begin
+        @(posedge pclk);
+      end
+      if (now_ps() != start_ps || !access_allowed(start_ps)) begin
+        fail($sformatf("bench: the access to %h planned at %0d ps cannot start there", request_address, start_ps));
+      end
+      reply_cycle = access_cycle(start_ps);
+      if (request_write && rst_n === 1'b1 && presetn === 1'b1) begin
+        note_write(request_address, request_wdata, reply_cycle);
+      end
+      u_apb.access(request_write, request_address, request_wdata, reply_rdata, reply_error, reply_aborted);
+      reply_want = 0;
+      if (request_judge != JUDGE_RAW && (reply_error || reply_aborted)) begin
+        ending = "pslverr";
+        if (reply_aborted) begin
+          ending = "an APB reset";
+        end
+        if (request_write) begin
+          fail({request_label, $sformatf("write of register %h ended with %s", request_address, ending)});
+        end else begin
+          fail({request_label, $sformatf("read of register %h ended with %s", request_address, ending)});
+        end
+      end else begin
+        case (request_judge)
+          JUDGE_LAST:  judge_last(reply_rdata, reply_cycle, request_label);
+          JUDGE_MAX:   judge_max(reply_rdata, reply_cycle, request_label);
+          JUDGE_SLOW:  judge_slow(reply_rdata, reply_cycle, request_label);
+          JUDGE_LIMIT: judge_limit(reply_rdata, reply_cycle, request_label);
+          default: begin
+          end
+        endcase
+      end
+      request_pending = 0;
+    end
+  end
+
+  // Results are left in reply_rdata, reply_error, reply_aborted, reply_cycle
+  // and reply_want.
+  task automatic bus_access(input longint start_ps, input bit write, input logic [11:0] address,
+                            input logic [31:0] wdata, input int judge, input string label);
+    request_start_ps = start_ps;
+    request_write = write;
+    request_address = address;
+    request_wdata = wdata;
+    request_judge = judge;
+    request_label = label;
+    request_pending = 1;
+    wait (!request_pending);
+  endtask
+
+  task automatic judged_read(input logic [11:0] address, input int judge, input string label);
+    bus_access(-1, 0, address, '0, judge, label);
+  endtask
+
+  task automatic write_at(input logic [11:0] address, input logic [31:0] value);
+    bus_access(-1, 1, address, value, JUDGE_NONE, "");
+  endtask
+
+  // Bus shared with the monitor reader
+  task automatic claim_bus();
+    bus_claims++;
+    while (reader_busy) begin
+      @(posedge pclk);
     end
   endtask
 
+  function automatic void free_bus();
+    bus_claims--;
+  endfunction
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output bit aborted);
+    claim_bus();
+    bus_access(-1, write, address, wdata, JUDGE_RAW, "");
+    rdata = reply_rdata;
+    error = reply_error;
+    aborted = reply_aborted;
+    free_bus();
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] value);
+    claim_bus();
+    judged_read(address, JUDGE_NONE, "");
+    value = reply_rdata;
+    free_bus();
+  endtask
+
   task automatic write_register(input logic [11:0] address, input logic [31:0] value);
-    bit error;
-    u_apb.write(address, value, error);
-    if (error) begin
-      fail($sformatf("write of register %h ended with pslverr", address));
-    end
+    claim_bus();
+    write_at(address, value);
+    free_bus();
   endtask
 
   task automatic expect_register(input logic [11:0] address, input logic [31:0] value);
@@ -427,6 +664,292 @@ module gdr_engine_tb;
       fail($sformatf("register %h reads %h, expected %h", address, got, value));
     end
   endtask
+
+  // --------------------------------------------------------------------------
+  // Chunk cycle monitor as the ports show it
+  // --------------------------------------------------------------------------
+  // Each completion and each crossing of the limit reaches the registers two
+  // cycles after its port edge. Writes are noted with the cycle they take
+  // effect in, and a read sees what was there before its own cycle.
+  bit monitor_live;
+  int monitor_done;
+  int monitor_checked;
+  bit monitor_crossed  [0:MAX_STREAM-1];
+  bit monitor_judged   [0:MAX_STREAM-1];
+  int update_cycle     [0:MAX_STREAM-1];
+  int update_count     [0:MAX_STREAM-1];
+  int set_cycle        [0:MAX_STREAM-1];
+  int set_position     [0:MAX_STREAM-1];
+  int set_total;
+  int limit_cycle      [0:MAX_EVENTS-1];
+  int limit_value      [0:MAX_EVENTS-1];
+  int limit_total;
+  int max_clear_cycle  [0:MAX_EVENTS-1];
+  int max_clear_total;
+  int slow_clear_cycle [0:MAX_EVENTS-1];
+  int slow_clear_total;
+  int completed_total;
+  int judged_total;
+  int slow_total;
+
+  function automatic void tally_epoch();
+    if (monitor_live) begin
+      completed_total += monitor_done;
+      for (int q = 0; q < monitor_done; q++) begin
+        judged_total += monitor_judged[q];
+      end
+    end
+  endfunction
+
+  function automatic void monitor_reset();
+    tally_epoch();
+    monitor_live = 1;
+    monitor_done = 0;
+    monitor_checked = 0;
+    set_total = 0;
+    limit_total = 0;
+    max_clear_total = 0;
+    slow_clear_total = 0;
+    for (int q = 0; q < MAX_STREAM; q++) begin
+      monitor_crossed[q] = 0;
+      monitor_judged[q] = 0;
+    end
+  endfunction
+
+  // The first chunk after a core reset starts at its header.
+  function automatic int chunk_start(input int q);
+    int start;
+    start = u_driver.header_cycle[q];
+    if (q > 0 && u_checker.completion_cycle[q - 1] > start) begin
+      start = u_checker.completion_cycle[q - 1];
+    end
+    return start;
+  endfunction
+
+  function automatic int limit_at(input int at_cycle);
+    for (int i = limit_total - 1; i >= 0; i--) begin
+      if (limit_cycle[i] < at_cycle) begin
+        return limit_value[i];
+      end
+    end
+    return LIMIT_RESET;
+  endfunction
+
+  function automatic int last_at(input int at_cycle, output int position);
+    for (int q = monitor_done - 1; q >= 0; q--) begin
+      if (update_cycle[q] < at_cycle) begin
+        position = q;
+        return update_count[q];
+      end
+    end
+    position = -1;
+    return 0;
+  endfunction
+
+  // A clear that meets a completion goes first.
+  function automatic int max_at(input int at_cycle);
+    int cleared;
+    int largest;
+    cleared = -1;
+    for (int i = max_clear_total - 1; i >= 0; i--) begin
+      if (max_clear_cycle[i] < at_cycle) begin
+        cleared = max_clear_cycle[i];
+        break;
+      end
+    end
+    largest = 0;
+    for (int q = 0; q < monitor_done; q++) begin
+      if (update_cycle[q] < at_cycle && update_cycle[q] >= cleared && update_count[q] > largest) begin
+        largest = update_count[q];
+      end
+    end
+    return largest;
+  endfunction
+
+  // A crossing that meets a clear leaves the bit set.
+  function automatic bit slow_at(input int at_cycle, output int position);
+    int cleared;
+    cleared = -1;
+    for (int i = slow_clear_total - 1; i >= 0; i--) begin
+      if (slow_clear_cycle[i] < at_cycle) begin
+        cleared = slow_clear_cycle[i];
+        break;
+      end
+    end
+    for (int i = set_total - 1; i >= 0; i--) begin
+      if (set_cycle[i] < at_cycle && set_cycle[i] >= cleared) begin
+        position = set_position[i];
+        return 1;
+      end
+    end
+    position = -1;
+    return 0;
+  endfunction
+
+  function automatic void note_write(input logic [11:0] address, input logic [31:0] data, input int at_cycle);
+    if (limit_total >= MAX_EVENTS || max_clear_total >= MAX_EVENTS || slow_clear_total >= MAX_EVENTS) begin
+      fail("bench: too many monitor register writes to follow");
+      return;
+    end
+    case (address)
+      REG_CYCLE_LIMIT: begin
+        limit_cycle[limit_total] = at_cycle;
+        limit_value[limit_total] = data[15:0];
+        limit_total++;
+      end
+      REG_CYCLES_MAX: begin
+        max_clear_cycle[max_clear_total] = at_cycle;
+        max_clear_total++;
+      end
+      REG_ERRORS: begin
+        if (data[2]) begin
+          slow_clear_cycle[slow_clear_total] = at_cycle;
+          slow_clear_total++;
+        end
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  // Oldest open chunk, judged after every edge
+  always @(negedge clk) begin
+    int at_cycle;
+    int q;
+    int start;
+    int running;
+    if (monitor_live && rst_n === 1'b1) begin
+      at_cycle = cycle - 1;
+      q = monitor_done;
+      if (u_driver.headers_accepted - q > 3) begin
+        fail($sformatf("%0d chunks lie between their header and their last output word", u_driver.headers_accepted - q));
+      end
+      if (q < u_driver.headers_accepted && q < MAX_STREAM) begin
+        start = chunk_start(q);
+        if (start < at_cycle) begin
+          running = at_cycle - start > COUNT_TOP ? COUNT_TOP : at_cycle - start;
+          if (!monitor_crossed[q] && (running > limit_at(at_cycle + EVENT_DELAY) || running == COUNT_TOP)) begin
+            monitor_crossed[q] = 1;
+            set_cycle[set_total] = at_cycle + EVENT_DELAY;
+            set_position[set_total] = q;
+            set_total++;
+            slow_total++;
+          end
+          if (u_checker.completions > q) begin
+            if (u_checker.completion_cycle[q] != at_cycle) begin
+              fail($sformatf("bench: chunk %0d completed at cycle %0d, seen at %0d", stream[q],
+                             u_checker.completion_cycle[q], at_cycle));
+            end
+            update_cycle[q] = at_cycle + EVENT_DELAY;
+            update_count[q] = running;
+            monitor_done++;
+          end
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Monitor registers against the ports
+  // --------------------------------------------------------------------------
+  function automatic string after_chunk(input int q);
+    if (q < 0) begin
+      return "before any chunk completed";
+    end
+    return $sformatf("after chunk %0d", stream[q]);
+  endfunction
+
+  function automatic void judge_last(input logic [31:0] value, input int at_cycle, input string label);
+    int q;
+    reply_want = last_at(at_cycle, q);
+    if (q >= 0) begin
+      monitor_judged[q] = 1;
+    end
+    monitor_checked = q + 1;
+    if (value !== reply_want) begin
+      fail({label, $sformatf("CYCLES_LAST %s reads %0d where %0d is expected", after_chunk(q), value, reply_want)});
+    end
+  endfunction
+
+  function automatic void judge_max(input logic [31:0] value, input int at_cycle, input string label);
+    int q;
+    void'(last_at(at_cycle, q));
+    reply_want = max_at(at_cycle);
+    if (value !== reply_want) begin
+      fail({label, $sformatf("CYCLES_MAX %s reads %0d where %0d is expected", after_chunk(q), value, reply_want)});
+    end
+  endfunction
+
+  // ERRORS bit 2 and the reserved bits above it
+  function automatic void judge_slow(input logic [31:0] value, input int at_cycle, input string label);
+    int q;
+    reply_want = slow_at(at_cycle, q);
+    if (value[2] !== reply_want[0]) begin
+      if (reply_want) begin
+        fail({label, $sformatf("ERRORS.slow reads %b where 1 is expected, chunk %0d having gone above CYCLE_LIMIT",
+                               value[2], stream[q])});
+      end else begin
+        fail({label, $sformatf("ERRORS.slow reads %b where 0 is expected, no chunk having gone above CYCLE_LIMIT %0d since the last clear",
+                               value[2], limit_at(at_cycle))});
+      end
+    end
+    if (value[31:3] !== '0) begin
+      fail({label, $sformatf("ERRORS reads %h with reserved bits set", value)});
+    end
+  endfunction
+
+  function automatic void judge_limit(input logic [31:0] value, input int at_cycle, input string label);
+    reply_want = limit_at(at_cycle);
+    if (value !== reply_want) begin
+      fail({label, $sformatf("CYCLE_LIMIT reads %0d where %0d is expected", value, reply_want)});
+    end
+  endfunction
+
+  // The reader makes the reads, and the caller holds the bus.
+  task automatic check_monitor_registers();
+    check_asked = 1;
+    wait (!check_asked);
+  endtask
+
+  task automatic check_monitor();
+    claim_bus();
+    check_monitor_registers();
+    free_bus();
+  endtask
+
+  task automatic expect_limit(input string label);
+    claim_bus();
+    judged_read(REG_CYCLE_LIMIT, JUDGE_LIMIT, label);
+    free_bus();
+  endtask
+
+  // ERRORS bits head and overrun as given, slow as the ports give it
+  task automatic expect_errors(input logic [1:0] flags);
+    claim_bus();
+    judged_read(REG_ERRORS, JUDGE_SLOW, "");
+    free_bus();
+    if (reply_rdata[1:0] !== flags) begin
+      fail($sformatf("register %h reads %h, expected %h in bits 1:0", REG_ERRORS, reply_rdata, flags));
+    end
+  endtask
+
+  // After every completion while the run leaves the bus free, and when
+  // the run asks
+  initial begin
+    check_asked = 0;
+    forever begin
+      @(posedge clk or posedge check_asked);
+      if (check_asked || (reader_on && bus_claims == 0 && !reader_busy && rst_n === 1'b1 && presetn === 1'b1
+                          && monitor_checked < monitor_done)) begin
+        reader_busy = !check_asked;
+        judged_read(REG_CYCLES_LAST, JUDGE_LAST, "");
+        judged_read(REG_CYCLES_MAX, JUDGE_MAX, "");
+        judged_read(REG_ERRORS, JUDGE_SLOW, "");
+        reader_busy = 0;
+        check_asked = 0;
+      end
+    end
+  end
 
   // Counters cross into the APB domain during the access, so a read lies
   // between the bench's counts before and after it.
@@ -485,7 +1008,9 @@ module gdr_engine_tb;
 
     expect_register(REG_ID, ID_VALUE);
     expect_register(REG_CONTROL, control_expected);
-    expect_register(REG_ERRORS, errors_expected);
+    expect_errors(errors_expected[1:0]);
+    check_monitor();
+    expect_limit("");
     expect_register(REG_CHUNKS, u_checker.completions);
     expect_register(REG_SWAPS_OUT, u_partner.states_credited);
     expect_register(REG_SWAPS_IN, u_partner.states_sent);
@@ -519,6 +1044,9 @@ module gdr_engine_tb;
     total = bench_errors();
     $display("checked %0d output words, %0d core resets, %0d APB accesses, longest APB wait %0d pclk",
              u_checker.words_checked, core_resets, u_apb.accesses, u_apb.wait_longest);
+    tally_epoch();
+    $display("CYCLES_LAST read after %0d of %0d completed chunks, %0d chunks above CYCLE_LIMIT",
+             judged_total, completed_total, slow_total);
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -547,6 +1075,9 @@ module gdr_engine_tb;
       end
       if (u_partner.last_activity > last) begin
         last = u_partner.last_activity;
+      end
+      if (hold_activity > last) begin
+        last = hold_activity;
       end
       if (cycle_limit > 0 && (cycle > cycle_limit || cycle - last > 4 * chunk_bound)) begin
         fail($sformatf("watchdog: %0d of %0d chunks out, last activity at cycle %0d",
@@ -578,6 +1109,17 @@ module gdr_engine_tb;
     for (int s = 0; s < 16; s++) begin
       credited_history[s] = 0;
     end
+    reader_on = 0;
+    hold_activity = 0;
+    access_end_ps = 0;
+    apb_reset_end_ps = 0;
+    core_reset_end_ps = 0;
+    bus_claims = 0;
+    reader_busy = 0;
+    monitor_live = 0;
+    completed_total = 0;
+    judged_total = 0;
+    slow_total = 0;
 
     // Leave time zero to the modules' own set-up.
     #1;
@@ -605,6 +1147,7 @@ module gdr_engine_tb;
     @(posedge clk);
     #(DRIVE_DELAY);
     rst_n = 1'b1;
+    reader_on = 1;
 
     case (test_name)
       "workload":     run_workload();
@@ -614,7 +1157,9 @@ module gdr_engine_tb;
       "apb_reset":    run_apb_reset();
       "apb_traffic":  run_apb_traffic();
       "heads":        run_plain(1);
-      "carry", "accum100", "clamp", "basic": run_plain(0);
+      "carry":        run_meetings(0);
+      "clamp":        run_meetings(1);
+      "accum100", "basic": run_plain(0);
       default: begin
         fail($sformatf("no test named %s", test_name));
         finish_run();
@@ -655,6 +1200,306 @@ module gdr_engine_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Requests that meet at one edge
+  // --------------------------------------------------------------------------
+  function automatic string offset_words(input int offset);
+    case (offset)
+      -1:      return "one edge before";
+      0:       return "at the same edge as";
+      default: return "one edge after";
+    endcase
+  endfunction
+
+  // Returns at rising edge at_cycle
+  task automatic wait_cycle(input int at_cycle);
+    forever begin
+      @(posedge clk);
+      hold_activity = cycle;
+      if (cycle >= at_cycle) begin
+        break;
+      end
+    end
+    if (cycle != at_cycle) begin
+      fail($sformatf("bench: cycle %0d was planned too late", at_cycle));
+    end
+  endtask
+
+  task automatic release_output_at(input int at_cycle);
+    wait_cycle(at_cycle - 2);
+    #(DRIVE_DELAY);
+    u_checker.hold_last_position = -1;
+  endtask
+
+  task automatic release_header_at(input int position, input int at_cycle);
+    wait_cycle(at_cycle - 2);
+    #(DRIVE_DELAY);
+    u_driver.headers_allowed = position + 1;
+  endtask
+
+  task automatic wait_chunk_open(input int q);
+    while (!(monitor_done == q && q < u_driver.headers_accepted && chunk_start(q) < cycle)) begin
+      @(posedge clk);
+    end
+    if (monitor_crossed[q]) begin
+      fail($sformatf("bench: chunk %0d went above CYCLE_LIMIT before its test", stream[q]));
+    end
+  endtask
+
+  task automatic wait_last_word_held(input int q);
+    while (!(u_checker.position == q && u_checker.word == OUT_WORDS - 1 && out_valid === 1'b1)) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Plans an access far enough ahead for the writes that set up its meeting
+  function automatic longint planned_start();
+    return access_start(now_ps() + ACCESS_LEAD_PS);
+  endfunction
+
+  function automatic void agree(input bit same, input string label);
+    if (!same) begin
+      fail({label, "bench: the port model disagrees with the table of meeting requests"});
+    end
+  endfunction
+
+  // A crossing of the chunk now open meets a write of CYCLE_LIMIT or a clear
+  // of slow. The limit is set so that the chunk goes above it at the cycle
+  // of the access, one before or one after (offset, access less crossing).
+  task automatic meet_crossing(input int kind, input int offset);
+    int     q;
+    int     start;
+    int     limit;
+    longint start_ps;
+    string  label;
+
+    q = u_checker.position;
+    wait_chunk_open(q);
+    start = chunk_start(q);
+    start_ps = planned_start();
+    limit = access_cycle(start_ps) - offset - EVENT_DELAY - 1 - start;
+    if (kind == MEET_LIMIT) begin
+      label = $sformatf("write of CYCLE_LIMIT %s chunk %0d goes above it: ", offset_words(offset), stream[q]);
+      write_at(REG_ERRORS, SLOW_CLEAR);
+      write_at(REG_CYCLE_LIMIT, limit);
+      bus_access(start_ps, 1, REG_CYCLE_LIMIT, IDLE_LIMIT, JUDGE_NONE, label);
+    end else begin
+      label = $sformatf("clear of ERRORS.slow %s chunk %0d goes above CYCLE_LIMIT: ", offset_words(offset), stream[q]);
+      write_at(REG_CYCLE_LIMIT, limit);
+      bus_access(start_ps, 1, REG_ERRORS, SLOW_CLEAR, JUDGE_NONE, label);
+    end
+
+    judged_read(REG_ERRORS, JUDGE_SLOW, label);
+    agree(reply_want == (kind == MEET_LIMIT ? offset >= 0 : offset <= 0), label);
+    if (monitor_done > q) begin
+      fail({label, "bench: the chunk completed before its planned crossing"});
+    end
+    if (kind == MEET_SLOW_CLEAR) begin
+      write_at(REG_CYCLE_LIMIT, IDLE_LIMIT);
+    end
+  endtask
+
+  // The completion of the chunk whose last word is held meets an access
+  // (offset, access less completion, at the registers). It may also meet a
+  // crossing and the next header at its port edge (offsets, each less the
+  // completion).
+  task automatic meet_completion(input int kind, input int offset, input int cross_offset, input int header_offset);
+    int     q;
+    int     start;
+    int     done_cycle;
+    int     limit;
+    longint start_ps;
+    string  label;
+    string  cross_label;
+
+    q = u_checker.position;
+    wait_last_word_held(q);
+    if (header_offset != NO_MEETING) begin
+      while (!(u_driver.position == q + 1 && u_driver.beat == 0)) begin
+        @(posedge clk);
+      end
+    end
+    start = chunk_start(q);
+    start_ps = planned_start();
+    done_cycle = access_cycle(start_ps) - offset - EVENT_DELAY;
+    case (kind)
+      MEET_READ_LAST: label = $sformatf("read of CYCLES_LAST %s the completion of chunk %0d: ", offset_words(offset), stream[q]);
+      MEET_READ_MAX:  label = $sformatf("read of CYCLES_MAX %s the completion of chunk %0d: ", offset_words(offset), stream[q]);
+      default:        label = $sformatf("write of CYCLES_MAX %s the completion of chunk %0d: ", offset_words(offset), stream[q]);
+    endcase
+
+    // Set-up writes
+    if (kind == MEET_READ_MAX) begin
+      write_at(REG_CYCLES_MAX, '0);
+    end
+    limit = done_cycle + cross_offset - start - 1;
+    if (cross_offset != NO_MEETING) begin
+      write_at(REG_CYCLE_LIMIT, limit);
+      cross_label = $sformatf("chunk %0d goes above CYCLE_LIMIT %0d %s its completion: ", stream[q], limit,
+                              offset_words(cross_offset));
+    end
+
+    fork
+      bus_access(start_ps, kind == MEET_WRITE_MAX, kind == MEET_READ_LAST ? REG_CYCLES_LAST : REG_CYCLES_MAX,
+                 32'hFFFF_FFFF, kind == MEET_READ_LAST ? JUDGE_LAST : (kind == MEET_READ_MAX ? JUDGE_MAX : JUDGE_NONE),
+                 label);
+      release_output_at(done_cycle);
+      begin
+        if (header_offset != NO_MEETING) begin
+          release_header_at(q + 1, done_cycle + header_offset);
+        end
+      end
+    join
+    while (monitor_done <= q) begin
+      @(posedge clk);
+    end
+    if (u_checker.completion_cycle[q] != done_cycle) begin
+      fail({label, $sformatf("bench: the last word moved at cycle %0d, not at the planned %0d",
+                             u_checker.completion_cycle[q], done_cycle)});
+    end
+    if (header_offset != NO_MEETING && (u_driver.headers_accepted <= q + 1
+                                        || u_driver.header_cycle[q + 1] != done_cycle + header_offset)) begin
+      fail($sformatf("bench: the header of chunk %0d did not move at the planned cycle %0d",
+                     stream[q + 1], done_cycle + header_offset));
+    end
+
+    // Outcomes
+    case (kind)
+      MEET_READ_LAST: agree(reply_want == (offset > 0 ? update_count[q] : (q > 0 ? update_count[q - 1] : 0)), label);
+      MEET_READ_MAX:  agree(reply_want == (offset > 0 ? update_count[q] : 0), label);
+      default: begin
+        judged_read(REG_CYCLES_MAX, JUDGE_MAX, label);
+        agree(reply_want == (offset > 0 ? 0 : update_count[q]), label);
+      end
+    endcase
+    if (cross_offset != NO_MEETING) begin
+      agree(update_count[q] == limit + 1 - cross_offset && monitor_crossed[q] == (cross_offset <= 0), cross_label);
+      judged_read(REG_CYCLES_LAST, JUDGE_LAST, cross_label);
+      judged_read(REG_ERRORS, JUDGE_SLOW, cross_label);
+      write_at(REG_CYCLE_LIMIT, IDLE_LIMIT);
+    end
+    check_monitor_registers();
+    if (q + 1 < stream_length) begin
+      u_checker.hold_last_position = q + 1;
+    end
+  endtask
+
+  // The held last word keeps the chunk open above the limit.
+  task automatic slow_while_open();
+    int q;
+    int start;
+    int limit;
+
+    q = u_checker.position;
+    wait_last_word_held(q);
+    start = chunk_start(q);
+    limit = cycle - start + 200;
+    write_at(REG_CYCLE_LIMIT, limit);
+    wait_cycle(start + limit + 1 + EVENT_DELAY + 20);
+    judged_read(REG_ERRORS, JUDGE_SLOW, $sformatf("chunk %0d held open above CYCLE_LIMIT %0d: ", stream[q], limit));
+    write_at(REG_ERRORS, SLOW_CLEAR);
+    judged_read(REG_ERRORS, JUDGE_SLOW, $sformatf("chunk %0d still open above CYCLE_LIMIT %0d after the clear: ",
+                                                  stream[q], limit));
+    if (u_checker.position != q || !monitor_crossed[q]) begin
+      fail($sformatf("bench: chunk %0d was not open above the limit while slow was read", stream[q]));
+    end
+    write_at(REG_CYCLE_LIMIT, IDLE_LIMIT);
+  endtask
+
+  // A count held past 65,535 cycles saturates and is above a limit of
+  // 65,535.
+  task automatic saturate_held_chunk();
+    int    q;
+    int    start;
+    string label;
+
+    claim_bus();
+    q = u_checker.position + 1;
+    if (q >= stream_length) begin
+      fail("the case has no chunk left to hold past 65,535 cycles");
+      free_bus();
+      return;
+    end
+    u_checker.hold_last_position = q;
+    write_at(REG_CYCLE_LIMIT, COUNT_TOP);
+    write_at(REG_ERRORS, SLOW_CLEAR);
+    wait_last_word_held(q);
+    check_monitor_registers();
+    start = chunk_start(q);
+    label = $sformatf("chunk %0d held open with CYCLE_LIMIT %0d: ", stream[q], COUNT_TOP);
+
+    wait_cycle(start + COUNT_TOP - 200);
+    judged_read(REG_ERRORS, JUDGE_SLOW, label);
+    wait_cycle(start + COUNT_TOP + EVENT_DELAY + 20);
+    judged_read(REG_ERRORS, JUDGE_SLOW, label);
+    write_at(REG_ERRORS, SLOW_CLEAR);
+    judged_read(REG_ERRORS, JUDGE_SLOW, label);
+    if (!monitor_crossed[q] || u_checker.position != q) begin
+      fail({label, "bench: the chunk was not open at the saturated count"});
+    end
+
+    wait_cycle(start + COUNT_TOP + 1000);
+    u_checker.hold_last_position = -1;
+    while (monitor_done <= q) begin
+      @(posedge clk);
+    end
+    $display("chunk %0d held for %0d cycles", stream[q], u_checker.completion_cycle[q] - start);
+    if (update_count[q] != COUNT_TOP) begin
+      fail({label, "bench: the port model did not saturate the count"});
+    end
+    check_monitor_registers();
+    write_at(REG_CYCLE_LIMIT, LIMIT_RESET);
+    free_bus();
+  endtask
+
+  // Meetings of the table, each at the edge and one edge either side, on
+  // every chunk of the carry case (rows 0 to 4) and the clamp case (rows 5
+  // to 8). A row gives the meeting while the chunk runs and its offset, then
+  // the meeting at its completion, its offset, the offset of a crossing at
+  // the completion and that of the next header.
+  localparam int MEETING_ROWS = 9;
+  localparam int MEETINGS [0:MEETING_ROWS-1][0:5] = '{
+    '{MEET_LIMIT,      -1,         MEET_READ_LAST, -1, -1,         -1        },
+    '{MEET_LIMIT,       0,         MEET_READ_LAST,  0, NO_MEETING,  0        },
+    '{MEET_LIMIT,       1,         MEET_READ_LAST,  1, NO_MEETING,  1        },
+    '{NO_MEETING,      NO_MEETING, MEET_READ_MAX,  -1,  0,         NO_MEETING},
+    '{MEET_SLOW_CLEAR, -1,         MEET_READ_MAX,   0, NO_MEETING, NO_MEETING},
+    '{NO_MEETING,      NO_MEETING, MEET_READ_MAX,   1,  1,         NO_MEETING},
+    '{MEET_SLOW_CLEAR,  0,         MEET_WRITE_MAX, -1, NO_MEETING, NO_MEETING},
+    '{MEET_SLOW_CLEAR,  1,         MEET_WRITE_MAX,  0, NO_MEETING, NO_MEETING},
+    '{MEET_HELD_OPEN,  NO_MEETING, MEET_WRITE_MAX,  1, NO_MEETING, NO_MEETING}
+  };
+
+  task automatic run_meetings(input int part);
+    int first;
+    int last;
+    first = part == 0 ? 0 : 5;
+    last = part == 0 ? 4 : MEETING_ROWS - 1;
+    if (stream_length != last - first + 1) begin
+      fail($sformatf("the meetings of part %0d need %0d chunks", part, last - first + 1));
+      finish_run();
+    end
+    claim_bus();
+    u_checker.hold_last_position = 0;
+    if (MEETINGS[first][5] != NO_MEETING) begin
+      u_driver.headers_allowed = 1;
+    end
+    write_at(REG_CYCLE_LIMIT, IDLE_LIMIT);
+    for (int row = first; row <= last; row++) begin
+      if (MEETINGS[row][0] == MEET_HELD_OPEN) begin
+        slow_while_open();
+      end else if (MEETINGS[row][0] != NO_MEETING) begin
+        meet_crossing(MEETINGS[row][0], MEETINGS[row][1]);
+      end
+      meet_completion(MEETINGS[row][2], MEETINGS[row][3], MEETINGS[row][4], MEETINGS[row][5]);
+      if (row == last || MEETINGS[row + 1][5] == NO_MEETING) begin
+        u_driver.headers_allowed = MAX_STREAM;
+      end
+    end
+    free_bus();
+    wait_done();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Back-pressure and slow or stopped swap credits
   // --------------------------------------------------------------------------
   task automatic run_backpressure();
@@ -685,7 +1530,19 @@ module gdr_engine_tb;
     start = cycle;
     u_partner.credit_hold = 1;
     u_partner.send_hold = 1;
-    repeat (3000) @(posedge clk);
+    repeat (1500) @(posedge clk);
+
+    // The open chunk goes above a limit below its count while the credits are held
+    claim_bus();
+    if (monitor_done >= u_driver.headers_accepted) begin
+      fail("no chunk is open while the swap credits are held");
+    end
+    write_at(REG_ERRORS, SLOW_CLEAR);
+    write_at(REG_CYCLE_LIMIT, 32'd1);
+    judged_read(REG_ERRORS, JUDGE_SLOW, "chunk open while the swap credits are held: ");
+    write_at(REG_CYCLE_LIMIT, LIMIT_RESET);
+    free_bus();
+    repeat (1500) @(posedge clk);
     partner_fast();
     $display("swap credits held from cycle %0d to %0d", start, cycle);
 
@@ -705,6 +1562,9 @@ module gdr_engine_tb;
       repeat (1500) @(posedge clk);
       u_checker.ready_hold = 0;
     end
+
+    // Last word held past a saturated count
+    saturate_held_chunk();
     wait_done();
   endtask
 
@@ -759,9 +1619,54 @@ module gdr_engine_tb;
   // --------------------------------------------------------------------------
   // Core reset during a swap-out and during a swap-in
   // --------------------------------------------------------------------------
+  // The chunk that a core reset cuts is never counted.
+  function automatic void cut_chunk();
+    int q;
+    q = monitor_done;
+    if (q < u_driver.headers_accepted && chunk_start(q) < cycle) begin
+      $display("core reset cuts chunk %0d after %0d cycles", stream[q], cycle - chunk_start(q));
+    end else begin
+      fail("no chunk is open when the core reset starts");
+    end
+  endfunction
+
+  // The first header moves in the first cycle after the reset, so the first
+  // count starts at its header. A read whose setup phase ends at the given
+  // pclk edge after rst_n rose is refused before the fifth.
+  task automatic after_core_reset(input int setup_edge);
+    logic [31:0] value;
+    bit          error;
+    bit          aborted;
+    int          released;
+    longint      start_ps;
+
+    released = cycle;
+    claim_bus();
+    start_ps = pclk_first_ps + ((now_ps() - pclk_first_ps) / pclk_period_ps + setup_edge - 2) * pclk_period_ps;
+    while (now_ps() < start_ps) begin
+      @(posedge pclk);
+    end
+    u_apb.access(0, REG_CYCLE_LIMIT, '0, value, error, aborted);
+    if (aborted || error != (setup_edge < CORE_GAP)) begin
+      fail($sformatf("read with its setup phase ending at pclk edge %0d after the core reset: pslverr %0d",
+                     setup_edge, error));
+    end
+    free_bus();
+    expect_limit("after the core reset: ");
+    check_monitor();
+    if (u_driver.headers_accepted < 1) begin
+      fail("no chunk header moved after the core reset");
+    end else begin
+      $display("first header after the core reset at cycle %0d, rst_n high from cycle %0d",
+               u_driver.header_cycle[0], released);
+    end
+  endtask
+
   task automatic run_core_reset();
     int waited;
 
+    // Every chunk goes above a low limit, which the reset restores
+    write_register(REG_CYCLE_LIMIT, 32'd100);
     waited = 0;
     while (!(u_partner.rx_in_state && u_partner.rx_count >= 700) && waited < 8 * chunk_bound) begin
       @(posedge clk);
@@ -772,7 +1677,10 @@ module gdr_engine_tb;
     end
     $display("core reset during a swap-out, word %0d of head %h", u_partner.rx_count,
              u_partner.head_number[u_partner.rx_slot]);
+    cut_chunk();
     core_reset_pulse(RESET_CYCLES);
+    after_core_reset(CORE_GAP - 1);
+    write_register(REG_CYCLE_LIMIT, 32'd100);
 
     waited = 0;
     while (!(u_partner.tx_active && u_partner.tx_index >= 700) && waited < 8 * chunk_bound) begin
@@ -784,7 +1692,9 @@ module gdr_engine_tb;
     end
     $display("core reset during a swap-in, word %0d of head %h", u_partner.tx_index,
              u_partner.head_number[u_partner.tx_slot]);
+    cut_chunk();
     core_reset_pulse(RESET_CYCLES);
+    after_core_reset(CORE_GAP);
 
     wait_done();
   endtask
@@ -797,14 +1707,21 @@ module gdr_engine_tb;
     bit          error;
     bit          aborted;
     int          done_before;
+    int          open_position;
     int          waited;
 
     while (u_driver.headers_accepted < 1) begin
       @(posedge clk);
     end
+    write_register(REG_CYCLE_LIMIT, 32'd30000);
     repeat (1500) @(posedge clk);
 
     // APB reset while a write of CONTROL waits for the core
+    claim_bus();
+    while (!access_allowed(now_ps())) begin
+      @(posedge pclk);
+    end
+    open_position = monitor_done;
     done_before = u_checker.completions;
     fork
       u_apb.access(1, REG_CONTROL, 32'h0, value, error, aborted);
@@ -830,15 +1747,22 @@ module gdr_engine_tb;
     if (error || aborted || (value !== 32'h0 && value !== 32'h1)) begin
       fail($sformatf("read of CONTROL right after the APB reset: value %h, error %0d", value, error));
     end
-    if (value === 32'h0) begin
-      $display("the aborted write of CONTROL reached the core before the APB reset");
+    // The reset falls 1 ns after the setup phase ends, so the core drops the
+    // access at least one edge before the write would take effect.
+    if (value !== 32'h1) begin
+      fail($sformatf("CONTROL reads %h after an APB reset aborted its write, where 00000001 is expected", value));
       write_register(REG_CONTROL, 32'h1);
-    end else begin
-      $display("the aborted write of CONTROL had no effect");
     end
     if (swap_link !== 1'b1) begin
       fail("the APB reset took the swap link down");
     end
+    expect_limit("after the APB reset: ");
+    check_monitor();
+
+    // A write of CYCLE_LIMIT that an APB reset drops at its own edge still
+    // takes effect, and one dropped an edge earlier does not.
+    limit_write_meets_apb_reset(0);
+    limit_write_meets_apb_reset(-1);
 
     // Core runs on
     waited = 0;
@@ -850,6 +1774,10 @@ module gdr_engine_tb;
       fail("no chunk completed after the APB reset");
     end
     check_counters_in_flight();
+    check_monitor();
+    if (monitor_done > open_position) begin
+      $display("chunk %0d open across the APB reset: %0d cycles", stream[open_position], update_count[open_position]);
+    end
 
     // APB read pending when a core reset starts
     fork
@@ -871,17 +1799,61 @@ module gdr_engine_tb;
     end
     repeat (RESET_CYCLES) @(posedge clk);
 
-    // Write in the first pclk cycle after the core reset
+    // Write in the first pclk cycle after the core reset. Its setup phase
+    // ends at the second pclk edge, before the fifth, so it is refused.
     end_core_reset();
     u_apb.access(1, REG_CONTROL, 32'h0, value, error, aborted);
     read_register(REG_CONTROL, value);
-    if (aborted || (error && value !== 32'h1) || (!error && value !== 32'h0)) begin
+    if (aborted || !error || value !== 32'h1) begin
       fail($sformatf("write right after the core reset: pslverr %0d, CONTROL then reads %h", error, value));
     end
     $display("write right after the core reset ended with pslverr %0d", error);
     write_register(REG_CONTROL, 32'h1);
+    expect_limit("after the core reset: ");
+    check_monitor();
+    free_bus();
 
     wait_done();
+  endtask
+
+  // The write takes effect at W, and presetn falls so that the core drops
+  // the access at W + offset. At W or later the write still takes effect.
+  task automatic limit_write_meets_apb_reset(input int offset);
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit          error;
+    bit          aborted;
+    int          write_cycle;
+    longint      start_ps;
+    longint      fall_ps;
+
+    value = LIMIT_RESET + 1000 - offset;
+    start_ps = access_start(now_ps());
+    write_cycle = access_cycle(start_ps);
+    fall_ps = clk_first_ps + (write_cycle + offset - 3) * clk_period_ps + clk_period_ps / 2;
+    fork
+      begin
+        while (now_ps() < start_ps) begin
+          @(posedge pclk);
+        end
+        u_apb.access(1, REG_CYCLE_LIMIT, value, unused, error, aborted);
+      end
+      begin
+        #(real'(fall_ps - now_ps()) / 1000.0);
+        presetn = 1'b0;
+      end
+    join
+    if (offset >= 0) begin
+      note_write(REG_CYCLE_LIMIT, value, write_cycle);
+    end
+    if (!aborted) begin
+      fail("the write of CYCLE_LIMIT ended before the APB reset");
+    end
+    repeat (5) @(posedge pclk);
+    #(DRIVE_DELAY);
+    presetn = 1'b1;
+    expect_limit($sformatf("after an APB reset that drops a write of CYCLE_LIMIT %s it takes effect: ",
+                           offset_words(offset)));
   endtask
 
   // --------------------------------------------------------------------------
@@ -892,6 +1864,7 @@ module gdr_engine_tb;
     bit          error;
     bit          aborted;
     int          held_headers;
+    int          lone;
     int          waited;
 
     // The one-chunk heads load while a chunk runs, so the partner runs out of
@@ -911,27 +1884,50 @@ module gdr_engine_tb;
     read_register(REG_SWAPS_IN, value);
     read_register(REG_TAG0, value);
     read_register(REG_TAG1, value);
-    u_apb.access(0, 12'h024, '0, value, error, aborted);
+    check_monitor();
+    expect_limit("");
+    apb_access(0, REG_UNMAPPED, '0, value, error, aborted);
     if (!error) begin
-      fail("read of 024 ended without pslverr");
+      fail("read of 030 ended without pslverr");
     end
-    u_apb.access(0, 12'hFFC, '0, value, error, aborted);
+    apb_access(0, 12'hFFC, '0, value, error, aborted);
     if (!error) begin
       fail("read of FFC ended without pslverr");
     end
-    u_apb.access(0, 12'h006, '0, value, error, aborted);
+    apb_access(0, 12'h006, '0, value, error, aborted);
     if (!error) begin
       fail("read of 006 ended without pslverr");
     end
-    u_apb.access(1, 12'h800, 32'h1, value, error, aborted);
+    apb_access(1, 12'h800, 32'h1, value, error, aborted);
     if (!error) begin
       fail("write of 800 ended without pslverr");
     end
-    u_apb.access(1, REG_ID, 32'h0, value, error, aborted);
+    apb_access(1, REG_ID, 32'h0, value, error, aborted);
+    if (error) begin
+      fail("write of 000 ended with pslverr");
+    end
     expect_register(REG_ID, ID_VALUE);
-    u_apb.access(1, REG_CHUNKS, 32'hFFFF, value, error, aborted);
+    apb_access(1, REG_CHUNKS, 32'hFFFF, value, error, aborted);
+    if (error) begin
+      fail("write of 010 ended with pslverr");
+    end
     write_register(REG_CONTROL, 32'hFFFF_FFFF);
     expect_register(REG_CONTROL, 32'h1);
+
+    // Every write data bit set and clear, bits 31:16 dropped
+    write_register(REG_CYCLE_LIMIT, 32'hFFFF_FFFF);
+    expect_limit("after a write of FFFFFFFF: ");
+    write_register(REG_CYCLE_LIMIT, 32'h0000_0000);
+    expect_limit("after a write of 00000000: ");
+    write_register(REG_CYCLE_LIMIT, 32'hFFFF_C350);
+    expect_limit("after a write of FFFFC350: ");
+    write_register(REG_CYCLE_LIMIT, 32'hABCD_0000 | LIMIT_RESET);
+    expect_limit("");
+    apb_access(1, REG_CYCLES_LAST, 32'h0000_FFFF, value, error, aborted);
+    if (error) begin
+      fail("write of 024 ended with pslverr");
+    end
+    check_monitor();
 
     // Pause at the next header, then resume
     while (u_driver.headers_accepted < 1) begin
@@ -965,6 +1961,22 @@ module gdr_engine_tb;
       fail("no header accepted after enable rose again");
     end
 
+    // A limit below the running count sets slow, and neither the chunk nor
+    // a lower limit sets it again after a clear
+    lone = held_headers;
+    claim_bus();
+    write_at(REG_CYCLE_LIMIT, 32'd1);
+    judged_read(REG_ERRORS, JUDGE_SLOW, "after a write of CYCLE_LIMIT below the running count: ");
+    write_at(REG_ERRORS, SLOW_CLEAR);
+    judged_read(REG_ERRORS, JUDGE_SLOW, "after a clear with the chunk still above CYCLE_LIMIT: ");
+    write_at(REG_CYCLE_LIMIT, 32'd0);
+    judged_read(REG_ERRORS, JUDGE_SLOW, "after the limit is lowered again below the same chunk: ");
+    if (monitor_done != lone || !monitor_crossed[lone]) begin
+      fail($sformatf("bench: chunk %0d was not open above the limit while slow was read", stream[lone]));
+    end
+    write_at(REG_CYCLE_LIMIT, LIMIT_RESET);
+    free_bus();
+
     // Counters while traffic runs
     while (!u_driver.finished()) begin
       check_counters_in_flight();
@@ -977,13 +1989,24 @@ module gdr_engine_tb;
       fail($sformatf("the case gave no chance for %0d overruns and %0d wrong heads",
                      1 - u_partner.overruns_sent, 1 - u_partner.wrong_heads_sent));
     end
-    expect_register(REG_ERRORS, 32'h3);
+    expect_errors(2'b11);
     write_register(REG_ERRORS, 32'h0);
-    expect_register(REG_ERRORS, 32'h3);
+    expect_errors(2'b11);
     write_register(REG_ERRORS, 32'h1);
-    expect_register(REG_ERRORS, 32'h2);
+    expect_errors(2'b10);
     write_register(REG_ERRORS, 32'h2);
-    expect_register(REG_ERRORS, 32'h0);
+    expect_errors(2'b00);
+
+    // The chunk after the pause starts at its header
+    if (lone < 1 || lone >= monitor_done || u_driver.header_cycle[lone] <= u_checker.completion_cycle[lone - 1]) begin
+      fail("bench: the chunk after the pause did not run alone");
+    end else begin
+      $display("lone chunk %0d: %0d cycles from header to last word", stream[lone], update_count[lone]);
+    end
+
+    // Any write clears CYCLES_MAX
+    write_register(REG_CYCLES_MAX, 32'hFFFF_FFFF);
+    check_monitor();
   endtask
 
 endmodule

@@ -29,6 +29,7 @@ module gdr_out_checker (
   // --------------------------------------------------------------------------
   int           ready_percent;
   bit           ready_hold;
+  int           hold_last_position;
   int           errors;
   int           mismatches;
   int           words_checked;
@@ -54,6 +55,7 @@ module gdr_out_checker (
     stream_length = 0;
     ready_percent = 100;
     ready_hold = 0;
+    hold_last_position = -1;
     last_activity = 0;
     position = 0;
     word = 0;
@@ -148,7 +150,9 @@ module gdr_out_checker (
       held_data = out_data;
     end
 
-    if (ready_hold) begin
+    // The last word of the chunk at hold_last_position waits until the knob
+    // is cleared, so it moves at the second edge after that.
+    if (ready_hold || (position == hold_last_position && word == OUT_WORDS - 1)) begin
       out_ready <= 1'b0;
     end else begin
       out_ready <= (next_random() % 100) < ready_percent;

@@ -1,5 +1,5 @@
 // ============================================================================
-// gdr_xcheck_tb.sv : no unknown control output after reset
+// gdr_xcheck_tb.sv : no unknown control output or register after reset
 // ============================================================================
 module gdr_xcheck_tb;
 
@@ -36,7 +36,13 @@ module gdr_xcheck_tb;
   int           unknown_clk = 0;
   int           unknown_pclk = 0;
   int           samples = 0;
-  logic         read_done = 1'b0;
+  int           reads_done = 0;
+  int           unknown_reads = 0;
+  int           failed_reads = 0;
+
+  // STATUS, ERRORS and the chunk cycle monitor
+  localparam int          READ_TOTAL = 5;
+  localparam logic [11:0] READ_ADDRESS [0:READ_TOTAL-1] = '{12'h008, 12'h00C, 12'h024, 12'h028, 12'h02C};
 
   // Every flop and SRAM word starts unknown.
   gdr_engine dut (.*);
@@ -73,25 +79,39 @@ module gdr_xcheck_tb;
     presetn = 1'b1;
     checking = 1'b1;
     repeat (20) @(posedge pclk);
-    apb_psel = 1'b1;
-    @(posedge pclk);
-    apb_penable = 1'b1;
-    repeat (40) begin
+    for (int r = 0; r < READ_TOTAL; r++) begin
+      apb_paddr = READ_ADDRESS[r];
+      apb_psel = 1'b1;
       @(posedge pclk);
-      if (apb_pready === 1'b1) begin
-        read_done = 1'b1;
-        break;
+      apb_penable = 1'b1;
+      repeat (40) begin
+        @(posedge pclk);
+        if (apb_pready === 1'b1) begin
+          reads_done++;
+          if (apb_pslverr !== 1'b0) begin
+            $display("read of %h ended with pslverr %b", apb_paddr, apb_pslverr);
+            failed_reads++;
+          end else if ($isunknown(apb_prdata)) begin
+            $display("read of %h returned %b", apb_paddr, apb_prdata);
+            unknown_reads++;
+          end
+          break;
+        end
       end
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      repeat (8) @(posedge pclk);
     end
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
     repeat (300) @(posedge clk);
     if (unknown_clk != 0 || unknown_pclk != 0) begin
       $error("XCHECK FAIL: %0d clk and %0d pclk samples with an unknown control output", unknown_clk, unknown_pclk);
-    end else if (!read_done) begin
-      $error("XCHECK FAIL: the STATUS read did not complete");
+    end else if (reads_done != READ_TOTAL) begin
+      $error("XCHECK FAIL: %0d of %0d register reads did not complete", READ_TOTAL - reads_done, READ_TOTAL);
+    end else if (unknown_reads != 0 || failed_reads != 0) begin
+      $error("XCHECK FAIL: %0d register reads with unknown bits, %0d with pslverr", unknown_reads, failed_reads);
     end else begin
-      $display("XCHECK PASS: %0d clk samples after reset, no unknown control output", samples);
+      $display("XCHECK PASS: %0d clk samples after reset, no unknown control output, %0d register reads known",
+               samples, READ_TOTAL);
     end
     $finish;
   end

@@ -47,13 +47,6 @@ function_checks() {
         --out "build/signoff/$name.function" > "build/ci/$name.function.log" 2>&1
 }
 
-# The engine after change 1 is judged on its patched copy of the sources,
-# after the flow steps, while the function checks still run.
-changed_engine() {
-    make change1-src && signoff_run signoff/gdr_engine_change1.toml --only lock,design,bench -j 4 \
-        --out build/signoff/gdr_engine_change1.function
-}
-
 # -----------------------------------------------------------------------------
 # Steps
 # -----------------------------------------------------------------------------
@@ -70,8 +63,6 @@ step "slice floorplan and scan targets" make slice-check
 step "slice early sign-off" signoff_run signoff/gdr_slice.toml --early build/slice/5_gpl.def
 step "slice views for the top" make slice-views SLICE_VIEW_STAGE=7_cts
 step "engine early sign-off" top_early
-step "changed engine reset check in four states" make change1-xcheck
-step "changed engine design and bench" changed_engine
 
 wait_function() {
     local pid=$1

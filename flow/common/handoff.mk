@@ -8,27 +8,11 @@ TOP_HANDOFF    = $(HANDOFF_TOP_DIR)/handoff_views
 
 .PHONY: handoff handoff-sdc-slice handoff-sdc-top handoff-lib-slice handoff-lib-top handoff-copy
 
-# -----------------------------------------------------------------------------
-# Top handed off: the changed engine, or release 1.1's with HANDOFF_TOP
-# -----------------------------------------------------------------------------
-# Release 1.1 goes to a folder of its own, so that its top is never taken
-# for the changed one. Paths are set late, since the levels' settings are
-# read after this file.
-HANDOFF_TOP ?= change1
-
-ifeq ($(HANDOFF_TOP),release-1.1)
-HANDOFF            = $(BUILD)/handoff-release-1.1
+# Paths are set late, since the levels' settings are read after this file.
+HANDOFF            = $(BUILD)/handoff
 HANDOFF_TOP_DIR    = $(TOP_BUILD)
 HANDOFF_TOP_CHECKS = $(CB)/top
 HANDOFF_TOP_STEPS  = top-views checks-top-extract
-else ifeq ($(HANDOFF_TOP),change1)
-HANDOFF            = $(BUILD)/handoff
-HANDOFF_TOP_DIR    = $(CHANGE1_BUILD)
-HANDOFF_TOP_CHECKS = $(CHANGE1_CHECKS)/top
-HANDOFF_TOP_STEPS  = change1-views change1-extract
-else
-$(error HANDOFF_TOP is "$(HANDOFF_TOP)", not change1 or release-1.1)
-endif
 
 # -----------------------------------------------------------------------------
 # Files of each level, as handed name=source
@@ -52,10 +36,10 @@ HANDOFF_FILES = $(call handoff_level,$(SLICE_BUILD),gdr_slice,$(CB)/slice) \
 # Levels, extraction and hand-off views in order
 # -----------------------------------------------------------------------------
 # The levels, their views and their extraction are made by the calling make,
-# so that route, checks or the change's checks asked for beside handoff never
-# make them a second time in another make. The hand-off targets name no
-# prerequisites, so each later phase runs in a make of its own. Within a
-# phase the targets share no file that one writes and another reads.
+# so that route or checks asked for beside handoff never make them a second
+# time in another make. The hand-off targets name no prerequisites, so each
+# later phase runs in a make of its own. Within a phase the targets share no
+# file that one writes and another reads.
 handoff: slice-views checks-slice-extract $(HANDOFF_TOP_STEPS)
 	@$(MAKE) --no-print-directory handoff-sdc-slice handoff-sdc-top handoff-lib-slice handoff-lib-top
 	@$(MAKE) --no-print-directory handoff-copy
@@ -129,4 +113,4 @@ handoff-copy:
 	      || { echo "handoff: FAIL, $(HANDOFF)/$$name not written"; exit 1; }; \
 	    printf "%-40s %11s  %s\n" $$name $$(stat -c %s $(HANDOFF)/$$name) $$origin; \
 	  done
-	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF), gdr_engine of $(HANDOFF_TOP) from $(HANDOFF_TOP_DIR)"
+	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF), gdr_engine from $(HANDOFF_TOP_DIR)"

@@ -9,7 +9,7 @@ SELFTEST_CASES  := tests/cases/checks
 SELFTEST         = $(PYTHON) scripts/checks_selftest.py
 EXPECT_FAILURE   = $(SELFTEST) expect --name $(1) --message '$(2)' --log $(SELFTEST_OUT)/$(1).log --
 
-.PHONY: checks-selftest checks-selftest-cases checks-selftest-layouts selftest-change1-xcheck \
+.PHONY: checks-selftest checks-selftest-cases checks-selftest-layouts \
         selftest-flat-timing selftest-clock-report selftest-cell-shares selftest-scan-judge \
         selftest-missing-inputs selftest-xcheck selftest-slice-workload selftest-floorplan-settings selftest-top-floorplan \
         selftest-cell-shares-db selftest-cell-models selftest-scan-cut selftest-scan-enable selftest-broadcast-stage \
@@ -24,7 +24,7 @@ checks-selftest:
 checks-selftest-cases:
 	@$(MAKE) --no-print-directory -k selftest-flat-timing selftest-clock-report selftest-cell-shares \
 	  selftest-scan-judge selftest-missing-inputs selftest-xcheck selftest-slice-workload selftest-mutant19 \
-	  selftest-change1-xcheck selftest-gds-lef
+	  selftest-gds-lef
 
 # The judging steps write their reports beside their inputs, so every case
 # is copied first.
@@ -98,14 +98,6 @@ selftest-xcheck:
 	@$(call EXPECT_FAILURE,xcheck-egress-reset,XCHECK FAIL: [0-9]+ clk and [0-9]+ pclk samples) \
 	  $(MAKE) --no-print-directory xcheck XCHECK_RTL=$(SELFTEST_OUT)/xcheck/rtl XCHECK_OUT=$(SELFTEST_OUT)/xcheck
 
-# The changed engine's reset check run on release 1.1's RTL, which has no
-# register at the monitor's offsets
-selftest-change1-xcheck: change1-src
-	@rm -rf $(SELFTEST_OUT)/change1_xcheck && mkdir -p $(SELFTEST_OUT)/change1_xcheck
-	@$(call EXPECT_FAILURE,change1-xcheck-release-rtl,XCHECK FAIL: 0 register reads with unknown bits, 3 with pslverr) \
-	  $(MAKE) --no-print-directory xcheck XCHECK_RTL=rtl XCHECK_TB=$(CHANGE1_SRC)/tb/gdr_xcheck_tb.sv \
-	  XCHECK_OUT=$(SELFTEST_OUT)/change1_xcheck
-
 # The engine workload's capture with one A row changed, and the slice case
 # made from it replayed with the last line of gap.hex gone
 SELFTEST_REPLAY = $(SELFTEST_OUT)/slice_workload/short_gap
@@ -135,8 +127,7 @@ selftest_needs = for file in $(1); do test -f $$file || { echo "$@: needs $$file
 
 checks-selftest-layouts:
 	@$(MAKE) --no-print-directory -k selftest-floorplan-settings selftest-top-floorplan selftest-cell-shares-db \
-	  selftest-scan-cut selftest-scan-enable selftest-broadcast-stage selftest-nwell-taps selftest-handoff-views \
-	  selftest-change1-patch change1-eco-selftest
+	  selftest-scan-cut selftest-scan-enable selftest-broadcast-stage selftest-nwell-taps selftest-handoff-views
 
 # Placed slice from make slice-gpl, with settings that miss the targets
 selftest-floorplan-settings:
@@ -257,20 +248,6 @@ selftest-handoff-views:
 	  $(SLICE_HANDOFF_ENV) $(HANDOFF_VIEWS) liberty --cell gdr_slice --def $(SELFTEST_OUT)/handoff_views/taller.def \
 	  --db $(SLICE_BUILD)/final.odb --libs $(call handoff_libs,$(SLICE_BUILD),gdr_slice) \
 	  --out $(SELFTEST_OUT)/handoff_views --pnr "$(PNR)"
-
-# Change 1 patch with the last gate before u_apb.u_bridge.error left out and
-# its loads joined to that gate's first input, which only the proof can see
-SELFTEST_CHANGE1 = $(SELFTEST_OUT)/change1_patch
-
-.PHONY: selftest-change1-patch
-
-selftest-change1-patch: change1-diff
-	@rm -rf $(SELFTEST_CHANGE1) && mkdir -p $(SELFTEST_CHANGE1)
-	@$(call change1_diff,$(SELFTEST_CHANGE1)) --leave-out-last-gate 'u_apb.u_bridge.error$$_DFF_P_' \
-	  > $(SELFTEST_CHANGE1)/diff.log
-	@$(call EXPECT_FAILURE,change1-patch-last-gate,^EQUIV FAIL gdr_engine: not equivalent) \
-	  $(MAKE) --no-print-directory change1-diff-check CHANGE1_CHECK_PATCH=$(SELFTEST_CHANGE1)/patch.tcl \
-	  CHANGE1_CHECK_DIR=$(SELFTEST_CHANGE1)/check
 
 # A stream whose LEF list names a file that is not there
 selftest-gds-lef:

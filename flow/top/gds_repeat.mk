@@ -1,17 +1,17 @@
 # =============================================================================
-# gds_repeat.mk : changed engine's GDS streamed twice, byte compare
+# gds_repeat.mk : engine's GDS streamed twice, byte compare
 # =============================================================================
 
 GDS_REPEAT_OUT    = $(BUILD)/gds_repeat
-GDS_REPEAT_INPUTS = $(CHANGE1_BUILD)/final.def $(SLICE_BUILD)/final.gds $(TOP_LEFS) $(TOP_GDS_CELLS) \
+GDS_REPEAT_INPUTS = $(TOP_BUILD)/final.def $(SLICE_BUILD)/final.gds $(TOP_LEFS) $(TOP_GDS_CELLS) \
                     $(PLATFORM_DIR)/KLayout/asap7.lyt flow/common/def2gds.py flow/top/merge_gds.py
 
-# Stream and merge as change1-eco-final does, into the folder given
-gds_repeat_run = { $(PYTHON) flow/common/def2gds.py --def $(CHANGE1_BUILD)/final.def \
+# Stream and merge as top-final does, into the folder given
+gds_repeat_run = { $(PYTHON) flow/common/def2gds.py --def $(TOP_BUILD)/final.def \
                      --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lefs $(TOP_LEFS) --gds $(TOP_GDS_CELLS) \
                      --out $(1)/final_top.gds && \
                    $(PYTHON) flow/top/merge_gds.py --top $(1)/final_top.gds --block $(SLICE_BUILD)/final.gds \
-                     --cell gdr_slice --def $(CHANGE1_BUILD)/final.def --out $(1)/final.gds; } > $(1)/gds.log 2>&1 || \
+                     --cell gdr_slice --def $(TOP_BUILD)/final.def --out $(1)/final.gds; } > $(1)/gds.log 2>&1 || \
                  { tail -3 $(1)/gds.log; echo "gds-repeat: FAIL stream or merge in $(1)"; exit 1; }
 
 .PHONY: gds-repeat
