@@ -278,57 +278,69 @@ module gdr_engine (
   end
 
   gdr_sram_256x128 u_q_sram0 (
-    .clk   (clk),
-    .ce    (q_ce[0]),
-    .we    (q_we[0]),
-    .addr  (q_addr[0]),
-    .wdata (qk_wdata),
-    .rdata (q_rdata[0])
+    .clk          (clk),
+    .reset_active (!core_rst_n),
+    .scan_en      (scan_en),
+    .ce           (q_ce[0]),
+    .we           (q_we[0]),
+    .addr         (q_addr[0]),
+    .wdata        (qk_wdata),
+    .rdata        (q_rdata[0])
   );
 
   gdr_sram_256x128 u_q_sram1 (
-    .clk   (clk),
-    .ce    (q_ce[1]),
-    .we    (q_we[1]),
-    .addr  (q_addr[1]),
-    .wdata (qk_wdata),
-    .rdata (q_rdata[1])
+    .clk          (clk),
+    .reset_active (!core_rst_n),
+    .scan_en      (scan_en),
+    .ce           (q_ce[1]),
+    .we           (q_we[1]),
+    .addr         (q_addr[1]),
+    .wdata        (qk_wdata),
+    .rdata        (q_rdata[1])
   );
 
   gdr_sram_256x128 u_k_sram0 (
-    .clk   (clk),
-    .ce    (k_ce[0]),
-    .we    (k_we[0]),
-    .addr  (k_addr[0]),
-    .wdata (qk_wdata),
-    .rdata (k_rdata[0])
+    .clk          (clk),
+    .reset_active (!core_rst_n),
+    .scan_en      (scan_en),
+    .ce           (k_ce[0]),
+    .we           (k_we[0]),
+    .addr         (k_addr[0]),
+    .wdata        (qk_wdata),
+    .rdata        (k_rdata[0])
   );
 
   gdr_sram_256x128 u_k_sram1 (
-    .clk   (clk),
-    .ce    (k_ce[1]),
-    .we    (k_we[1]),
-    .addr  (k_addr[1]),
-    .wdata (qk_wdata),
-    .rdata (k_rdata[1])
+    .clk          (clk),
+    .reset_active (!core_rst_n),
+    .scan_en      (scan_en),
+    .ce           (k_ce[1]),
+    .we           (k_we[1]),
+    .addr         (k_addr[1]),
+    .wdata        (qk_wdata),
+    .rdata        (k_rdata[1])
   );
 
   gdr_sram_64x256 u_gram_sram0 (
-    .clk   (clk),
-    .ce    (gram_ce[0]),
-    .we    (gram_we[0]),
-    .addr  (gram_addr[0]),
-    .wdata (gram_wdata[0]),
-    .rdata (gram_sram_rdata[0])
+    .clk          (clk),
+    .reset_active (!core_rst_n),
+    .scan_en      (scan_en),
+    .ce           (gram_ce[0]),
+    .we           (gram_we[0]),
+    .addr         (gram_addr[0]),
+    .wdata        (gram_wdata[0]),
+    .rdata        (gram_sram_rdata[0])
   );
 
   gdr_sram_64x256 u_gram_sram1 (
-    .clk   (clk),
-    .ce    (gram_ce[1]),
-    .we    (gram_we[1]),
-    .addr  (gram_addr[1]),
-    .wdata (gram_wdata[1]),
-    .rdata (gram_sram_rdata[1])
+    .clk          (clk),
+    .reset_active (!core_rst_n),
+    .scan_en      (scan_en),
+    .ce           (gram_ce[1]),
+    .we           (gram_we[1]),
+    .addr         (gram_addr[1]),
+    .wdata        (gram_wdata[1]),
+    .rdata        (gram_sram_rdata[1])
   );
 
   assign gram_rdata      = gram_sram_rdata[read_slot];

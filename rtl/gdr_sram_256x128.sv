@@ -3,6 +3,8 @@
 // ============================================================================
 module gdr_sram_256x128 (
   input  logic         clk,
+  input  logic         reset_active,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -10,8 +12,19 @@ module gdr_sram_256x128 (
   output logic [127:0] rdata
 );
 
+  logic macro_clk;
+
+  // Macro clock only in access cycles
+  gdr_clock_gate u_clock_gate (
+    .clk          (clk),
+    .enable       (ce),
+    .reset_active (reset_active),
+    .scan_en      (scan_en),
+    .gated_clk    (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

@@ -3,6 +3,8 @@
 // ============================================================================
 module gdr_sram_64x256 (
   input  logic         clk,
+  input  logic         reset_active,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [5:0]   addr,
@@ -10,8 +12,19 @@ module gdr_sram_64x256 (
   output logic [255:0] rdata
 );
 
+  logic macro_clk;
+
+  // Macro clock only in access cycles
+  gdr_clock_gate u_clock_gate (
+    .clk          (clk),
+    .enable       (ce),
+    .reset_active (reset_active),
+    .scan_en      (scan_en),
+    .gated_clk    (macro_clk)
+  );
+
   fakeram7_64x256 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

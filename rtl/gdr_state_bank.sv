@@ -144,75 +144,91 @@ module gdr_state_bank (
   // Macros
   // ----------------------------------------------------------------------------
   gdr_sram_256x64 u_state_set0_sram0 (
-    .clk   (clk),
-    .ce    (ce[0][0]),
-    .we    (we[0][0]),
-    .addr  (addr[0][0]),
-    .wdata (wdata[0]),
-    .rdata (rdata[0][0])
+    .clk          (clk),
+    .reset_active (!rst_n),
+    .scan_en      (scan_en),
+    .ce           (ce[0][0]),
+    .we           (we[0][0]),
+    .addr         (addr[0][0]),
+    .wdata        (wdata[0]),
+    .rdata        (rdata[0][0])
   );
 
   gdr_sram_256x64 u_state_set0_sram1 (
-    .clk   (clk),
-    .ce    (ce[0][1]),
-    .we    (we[0][1]),
-    .addr  (addr[0][1]),
-    .wdata (wdata[0]),
-    .rdata (rdata[0][1])
+    .clk          (clk),
+    .reset_active (!rst_n),
+    .scan_en      (scan_en),
+    .ce           (ce[0][1]),
+    .we           (we[0][1]),
+    .addr         (addr[0][1]),
+    .wdata        (wdata[0]),
+    .rdata        (rdata[0][1])
   );
 
   gdr_sram_256x64 u_state_set0_sram2 (
-    .clk   (clk),
-    .ce    (ce[0][2]),
-    .we    (we[0][2]),
-    .addr  (addr[0][2]),
-    .wdata (wdata[0]),
-    .rdata (rdata[0][2])
+    .clk          (clk),
+    .reset_active (!rst_n),
+    .scan_en      (scan_en),
+    .ce           (ce[0][2]),
+    .we           (we[0][2]),
+    .addr         (addr[0][2]),
+    .wdata        (wdata[0]),
+    .rdata        (rdata[0][2])
   );
 
   gdr_sram_256x64 u_state_set0_sram3 (
-    .clk   (clk),
-    .ce    (ce[0][3]),
-    .we    (we[0][3]),
-    .addr  (addr[0][3]),
-    .wdata (wdata[0]),
-    .rdata (rdata[0][3])
+    .clk          (clk),
+    .reset_active (!rst_n),
+    .scan_en      (scan_en),
+    .ce           (ce[0][3]),
+    .we           (we[0][3]),
+    .addr         (addr[0][3]),
+    .wdata        (wdata[0]),
+    .rdata        (rdata[0][3])
   );
 
   gdr_sram_256x64 u_state_set1_sram0 (
-    .clk   (clk),
-    .ce    (ce[1][0]),
-    .we    (we[1][0]),
-    .addr  (addr[1][0]),
-    .wdata (wdata[1]),
-    .rdata (rdata[1][0])
+    .clk          (clk),
+    .reset_active (!rst_n),
+    .scan_en      (scan_en),
+    .ce           (ce[1][0]),
+    .we           (we[1][0]),
+    .addr         (addr[1][0]),
+    .wdata        (wdata[1]),
+    .rdata        (rdata[1][0])
   );
 
   gdr_sram_256x64 u_state_set1_sram1 (
-    .clk   (clk),
-    .ce    (ce[1][1]),
-    .we    (we[1][1]),
-    .addr  (addr[1][1]),
-    .wdata (wdata[1]),
-    .rdata (rdata[1][1])
+    .clk          (clk),
+    .reset_active (!rst_n),
+    .scan_en      (scan_en),
+    .ce           (ce[1][1]),
+    .we           (we[1][1]),
+    .addr         (addr[1][1]),
+    .wdata        (wdata[1]),
+    .rdata        (rdata[1][1])
   );
 
   gdr_sram_256x64 u_state_set1_sram2 (
-    .clk   (clk),
-    .ce    (ce[1][2]),
-    .we    (we[1][2]),
-    .addr  (addr[1][2]),
-    .wdata (wdata[1]),
-    .rdata (rdata[1][2])
+    .clk          (clk),
+    .reset_active (!rst_n),
+    .scan_en      (scan_en),
+    .ce           (ce[1][2]),
+    .we           (we[1][2]),
+    .addr         (addr[1][2]),
+    .wdata        (wdata[1]),
+    .rdata        (rdata[1][2])
   );
 
   gdr_sram_256x64 u_state_set1_sram3 (
-    .clk   (clk),
-    .ce    (ce[1][3]),
-    .we    (we[1][3]),
-    .addr  (addr[1][3]),
-    .wdata (wdata[1]),
-    .rdata (rdata[1][3])
+    .clk          (clk),
+    .reset_active (!rst_n),
+    .scan_en      (scan_en),
+    .ce           (ce[1][3]),
+    .we           (we[1][3]),
+    .addr         (addr[1][3]),
+    .wdata        (wdata[1]),
+    .rdata        (rdata[1][3])
   );
 
   // ----------------------------------------------------------------------------

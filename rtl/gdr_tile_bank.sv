@@ -55,12 +55,14 @@ module gdr_tile_bank (
   );
 
   gdr_sram_64x256 u_value_tile (
-    .clk   (clk),
-    .ce    (value_ce),
-    .we    (value_we),
-    .addr  (value_addr),
-    .wdata (value_wdata),
-    .rdata (value_rdata)
+    .clk          (clk),
+    .reset_active (!rst_n),
+    .scan_en      (scan_en),
+    .ce           (value_ce),
+    .we           (value_we),
+    .addr         (value_addr),
+    .wdata        (value_wdata),
+    .rdata        (value_rdata)
   );
 
   // ----------------------------------------------------------------------------
@@ -92,12 +94,14 @@ module gdr_tile_bank (
   );
 
   gdr_sram_64x256 u_partial_tile (
-    .clk   (clk),
-    .ce    (partial_ce),
-    .we    (partial_we),
-    .addr  (partial_addr),
-    .wdata (partial_wdata),
-    .rdata (partial_rdata)
+    .clk          (clk),
+    .reset_active (!rst_n),
+    .scan_en      (scan_en),
+    .ce           (partial_ce),
+    .we           (partial_we),
+    .addr         (partial_addr),
+    .wdata        (partial_wdata),
+    .rdata        (partial_rdata)
   );
 
 endmodule
