@@ -11,6 +11,11 @@ create_clock -name pclk -period 5000 [get_ports pclk]
 set_clock_uncertainty -setup 33 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold  8  [get_clocks {clk pclk}]
 
+# Each SRAM clock gate is meant to lead the flops that drive its macro by
+# about 30 ps plus its own delay and that of its drive buffer (about 60 ps
+# at SS), so that the macro clock pin leads them by about 30 ps. This note
+# sets no timing.
+
 # Before the tree every top register is taken at the latency budget of the
 # slice, 200 ps, and the slice clock pins at 0, since the slice's timing view
 # already holds its own tree. Top and slice registers then share one edge, as

@@ -17,6 +17,13 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
     set_clock_latency 200 [get_clocks clk]
 }
 
+# The SRAM clock gates hang on a branch of their own, apart from the flop
+# tree. Each macro clock pin is meant to arrive before every flop that drives
+# the macro, up to 30 ps before their mean as far as the 40 ps window over
+# flops and macros allows. Each gate's clock pin leads its macro pin by the
+# gate and its buffer, about 55 ps at SS. The built tree gives these leads,
+# so no latency is set on the pins here.
+
 # -----------------------------------------------------------------------------
 # Derates
 # -----------------------------------------------------------------------------

@@ -67,6 +67,13 @@ def main():
     args = parser.parse_args()
     sinks = read_sinks(os.path.join(args.out, "flat", "clock_func.tsv"))
 
+    # Insertion and skew are judged at flop and macro clock pins. A clock
+    # gate's pin runs ahead of both on purpose, so any that the timer lists
+    # among the registers is left out.
+    gates = [pin for pin, (master, _) in sinks.items() if master.startswith("ICG")]
+    for pin in gates:
+        del sinks[pin]
+
     groups = {}
     srams = 0
     for pin, (master, times) in sinks.items():
@@ -89,7 +96,8 @@ def main():
     order = sorted(name for name in groups if name.startswith("u_slice")) + \
         sorted(name for name in groups if not name.startswith("u_slice"))
     header = f"{'group':<14} {'sinks':>6}" + "".join(f" {label + ' min':>8} {label + ' max':>8}" for _, label in CORNERS)
-    lines = [f"Insertion of clk at the {args.level}, ps, midway between early and late arrival", "", header]
+    lines = [f"Insertion of clk at the {args.level}, ps, midway between early and late arrival, "
+             f"{len(gates)} clock gate pins left out", "", header]
     for name in order + ["all"]:
         members = groups[name] if name != "all" else everything
         row = f"{name:<14} {len(members):>6}"

@@ -16,6 +16,11 @@ CHECKS = ("setup", "hold")
 SESSION_SECONDS = 1200
 # The timer gives an infinite slack where no path is timed.
 UNTIMED_PS = 1e6
+SLICES = 8
+TOP_SRAMS = 6
+SLICE_SRAMS = 10
+# DEF orientations of the slice copies, by their usual names
+ORIENTS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MYR90", "FE": "MXR90"}
 
 
 def fail(message):
@@ -58,6 +63,28 @@ def rename_slices(source, target):
     return found
 
 
+SLICE_PLACEMENT = re.compile(r"^\s*-\s+(\S+)\s+gdr_slice\b.*?\+\s*(?:FIXED|PLACED|FIRM|COVER)\s*"
+                             r"\(\s*-?\d+\s+-?\d+\s*\)\s*(\w+)", re.M)
+
+
+def slice_orients(layout, target):
+    """Orientation of each slice copy from the top's DEF, written for the SRAM clock check."""
+    defs = [path for path in layout if path.endswith(".def")]
+    if not defs or not os.path.exists(defs[0]):
+        fail(f"no top DEF among {' '.join(layout)} for the slice orientations")
+    with open(defs[0]) as handle:
+        text = handle.read()
+    orients = {}
+    for name, orient in SLICE_PLACEMENT.findall(text):
+        plain = SLICE_NAME.sub(lambda match: f"u_slice{match.group(1)}", name + " ").strip()
+        orients[plain] = ORIENTS.get(orient, orient)
+    expected = {f"u_slice{index}" for index in range(SLICES)}
+    if set(orients) != expected:
+        fail(f"{defs[0]} places slices {' '.join(sorted(orients))}, not u_slice0 to u_slice{SLICES - 1}")
+    with open(target, "w") as handle:
+        handle.write("".join(f"{name}\t{orients[name]}\n" for name in sorted(orients)) + "end\n")
+
+
 # -----------------------------------------------------------------------------
 # Sessions
 # -----------------------------------------------------------------------------
@@ -89,6 +116,7 @@ def run(args):
             spefs += [item for index in indices for item in (f"u_slice{index}", corner, slice_spef[corner])]
         netlists = [renamed, slice_netlist]
         top = "gdr_engine"
+        slice_orients(args.top_layout, os.path.join(work, "orients.tsv"))
 
     with open(os.path.join(work, "sources.txt"), "w") as handle:
         handle.write("\n".join(sources) + "\n")
@@ -183,9 +211,143 @@ def judge(args):
     return 1 if misses else 0
 
 
+# -----------------------------------------------------------------------------
+# SRAM clock pins
+# -----------------------------------------------------------------------------
+def read_orients(path):
+    if not os.path.exists(path):
+        fail(f"no slice orientations {path}; run the sessions first")
+    orients = {}
+    ended = False
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if fields == ["end"] and not ended:
+                ended = True
+            elif len(fields) == 2 and not ended:
+                orients[fields[0]] = fields[1]
+            else:
+                fail(f"{path}:{number}: unread line {line.strip()!r}")
+    if not ended:
+        fail(f"{path} stops before its end")
+    return orients
+
+
+def arrival(early, late):
+    """Midway between early and late arrival, or None where the session found no pin or edge."""
+    if early == "-" or late == "-":
+        return None
+    value = (float(early) + float(late)) / 2
+    return value if abs(value) < UNTIMED_PS else None
+
+
+def read_srams(path):
+    """{macro: {corner: (gate pin, gate, macro, flop pin, flop, drivers)}}, arrivals in ps or None."""
+    if not os.path.exists(path):
+        fail(f"no SRAM clock arrivals {path}; run the sessions first")
+    srams = {}
+    ended = False
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if fields == ["end"] and not ended:
+                ended = True
+                continue
+            if len(fields) != 11 or fields[2] not in dict(CORNERS) or ended:
+                fail(f"{path}:{number}: unread line {line.strip()!r}")
+            macro, gate_pin, corner, gate_early, gate_late, macro_early, macro_late, \
+                flop_pin, flop_early, flop_late, drivers = fields
+            try:
+                srams.setdefault(macro, {})[corner] = (
+                    gate_pin, arrival(gate_early, gate_late), arrival(macro_early, macro_late),
+                    flop_pin, arrival(flop_early, flop_late), int(drivers))
+            except ValueError:
+                fail(f"{path}:{number}: unread line {line.strip()!r}")
+    if not ended:
+        fail(f"{path} stops before its end")
+    return srams
+
+
+def copy_of(level, macro):
+    match = re.match(r"(u_slice\d+)/", macro)
+    return match.group(1) if level == "top" and match else level
+
+
+def judge_srams(args):
+    work = os.path.join(args.out, "flat")
+    srams = read_srams(os.path.join(work, "sram_clock_func.tsv"))
+    orients = read_orients(os.path.join(work, "orients.tsv")) if args.level == "top" else {"slice": "R0"}
+    orients["top"] = "-"
+
+    misses = []
+    copies = {}
+    for macro in srams:
+        copies.setdefault(copy_of(args.level, macro), []).append(macro)
+    expected = {"slice": SLICE_SRAMS} if args.level == "slice" else \
+        dict({f"u_slice{index}": SLICE_SRAMS for index in range(SLICES)}, top=TOP_SRAMS)
+    for name, count in expected.items():
+        if len(copies.get(name, [])) != count:
+            misses.append(f"{name}: {len(copies.get(name, []))} SRAM clock pins, not {count}")
+    for name in sorted(set(copies) - set(expected)):
+        misses.append(f"{name}: SRAM clock pins outside the expected copies")
+    if args.level == "top":
+        slice_orients = {orients.get(name, "?") for name in copies if name.startswith("u_slice")}
+        if not {"R0", "MY"} <= slice_orients:
+            misses.append(f"slice copies checked in {' '.join(sorted(slice_orients))} only, not both R0 and MY")
+
+    header = f"{'copy':<9} {'orient':<6} {'SRAM':<34}" + "".join(
+        f" {label + ' gate':>8} {label + ' macro':>9} {label + ' flop':>8} {label + ' lead':>8}" for _, label in CORNERS)
+    lines = [f"SRAM clock pins of the {args.level}: gate, macro and earliest driving flop, ps, "
+             "midway between early and late arrival", "", header]
+    leads = {label: [] for _, label in CORNERS}
+    for name in sorted(copies, key=lambda name: (name != "top", name)):
+        for macro in sorted(copies[name]):
+            short = macro.split("/", 1)[1] if "/" in macro else macro
+            short = re.sub(r"\.u_macro$", "", short)
+            row = f"{name:<9} {orients.get(name, '?'):<6} {short:<34}"
+            for corner, label in CORNERS:
+                if corner not in srams[macro]:
+                    misses.append(f"{macro}: no arrivals at {label}")
+                    row += f" {'-':>8} {'-':>9} {'-':>8} {'-':>8}"
+                    continue
+                gate_pin, gate, clock, flop_pin, flop, drivers = srams[macro][corner]
+                if gate_pin == "-":
+                    misses.append(f"{macro}: no clock gate found behind its clock pin")
+                if flop_pin == "-" or not drivers:
+                    misses.append(f"{macro}: no driving flop found")
+                if None in (gate, clock, flop):
+                    misses.append(f"{macro}: no rising clk arrival at the gate, macro or flop at {label}")
+                    row += f" {'-':>8} {'-':>9} {'-':>8} {'-':>8}"
+                    continue
+                lead = flop - clock
+                leads[label].append(lead)
+                row += f" {gate:>8.1f} {clock:>9.1f} {flop:>8.1f} {lead:>8.1f}"
+                if lead < 0:
+                    misses.append(f"{macro}: macro clock {-lead:.1f} ps after its earliest flop "
+                                  f"{flop_pin} at {label}")
+                if gate >= clock:
+                    misses.append(f"{macro}: gate clock {gate - clock:.1f} ps after the macro clock at {label}")
+            lines.append(row)
+
+    lines.append("")
+    for _, label in CORNERS:
+        if leads[label]:
+            lines.append(f"{label}: macro leads on their earliest flops {min(leads[label]):.1f} to "
+                         f"{max(leads[label]):.1f} ps over {len(leads[label])} SRAMs")
+    lines.append("")
+    lines += [f"MISS {miss}" for miss in dict.fromkeys(misses)] or \
+        ["PASS every macro clock no later than its earliest flop and behind its gate, at SS and FF"]
+    report = os.path.join(args.out, "sram_clocks.rpt")
+    with open(report, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    print(f"flat_timing: report in {report}")
+    return 1 if misses else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("step", choices=("run", "judge"))
+    parser.add_argument("step", choices=("run", "judge", "sram"))
     parser.add_argument("--level", choices=("slice", "top"), required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--pnr", help="command line of the router")
@@ -207,6 +369,8 @@ def main():
         if absent:
             fail(f"run needs --{' --'.join(name.replace('_', '-') for name in absent)}")
         return run(args)
+    if args.step == "sram":
+        return judge_srams(args)
     return judge(args)
 
 

@@ -136,5 +136,85 @@ foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_p
 puts $sinks "end"
 close $sinks
 
+# -----------------------------------------------------------------------------
+# SRAM clock gates, macros and the flops that drive them
+# -----------------------------------------------------------------------------
+# Each line holds a macro's clock pin, the clock pin of the gate behind it and
+# that of the earliest flop that drives it, with the early and late arrival
+# of each at one corner. A pin that cannot be found is written as "-".
+proc clk_arrival {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return {- -}
+    }
+    return [list $early $late]
+}
+
+proc midpoint {times} {
+    lassign $times early late
+    return [expr {$early eq "-" ? 1e9 : ($early + $late) / 2.0}]
+}
+
+# Back from the macro's clock pin through buffers to the gate
+proc gate_clock_pin {macro_pin} {
+    set pin $macro_pin
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            return -
+        }
+        set cell [get_cells -of_objects $driver]
+        set ref  [get_property $cell ref_name]
+        if {[string match ICG* $ref]} {
+            return [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+        }
+        if {![string match BUF* $ref]} {
+            return -
+        }
+        set pin [get_pins -of_objects $cell -filter "direction == input"]
+    }
+    return -
+}
+
+if {$mode eq "func"} {
+    set srams [open $out/sram_clock_$mode.tsv w]
+    foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
+        set name      [get_full_name $macro]
+        set macro_pin [get_pins -of_objects $macro -filter "lib_pin_name == clk"]
+        set gate_pin  [gate_clock_pin $macro_pin]
+
+        set inputs [get_pins -of_objects $macro -filter "direction == input"]
+        set inputs [lsearch -all -inline -not -exact $inputs $macro_pin]
+        set drivers {}
+        foreach start [get_fanin -to $inputs -flat -startpoints_only] {
+            if {[get_property $start is_port]} {
+                continue
+            }
+            set ref [get_property [get_cells -of_objects $start] ref_name]
+            if {![string match fakeram* $ref] && ![string match ICG* $ref]} {
+                lappend drivers $start
+            }
+        }
+
+        foreach corner {slow fast} {
+            set gate_times [expr {$gate_pin eq "-" ? {- -} : [clk_arrival $gate_pin $corner]}]
+            set flop_pin -
+            set flop_times {- -}
+            foreach driver $drivers {
+                set times [clk_arrival $driver $corner]
+                if {$flop_pin eq "-" || [midpoint $times] < [midpoint $flop_times]} {
+                    set flop_pin $driver
+                    set flop_times $times
+                }
+            }
+            puts $srams [join [list $name [expr {$gate_pin eq "-" ? "-" : [get_full_name $gate_pin]}] $corner \
+                {*}$gate_times {*}[clk_arrival $macro_pin $corner] \
+                [expr {$flop_pin eq "-" ? "-" : [get_full_name $flop_pin]}] {*}$flop_times [llength $drivers]] \t]
+        }
+    }
+    puts $srams "end"
+    close $srams
+}
+
 puts $result "end"
 close $result

@@ -15,14 +15,16 @@ CHECK_TOP_LAYOUT   = $(CHECK_TOP_DB) $(TOP_BUILD)/final.def
 
 .PHONY: checks checks-slice checks-top checks-slice-extract checks-top-extract checks-slice-sessions \
         checks-top-sessions checks-cell-models flat-timing-slice flat-timing-top clock-report-slice \
-        clock-report-top cell-shares-slice cell-shares-top broadcast-latency scan-shift-slice scan-shift-top xcheck \
-        nwell-taps
+        clock-report-top sram-clocks-slice sram-clocks-top cell-shares-slice cell-shares-top broadcast-latency \
+        scan-shift-slice scan-shift-top xcheck nwell-taps
 
 # -----------------------------------------------------------------------------
 # All checks of a level, each run whatever the others give
 # -----------------------------------------------------------------------------
-CHECKS_SLICE := flat-timing-slice clock-report-slice cell-shares-slice scan-shift-slice mutant19-proof
-CHECKS_TOP   := flat-timing-top clock-report-top cell-shares-top broadcast-latency scan-shift-top nwell-taps
+CHECKS_SLICE := flat-timing-slice clock-report-slice sram-clocks-slice slice-gate-arrivals cell-shares-slice scan-shift-slice \
+                mutant19-proof
+CHECKS_TOP   := flat-timing-top clock-report-top sram-clocks-top cell-shares-top broadcast-latency scan-shift-top \
+                nwell-taps
 
 # Every check asked for runs in one make under -k, and the extraction and
 # cell models that several checks read are made before it starts. Two makes
@@ -80,6 +82,14 @@ clock-report-slice: checks-slice-sessions
 
 clock-report-top: checks-top-sessions
 	@$(PYTHON) scripts/clock_report.py --level top --out $(CB)/top
+
+# Every macro clock pin against its gate and its earliest driving flop, in
+# each slice copy of the top
+sram-clocks-slice: checks-slice-sessions
+	@$(PYTHON) scripts/flat_timing.py sram --level slice --out $(CB)/slice
+
+sram-clocks-top: checks-top-sessions
+	@$(PYTHON) scripts/flat_timing.py sram --level top --out $(CB)/top
 
 # -----------------------------------------------------------------------------
 # Hold buffer and SLVT shares from each final database

@@ -44,6 +44,26 @@ SLICE_ROUTE_ADJUSTMENT  := 0.25
 # Input hold padding past the budget, in ps (see the constraints)
 SLICE_INPUT_HOLD_MARGIN := 20
 
+# SRAM gate branch, in SLVT like the flop tree. Each macro clock pin aims
+# at the lead before the mean of its driving flops at SS, but no earlier
+# than the window below the latest flop, and at FF no later than the fast
+# lead before the earliest of those flops (ps). The window aimed at keeps
+# 7 ps of the slice's 40 ps for routing.
+SLICE_GATE_ROOT_CELL    := BUFx12_ASAP7_75t_SL
+SLICE_GATE_DRIVE_CELLS  := BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
+                           BUFx8_ASAP7_75t_SL
+SLICE_GATE_DELAY_CELL   := BUFx4_ASAP7_75t_SL
+SLICE_GATE_MACRO_CELLS  := BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+                           BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+SLICE_GATE_TRIM_CELLS   := BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL \
+                           BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
+                           BUFx12f_ASAP7_75t_SL
+SLICE_SRAM_LEAD         := 30
+SLICE_CLOCK_WINDOW      := 33
+SLICE_SRAM_FAST_LEAD    := 4
+
 export SLICE_UTILIZATION SLICE_ASPECT SLICE_MACRO_HALO SLICE_SRAM_CHANNEL SLICE_CORE_MARGIN
 export SLICE_PIN_LAYERS SLICE_STRAP_PITCH SLICE_M5_PITCH SLICE_SCAN_CHAINS SLICE_PLACE_DENSITY
 export SLICE_MIN_LAYER SLICE_MAX_LAYER SLICE_ROUTE_ADJUSTMENT SLICE_INPUT_HOLD_MARGIN
+export SLICE_GATE_ROOT_CELL SLICE_GATE_DRIVE_CELLS SLICE_GATE_DELAY_CELL SLICE_GATE_MACRO_CELLS
+export SLICE_GATE_TRIM_CELLS SLICE_SRAM_LEAD SLICE_CLOCK_WINDOW SLICE_SRAM_FAST_LEAD

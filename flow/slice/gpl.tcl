@@ -5,6 +5,12 @@
 source $::env(FLOW_COMMON)/open.tcl
 source $::env(FLOW_COMMON)/save.tcl
 
+# -----------------------------------------------------------------------------
+# SRAM clock gates, fixed beside their macros
+# -----------------------------------------------------------------------------
+source $::env(FLOW_COMMON)/sram_gates.tcl
+puts "gpl: [place_sram_gates $::env(SLICE_MACRO_HALO)] SRAM clock gates placed"
+
 set density $::env(SLICE_PLACE_DENSITY)
 
 # -----------------------------------------------------------------------------

@@ -16,7 +16,8 @@ SLICE_PNR_ENV = env FLOW_COMMON=flow/common FLOW_LIBS="$(LIBS_SLOW)" FLOW_LEFS="
                 REPORTS=$(SB)/reports
 SLICE_SETTINGS := flow/slice/config.mk flow/common/open.tcl
 
-.PHONY: slice-outline slice-synth slice-floorplan slice-pdn slice-scan slice-gpl slice-place slice-equiv slice-check slice-cts slice-route slice-eco slice-views slice-final slice-signoff slice-picture
+.PHONY: slice-outline slice-synth slice-floorplan slice-pdn slice-scan slice-gpl slice-place slice-equiv slice-check slice-cts slice-route slice-eco slice-views slice-final slice-gate-arrivals \
+        slice-signoff slice-picture
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -81,7 +82,7 @@ slice-scan: slice-pdn
 # -----------------------------------------------------------------------------
 slice-gpl: slice-scan
 	@$(STAGE) --name slice-gpl --stamp $(SB)/5_gpl.stamp --log $(SLICE_LOGS)/5_gpl.log \
-	  --inputs $(SB)/4_scan.odb flow/slice/gpl.tcl flow/common/scan_stitch.tcl flow/common/checks.tcl \
+	  --inputs $(SB)/4_scan.odb flow/slice/gpl.tcl flow/common/sram_gates.tcl flow/common/scan_stitch.tcl flow/common/checks.tcl \
 	           $(SLICE_SDC) $(SLICE_SETTINGS) \
 	  --outputs $(SB)/5_gpl.odb $(SB)/5_gpl.def $(SB)/5_gpl.v \
 	  -- $(SLICE_PNR_ENV) STAGE_DB=$(SB)/4_scan.odb STAGE_OUT=$(SB)/5_gpl $(PNR) flow/slice/gpl.tcl
@@ -118,11 +119,11 @@ slice-check: slice-gpl
 # -----------------------------------------------------------------------------
 slice-cts: slice-place
 	@$(STAGE) --name slice-cts --stamp $(SB)/7_cts.stamp --log $(SLICE_LOGS)/7_cts.log \
-	  --inputs $(SB)/6_place.odb flow/slice/cts.tcl $(SLICE_SDC) $(SLICE_SETTINGS) \
+	  --inputs $(SB)/6_place.odb flow/slice/cts.tcl flow/common/sram_gates.tcl $(SLICE_SDC) $(SLICE_SETTINGS) \
 	  --outputs $(SB)/7_cts.odb $(SB)/7_cts.def $(SB)/7_cts.v \
 	  -- $(SLICE_PNR_ENV) FLOW_LIBS_FAST="$(LIBS_FAST)" STAGE_DB=$(SB)/6_place.odb STAGE_OUT=$(SB)/7_cts \
 	     $(PNR) flow/slice/cts.tcl
-	@grep -E "^(latency|setup|hold)" $(SB)/reports/7_cts_timing.rpt
+	@grep -E "^(latency|setup|hold|sram_slow)" $(SB)/reports/7_cts_timing.rpt
 
 # -----------------------------------------------------------------------------
 # Routing
@@ -192,6 +193,28 @@ slice-final: slice-eco
 	  -- $(PYTHON) flow/common/def2gds.py --def $(SB)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	     --lefs $(ALL_LEFS) --gds $(SLICE_GDS_CELLS) --out $(SB)/final.gds
 	@tail -1 $(SLICE_LOGS)/10_gds.log
+
+# -----------------------------------------------------------------------------
+# SRAM gate and macro clock arrivals, one session a corner
+# -----------------------------------------------------------------------------
+SLICE_ARRIVAL_DB  ?= $(SB)/final.odb
+SLICE_ARRIVAL_DIR  = $(SB)/reports/gate_arrivals
+SLICE_ARRIVAL_ENV  = $(SLICE_PNR_ENV) STAGE_CLOCKED=1 STAGE_DB=$(SLICE_ARRIVAL_DB)
+
+slice-gate-arrivals: slice-final
+	@mkdir -p $(SLICE_ARRIVAL_DIR)
+	@$(STAGE) --name slice-arrivals-slow --stamp $(SLICE_ARRIVAL_DIR)/slow.stamp --log $(SLICE_LOGS)/gate_arrivals_slow.log \
+	  --inputs $(SLICE_ARRIVAL_DB) flow/slice/gate_arrivals.tcl flow/common/sram_gates.tcl $(SLICE_SDC) $(SLICE_SETTINGS) \
+	  --outputs $(SLICE_ARRIVAL_DIR)/slow.tsv \
+	  -- $(SLICE_ARRIVAL_ENV) ARRIVAL_CORNER=slow ARRIVAL_TSV=$(SLICE_ARRIVAL_DIR)/slow.tsv \
+	     $(PNR) flow/slice/gate_arrivals.tcl
+	@$(STAGE) --name slice-arrivals-fast --stamp $(SLICE_ARRIVAL_DIR)/fast.stamp --log $(SLICE_LOGS)/gate_arrivals_fast.log \
+	  --inputs $(SLICE_ARRIVAL_DB) flow/slice/gate_arrivals.tcl flow/common/sram_gates.tcl $(SLICE_SDC) $(SLICE_SETTINGS) \
+	  --outputs $(SLICE_ARRIVAL_DIR)/fast.tsv \
+	  -- $(SLICE_ARRIVAL_ENV) FLOW_LIBS="$(LIBS_FAST)" ARRIVAL_CORNER=fast ARRIVAL_TSV=$(SLICE_ARRIVAL_DIR)/fast.tsv \
+	     $(PNR) flow/slice/gate_arrivals.tcl
+	@$(PYTHON) flow/slice/gate_arrivals.py --slow $(SLICE_ARRIVAL_DIR)/slow.tsv --fast $(SLICE_ARRIVAL_DIR)/fast.tsv \
+	  --report $(SB)/reports/gate_arrivals.rpt
 
 # -----------------------------------------------------------------------------
 # Sign-off of the whole slice

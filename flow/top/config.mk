@@ -30,7 +30,11 @@ TOP_MAX_FANOUT     := 20
 TOP_MIN_LAYER      := M2
 TOP_MAX_LAYER      := M7
 
-export TOP_PLACE_DENSITY TOP_MAX_FANOUT
+# SRAM clock gates, outside the macro halo of the floorplan
+TOP_SRAM_GATES     := 6
+TOP_SRAM_GATE_HALO := 2.0
+
+export TOP_PLACE_DENSITY TOP_MAX_FANOUT TOP_SRAM_GATES TOP_SRAM_GATE_HALO
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -44,15 +48,22 @@ TOP_CTS_LEAF_CELLS   := BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_S
 TOP_CTS_REPEATER_SPAN := 140
 TOP_CTS_NORTH_DEPTH  := 70
 TOP_CTS_LEAF_SKEW    := 30
+# Buffer between each SRAM gate and its macro's clock pin, and the sizes
+# that trim each channel of SRAM gates. Smaller sizes gave the gate clock
+# pins over 100 ps of slew at SS.
+TOP_CTS_SRAM_DRIVE_CELL := BUFx6f_ASAP7_75t_SL
+TOP_CTS_SRAM_TRIM_CELLS := BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL \
+                           BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 # Delay stages of each line before tuning
-TOP_CTS_STAGES       := pair 2 north 3 gate 5 sram 5
+TOP_CTS_STAGES       := pair 2 north 3 gate 5 sram 3
 # Latency of the routed slice from its clock pin at SS, as estimated at this
 # stage, and the lead of the SRAM clocks on the flops that feed them
 TOP_SLICE_LATENCY    := 170
 TOP_SRAM_LEAD        := 30
 
 export TOP_CTS_TRUNK_CELL TOP_CTS_DELAY_CELL TOP_CTS_LEAF_ROOT TOP_CTS_LEAF_CELLS TOP_CTS_REPEATER_SPAN
-export TOP_CTS_NORTH_DEPTH TOP_CTS_LEAF_SKEW TOP_CTS_STAGES TOP_SLICE_LATENCY TOP_SRAM_LEAD
+export TOP_CTS_NORTH_DEPTH TOP_CTS_LEAF_SKEW TOP_CTS_SRAM_DRIVE_CELL TOP_CTS_SRAM_TRIM_CELLS
+export TOP_CTS_STAGES TOP_SLICE_LATENCY TOP_SRAM_LEAD
 
 # -----------------------------------------------------------------------------
 # Routing and sign-off

@@ -1,11 +1,12 @@
 # =============================================================================
-# cts.tcl : top clock trunk, leaf trees and timing repair
+# cts.tcl : top clock trunk, SRAM gate branch, leaf trees, repair
 # =============================================================================
 
 # Input hold is padded past the budget (see the constraints).
 set ::flow_input_hold_margin $::env(TOP_INPUT_HOLD_MARGIN)
 source $::env(FLOW_COMMON)/open.tcl
 source $::env(FLOW_COMMON)/save.tcl
+source $::env(FLOW_COMMON)/sram_gates.tcl
 
 set_dont_use $::env(STAGE_DONT_USE)
 set_wire_rc -clock -layer M5
@@ -70,25 +71,30 @@ unset_clock_latency [get_pins u_slice*/clk]
 # -----------------------------------------------------------------------------
 # Sinks of clk
 # -----------------------------------------------------------------------------
+# The SRAM clock gates are ICG cells like the flop gates, so they are told
+# apart by the macros they drive.
+set sram_pairs [sram_gate_pairs]
+set sram_gates [lmap pair $sram_pairs { [lindex $pair 0] getName }]
+
 set clk_net [$block findNet clk]
 set slice_pins {}
-set sram_terms {}
+set gate_terms {}
 set leaf_terms {}
 foreach term [$clk_net getITerms] {
     set inst [$term getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-        if {[$master getName] eq "gdr_slice"} {
-            lappend slice_pins $term
-        } else {
-            lappend sram_terms $term
-        }
+    if {[[$inst getMaster] isBlock]} {
+        lappend slice_pins $term
+    } elseif {[$inst getName] in $sram_gates} {
+        lappend gate_terms $term
     } else {
         lappend leaf_terms $term
     }
     $term disconnect
 }
-puts "cts: [llength $slice_pins] slice clock pins, [llength $sram_terms] SRAMs, [llength $leaf_terms] top sinks"
+puts "cts: [llength $slice_pins] slice clock pins, [llength $gate_terms] SRAM gates, [llength $leaf_terms] top sinks"
+if {[llength $gate_terms] != $::env(TOP_SRAM_GATES)} {
+    error "cts: [llength $gate_terms] SRAM gates on clk, not $::env(TOP_SRAM_GATES)"
+}
 
 # -----------------------------------------------------------------------------
 # Trunk from the clk pin down the spine
@@ -155,9 +161,8 @@ set north_tap [clock_buffer clk_tap_north $trunk_cell [expr {$spine_x + 4.0}] $n
 lappend trunk $north_tap
 dict set taps north $north_tap
 
-# The clock gate and the SRAMs sit deeper behind their delay lines than the
-# flops do, so their tap hangs on the trunk's last repeater, ahead of the
-# centre.
+# The clock gates sit deeper behind their delay lines than the flops do, so
+# their tap hangs on the trunk's last repeater, ahead of the centre.
 set macro_tap [clock_buffer clk_tap_macro $trunk_cell [expr {$spine_x + 4.0}] \
     [expr {[lindex [$driver getLocation] 1] / double($dbu)}] [output_net $driver]]
 lappend trunk $macro_tap
@@ -226,11 +231,70 @@ foreach term $leaf_terms {
     }
     $term connect [dict get $groups $best leaf]
 }
-foreach term $sram_terms {
-    $term connect [dict get $groups clk_sram leaf]
+
+# -----------------------------------------------------------------------------
+# SRAM gate branch
+# -----------------------------------------------------------------------------
+# The builder would balance the SRAM gates with the flops, so their branch is
+# built here from placed buffers and left out of the builder. A root above
+# the spine feeds one buffer in each channel of the macro row, which drives
+# the gates of that channel.
+set sram_leaf [dict get $groups clk_sram leaf]
+set gate_rows [lmap term $gate_terms { expr {[lindex [[$term getInst] getLocation] 1] / double($dbu)} }]
+set sram_root [clock_buffer clk_sram_root $trunk_cell $spine_x \
+    [expr {([tcl::mathfunc::min {*}$gate_rows] + [tcl::mathfunc::max {*}$gate_rows]) / 2.0}] $sram_leaf]
+set sram_branch [list $sram_root]
+
+# A channel is known by the number of macros west of it.
+set channels [dict create]
+foreach term $gate_terms {
+    set gate_x [lindex [[$term getInst] getLocation] 0]
+    set channel 0
+    foreach pair $sram_pairs {
+        if {[[[lindex $pair 1] getBBox] xMax] <= $gate_x} {
+            incr channel
+        }
+    }
+    dict lappend channels $channel $term
+}
+set channel_buffers [dict create]
+set channel_of [dict create]
+dict for {channel terms} $channels {
+    set xs [lmap term $terms { lindex [[$term getInst] getLocation] 0 }]
+    set ys [lmap term $terms { lindex [[$term getInst] getLocation] 1 }]
+    set buffer [clock_buffer clk_sram_channel$channel $delay_cell \
+        [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}] \
+        [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}] [output_net $sram_root]]
+    lappend sram_branch $buffer
+    dict set channel_buffers $channel $buffer
+    foreach term $terms {
+        $term connect [output_net $buffer]
+        dict set channel_of [[$term getInst] getName] $channel
+    }
 }
 
-set tree_nets [lmap {name group} $groups { [dict get $group leaf] getName }]
+# Each gate drives its macro through a buffer of its own. ICGx1 alone gave
+# the macro's 25 fF clock pin a slew of 233 ps and a gate delay of 135 ps at
+# SS.
+foreach pair $sram_pairs {
+    lassign $pair gate macro
+    lassign [$gate getLocation] gate_x gate_y
+    set gate_out [[$gate findITerm GCLK] getNet]
+    $gate_out setSigType CLOCK
+    set buffer [clock_buffer clk_sram_drive_[lindex [split [$gate getName] .] 0] $::env(TOP_CTS_SRAM_DRIVE_CELL) \
+        [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}] $gate_out]
+    lappend sram_branch $buffer
+    set term [$macro findITerm clk]
+    $term disconnect
+    $term connect [output_net $buffer]
+}
+
+set tree_nets {}
+dict for {name group} $groups {
+    if {$name ne "clk_sram"} {
+        lappend tree_nets [[dict get $group leaf] getName]
+    }
+}
 foreach inst $gate_inst {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
 }
@@ -257,7 +321,8 @@ estimate_parasitics -placement
 # Delay lines tuned to the slices
 # -----------------------------------------------------------------------------
 # Targets at SS: every top flop at the mean slice clock pin plus the slice's
-# own latency, and the SRAMs a little ahead of the flops that feed them.
+# own latency, and each SRAM clock pin a little ahead of the earliest flop
+# that drives it.
 set slice_pin_names [lmap term $slice_pins { get_pins [[$term getInst] getName]/clk }]
 
 # Clock pins of registers and macros behind a leaf net, through the tree's
@@ -290,6 +355,36 @@ foreach name [dict keys $groups] {
     dict set sinks_of $name [group_sinks $name]
 }
 
+# Gate, macro and driving flop clock pins of each SRAM, by channel
+set sram_clocks {}
+set channel_srams [dict create]
+foreach pair $sram_pairs {
+    lassign $pair gate macro
+    set drivers [sram_driver_pins [$macro getName]]
+    if {![llength $drivers]} {
+        error "cts: no flop drives [$macro getName]"
+    }
+    set sram [list [get_pins [$gate getName]/CLK] [get_pins [$macro getName]/clk] $drivers]
+    lappend sram_clocks $sram
+    dict lappend channel_srams [dict get $channel_of [$gate getName]] $sram
+}
+
+# Mean lead of the macro clock pins on the earliest flop that drives each
+proc sram_lead {srams scene} {
+    set sum 0.0
+    foreach sram $srams {
+        lassign $sram gate_pin macro_pin drivers
+        set earliest [tcl::mathfunc::min {*}[lmap pin $drivers { clock_arrival $pin $scene }]]
+        set sum [expr {$sum + $earliest - [clock_arrival $macro_pin $scene]}]
+    }
+    return [expr {$sum / [llength $srams]}]
+}
+
+proc least_channel_lead {scene} {
+    global channel_srams
+    return [tcl::mathfunc::min {*}[lmap {channel srams} $channel_srams { sram_lead $srams $scene }]]
+}
+
 for {set round 0} {$round < 3} {incr round} {
     set slice_arrival [mean_arrival $slice_pin_names slow]
     set target [expr {$slice_arrival + $slice_latency}]
@@ -297,11 +392,17 @@ for {set round 0} {$round < 3} {incr round} {
     dict for {name group} $groups {
         set chain [dict get $group chain]
         set arrival [mean_arrival [dict get $sinks_of $name] slow]
-        set aim [expr {$name eq "clk_sram" ? $target - $sram_lead : $target}]
         set head_in [clock_arrival [get_pins [[lindex $chain 0] getName]/A] slow]
         set tail_out [clock_arrival [get_pins [[lindex $chain end] getName]/Y] slow]
         set stage [expr {($tail_out - $head_in) / [llength $chain]}]
-        set add [expr {int(round(($aim - $arrival) / $stage))}]
+        if {$name eq "clk_sram"} {
+            set aim [expr {$arrival + [least_channel_lead slow] - $sram_lead}]
+            set add [expr {int(floor(($aim - $arrival) / $stage))}]
+            set sram_stage $stage
+        } else {
+            set aim $target
+            set add [expr {int(round(($aim - $arrival) / $stage))}]
+        }
         puts [format "cts: round %d %-10s arrival %6.1f aim %6.1f stage %5.1f ps, %d stages %+d" \
             $round $name $arrival $aim $stage [llength $chain] $add]
         if {$add > 0} {
@@ -341,8 +442,69 @@ for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
 }
 
+# -----------------------------------------------------------------------------
+# SRAM channels trimmed to their flops
+# -----------------------------------------------------------------------------
+# The shared line above leaves no channel short of the lead. Each channel
+# then takes delay stages ahead of its buffer until its lead at SS falls
+# below the aim, and a larger buffer takes back part of the last stage. The
+# last stage is dropped where the channel came nearer the aim without it.
+proc trim_channel {buffer srams} {
+    global sram_lead
+    set best {}
+    foreach master $::env(TOP_CTS_SRAM_TRIM_CELLS) {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+        set error [expr {abs([sram_lead $srams slow] - $sram_lead)}]
+        if {$best eq {} || $error < [lindex $best 0]} {
+            set best [list $error $master]
+        }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    estimate_parasitics -placement
+    return $best
+}
+
+dict for {channel srams} $channel_srams {
+    set buffer [dict get $channel_buffers $channel]
+    set input  [$buffer findITerm A]
+    lassign [$buffer getLocation] x y
+    set stages {}
+    set lead [sram_lead $srams slow]
+    while {$lead >= $sram_lead && [llength $stages] < 4} {
+        set previous $lead
+        set line [clock_buffer clk_sram_channel${channel}_delay[llength $stages] $delay_cell \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 1.5 * ([llength $stages] + 1)}] [$input getNet]]
+        $input disconnect
+        $input connect [output_net $line]
+        lappend stages $line
+        estimate_parasitics -placement
+        set lead [sram_lead $srams slow]
+    }
+
+    set best [trim_channel $buffer $srams]
+    if {$lead < $sram_lead && [llength $stages] && abs($previous - $sram_lead) < [lindex $best 0]} {
+        set line [lindex $stages end]
+        set feed [[$line findITerm A] getNet]
+        set dead [output_net $line]
+        $input disconnect
+        odb::dbInst_destroy $line
+        odb::dbNet_destroy $dead
+        $input connect $feed
+        $buffer swapMaster [[ord::get_db] findMaster $delay_cell]
+        estimate_parasitics -placement
+        set stages [lrange $stages 0 end-1]
+        set best [list [expr {abs($previous - $sram_lead)}] $delay_cell]
+    }
+    lappend sram_branch {*}$stages
+    puts [format "cts: SRAM channel %d with %d stages and %s, %.1f ps off the lead" $channel \
+        [llength $stages] [lindex $best 1] [lindex $best 0]]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # The trunk, taps and delay lines are built by hand, so repairs leave them.
-foreach inst $trunk {
+foreach inst [concat $trunk $sram_branch] {
     set_dont_touch [get_cells [$inst getName]]
     set_dont_touch [get_nets [[output_net $inst] getName]]
 }
@@ -372,9 +534,24 @@ set out [open $report a]
 foreach scene {slow fast} {
     set slice_arrival [mean_arrival $slice_pin_names $scene]
     puts $out [format "slice_pins_%s %.1f" $scene $slice_arrival]
+    set top_arrivals {}
     dict for {name group} $groups {
-        puts $out [format "group_%s_%s %.1f stages %d" $name $scene \
-            [mean_arrival [dict get $sinks_of $name] $scene] [llength [dict get $group chain]]]
+        set arrivals [lmap pin [dict get $sinks_of $name] { clock_arrival $pin $scene }]
+        lappend top_arrivals {*}$arrivals
+        puts $out [format "group_%s_%s %.1f min %.1f max %.1f stages %d" $name $scene \
+            [mean_arrival [dict get $sinks_of $name] $scene] [tcl::mathfunc::min {*}$arrivals] \
+            [tcl::mathfunc::max {*}$arrivals] [llength [dict get $group chain]]]
+    }
+    puts $out [format "skew_%s %.1f over %d top flop and SRAM clock pins" $scene \
+        [expr {[tcl::mathfunc::max {*}$top_arrivals] - [tcl::mathfunc::min {*}$top_arrivals]}] [llength $top_arrivals]]
+    foreach sram $sram_clocks {
+        lassign $sram gate_pin macro_pin drivers
+        set gate_arrival  [clock_arrival $gate_pin $scene]
+        set macro_arrival [clock_arrival $macro_pin $scene]
+        set earliest [tcl::mathfunc::min {*}[lmap pin $drivers { clock_arrival $pin $scene }]]
+        puts $out [format "sram_%s_%s gate %.1f macro %.1f flops %.1f lead %.1f gate_lead %.1f" \
+            [lindex [split [get_full_name $macro_pin] .] 0] $scene $gate_arrival $macro_arrival $earliest \
+            [expr {$earliest - $macro_arrival}] [expr {$earliest - $gate_arrival}]]
     }
 }
 puts $out "setup_wns [format %.1f [worst_slack -max]]"

@@ -15,6 +15,17 @@ set density $::env(TOP_PLACE_DENSITY)
 source $::env(REGIONS_TCL)
 
 # -----------------------------------------------------------------------------
+# SRAM clock gates
+# -----------------------------------------------------------------------------
+# Each gate is fixed beside its macro's clock pin before placement, so that
+# its output stays a short stub.
+source $::env(FLOW_COMMON)/sram_gates.tcl
+set gates_placed [place_sram_gates $::env(TOP_SRAM_GATE_HALO)]
+if {$gates_placed != $::env(TOP_SRAM_GATES)} {
+    error "gpl: $gates_placed SRAM clock gates placed, not $::env(TOP_SRAM_GATES)"
+}
+
+# -----------------------------------------------------------------------------
 # First pass, for the chain order
 # -----------------------------------------------------------------------------
 global_placement -density $density

@@ -76,12 +76,13 @@ top-scan: top-pdn slice-views
 	  -- $(TOP_PNR_ENV) STAGE_DB=$(TB)/3_pdn.odb STAGE_OUT=$(TB)/4_scan $(PNR) flow/common/scan_swap.tcl
 
 # -----------------------------------------------------------------------------
-# Global placement, with the chains stitched after a first pass
+# Global placement, with the SRAM gates fixed first and the chains stitched
+# after a first pass
 # -----------------------------------------------------------------------------
 top-gpl: top-scan slice-views
 	@$(STAGE) --name top-gpl --stamp $(TB)/5_gpl.stamp --log $(TOP_LOGS)/5_gpl.log \
 	  --inputs $(TB)/4_scan.odb $(TB)/2_1_regions.tcl flow/top/gpl.tcl flow/top/scan_stitch.tcl \
-	           flow/common/checks.tcl $(TOP_SDC) $(TOP_SETTINGS) \
+	           flow/common/checks.tcl flow/common/sram_gates.tcl $(TOP_SDC) $(TOP_SETTINGS) \
 	  --outputs $(TB)/5_gpl.odb $(TB)/5_gpl.def $(TB)/5_gpl.v \
 	  -- $(TOP_PNR_ENV) STAGE_DB=$(TB)/4_scan.odb REGIONS_TCL=$(TB)/2_1_regions.tcl STAGE_OUT=$(TB)/5_gpl \
 	     $(PNR) flow/top/gpl.tcl
@@ -101,11 +102,12 @@ top-place: top-gpl slice-views
 # -----------------------------------------------------------------------------
 top-cts: top-place slice-views
 	@$(STAGE) --name top-cts --stamp $(TB)/7_cts.stamp --log $(TOP_LOGS)/7_cts.log \
-	  --inputs $(TB)/6_place.odb flow/top/cts.tcl $(TOP_SDC) $(TOP_SETTINGS) $(wildcard $(TOP_SLICE_FAST_LIB)) \
+	  --inputs $(TB)/6_place.odb flow/top/cts.tcl flow/common/sram_gates.tcl $(TOP_SDC) $(TOP_SETTINGS) \
+	           $(wildcard $(TOP_SLICE_FAST_LIB)) \
 	  --outputs $(TB)/7_cts.odb $(TB)/7_cts.def $(TB)/7_cts.v \
 	  -- $(TOP_PNR_ENV) FLOW_LIBS_FAST="$(TOP_LIBS_FAST)" STAGE_DB=$(TB)/6_place.odb STAGE_OUT=$(TB)/7_cts \
 	     $(PNR) flow/top/cts.tcl
-	@grep -E "^(slice_pins|group|setup|hold)" $(TB)/reports/7_cts_timing.rpt
+	@grep -E "^(slice_pins|group|skew|sram|setup|hold)" $(TB)/reports/7_cts_timing.rpt
 
 # -----------------------------------------------------------------------------
 # Routing
