@@ -112,6 +112,12 @@ workload = "case=slice_workload,timing=replay"
 from_ns  = 5272
 to_ns    = 183007
 
+# Revision B's share of the engine's 550 mW, on the kit's typical-only SRAM
+# views, so an estimate
+[[goal]]
+figure = "power_mw"
+max = 60
+
 # -----------------------------------------------------------------------------
 # Engine bench
 # -----------------------------------------------------------------------------
@@ -227,3 +233,10 @@ fails = "bench:run/case=slice_clamp,timing=gap,gap=25000"
 [[fault]]
 patch = "tests/faults/slice_partial_tag.patch"
 fails = "bench:run/case=slice_follow,timing=tight"
+
+# swap-out pieces 1 to 3 taken from state SRAM read data held past its cycle
+[[fault]]
+name = "sram_read_late"
+patch = "tests/faults/sram_read_late.patch"
+command = "make bench-run BENCH_DESIGN=gdr_slice BENCH_ARGS='+case=slice_follow +timing=tight'"
+says = "swap piece 1 is xxxxxxxxxxxxxxxx"

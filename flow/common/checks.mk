@@ -16,7 +16,7 @@ CHECK_TOP_LAYOUT   = $(CHECK_TOP_DB) $(TOP_BUILD)/final.def
 .PHONY: checks checks-slice checks-top checks-slice-extract checks-top-extract checks-slice-sessions \
         checks-top-sessions checks-cell-models flat-timing-slice flat-timing-top clock-report-slice \
         clock-report-top sram-clocks-slice sram-clocks-top cell-shares-slice cell-shares-top broadcast-latency \
-        scan-shift-slice scan-shift-top xcheck nwell-taps
+        scan-shift-slice scan-shift-top xcheck nwell-taps sram-monitor sram-monitor-rtl
 
 # -----------------------------------------------------------------------------
 # All checks of a level, each run whatever the others give
@@ -24,7 +24,7 @@ CHECK_TOP_LAYOUT   = $(CHECK_TOP_DB) $(TOP_BUILD)/final.def
 CHECKS_SLICE := flat-timing-slice clock-report-slice sram-clocks-slice slice-gate-arrivals cell-shares-slice scan-shift-slice \
                 mutant19-proof
 CHECKS_TOP   := flat-timing-top clock-report-top sram-clocks-top cell-shares-top broadcast-latency scan-shift-top \
-                nwell-taps
+                nwell-taps sram-monitor
 
 # Every check asked for runs in one make under -k, and the extraction and
 # cell models that several checks read are made before it starts. Two makes
@@ -181,3 +181,36 @@ xcheck:
 	  test $$status -eq 0 && grep -Eq 'XCHECK PASS: [0-9]+ clk samples' $(XCHECK_OUT)/xcheck.log \
 	  || { echo "xcheck: FAIL, exit $$status, log in $(XCHECK_OUT)/xcheck.log"; exit 1; }
 	@echo "xcheck: PASS"
+
+# -----------------------------------------------------------------------------
+# SRAM clock monitor over the bench runs, RTL and netlists
+# -----------------------------------------------------------------------------
+# The RTL runs are every bench run of both sign-off configurations, their
+# extra benches included. The netlist runs are each level's own bench on its
+# synthesized and its routed netlist, with the slice's netlist in every copy
+# at the top. A list of run names or "all" chooses the runs of each set.
+SRAM_MONITOR_OUT        ?= $(CB)/sram_monitor
+SRAM_MONITOR_RTL        ?= rtl
+SRAM_MONITOR_RTL_RUNS   ?= all
+SRAM_MONITOR_SLICE_RUNS ?= all
+SRAM_MONITOR_TOP_RUNS   ?= all
+
+# 10 SRAMs in a slice, 6 at the top
+SRAM_MONITOR_MACROS := gdr_slice_tb=10 gdr_engine_tb=86
+
+SRAM_MONITOR = $(PYTHON) scripts/sram_monitor.py --configs signoff/gdr_slice.toml signoff/gdr_engine.toml \
+                 --monitor $(BENCH_MONITOR) --macros $(SRAM_MONITOR_MACROS) --jobs $(THREADS) \
+                 --rtl-run "$(MONITOR_RTL_RUN)" --netlist-run "$(MONITOR_NETLIST_RUN)"
+
+sram-monitor: slice-synth top-synth checks-slice-extract checks-top-extract checks-cell-models
+	@$(SRAM_MONITOR) --sets rtl slice-synth slice-final top-synth top-final --models $(CHECK_MODELS) \
+	  --rtl $(SRAM_MONITOR_RTL) --rtl-runs $(SRAM_MONITOR_RTL_RUNS) \
+	  --slice-synth $(SLICE_BUILD)/synth/gdr_slice.v --slice-final $(CB)/slice/final.v \
+	  --top-synth $(TOP_BUILD)/synth/gdr_engine.v --top-final $(CB)/top/final.v \
+	  --slice-runs $(SRAM_MONITOR_SLICE_RUNS) --top-runs $(SRAM_MONITOR_TOP_RUNS) \
+	  --out $(SRAM_MONITOR_OUT) --report $(CB)/sram_monitor.rpt
+
+# The RTL runs alone, which need no build output
+sram-monitor-rtl:
+	@$(SRAM_MONITOR) --sets rtl --rtl $(SRAM_MONITOR_RTL) --rtl-runs $(SRAM_MONITOR_RTL_RUNS) \
+	  --out $(SRAM_MONITOR_OUT)_rtl --report $(SRAM_MONITOR_OUT)_rtl.rpt

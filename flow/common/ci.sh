@@ -57,6 +57,7 @@ function_checks gdr_engine &
 engine_function=$!
 step "reset check in four states" make xcheck
 step "own checks on bad inputs" make checks-selftest-cases
+step "SRAM clock monitor on the RTL runs" make sram-monitor-rtl
 step "slice flow to global placement" make slice-gpl
 step "slice equivalence" make slice-equiv
 step "slice floorplan and scan targets" make slice-check

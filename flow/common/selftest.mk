@@ -13,7 +13,7 @@ EXPECT_FAILURE   = $(SELFTEST) expect --name $(1) --message '$(2)' --log $(SELFT
         selftest-flat-timing selftest-clock-report selftest-cell-shares selftest-scan-judge \
         selftest-missing-inputs selftest-xcheck selftest-slice-workload selftest-floorplan-settings selftest-top-floorplan \
         selftest-cell-shares-db selftest-cell-models selftest-scan-cut selftest-scan-enable selftest-broadcast-stage \
-        selftest-nwell-taps selftest-gds-lef
+        selftest-nwell-taps selftest-gds-lef selftest-sram-monitor selftest-sram-monitor-netlist
 
 checks-selftest:
 	@$(MAKE) --no-print-directory -k checks-selftest-cases checks-selftest-layouts
@@ -24,7 +24,7 @@ checks-selftest:
 checks-selftest-cases:
 	@$(MAKE) --no-print-directory -k selftest-flat-timing selftest-clock-report selftest-cell-shares \
 	  selftest-scan-judge selftest-missing-inputs selftest-xcheck selftest-slice-workload selftest-mutant19 \
-	  selftest-gds-lef
+	  selftest-gds-lef selftest-sram-monitor
 
 # The judging steps write their reports beside their inputs, so every case
 # is copied first.
@@ -87,6 +87,10 @@ selftest-missing-inputs:
 	  $(PYTHON) scripts/clock_report.py --level slice --out $(SELFTEST_OUT)/missing
 	@$(call EXPECT_FAILURE,nwell-taps-missing,nwell_taps: cannot read) \
 	  $(PYTHON) scripts/nwell_taps.py --gds $(SELFTEST_NONE).gds
+	@$(call EXPECT_FAILURE,sram-monitor-missing,^MISS slice-final: no netlist) \
+	  $(SRAM_MONITOR) --sets slice-final --slice-final $(SELFTEST_NONE).v \
+	  --models $(filter-out $(CB)/cells/cells.v,$(CHECK_MODELS)) --out $(SELFTEST_OUT)/missing/sram_monitor \
+	  --report $(SELFTEST_OUT)/missing/sram_monitor.rpt
 
 # A copy of the RTL whose output queue comes out of reset unknown, which
 # leaves out_valid unknown
@@ -97,6 +101,19 @@ selftest-xcheck:
 	  --out $(SELFTEST_OUT)/xcheck/rtl/gdr_egress.sv
 	@$(call EXPECT_FAILURE,xcheck-egress-reset,XCHECK FAIL: [0-9]+ clk and [0-9]+ pclk samples) \
 	  $(MAKE) --no-print-directory xcheck XCHECK_RTL=$(SELFTEST_OUT)/xcheck/rtl XCHECK_OUT=$(SELFTEST_OUT)/xcheck
+
+# A copy of the RTL whose 256x64 SRAM gates are always enabled, which leaves
+# every test result as it was
+SELFTEST_GATE_OPEN = $(SELFTEST_OUT)/sram_monitor/rtl/gdr_sram_256x64.sv
+
+selftest-sram-monitor:
+	@rm -rf $(SELFTEST_OUT)/sram_monitor && mkdir -p $(SELFTEST_OUT)/sram_monitor
+	@cp -r rtl $(SELFTEST_OUT)/sram_monitor/rtl
+	@sed "s/^\( *\.enable *\)(ce),$$/\1(1'b1),/" rtl/gdr_sram_256x64.sv > $(SELFTEST_GATE_OPEN)
+	@test "$$(grep -c "(1'b1)," $(SELFTEST_GATE_OPEN))" = 1 || { echo "$@: no gate enable changed"; exit 1; }
+	@$(call EXPECT_FAILURE,sram-monitor-gate-open,^MISS rtl gdr_slice_tb case=slice_follow.timing=tight: SRAM CLOCK: edge with ce_in low) \
+	  $(MAKE) --no-print-directory sram-monitor-rtl SRAM_MONITOR_RTL=$(SELFTEST_OUT)/sram_monitor/rtl \
+	  SRAM_MONITOR_RTL_RUNS=case=slice_follow,timing=tight SRAM_MONITOR_OUT=$(SELFTEST_OUT)/sram_monitor/check
 
 # The engine workload's capture with one A row changed, and the slice case
 # made from it replayed with the last line of gap.hex gone
@@ -127,7 +144,8 @@ selftest_needs = for file in $(1); do test -f $$file || { echo "$@: needs $$file
 
 checks-selftest-layouts:
 	@$(MAKE) --no-print-directory -k selftest-floorplan-settings selftest-top-floorplan selftest-cell-shares-db \
-	  selftest-scan-cut selftest-scan-enable selftest-broadcast-stage selftest-nwell-taps selftest-handoff-views
+	  selftest-scan-cut selftest-scan-enable selftest-broadcast-stage selftest-nwell-taps selftest-handoff-views \
+	  selftest-sram-monitor-netlist
 
 # Placed slice from make slice-gpl, with settings that miss the targets
 selftest-floorplan-settings:
@@ -197,6 +215,21 @@ selftest-scan-enable: selftest-cell-models
 	  > $(SELFTEST_OUT)/scan_enable/scan/sim.log 2>&1 || { echo "simulation failed"; exit 1; }; \
 	  $(PYTHON) scripts/scan_shift.py judge --level slice --out $(SELFTEST_OUT)/scan_enable/scan \
 	  --report $(SELFTEST_OUT)/scan_enable/scan_shift.rpt'
+
+# Slice netlist whose gate in front of state set 0 SRAM 0 is always enabled
+SELFTEST_GATE_CELL = ICGx1_ASAP7_75t_L .u_state_bank\.u_state_set0_sram0\.u_clock_gate\.u_icg
+
+selftest-sram-monitor-netlist: selftest-cell-models
+	@$(call selftest_needs,$(SELFTEST_SLICE_NETLIST))
+	@rm -rf $(SELFTEST_OUT)/sram_monitor_netlist && mkdir -p $(SELFTEST_OUT)/sram_monitor_netlist
+	@sed "/^ *$(SELFTEST_GATE_CELL) /,/;/s/\.ENA([^)]*)/.ENA(1'b1)/" $(SELFTEST_SLICE_NETLIST) \
+	  > $(SELFTEST_OUT)/sram_monitor_netlist/final.v
+	@test "$$(grep -c "ENA(1'b1)" $(SELFTEST_OUT)/sram_monitor_netlist/final.v)" = 1 \
+	  || { echo "$@: no gate enable changed"; exit 1; }
+	@$(call EXPECT_FAILURE,sram-monitor-netlist-gate-open,^MISS slice-final gdr_slice_tb case=slice_follow.timing=tight: SRAM CLOCK: edge with ce_in low) \
+	  $(SRAM_MONITOR) --sets slice-final --slice-final $(SELFTEST_OUT)/sram_monitor_netlist/final.v \
+	  --slice-runs case=slice_follow,timing=tight --models $(CHECK_MODELS:$(CB)/%=$(SELFTEST_OUT)/%) \
+	  --out $(SELFTEST_OUT)/sram_monitor_netlist/check --report $(SELFTEST_OUT)/sram_monitor_netlist/check.rpt
 
 # Top and slice netlists with one more register before u_slice3's bcast_valid
 selftest-broadcast-stage:
