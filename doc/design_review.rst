@@ -10,12 +10,14 @@ no part in it. They worked concrete cases through it (area and pin counts,
 budgets across boundaries and corners, clocks, power, and the design's own
 hazards) and reported only faults that they could show. Findings R1 to R12
 come from the first review and S1 to S5 from the second. Rows C1 to C5
-are faults that the closure runs uncovered after the reviews. Change 1,
-the chunk cycle monitor, was reviewed in the same way: E1 to E4 come from
-the review of the plan's section on it, E5 to E11 from a review of the
-change's specification, and C6 from writing the change's RTL. Each row gives the
-failing case, its severity, the fix taken into the specification, the test
-or run that covers it, and its result.
+are faults that the closure runs uncovered after the reviews. The chunk
+cycle monitor was reviewed in the same way when it was added: E1 to E4
+come from the review of the plan's section on it, E5 to E11 from a review
+of its specification, and C6 from writing its RTL. Their results come from
+release 1.2. Revision B, the SRAM clock gates, was reviewed against the
+requirements and the rest of the plan, and B1 to B3 come from that review.
+Each row gives the failing case, its severity, the fix taken into the
+specification, the test or run that covers it, and its result.
 
 2 Findings
 ==========
@@ -168,14 +170,14 @@ The table lists every finding.
      - medium
      - With CYCLE_LIMIT at 8,000 and the last output word held back for good, a ``slow`` judged only at completion never sets, and CYCLES_LAST keeps the previous chunk's figure.
      - ``slow`` is set in the first cycle in which the running count of an open chunk goes above the limit. CYCLES_LAST and CYCLES_MAX change only at completion.
-     - Engine bench of the changed engine: last output word held back past the limit, ``slow`` read while the chunk is open, then released.
+     - Engine bench: last output word held back past the limit, ``slow`` read while the chunk is open, then released.
      - passed: clamp chunk 3, ``slow`` set while its last word was held (change1-signoff-1 bench)
    * - E2
      - medium
      - On the nearest leaf, the new flops would stop with the solve unit's gated clock and miss a completion, or run 30 ps early on an SRAM leaf, and 70 new sinks would move the clock of the flops already on a leaf.
-     - An ungated flop leaf with room, or new leaf buffers on the north tap's net sized for the new flops and delayed like the other top leaves. Flat timing, insertion and skew are measured again.
-     - ECO record (leaf and load), flat timing and clock scripts on the changed engine.
-     - passed: four new leaves of 14 to 50 flops within 7 ps of the north group at SS (change1-eco); flat timing, insertion and skew in change1-checks-1
+     - The monitor's flops take no clock gate and hang on ungated flop leaves of the north end, never on a gated leaf or an SRAM branch, delayed like the other top leaves.
+     - Flat timing, insertion and skew scripts on the routed engine.
+     - passed in release 1.2 on four ECO leaves of 14 to 50 flops within 7 ps of the north group at SS (change1-eco, change1-checks-1); not yet run with the monitor built by the top flow
    * - E3
      - low
      - A chunk held 70,000 cycles with CYCLE_LIMIT at 65,535 saturates at 65,535 and is not above the limit, and stored 16-bit header stamps would wrap and read 4,464.
@@ -186,13 +188,13 @@ The table lists every finding.
      - low
      - A reset value of 16,000 holds only at a width of 8, and a core reset that clears all four fields would set the limit to 0, so every chunk would be slow.
      - The reset value is 128,000 / DOT_WIDTH from the package, and a core reset returns every field to its reset value.
-     - Engine bench: CYCLE_LIMIT read after each reset. Four-state check with the new registers.
-     - passed: 16,000 after each core reset, unchanged after an APB reset; four-state check reads the new registers known (change1-checks-1)
+     - Engine bench: CYCLE_LIMIT read after each reset. Four-state check with the monitor's registers.
+     - passed: 16,000 after each core reset, unchanged after an APB reset; four-state check reads the monitor's registers known (change1-checks-1)
    * - E5
      - medium
      - An APB reset that falls while a write of CYCLE_LIMIT is pending reaches the core through a synchronizer, so the write can land although the specification called the access aborted. The outcome of an access that meets a core reset, and the first access served after each reset, were not given.
      - Interface section 7 gives the edge from which each reset aborts an access, when a pending access ends with ``apb_pslverr``, and the first ``pclk`` edge at which an access is served after each reset.
-     - Engine bench runs ``apb_reset`` and ``core_reset`` of the changed engine.
+     - Engine bench runs ``apb_reset`` and ``core_reset``.
      - passed: a write that meets an APB reset at its own edge lands, one an edge later does not; a read at the fourth pclk edge after a core reset ends with ``apb_pslverr`` and one at the fifth is served (change1-signoff-1 bench). Not run: an acknowledge that crosses before the core reset
    * - E6
      - medium
@@ -232,7 +234,25 @@ The table lists every finding.
      - passed (change1-signoff-1 bench, ``apb_traffic``)
    * - C6
      - medium
-     - CYCLE_LIMIT takes 16 write data bits, but release 1.1 carries only ``apb_pwdata[1:0]`` across the clock crossing, so the plan's count of about 70 new flops left out the write path.
-     - The bridge's held payload and its synchronizer grow by 14 bits (42 flops). The new bits take the payload's top positions, so the seven routed bits keep their meaning.
+     - CYCLE_LIMIT takes 16 write data bits, but the bridge carried only ``apb_pwdata[1:0]`` across the clock crossing, so the plan's count of about 70 monitor flops left out the write path.
+     - The bridge's held payload and its synchronizer carry write data bits 15:0, which takes 42 more flops.
      - Plan section 12.1. Engine bench writes of CYCLE_LIMIT with every bit set and clear.
      - passed: CYCLE_LIMIT written with every bit set and clear reads back (change1-signoff-1 bench)
+   * - B1
+     - medium
+     - Each slice can pass its own sign-off at 62 mW, yet eight such slices and the top's floor of 57 mW, which holds no SRAM clock power at all, draw 553 mW against the engine's 550 mW.
+     - Power targets by level that add up: each slice at most 60 mW and the top's own share at most 70 mW, so 8 x 60 + 70 = 550 mW.
+     - The slice and engine sign-off power figures, against the power goals of the project's sign-off configurations (slice at most 60 mW, engine at most 550 mW), and the top's share computed from both runs in the release record.
+     - not yet run
+   * - B2
+     - medium
+     - A gate tied open clocks its macro in every cycle, as release 1.2 did, and passes every test, so all 86 gate mutants survive. A consumer that takes read data two cycles after its access also passes, because a gated macro keeps its data.
+     - A bench monitor on every SRAM requires, outside reset and scan shift, an edge at the macro clock pin in exactly the cycles in which ``ce_in`` is high, counts the edges in each window, and drives read data unknown from the second cycle after each access.
+     - ``tb/gdr_sram_clock_monitor.sv`` bound to all 86 SRAMs in the project's own bench runs, ``make bench-run`` and ``make sram-monitor`` on RTL and both netlists of each level. The sign-off's bench lists leave it out, since the sign-off's design check refuses a bench that binds into the design. Two planted faults (one gate held open, one consumer that takes read data a cycle late) that it must catch. Mutants on the gate lines.
+     - not yet run
+   * - B3
+     - medium
+     - A tree builder that balances the gate clock pins with the flops inside the 40 ps window leaves each macro pin about 25 ps after its flops instead of 30 ps before, which costs about 55 ps of hold at the 1,120 SRAM inputs of a slice and as much of the read path.
+     - The gate branches are built from the project's own placed buffers and the tree builder runs on the flop leaves only. The window and the skew limit are judged at flop and macro clock pins, and the gates' lead is stated in the clock constraints.
+     - The routed slice's gate arrival report (``make slice-gate-arrivals``), flat timing of gate and macro pin arrivals in both orientations, and the hold-buffer share.
+     - not yet run

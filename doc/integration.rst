@@ -24,42 +24,39 @@ the insertion of section 3.
 2 Hand-off views
 ================
 
-The engine handed off is the engine after change 1, which adds the chunk
-cycle monitor to the APB registers (Gated delta-rule state engine: ports
-and registers, section 6.3). It is made as an ECO on the routed top of
-release 1.1 and keeps that top's ports, pins and outline, and its slices
-are those of release 1.1. ``make handoff`` writes the views of both levels
-into ``build/handoff/gdr_slice`` and ``build/handoff/gdr_engine``. Every
-file is made by the flow from the committed sources, so none is kept in
-the repository. The target first brings the slice, the changed engine,
-their views and their extraction up to date, and then writes the hand-off
-files in makes of their own, so it can run with ``-j`` (``make handoff
--j4`` took 36 s on a build with every stage up to date). It stops before
-it writes anything if a file is missing or empty, and lists each file with
-its size and source when it is done. Release 1.1's views stay buildable
-(section 2.3).
+``make handoff`` writes the views of both levels into
+``build/handoff/gdr_slice`` and ``build/handoff/gdr_engine``. The engine
+handed off is the routed top of the top flow, made by ``make top-final`` in
+``build/top``, with its netlist and parasitics from the extraction of its
+own checks in ``build/checks/top``. Every file is made by the flow from the
+committed sources, so none is kept in the repository. The target first
+brings the slice, the engine, their views and their extraction up to date,
+and then writes the hand-off files in makes of their own, so it can run
+with ``-j``. It stops before it writes anything if a file is missing or
+empty, and lists each file with its size and source when it is done. The
+views of release 1.2 are built from that release's own commit, af005db.
 
 The table lists the files of one level, named after it (``gdr_slice`` or
-``gdr_engine`` for ``LEVEL``), with the stage that makes each. The
-engine's layout is that of ``change1-final``, the last stage of the ECO, in
-``build/change1``.
+``gdr_engine`` for ``LEVEL``), with the stage that makes each.
 
 ============================  ==================================================  ======================================
 File                          Contents                                            Made by
 ============================  ==================================================  ======================================
-``LEVEL.odb``                 routed database                                     ``slice-final``, ``change1-final``
-``LEVEL.def``                 routed database as DEF                              ``slice-final``, ``change1-final``
-``LEVEL.gds``                 layout; the engine's holds all eight slice copies   ``slice-final``, ``change1-final``
+``LEVEL.odb``                 routed database                                     ``slice-final``, ``top-final``
+``LEVEL.def``                 routed database as DEF                              ``slice-final``, ``top-final``
+``LEVEL.gds``                 layout; the engine's holds all eight slice copies   ``slice-final``, ``top-final``
 ``LEVEL.v``                   routed netlist; the engine's instantiates the       extraction of the final database,
-                              slice as ``gdr_slice``                              ``change1-extract`` for the engine
+                              slice as ``gdr_slice``                              ``checks-slice-extract``,
+                                                                                  ``checks-top-extract``
 ``LEVEL.spef``                parasitics of the level's own nets                  extraction of the final database,
-                                                                                  ``change1-extract`` for the engine
+                                                                                  ``checks-slice-extract``,
+                                                                                  ``checks-top-extract``
 ``LEVEL_func_resolved.sdc``   constraints of the mode ``func``, resolved          timer on the final database,
                               (section 2.1)                                       ``handoff-sdc-slice``, ``-top``
 ``LEVEL_shift_resolved.sdc``  constraints of the mode ``shift``, resolved         timer on the final database,
                               (section 2.1)                                       ``handoff-sdc-slice``, ``-top``
 ``LEVEL.lef``                 abstract: outline, pins, obstructions               SS session of ``slice-views``,
-                                                                                  ``change1-views``
+                                                                                  ``top-views``
 ``LEVEL_slow.lib``            timing view at SS, outline as area (section 2.2)    SS session of the views stage,
                                                                                   area by ``handoff-lib-slice``, ``-top``
 ``LEVEL_typ.lib``             timing view at TT, outline as area                  TT session of the views stage,
@@ -94,34 +91,20 @@ Level           Outline (um)            Signal pins                  Supply pins
 
 The grid's short supply stubs where the M1, M2 and M6 rails meet the
 engine's east and west edges are left out of its abstract, so the supplies
-are joined on the M7 straps alone. ``make change1-views`` reads the changed
-engine's abstract and views back against its routed database, as ``make
-top-views`` does for release 1.1, and stops on any mismatch. The table
-gives what release 1.1's timing views of the engine hold as the views stage
-writes them, with the sum of the contents' cell areas as their area. The
-handed-off copies give the outline instead (section 2.2).
+are joined on the M7 straps alone. ``make top-views`` reads the engine's
+abstract and timing views back against its routed database and stops on
+any mismatch.
 
-=========  ===============  =====  ======================  ==============================
-Corner     Area (um2)       Pins   Clock-to-output arcs    Largest clock-to-output (ps)
-=========  ===============  =====  ======================  ==============================
-SS         129,466.9        1,132  522                     1,057.9 (estimate)
-TT         129,466.9        1,132  522                     797.6 (estimate)
-FF         129,466.9        1,132  522                     656.0 (estimate)
-=========  ===============  =====  ======================  ==============================
-
-The clock-to-output figures are taken at zero clock slew and zero load,
-and they count the engine's own clock insertion (about 450 ps at SS).
-The largest arcs are those of the scan outputs, which are timed only in
-shift mode. The figures come from the release 1.0 build, and those of the
-changed engine come from the release build of change 1.
-They are estimates, because the engine's views time the slices through the
-slice's abstract timing view, not its netlist, and both levels time their
-SRAMs by the typical-only fakeram views, which the constraints derate by
-10% either way.
-The same holds for every arc through an SRAM in the slice's views at SS and
-FF. The parasitics between the engine's wires and a slice's own wires are
-not extracted, since the engine sees the slice as an abstract, so the
-engine's SPEF is also an estimate near the slices.
+The clock-to-output arcs of the timing views are taken at zero clock slew
+and zero load, and they count the engine's own clock insertion. The
+largest arcs are those of the scan outputs, which are timed only in shift
+mode. Every arc is an estimate, because the engine's views time the slices
+through the slice's abstract timing view, not its netlist, and both levels
+time their SRAMs by the typical-only fakeram views, which the constraints
+derate by 10% either way. The same holds for every arc through an SRAM in
+the slice's views at SS and FF. The parasitics between the engine's wires
+and a slice's own wires are not extracted, since the engine sees the slice
+as an abstract, so the engine's SPEF is also an estimate near the slices.
 
 2.1 Resolved constraints
 ------------------------
@@ -145,25 +128,15 @@ them.
 extracted SPEF, one corner a session, and compares it with the project's
 SDC in sessions of the same kind. It stops when the worst setup slack at SS
 or the worst hold slack at FF differs by more than 0.1 ps or cannot be
-read, and a copy that fails is not handed off. The table gives the figures
-of the release 1.2 build (commit af005db), whose engine is the one after
-change 1. They are those of the router's timer on the flow's own
-extraction, not sign-off's.
+read, and a copy that fails is not handed off. The slacks compared are
+those of the router's timer on the flow's own extraction, not sign-off's.
+The release record gives them, with the reference register of each level,
+clock and corner.
 
-==============  =====  ====================  ====================  ====================  ====================
-Level           Mode   Setup at SS, source   Setup at SS, copy     Hold at FF, source    Hold at FF, copy
-==============  =====  ====================  ====================  ====================  ====================
-``gdr_slice``   func   +53.17 ps             +53.17 ps             +8.90 ps              +8.90 ps
-``gdr_slice``   shift  +5,575.74 ps          +5,575.74 ps          +8.90 ps              +8.90 ps
-``gdr_engine``  func   +65.59 ps             +65.59 ps             +12.11 ps             +12.11 ps
-``gdr_engine``  shift  +788.10 ps            +788.10 ps            +12.11 ps             +12.11 ps
-==============  =====  ====================  ====================  ====================  ====================
-
-Release 1.1's engine read +66.84 ps and +824.92 ps of setup at SS and
-+12.10 ps of hold at FF in the release 1.1 build. The next table gives the
-reference registers of the release 1.2 build, the corner whose budgets
-count from each, and its distance from the mean arrival at each corner as
-the read-back measures it.
+The reference registers are picked anew in every build. The next table
+gives those of the release 1.2 build (commit af005db), the corner whose
+budgets count from each, and its distance from the mean arrival at each
+corner as the read-back measured it.
 
 ==============  ========  ========================================================================  ========  ========
 Level           Clock     Reference register                                                        SS (ps)   FF (ps)
@@ -175,15 +148,13 @@ Level           Clock     Reference register                                    
 ``gdr_engine``  ``pclk``  ``u_apb.u_response_sync.stage1[11]$_DFF_P_/CLK`` (both)                   -0.31     -0.36
 ==============  ========  ========================================================================  ========  ========
 
-One ``pclk`` register serves both corners on the flow's extraction.
-Sign-off's own FF session of the changed engine, on its own extraction,
-counted the ``pclk`` hold paths from ``u_apb.u_response_sync.stage2[3]``,
-so a ``pclk`` input path can read a few picoseconds apart between the
-copy and sign-off. OpenSTA
-reads a copy without the sign-off procedures, from the handed-off netlist
-and SPEF alone. In the release 1.1 build it gave the slice +54.34 ps of
-setup at SS, where the router's timer reads +53.17 ps, and +8.90 ps of
-hold at FF; it was not run on the release 1.2 copies.
+In that build one ``pclk`` register served both corners on the flow's
+extraction, while sign-off's own FF session, on its own extraction, counted
+the ``pclk`` hold paths from ``u_apb.u_response_sync.stage2[3]``. A
+``pclk`` input path can therefore read a few picoseconds apart between the
+copy and sign-off. OpenSTA reads a copy without the sign-off procedures,
+from the handed-off netlist and SPEF alone. It was run on the slice's copy
+in the release 1.1 build and not on any later copy.
 
 2.2 Area of the timing views
 ----------------------------
@@ -201,9 +172,8 @@ carry which area.
 ==================================================  ==================  =======================================
 Files                                               Area (um2)          Read by
 ==================================================  ==================  =======================================
-``build/slice/gdr_slice_{slow,typ,fast}.lib``       14,060.357          the engine's flow and sign-off
-``build/top/gdr_engine_{slow,typ,fast}.lib``        129,466.940         ``make top-views``
-``build/change1/gdr_engine_{slow,typ,fast}.lib``    sum of cell areas   ``make change1-views``
+``build/slice/gdr_slice_{slow,typ,fast}.lib``       sum of cell areas   the engine's flow and sign-off
+``build/top/gdr_engine_{slow,typ,fast}.lib``        sum of cell areas   ``make top-views``
 ``gdr_slice/gdr_slice_{slow,typ,fast}.lib``         21,231.746          the chip, from ``build/handoff``
                                                     (133.056 x 159.570
                                                     um)
@@ -212,36 +182,23 @@ Files                                               Area (um2)          Read by
                                                     um)
 ==================================================  ==================  =======================================
 
-2.3 Views of release 1.1
-------------------------
-
-The views of release 1.1 are still built from its routed top in
-``build/top``, and the changed engine is never built for them. ``make
-top-views`` writes and checks that top's abstract and timing views there.
-``make handoff HANDOFF_TOP=release-1.1`` hands off that top with the same
-files and checks as above, into ``build/handoff-release-1.1``, so that
-``build/handoff`` always holds the changed engine. The slice's files are
-the same in both hand-offs. The table gives where each top's files are
-made.
-
-==================  ==============================  ================================================
-Top handed off      Hand-off folder                 Layout, views and extraction
-==================  ==============================  ================================================
-changed engine      ``build/handoff``               ``build/change1``, ``build/change1/checks/top``
-release 1.1         ``build/handoff-release-1.1``   ``build/top``, ``build/checks/top``
-==================  ==============================  ================================================
-
 3 Clocks
 ========
 
+3.1 Insertion
+-------------
+
 ``clk`` (900 MHz) and ``pclk`` (200 MHz) are asynchronous to each other.
 The chip's tree must reach the ``clk`` pin balanced to the same latency as
-the matrix engine and the NoC, and counts the engine's insertion, given in
-the table, as its own leaf delay. In shift mode both clocks run at 100 MHz.
+the matrix engine and the NoC, and counts the engine's insertion as its own
+leaf delay. The insertion from the ``clk`` pin to any flop or SRAM clock
+pin is at most 600 ps, with a target of 480 ps, and the skew over both
+levels is at most 100 ps. In shift mode both clocks run at 100 MHz.
 
-The table gives the insertion delay from the ``clk`` pin over both levels,
-measured by flat timing of the routed engine with every slice's
-parasitics, in the own checks of release 1.0.
+The table gives the insertion delay from the ``clk`` pin over both levels
+in release 1.0, measured by flat timing of the routed engine with every
+slice's parasitics in that release's own checks. The figures of the
+engine handed off come with its release record.
 
 =============  =======  ========  ========  ========  ========
 Sinks          Count    SS min    SS max    FF min    FF max
@@ -259,10 +216,31 @@ top flops      10,931   410.6     450.0     279.0     310.4
 all            74,201   397.2     450.8     274.2     310.4
 =============  =======  ========  ========  ========  ========
 
-Times are in ps, midway between early and late arrival. The skew over both
-levels is 53.6 ps at SS and 36.2 ps at FF. The slice alone inserts 162.8
-to 188.1 ps at SS and 99.8 to 115.5 ps at FF. Hold buffers take 4.38% of
-the slice's cell area, 3.44% of the top's and 4.23% of the engine's.
+Times are in ps, midway between early and late arrival. In release 1.0 the
+skew over both levels was 53.6 ps at SS and 36.2 ps at FF, the slice alone
+inserted 162.8 to 188.1 ps at SS and 99.8 to 115.5 ps at FF, and hold
+buffers took 4.38% of the slice's cell area, 3.44% of the top's and 4.23%
+of the engine's.
+
+3.2 Gated SRAM clocks
+---------------------
+
+Every SRAM macro of the engine is clocked through a clock gate of its own
+(an ICGx1 cell), placed beside the macro's clock pin and enabled by the
+macro's chip enable. Outside reset and scan shift, a macro's clock pin
+therefore sees an edge in exactly the cycles in which its chip enable is
+high, and no edge in the others. While the core reset is asserted, and
+while ``scan_en`` is high, the gates are open and every macro clock pin
+sees every edge.
+
+The 86 gates are inside the hardened slice (10 in each copy) and the top
+(6), so the chip adds no gate and sees none at the engine's boundary. They
+are cells of the handed-off netlists, and the clock gate cells in each
+level's cell list include them (section 9). The macro clock pins arrive
+about 30 ps ahead of the flops that drive them, with the gate's delay
+inside that lead, so the gate clock pins are about 55 ps ahead. The
+insertion limit, the skew limit and the slice's 40 ps window are judged at
+flop and macro clock pins, not at gate pins.
 
 4 Port timing
 =============
@@ -310,6 +288,9 @@ Longest APB access in the ``workload`` run         5 ``pclk`` cycles
 6 Power
 =======
 
+6.1 Supply
+----------
+
 The engine's M7 straps (0.544 um every 5.12 um for each net) must be fed by
 the chip's M8 straps where they cross, taken as every 20 um along each M7
 strap. Static drop is budgeted as 2.5% in the top and 0.5% in the slice, so
@@ -317,39 +298,58 @@ the chip's grid above M7 may take no more than what is left of its own
 budget. SRAM power is counted at 3 mW for each 256x64 and 5 mW for each
 256x128 and 64x256 SRAM, every macro active.
 
+6.2 Power by level
+------------------
+
+The table gives the power targets of each level on the sustained workload
+at TT. The slice and top targets add up to the engine's (8 x 60 + 70 =
+550 mW), so a slice that meets its own target cannot make the engine miss.
+The figures measured on the engine handed off come with its release
+record. Every power figure rests on the kit's typical-only SRAM views, so
+each is an estimate.
+
+=====================================  =============
+Level                                  Target
+=====================================  =============
+``gdr_slice``, each copy               at most 60 mW
+Top's own share (engine less slices)   at most 70 mW
+``gdr_engine``                         at most 550 mW
+=====================================  =============
+
 7 Test
 ======
 
 Scan is muxed-D with ``scan_en`` and ``test_mode``. ``test_mode`` bypasses
-the reset synchronizers and holds every clock gate open. Both resets must
-be held high while the chains shift, because through the bypass a low pin
-would clear every chain of its domain. The table lists
-the chains, each stitched by placement and ending on no synchronizer's
-first stage. SDFHx1 has only an inverted output, so a chain's bits may come
-out inverted, which the test program must take from the scan netlist.
+the reset synchronizers, and ``scan_en`` holds every clock gate open, the
+SRAM gates included. Both resets must be held high while the chains shift,
+because through the bypass a low pin would clear every chain of its domain.
+The table lists the chains with their lengths in release 1.2, each stitched
+by placement and ending on no synchronizer's first stage. SDFHx1 has only
+an inverted output, so a chain's bits may come out inverted, which the test
+program must take from the scan netlist.
 
-=====  ==========  ===========  ===========  ===========================
-Chain  Clock       Release 1.1  Change 1     Path
-=====  ==========  ===========  ===========  ===========================
-0      ``clk``     15,792       15,792       chain 0 of each slice
-1      ``clk``     15,800       15,800       chain 1 of each slice
-2      ``clk``     15,792       15,792       chain 2 of each slice
-3      ``clk``     15,800       15,800       chain 3 of each slice
-4      ``clk``     10,927       11,025       top, inverted at the output
-5      ``pclk``    82           96           APB domain
-=====  ==========  ===========  ===========  ===========================
+=====  ==========  ===========  ===========================
+Chain  Clock       Flops        Path
+=====  ==========  ===========  ===========================
+0      ``clk``     15,792       chain 0 of each slice
+1      ``clk``     15,800       chain 1 of each slice
+2      ``clk``     15,792       chain 2 of each slice
+3      ``clk``     15,800       chain 3 of each slice
+4      ``clk``     11,025       top, inverted at the output
+5      ``pclk``    96           APB domain
+=====  ==========  ===========  ===========================
 
-Change 1 appends its 98 new ``clk`` flops to chain 4 and its 14 new
-``pclk`` flops to chain 5, so only those two chains are longer in the
-engine after change 1.
+The chunk cycle monitor's ``clk`` flops are on chain 4 and its ``pclk``
+flops on chain 5. The SRAM clock gates are ICG cells and add no flop to
+any chain. The release record gives the lengths of the engine handed off.
 
 8 Slice budgets
 ===============
 
 One slice database serves all eight placements, so the slice was closed
 alone against the budgets of the specification (Gated delta-rule state
-engine: specification, section 8). The table compares each budget with the
-slice's own sign-off run in release 1.0, counted from the mean clock
+engine: specification, section 8.3). The table compares each budget with
+the slice's own sign-off run in release 1.0, counted from the mean clock
 arrival at the slice's port registers.
 
 ==================================  ======================  ==================================
@@ -365,7 +365,9 @@ Result and swap outputs, early      0 ps                    +60.7 ps hold slack 
 ==================================  ======================  ==================================
 
 The worst setup and hold paths of the slice are internal, so every input
-path has at least that slack against its budget.
+path has at least that slack against its budget. The budgets stand for the
+engine handed off, and its slice's window is judged at flop and macro
+clock pins (section 3.2).
 
 9 Cell counts
 =============
@@ -398,13 +400,18 @@ estimate of about 210,000 cells because each slice is 35,673 cells against
 the 24,000 estimated (Gated delta-rule state engine: specification,
 section 10).
 
-10 Registers of change 1
+Clock gate cells are counted with the synthesized logic. The 86 SRAM clock
+gates (10 in each slice and 6 in the top) are not in release 1.0's table.
+The release record gives the cell counts of the engine handed off.
+
+10 Chunk cycle registers
 ========================
 
-The engine after change 1 adds the chunk cycle monitor to the APB
-registers. Its registers and their rules are specified in the interface
-document (Gated delta-rule state engine: ports and registers, section 6.3).
-The table gives what the chip's software needs to know first.
+Beside its control, status and counter registers, the APB block holds the
+registers of the chunk cycle monitor. They and their rules are specified
+in the interface document (Gated delta-rule state engine: ports and
+registers, section 6.3). The table gives what the chip's software needs to
+know first.
 
 =======  ===========  ======  =======  ==============================================
 Offset   Name         Access  Reset    Use
@@ -418,7 +425,5 @@ Offset   Name         Access  Reset    Use
 
 In a stream that keeps the engine busy, CYCLES_LAST gives the interval
 between completions, which the chunk bound limits (16,000 cycles at the
-built width of 8). Write data bits 15:0 now reach the core for every
-register, so ``apb_pwdata[15:2]`` are read, and bits 31:16 stay unused.
-The ports, pins and timing budgets of the engine are those of release 1.1.
-
+built width of 8). Write data bits 15:0 reach the core for every register,
+so ``apb_pwdata[15:2]`` are read, and bits 31:16 stay unused.

@@ -206,14 +206,16 @@ for each head, every chunk after that head's last committed swap-out.
 6.1 Access
 ----------
 
-Accesses follow APB with wait states. Every register is in the core
-domain, so each access waits for a handshake into the core and back. An
-access while the core is in reset, or pending when a core reset starts,
-ends with ``apb_pslverr`` high and no effect. An address with no register
-ends with ``apb_pslverr``, and so does an address that is not a multiple of
-four. A write to a read-only register has no effect and ends without
-``apb_pslverr``. A reset of the APB domain alone aborts a
-pending access without effect on the core, and the core keeps running.
+Accesses follow APB with wait states. Every register is in the core domain,
+so each access waits for a handshake into the core and back. An access
+while the core is in reset, or pending when a core reset starts, ends with
+``apb_pslverr`` high and no effect. An address with no register ends with
+``apb_pslverr``, and so does an address that is not a multiple of four. A
+write to a read-only register ends without ``apb_pslverr`` and has no
+effect, except that any write clears CYCLES_MAX. Write data bits 15:0 reach
+the core for every register, and bits 31:16 are ignored. A reset of the APB
+domain alone aborts a pending access without effect on the core, and the
+core keeps running.
 
 6.2 Register map
 ----------------
@@ -228,43 +230,33 @@ Offset   Name          Access  Reset       Fields
 0x008    STATUS        RO      0           bit 0 busy, bit 1 link, bit 2 active set,
                                            bits 3 and 4 set 0 and set 1 valid,
                                            bits 5 and 6 set 0 and set 1 dirty
-0x00C    ERRORS        W1C     0           bit 0 ``head``, bit 1 ``overrun``
+0x00C    ERRORS        W1C     0           bit 0 ``head``, bit 1 ``overrun``, bit 2 ``slow``:
+                                           a chunk's count went above CYCLE_LIMIT
 0x010    CHUNKS        RO      0           chunks completed (all output words sent)
 0x014    SWAPS_OUT     RO      0           heads whose swap-out was committed
 0x018    SWAPS_IN      RO      0           heads loaded by swap-in
 0x01C    TAG0          RO      0           bits 15:0 head tag of set 0
 0x020    TAG1          RO      0           bits 15:0 head tag of set 1
+0x024    CYCLES_LAST   RO      0           bits 15:0 count of the last completed chunk
+0x028    CYCLES_MAX    RO      0           bits 15:0 largest CYCLES_LAST since the core
+                                           reset or the last clear, cleared by any write
+0x02C    CYCLE_LIMIT   RW      16,000      bits 15:0 limit for ``slow``
 =======  ============  ======  ==========  ============================================
 
 With ``enable`` low the engine finishes the chunk in progress and holds
 ``chunk_ready`` low at the next header. A write of ``enable`` that meets a
 header in the same cycle takes effect from the next header.
 
-The table describes release 1.1. The engine after change 1 adds the chunk
-cycle monitor of section 6.3, and in release 1.1 the offsets 0x024 to
-0x02C end with ``apb_pslverr`` and ERRORS bit 2 reads as zero.
+The reset value of CYCLE_LIMIT is 128,000 / DOT_WIDTH, which is the chunk
+bound at the built dot-product width of 8. ``slow``, CYCLES_LAST,
+CYCLES_MAX and CYCLE_LIMIT belong to the chunk cycle monitor of section
+6.3.
 
-6.3 Chunk cycle monitor (engine after change 1)
------------------------------------------------
+6.3 Chunk cycle monitor
+-----------------------
 
 The monitor measures how long each chunk takes, so that the host can
-compare it with the chunk bound without tracing the ports. It adds the
-registers below and bit 2 of ERRORS. Write data bits 15:0 reach the core
-for every register from this build on, and bits 31:16 are ignored.
-
-=======  ===========  =========================  ==========  ===============================================
-Offset   Name         Access                     Reset       Fields
-=======  ===========  =========================  ==========  ===============================================
-0x00C    ERRORS       W1C                        0           bit 2 ``slow``: a chunk's count went above
-                                                             CYCLE_LIMIT
-0x024    CYCLES_LAST  RO                         0           bits 15:0 count of the last completed chunk
-0x028    CYCLES_MAX   RO, any write clears it    0           bits 15:0 largest CYCLES_LAST since the core
-                                                             reset or the last clear
-0x02C    CYCLE_LIMIT  RW                         16,000      bits 15:0 limit for ``slow``
-=======  ===========  =========================  ==========  ===============================================
-
-The reset value of CYCLE_LIMIT is 128,000 / DOT_WIDTH, which is the chunk
-bound at the built dot-product width of 8.
+compare it with the chunk bound without tracing the ports.
 
 Count
 ~~~~~
@@ -340,12 +332,12 @@ chunk is still above the limit does not set it again.
 Resets
 ~~~~~~
 
-A core reset returns all four fields to their reset values (CYCLE_LIMIT to
-16,000) and drops the running count and the waiting headers. A chunk cut
-by the reset is never counted, and the first chunk after it starts at its
-header. A reset of the APB domain alone changes none of them, and the
-count runs on. An access that it aborts has no effect, as for every
-register.
+A core reset returns ``slow``, CYCLES_LAST, CYCLES_MAX and CYCLE_LIMIT to
+their reset values (CYCLE_LIMIT to 16,000) and drops the running count and
+the waiting headers. A chunk cut by the reset is never counted, and the
+first chunk after it starts at its header. A reset of the APB domain alone
+changes none of them, and the count runs on. An access that it aborts has
+no effect, as for every register.
 
 7 Resets
 ========
@@ -511,6 +503,25 @@ The slice holds ten single-port SRAMs: state SRAMs 0 to 3 of sets 0 and 1
 (256 x 64) and the value and partial tiles (64 x 256), laid out as the plan
 gives (Plan, section 4.2). An access is a rising edge of ``clk`` with the
 macro's chip enable high, and a write when its write enable is high too.
+In a cycle with the chip enable low, the address, write data and write
+enable are free.
+
+Every SRAM of the engine (the ten of each slice and the six of the top)
+sits behind a wrapper of its size, which drives the macro's clock pin
+through a clock gate of its own. The gate's enable is the wrapper's chip
+enable, the same net that drives the macro's ``ce_in``. Outside reset and
+scan shift, a macro's clock pin therefore sees a rising edge in exactly the
+cycles in which its chip enable is high. While the core reset is asserted
+at the wrapper, and while ``scan_en`` is high, the gate is open and the
+clock pin sees every edge. The chip enables are low in reset, so these
+edges access nothing.
+
+A macro that sees no edge keeps its read data, but the design must not
+rely on it. Every consumer takes read data only in the cycle after its own
+access, and the wrappers give no guarantee on read data at any other time.
+The testbench drives each macro's read data unknown from the second cycle
+after each access until the next access.
+
 Each beat causes the accesses in the table below, and no others.
 
 ===============================  ==============================  ===========================

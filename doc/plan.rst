@@ -240,7 +240,8 @@ All flip-flops are scan flip-flops except the first two stages of the reset
 synchronizers, which need an asynchronous clear that no kit scan flop has.
 ``test_mode`` bypasses the synchronizers. Clock gates are integrated clock
 gates behind one wrapper whose test enable is ``scan_en`` and which is held
-open while its domain is in reset.
+open while its domain is in reset. Every SRAM has a gate of its own
+(section 8.2).
 
 7 Floorplan
 ===========
@@ -309,18 +310,88 @@ with every register on a south port at the south end.
 8 Clocks
 ========
 
+8.1 Tree
+--------
+
 One tree runs from the ``clk`` pin at the north end down a trunk in the
 spine, with a tap at each pair that feeds the two slice clock ports, the
 pair's stations and the nearby top logic. Each slice has its own tree,
 built once and valid in both orientations. Its budget is 200 ps of latency
-with a 40 ps window at SS. The routed slice measures 188 ps at SS and 117
-ps at FF, with 25 ps of skew. The top's leaves are delayed by the slice's
-measured latency, so that the top's flops and the slices' flops see the same
-edge, and every SRAM clock pin is clocked about 30 ps ahead of the flops
-that drive it, which eases hold at the SRAM inputs. Insertion is limited to
-600 ps (target 480 ps), and skew over both levels to 100 ps, shared as 40
-ps in the slice, 40 ps in the top and 20 ps for the mirrored placements and
-OCV. ``pclk`` has its own small tree in the north end.
+with a 40 ps window at SS. Before revision B the routed slice measured 188
+ps at SS and 117 ps at FF, with 25 ps of skew. The top's leaves are delayed
+by the slice's measured latency, so that the top's flops and the slices'
+flops see the same edge, and every SRAM clock pin is clocked about 30 ps
+ahead of the flops that drive it, which eases hold at the SRAM inputs and
+gives the read path time. Insertion is limited to 600 ps (target 480 ps)
+from the ``clk`` pin to any flop or SRAM clock pin, and skew over both
+levels to 100 ps, shared as 40 ps in the slice, 40 ps in the top and 20 ps
+for the mirrored placements and OCV. ``pclk`` has its own small tree in the
+north end.
+
+8.2 SRAM clock gates
+--------------------
+
+A macro's clock pin draws energy on every edge, whether or not the macro
+is accessed, and every SRAM is idle in most cycles (section 9.2). Every
+SRAM wrapper therefore instantiates the clock gate wrapper
+``gdr_clock_gate`` (an ICGx1 cell) in front of its macro. The gate's enable
+is the wrapper's chip enable, the same net that drives the macro's
+``ce_in``, so the macro sees an edge in exactly the cycles in which it is
+accessed. The gate is the one of section 6, open while its domain's reset
+is asserted and open with ``scan_en``. Chip enables are low in reset, so
+the extra edges in reset access nothing. The engine has 86 such gates, 10
+in each slice and 6 at the top, at the instances in the table.
+
+=====  ===================================================  =====
+Level  SRAM instance, each with ``.u_clock_gate.u_icg``     Gates
+=====  ===================================================  =====
+slice  ``u_state_bank.u_state_set{0,1}_sram{0..3}``         8
+slice  ``u_tile_bank.u_value_tile``,                        2
+       ``u_tile_bank.u_partial_tile``
+top    ``u_q_sram0``, ``u_q_sram1``, ``u_k_sram0``,         6
+       ``u_k_sram1``, ``u_gram_sram0``, ``u_gram_sram1``
+=====  ===================================================  =====
+
+The function, the ports, the pins, the outlines, the floorplan, the macro
+placement and the power grid are those of release 1.2, and so is every
+access at the macro pins. Address, write data and write enable are free in
+idle cycles (interface, section 8.4), and the logic that drives them may
+hold them there. A macro that sees no edge keeps its read data, but the
+design must not rely on it. Every consumer takes read data only in the
+cycle after its own access, as the interface states for the wrappers.
+
+The gate's enable must settle before the gate's own clock pin, which is
+earlier in the tree than the macro pin that it feeds. Chip enables
+therefore come from flops or from a few gates after them, and no chip
+enable is derived from read data of the same cycle.
+
+Each gate takes the place of its macro's clock pin as a sink of the tree.
+Before global placement a script finds every macro and the gate that
+drives its clock pin by query, and fixes the gate beside that pin. The
+gate drives the pin through a buffer placed beside it, because the ICGx1
+cell alone gives the macro's 25 fF clock pin a slew of over 300 ps at SS,
+past the macro's limit of 227 ps. The macro clock pins keep a lead of up to
+30 ps over the flops that drive them, as far as the slice's 40 ps window
+allows, with the gate's and the buffer's delay inside that lead. Gate and
+buffer take about 55 ps at SS, so the gate clock pins are 70 to 90 ps
+ahead of those flops. A tree builder
+that balanced the gate pins with the flops would put each macro pin about
+25 ps after its flops instead, which costs about 55 ps of hold at the 1,120
+SRAM inputs of a slice and as much of the read path. The gate branches are
+therefore built from the project's own placed buffers, as the top's trunk
+is, and the tree builder runs on the flop leaves only. The slice's 40 ps
+window and the skew limit are judged at flop and macro clock pins, not at
+gate pins, and the gates' lead is stated in the clock constraints.
+
+The limits of section 8.1 stand, and the slice's budget and window must
+still hold in both orientations. The routed slice reports the arrival of
+every gate and macro clock pin at SS and FF, with its lead over the flops
+that drive the macro, and flat timing checks the same arrivals in both
+orientations. The enable paths end at the gates and are timed in both
+modes at every corner. Their hold at FF is eased by the early gate clock.
+
+8.3 Slice port budgets
+----------------------
 
 The slice's ports are budgeted against the pair stations, as the table
 shows. Each number counts from the mean clock arrival at the slice's
@@ -341,6 +412,9 @@ Result and swap outputs     150         0           station setup 30 + wire 40 +
 9 Power
 =======
 
+9.1 Grid
+--------
+
 The slice grid uses M1 and M2 rails, M5 straps every 3.744 um and M6
 straps every 4.992 um for each net, and its supply pins are its M6 straps.
 The M5 straps are closer than the M6 straps because rows that start beside
@@ -356,6 +430,48 @@ taken as 3 mW for each 256x64 and 5 mW for each 256x128 and 64x256 SRAM,
 every macro counted as active. The top has no row along the north and south
 edges of the die, because the die edge cuts those rails in half and the
 port buffers in them drew 2.7% of drop on VSS.
+
+9.2 Power by level
+------------------
+
+Release 1.2 used 678.4 mW on the engine's sustained workload at TT, of
+which each slice took 75.86 mW on the slice workload and the top's own
+logic and SRAMs the remaining 71.5 mW. Every SRAM is counted in two parts.
+The first is the drop assumption of section 9.1 (3 or 5 mW), taken for
+every macro whether or not it is used. The second is the clock pin energy
+of the kit's Liberty view, 1.345 pJ on each edge of the clock pin whether
+or not ``ce_in`` is high, which at two edges a cycle and 900 MHz is 2.42 mW
+a macro. Before revision B all 86 clock pins ran every cycle.
+
+A slice's ten SRAMs give 133,340 macro cycles in a chunk of 13,334 cycles.
+Under the access counts of the interface (section 8.4), a chunk of nonzero
+state accesses each state SRAM of the active set 768 times, the value tile
+1,104 times and the partial tile 80 times, and each SRAM of the inactive
+set at most 512 times while a swap moves its words. With the gates a slice
+therefore keeps 6,304 clocked macro cycles of 133,340 (4 x 768 + 1,104 +
+80 + 4 x 512). The 127,036 macro cycles that lose their edges are worth
+about 23 mW (127,036 / 13,334 x 2.42 mW), so a slice falls from 75.86 to
+about 53 mW. The top's six SRAMs are counted from the enables that the testbench
+measures, which takes the top's own share to about 64 mW and the engine to
+about 490 mW. The drop assumption is kept in full.
+
+The table gives the estimates and the targets of revision B. The slice and
+top targets add up to the engine's (8 x 60 + 70 = 550 mW), so a slice that
+meets its own target alone cannot make the engine miss.
+
+=============================================  ===========  ============  =============
+Figure                                         Release 1.2  Estimate      Target
+=============================================  ===========  ============  =============
+Slice power, slice workload, TT                75.86 mW     about 53 mW   at most 60 mW
+Top's own share (engine less 8 slices), TT     71.5 mW      about 64 mW   at most 70 mW
+Engine power, sustained workload, TT           678.4 mW     about 490 mW  at most 550 mW
+SRAM clock gates                               0            86            one per SRAM
+Chunk cycles at width 8                        13,334       13,334        unchanged
+=============================================  ===========  ============  =============
+
+Every power figure here rests on the kit's typical-only SRAM views, so
+each is an estimate. Every other target holds as in release 1.2, and both
+levels must reach the same sign-off results as in release 1.2.
 
 10 Sizes and budgets
 ====================
@@ -380,37 +496,42 @@ its 8-entry buffer (6,900 cells) and the spine stations (3,600 cells).
 11 RTL freeze
 =============
 
-The RTL is frozen at commit e510674, the last change that the routed runs
-called for. A later change to ``rtl/`` needs a reason from a report, a
+The RTL of release 1.1 was frozen at commit e510674, the last change that
+the routed runs called for. Release 1.2 added the chunk cycle monitor
+(section 12) and stays buildable from its own commit, af005db. Revision B
+starts from the RTL and testbench of release 1.2, with the monitor as
+ordinary sources, and both levels are implemented again from synthesis
+with the same scripts, floorplans and settings, changed only where section
+8.2 needs it. The RTL of revision B is frozen at commit 0e82042, after
+the first routed pass of both levels met every own check and the bench
+monitor of the SRAM clocks passed on RTL and on both netlists of each
+level. From then on a change to ``rtl/`` needs a reason from a report, a
 review finding or a failing test, named in its commit message.
 
-12 Change 1: chunk cycle monitor
-================================
+12 Chunk cycle monitor
+======================
 
-Change 1 adds the chunk cycle monitor of the interface specification
-(section 6.3) to the APB register unit. It is made as an ECO on the routed
-top of release 1.1. The slices, the top's SRAMs, ports, pins and outline
-stay as they are, and the frozen RTL and flow still rebuild release 1.1.
-The RTL and testbench changes are patches in ``eco/change1``, applied to a
-copy in the build folder.
+The APB register unit contains the chunk cycle monitor of the interface
+specification (section 6.3). It lets the host see how long each chunk
+takes against the chunk bound, and be told when one exceeds a limit that it
+sets, without tracing the ports.
 
 12.1 Logic
 ----------
 
-The completion event already runs from output egress to the CHUNKS counter
-beside the APB unit, and the header event leaves the ingress unit at the
-north end, so no new path runs along the spine. The monitor delays the
-header one cycle, which puts both events two cycles behind their port
-edges, so the registers read exactly the port-observed count. One counter
-serves the oldest open chunk and a count of 0 to 2 headers waits behind
-it, so nothing wraps and no edge is stored.
+The monitor takes the completion event from the path that carries it from
+output egress to the CHUNKS counter beside the APB unit, and the header
+event from the ingress unit at the north end, so no path of the monitor
+runs along the spine. The monitor delays the header one cycle, which puts
+both events two cycles behind their port edges, so the registers read
+exactly the port-observed count. One counter serves the oldest open chunk
+and a count of 0 to 2 headers waits behind it, so nothing wraps and no edge
+is stored.
 
-CYCLE_LIMIT is the first register that takes more than two write data
-bits. Release 1.1 carries only ``apb_pwdata[1:0]`` into the core, so the
-bridge's held payload and its synchronizer grow by 14 bits. The new bits
-take the payload's top positions, so the seven routed synchronizer bits
-keep their meaning. The table counts the new flip-flops of the first
-synthesis of the patched RTL.
+CYCLE_LIMIT is the only register that takes more than two write data
+bits, so the bridge's held payload and its synchronizer carry write data
+bits 15:0 into the core. The table counts the flip-flops of the monitor
+and of write data bits 15:2 at their first synthesis.
 
 ==============================  =====  ======  =========================================
 Group                           Flops  Clock   Contents
@@ -427,42 +548,10 @@ Total                           112    \-      \-
 12.2 Clock and scan
 -------------------
 
-The new ``clk`` flops have no clock gate of their own. They cannot hang on
-the solve unit's gated leaf, whose gate stops in idle phases so that a
-completion would be missed, nor on a leaf that clocks SRAMs, which runs
-about 30 ps early. They take an ungated flop leaf beside the APB unit that
-has room for them, or new leaf buffers fed from the north tree's nets that
-feed the nearest north leaves, where that holds them within the north
-group's arrival at SS and FF, and else from the north tap behind delay
-lines like the other top leaves. The ``pclk`` flops join the
-``pclk`` tree. Every new flop is a scan flop, on chain 4 for ``clk`` and on
-chain 5 for ``pclk``.
-
-12.3 Estimates and targets
---------------------------
-
-The estimates below come from the first synthesis of the patched RTL,
-before any ECO was run. The fan-in cones of the new flops hold 312 gates,
-and those of the 23 existing registers whose function changes (the read
-data register bits 15:0, the two old error bits, and the bridge's state,
-request, ready and error, which see three more mapped offsets) hold 177,
-part of them shared. The ECO copies these cones and removes the old cones
-that lose their loads.
-
-========================  ==========  ============================================
-Figure                    Estimate    Basis
-========================  ==========  ============================================
-Gates of the cones        450         312 + 177, less the shared part
-Flops                     112         table in section 12.1
-Synthesized cells         560         gates and flops
-Repair and clock cells    60          14 port buffers for ``apb_pwdata[15:2]``,
-                                      about 40 hold buffers, a few leaf buffers
-Cells added               620         synthesized, scan and repair
-Cells removed             180         old read data and decode cones
-Nets rerouted             850         about 620 new nets, 230 nets whose loads change
-========================  ==========  ============================================
-
-The ECO's own targets add a margin of 25% to the estimates: at most 780
-cells added and at most 1,070 nets rerouted, with no placed cell of the
-start moved. Every limit of the top is met as before, and flat timing,
-insertion and skew are measured again on the changed engine.
+The monitor's ``clk`` flops have no clock gate of their own. They must not
+hang on the solve unit's gated leaf, whose gate stops in idle phases so
+that a completion would be missed, nor on an SRAM branch, which runs about
+30 ps early. They are sinks of the north end's ungated flop leaves, built
+and delayed like the other top leaves. The ``pclk`` flops join the
+``pclk`` tree. Every monitor flop is a scan flop, on chain 4 for ``clk``
+and on chain 5 for ``pclk``.
