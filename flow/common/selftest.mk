@@ -256,21 +256,27 @@ selftest-nwell-taps:
 # period, and once sourcing the helper again, then the outline timing views
 # from a DEF whose die is 0.43 um taller than the database's
 SELFTEST_RESOLVED = $(SLICE_BUILD)/handoff_views/gdr_slice_func_resolved.sdc
+# The corner comparison takes the timer's SS copy, which names one reference
+# register for each clock, where the resolved file names the SS and the FF
+# pick once they differ.
+SELFTEST_WRITTEN  = $(SLICE_BUILD)/handoff_views/gdr_slice_func_written_slow.sdc
 
 .PHONY: selftest-handoff-views
 
 selftest-handoff-views:
-	@$(call selftest_needs,$(SELFTEST_RESOLVED) $(CHECK_SLICE_DB) $(CB)/slice/final.spef $(SLICE_BUILD)/final.def)
+	@$(call selftest_needs,$(SELFTEST_RESOLVED) $(SELFTEST_WRITTEN) $(CHECK_SLICE_DB) $(CB)/slice/final.spef $(SLICE_BUILD)/final.def)
 	@rm -rf $(SELFTEST_OUT)/handoff_views && mkdir -p $(SELFTEST_OUT)/handoff_views
 	@sed '/ -max .*\[get_ports {bcast_valid}\]$$/s/^set_input_delay 200.0000 /set_input_delay 1500.0000 /' \
 	  $(SELFTEST_RESOLVED) > $(SELFTEST_OUT)/handoff_views/budget.sdc
 	@$(call EXPECT_FAILURE,resolved-sdc-budget,^MISMATCH func SS setup: source [-0-9.]+ ps. resolved [-0-9.]+ ps) \
 	  $(SLICE_HANDOFF_SDC) check --mode func --source $(SLICE_SDC) --resolved $(SELFTEST_OUT)/handoff_views/budget.sdc \
 	  --out $(SELFTEST_OUT)/handoff_views
+	@sed '/ -max .*\[get_ports {bcast_valid}\]$$/s/^set_input_delay 200.0000 /set_input_delay 1500.0000 /' \
+	  $(SELFTEST_WRITTEN) > $(SELFTEST_OUT)/handoff_views/written_budget.sdc
 	@$(call EXPECT_FAILURE,resolved-sdc-corners,the SS and FF copies differ beyond their reference registers) \
 	  $(PYTHON) -c "import sys; sys.path.insert(0, 'flow/common'); import handoff_views; \
 	    handoff_views.min_references(open(sys.argv[1]).read(), open(sys.argv[2]).read())" \
-	  $(SELFTEST_RESOLVED) $(SELFTEST_OUT)/handoff_views/budget.sdc
+	  $(SELFTEST_WRITTEN) $(SELFTEST_OUT)/handoff_views/written_budget.sdc
 	@{ cat $(SELFTEST_RESOLVED); echo "source /opt/signoff/sdc.tcl"; } > $(SELFTEST_OUT)/handoff_views/helper.sdc
 	@$(call EXPECT_FAILURE,resolved-sdc-helper,helper.sdc:[0-9]+: still reads the helper) \
 	  $(SLICE_HANDOFF_SDC) check --mode func --source $(SLICE_SDC) --resolved $(SELFTEST_OUT)/handoff_views/helper.sdc \
