@@ -304,17 +304,18 @@ budget. SRAM power is counted at 3 mW for each 256x64 and 5 mW for each
 The table gives the power targets of each level on the sustained workload
 at TT. The slice and top targets add up to the engine's (8 x 60 + 70 =
 550 mW), so a slice that meets its own target cannot make the engine miss.
-The figures measured on the engine handed off come with its release
-record. Every power figure rests on the kit's typical-only SRAM views, so
-each is an estimate.
+The figures of revision B's first pass in the working build (runs
+slice-signoff-10 and engine-signoff-12) stand beside the targets. The
+release record gives those of the engine handed off. Every power figure
+rests on the kit's typical-only SRAM views, so each is an estimate.
 
-=====================================  =============
-Level                                  Target
-=====================================  =============
-``gdr_slice``, each copy               at most 60 mW
-Top's own share (engine less slices)   at most 70 mW
-``gdr_engine``                         at most 550 mW
-=====================================  =============
+=====================================  ==============  =================
+Level                                  Target          First pass
+=====================================  ==============  =================
+``gdr_slice``, each copy               at most 60 mW   52.24 mW
+Top's own share (engine less slices)   at most 70 mW   57.5 mW
+``gdr_engine``                         at most 550 mW  475.5 mW
+=====================================  ==============  =================
 
 7 Test
 ======

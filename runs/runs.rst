@@ -465,6 +465,136 @@ area without macros. An empty cell was not measured in that run.
      -
      -
      -
+   * - revb-power-quick
+     - slice
+     - 0e82042
+     - scratch route of the placed slice with no clock tree; power check alone: 83.40 mW, macros' Liberty 2.16 mW
+     -
+     -
+     -
+     -
+     -
+     -
+   * - revb-slice-1
+     - slice
+     - ec66c85
+     - revision B first pass: gate branch, routed, timing ECO with nothing to do, GDS
+     - +45.0
+     - 0
+     - +7.8
+     - 8 edges
+     - 0
+     - 5,488.4
+   * - revb-top-1
+     - top
+     - ec66c85
+     - revision B first pass: gate branch on the trunk, routed, timing ECO with nothing to do, GDS and merge
+     - +38.8
+     - 0
+     - +12.1
+     - 71 edges
+     - 0
+     - 8,642.3
+   * - revb-checks-1
+     - both
+     - ec66c85
+     - own checks of the first pass, all pass; macro leads 13.0 to 42.4 ps at SS over 86 SRAMs
+     - +38.4 (flat)
+     - 0
+     - +8.0 (flat)
+     -
+     -
+     -
+   * - revb-power-slice
+     - slice
+     - ec66c85
+     - power and IR alone on the routed slice: 52.24 mW
+     -
+     -
+     -
+     -
+     -
+     -
+   * - revb-power-top
+     - top
+     - ec66c85
+     - power and IR alone on the routed engine, slices apart: top's own 57.55 mW
+     -
+     -
+     -
+     -
+     -
+     -
+   * - revb-bench-1
+     - both
+     - ec66c85
+     - design and bench alone with the SRAM clock monitor in the sign-off's bench lists: design fails on bench/inside (5 binds)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - revb-mutants
+     - both
+     - ec66c85
+     - coverage and mutants alone: slice 96.7% all, 85.0% control; engine 90.0%, 90.0%
+     -
+     -
+     -
+     -
+     -
+     -
+   * - sram-monitor-1
+     - both
+     - c5f2bf5
+     - make sram-monitor: 64 runs on RTL and both netlists of each level pass
+     -
+     -
+     -
+     -
+     -
+     -
+   * - slice-signoff-10a
+     - slice
+     - cf15bf0
+     - whole sign-off without --record: 29 pass, record fails on power (52.24 against 75.86 mW) and wire length
+     - +56.6
+     - 0
+     - +7.8
+     -
+     -
+     -
+   * - slice-signoff-10
+     - slice
+     - cf15bf0
+     - whole sign-off with --record: SIGNOFF PASS, 52.24 mW
+     - +56.6
+     - 0
+     - +7.8
+     -
+     -
+     - 5,488.4
+   * - engine-signoff-12
+     - top
+     - cf15bf0
+     - whole sign-off with --record: SIGNOFF OPEN on the n-well 'tool:' row alone; 475.5 mW
+     - +35.3
+     - 0
+     - +11.8
+     -
+     -
+     - 8,642.3
+   * - revb-handoff-1
+     - both
+     - 51df2f9
+     - make handoff, make gds-repeat and make checks-selftest on the first pass: all pass, 36 self-test cases
+     -
+     -
+     -
+     -
+     -
+     -
 
 2 Records
 =========
@@ -485,6 +615,7 @@ Run record: release 1.0                     pre-release-1 to checks-8
 Run record: release 1.1                     slice-access-mutants to checks-9
 Run record: change 1 as an ECO              change1-eco, change1-eco-a1 to a6b, change1-eco-7
 Run record: release 1.2                     slice-signoff-8 to change1-checks-2
+Run record: revision B, first pass          revb-power-quick to revb-handoff-1
 Own checks on bad inputs: one run           the self-tests of the own checks
 ==========================================  ==========================================
 
@@ -493,8 +624,8 @@ Own checks on bad inputs: one run           the self-tests of the own checks
 
 Short excerpts of the last whole sign-off run of each level and of the own
 checks stand in ``runs/excerpts``, each headed by the run and commit that
-made it, with short excerpts of the changed engine's timing, power and IR
-reports in ``runs/excerpts/change1_reports.txt``. ``runs/signoff.csv`` holds the figures that ``signoff run --record``
-wrote in the last whole run of each level, which later runs are compared
-with.
-
+made it. ``runs/excerpts/change1_signoff.txt`` and
+``runs/excerpts/change1_reports.txt`` are release 1.2's, from the changed
+engine of that release. ``runs/signoff.csv`` holds the figures that
+``signoff run --record`` wrote in the last whole run of each level, which
+later runs are compared with.
