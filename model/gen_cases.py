@@ -200,6 +200,64 @@ def payload_chunk(rng):
     return chunk, state
 
 
+# Ties in exp. fp.exp rounds a 31-bit product of a table entry and the
+# polynomial to 24 bits. For about one argument in 256 that product lies
+# exactly halfway with an even significand and rounds down, so an error of
+# one unit in the polynomial rounds it up. gamma_C is the only exponential
+# that reaches the state in FP32, so each chunk moves its last log-decay
+# until gamma_C is such a tie.
+def exp_product(x):
+    """(whole, product) that fp.exp rounds, for an argument that it does
+    not flush to zero."""
+    y = fp.mul(x, fp.LOG2E32)
+    if fp.is_zero32(y):
+        scaled = 0
+    else:
+        _, significand, exponent = fp._unpack32(y)
+        shift = exponent + 24
+        scaled = (-significand) << shift if shift >= 0 else (-significand) >> -shift
+    whole = scaled >> 24
+    fraction = scaled & 0xFFFFFF
+    rest = fraction & 0x1FFFF
+    poly = (1 << 30) + ((rest * fp.EXP_K1) >> 24) + ((rest * rest * fp.EXP_K2) >> 48)
+    return whole, (fp.EXP_TABLE[fraction >> 17] * poly) >> 30
+
+
+def rounded_exp(whole, product):
+    significand = (product >> 7) + int((product & 0x7F) > 0x40 or (product & 0xFF) == 0xC0)
+    if significand >> 24:
+        significand = 1 << 23
+        whole += 1
+    return ((whole + 127) << 23) | (significand & 0x7FFFFF)
+
+
+def tie_chunk(rng, head, last=False):
+    chunk = random_chunk(rng, head, last=last)
+    prefix = model.clamp(chunk.log_decays[0])
+    for token in range(1, model.TOKENS - 1):
+        prefix = fp.add(prefix, model.clamp(chunk.log_decays[token]))
+    target = fp.add(prefix, model.clamp(chunk.log_decays[15]))
+
+    # Every argument tried is checked against fp.exp, so that a change to it
+    # shows here rather than as a case without ties.
+    while True:
+        whole, product = exp_product(target)
+        assert rounded_exp(whole, product) == fp.exp(target), "exp_product differs at %08x" % target
+        if product & 0xFF == 0x40:
+            break
+        target += 1
+
+    chunk.log_decays[15] = fp.sub(target, prefix)
+    assert model.top_terms(chunk)["prefix"][15] == target
+    return chunk
+
+
+def case_exp_ties(rng):
+    head = 0x0E70
+    chunks = [tie_chunk(rng, head, last=(n == 3)) for n in range(4)]
+    return chunks, {head: random_state(rng)}
+
+
 def case_basic(rng):
     heads = (0x0001, 0x0002)
     chunks = [random_chunk(rng, head, last=(n == 1)) for head in heads for n in range(2)]
@@ -214,6 +272,7 @@ CASE_LIST = (
     ("accum100", case_accum100, 105),
     ("clamp", case_clamp, 106),
     ("basic", case_basic, 107),
+    ("exp_ties", case_exp_ties, 108),
 )
 
 
