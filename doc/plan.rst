@@ -251,32 +251,53 @@ open while its domain is in reset. Every SRAM has a gate of its own
 
 The slice is one hardened partition placed eight times, four times in R0 on
 the west of the spine and four times in MY on the east, so all its pins sit
-on its east edge (R0), the long edge that faces the spine. The outline is
-derived from the first synthesis at a width of 8: standard cells of 5,034
-um2 after the scan swap fill 53% of the placeable area (the core less the
-ten SRAMs and their halos) before the clock tree. With the aspect of 1:1.2
-and the width a multiple of 1.728 um (the site and the M5 and M7 pitches)
-this gives the outline in the table.
+on its east edge (R0), the long edge that faces the spine. The first
+floorplan started from the first synthesis at a width of 8: standard cells
+of 5,034 um2 after the scan swap filled 53% of the placeable area (the core
+less the ten SRAMs and their halos) before the clock tree, in an outline of
+133.056 x 159.570 um, kept through release 1.3. Revision C is the area
+recovery that follows that start. The outline is derived again from the
+same netlist (5,040 um2 after the scan swap) at 65% before the tree, with
+the aspect of 1:1.2 and the width a multiple of 1.728 um (the site and the
+M5 and M7 pitches).
 
-=============================  ====================
-Item                           Value
-=============================  ====================
-Outline                        133.056 x 159.570 um
-Core inset                     1.08 um
-Macros                         8 x 256x64, 2 x 64x256, 8,730 um2
-Utilization before the tree    52.8%
-Pins                           426 on the east edge, 213 on M4 and 213 on M6
-Clock pin                      y = 80.316 um, the middle of the edge
-Routing layers                 M1 to M6
-=============================  ====================
+===============================  ====================  ====================
+Item                             First floorplan       Revision C
+===============================  ====================  ====================
+Outline                          133.056 x 159.570 um  126.144 x 151.470 um
+Die area                         21,232 um2            19,107 um2
+Core inset                       1.08 um               1.08 um
+SRAMs (8 x 256x64, 2 x 64x256)   8,730 um2             8,730 um2
+Core lost to halos and gaps      2,336 um2             2,086 um2
+Placeable area                   9,538 um2             7,696 um2
+Utilization before the tree      52.8%                 65.5%
+Pins on the east edge            426, 213 on M4 and    426, 213 on M4 and
+                                 213 on M6             213 on M6
+Clock pin                        y = 80.316 um         y = 76.284 um
+Routing layers                   M1 to M6              M1 to M6
+===============================  ====================  ====================
+
+The utilization is bounded by the static drop and by routing. The slice's
+drop is taken with its M6 pins as ideal supplies, so it lies in the M5
+straps, the vias and the M1 and M2 rails and grows with the cells' density
+in the rows. Release 1.3 dropped 0.37% on VSS at 52.8%, so the drop was
+estimated at 0.37% x 65.5 / 52.8 = 0.46% before the outline was fixed,
+against the slice's share of 0.5%, which that estimate reaches at 71.4%.
+The floorplan check holds the placed slice to 65% within 1.5 points and
+below that bound. The M5 straps keep their pitch and width: straps of
+0.216 um in place of 0.120 um lowered the drop but made the flops 2 ps
+later at SS and pushed the slice's window past 40 ps (run record, revision
+C). The routed slice's measured drop is given with the sign-off's figures.
 
 The state SRAMs stand in three columns (three, three and two) whose pins
-face two 6 um logic channels. The two tile SRAMs face east next to the
-dot-product array, and the array, the accumulators and the port registers
-fill a 29.5 um strip along the pin edge. Macro origins step 0.432 um across
-and 2.16 um up, so the SRAM pins land on routing tracks. The pin pattern is
-symmetric on the tracks, so the MY copies meet the top's tracks too, with
-slices placed on x steps of 1.728 um and y steps of 0.192 um.
+face two 6 um logic channels. The middle two columns stand back to back,
+where no pins face each other, 2 um apart, so they share one keep-out. The
+two tile SRAMs face east next to the dot-product array, and the array, the
+accumulators and the port registers fill a 23.7 um strip along the pin
+edge. Macro origins step 0.432 um across, each column from the snapped one
+before it, and 2.16 um up, so the SRAM pins land on routing tracks. The pin
+pattern is symmetric on the tracks, so the MY copies meet the top's tracks
+too, with slices placed on x steps of 1.728 um and y steps of 0.192 um.
 
 7.2 Top
 -------

@@ -12,8 +12,14 @@ import sys
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
-UTILIZATION = 0.53
+# Revision C recovers area from the first floorplan, which started at 53%.
+# Its 65% stays under the IR bound: release 1.3 dropped 0.37% on VSS at
+# 52.8%, the drop grows with the cells' density in the rows, and the
+# slice's share of 0.5% is reached at 71.4%.
+UTILIZATION = 0.65
 UTILIZATION_TOLERANCE = 0.015
+IR_DROP_PCT_AT = (0.37, 0.528)
+IR_SHARE_PCT = 0.5
 ASPECT = (1.15, 1.25)
 WIDTH_STEP = 1.728
 PIN_LAYERS = {"M4", "M6"}
@@ -161,6 +167,9 @@ def main():
     # Outline and utilization
     if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
         faults.append(f"utilization {100 * utilization:.1f}% is off the {100 * UTILIZATION:.0f}% target")
+    ir_bound = IR_SHARE_PCT * IR_DROP_PCT_AT[1] / IR_DROP_PCT_AT[0]
+    if utilization > ir_bound:
+        faults.append(f"utilization {100 * utilization:.1f}% is over the IR bound of {100 * ir_bound:.1f}%")
     if not ASPECT[0] <= height / width <= ASPECT[1]:
         faults.append(f"aspect {height / width:.3f} is outside {ASPECT}")
     if abs(width / WIDTH_STEP - round(width / WIDTH_STEP)) > 1e-6:

@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import json
 import re
 import subprocess
 import sys
@@ -172,6 +173,20 @@ def drop_taps(args):
     return 0
 
 
+def set_utilization(args):
+    """Give a slice floorplan summary another utilization before the tree."""
+    try:
+        plan = json.loads(read(args.source))
+    except ValueError as error:
+        fail(f"{args.source}: {error}")
+    if "utilization" not in plan:
+        fail(f"{args.source} gives no utilization")
+    plan["utilization"] = args.value
+    write(args.out, json.dumps(plan, indent=1) + "\n")
+    print(f"utilization set to {100 * args.value:.1f}%")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     steps = parser.add_subparsers(dest="step", required=True)
@@ -224,6 +239,12 @@ def main():
     step.add_argument("--tap-cells", default="TAPCELL", help="regular expression matched at the start of a name")
     step.add_argument("--out", required=True)
     step.set_defaults(run=drop_taps)
+
+    step = steps.add_parser("set-utilization")
+    step.add_argument("--source", required=True)
+    step.add_argument("--value", type=float, required=True)
+    step.add_argument("--out", required=True)
+    step.set_defaults(run=set_utilization)
 
     args = parser.parse_args()
     return args.run(args)

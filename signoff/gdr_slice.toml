@@ -118,6 +118,11 @@ to_ns    = 183007
 figure = "power_mw"
 max = 60
 
+# Revision C's outline, within the locked ceiling of 21,232 um2
+[[goal]]
+figure = "die_area_um2"
+max = 19500
+
 # -----------------------------------------------------------------------------
 # Engine bench
 # -----------------------------------------------------------------------------

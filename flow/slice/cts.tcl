@@ -15,6 +15,22 @@ set dbu     [$block getDbUnitsPerMicron]
 set clk_net [$block findNet clk]
 
 # -----------------------------------------------------------------------------
+# Clock gates in SLVT
+# -----------------------------------------------------------------------------
+# The RTL instantiates LVT gates. Behind them the macro pins led their flops
+# by about 15 ps at SS but only 2 ps at FF, since LVT slows more at SS than
+# the tree's SLVT buffers, and the SRAM pins left the slice's window. The
+# same cell in SLVT scales as the tree does.
+set gate_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(SLICE_ICG_CELL)} {
+        $inst swapMaster [[ord::get_db] findMaster $::env(SLICE_ICG_CLOCK_CELL)]
+        incr gate_count
+    }
+}
+puts "cts: $gate_count clock gates in $::env(SLICE_ICG_CLOCK_CELL)"
+
+# -----------------------------------------------------------------------------
 # SRAM gates off the clock
 # -----------------------------------------------------------------------------
 # The tree builder would balance the SRAM gates' clock pins with the flops,
@@ -35,10 +51,12 @@ puts "cts: [llength $gate_pairs] SRAM gates taken off clk"
 # -----------------------------------------------------------------------------
 # The slice's own window is 40 ps of the 100 ps skew shared with the top.
 # SLVT buffers bring the mean latency to the 200 ps budget; LVT ones gave
-# 230 ps at SS.
+# 230 ps at SS. In the denser outline the builder's own clusters came out
+# smaller and uneven (405 leaves), which spread the flops over 30 ps at SS,
+# so the cluster size is given.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-    -max_skew 35
+    -sink_clustering_size $::env(SLICE_CTS_CLUSTER_SIZE) -max_skew 35
 set_propagated_clock [all_clocks]
 
 # Estimates from the extraction rules came within 2 ps of the routed
@@ -89,20 +107,6 @@ $tree_root setLocation [lindex $best 1] [lindex $best 2]
 detailed_placement
 estimate_parasitics -placement
 
-# -----------------------------------------------------------------------------
-# SRAM gate branch
-# -----------------------------------------------------------------------------
-# The branch leaves the clk port net beside the port, ahead of the builder's
-# root. A delay line there takes the stages that every gate needs, a drive
-# buffer carries the clock to each column of gates, and each group of gates
-# that lie together ends a delay line of its own. The lines are tuned to the
-# aims of the macro clock pins below.
-set drive_cell [lindex $::env(SLICE_GATE_DRIVE_CELLS) 0]
-set delay_cell $::env(SLICE_GATE_DELAY_CELL)
-set sram_lead  $::env(SLICE_SRAM_LEAD)
-set core       [$block getCoreArea]
-set core_mid_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
-
 proc branch_buffer {name master x y input} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -119,6 +123,74 @@ proc branch_buffer {name master x y input} {
 proc output_net {inst} {
     return [[$inst findITerm Y] getNet]
 }
+
+# -----------------------------------------------------------------------------
+# Early leaves
+# -----------------------------------------------------------------------------
+# The builder leaves the leaves over the state SRAMs' address and data flops
+# about 15 ps ahead of the median flop at SS. Each SRAM pin must lead the
+# earliest of its flops at FF, so those leaves pulled the macros out of the
+# slice's window. A leaf whose flops lie more than the allowance ahead of
+# the median gets a delay stage at its input, twice at most.
+proc leaf_arrivals {} {
+    set leaves {}
+    foreach pin [clk_flop_pins] {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set driver {}
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq {}} {
+            error "cts: no driver on the clock net [$net getName]"
+        }
+        dict lappend leaves $driver [sram_clock_arrival $pin slow]
+    }
+    return $leaves
+}
+
+set early_count 0
+for {set pass 0} {$pass < 2} {incr pass} {
+    set leaves [leaf_arrivals]
+    set times  [lsort -real [concat {*}[dict values $leaves]]]
+    set median [lindex $times [expr {[llength $times] / 2}]]
+    dict for {leaf arrivals} $leaves {
+        if {![string match clkbuf_* [$leaf getName]]} {
+            continue
+        }
+        set mean  [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        if {$mean >= $median - $::env(SLICE_LEAF_EARLY)} {
+            continue
+        }
+        lassign [$leaf getLocation] x y
+        set feed [[$leaf findITerm A] getNet]
+        [$leaf findITerm A] disconnect
+        set stage [branch_buffer [$leaf getName]_early$pass $::env(SLICE_LEAF_DELAY_CELL) \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $feed]
+        [$leaf findITerm A] connect [output_net $stage]
+        incr early_count
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+lassign [flop_arrivals] first mean last
+puts [format "cts: %d early leaf stages (median %.1f ps), flops at %.1f to %.1f, mean %.1f ps at SS" \
+    $early_count $median $first $last $mean]
+
+# -----------------------------------------------------------------------------
+# SRAM gate branch
+# -----------------------------------------------------------------------------
+# The branch leaves the clk port net beside the port, ahead of the builder's
+# root. A delay line there takes the stages that every gate needs, a drive
+# buffer carries the clock to each column of gates, and each group of gates
+# that lie together ends a delay line of its own. The lines are tuned to the
+# aims of the macro clock pins below.
+set drive_cell [lindex $::env(SLICE_GATE_DRIVE_CELLS) 0]
+set delay_cell $::env(SLICE_GATE_DELAY_CELL)
+set sram_lead  $::env(SLICE_SRAM_LEAD)
+set core       [$block getCoreArea]
+set core_mid_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
 
 # A delay line of count stages from feed to the given input pins, stacked
 # from x y towards the middle of the core. With no stage the pins hang on

@@ -52,13 +52,15 @@ def natural_key(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
-def place_macros(macros, core, halo, channel):
+def place_macros(macros, core, halo, channel, back_gap):
     """Macro places (name, x, y, orientation, width, height) in one core box.
 
     Columns from west to east: state SRAMs facing east, the first logic
     channel, state SRAMs facing west, state SRAMs facing east, the second
     channel, the tile SRAMs facing east, and the array strip at the pin edge.
-    fakeram pins lie on the west edge in R0, so MY turns them east.
+    fakeram pins lie on the west edge in R0, so MY turns them east. The two
+    middle columns stand back to back, where no pins face each other, and
+    share one keep-out of back_gap.
     """
     x0, y0, x1, y1 = core
     state = sorted((m for m in macros if m["master"] == STATE_SRAM), key=lambda m: natural_key(m["name"]))
@@ -81,11 +83,13 @@ def place_macros(macros, core, halo, channel):
             ys = [y0 + index * (height + gap) for index in range(len(members))]
         return [(m["name"], x, y, orientation, m["width"], m["height"]) for m, y in zip(members, ys)]
 
+    # Each column steps from the snapped one before it, so that no gap
+    # comes out below its width.
     width = state[0]["width"]
-    column_a = x0
-    column_b = column_a + width + channel
-    column_c = column_b + width + 2 * halo
-    tile_x = column_c + width + channel
+    column_a = snap_up(x0, MACRO_STEP_X)
+    column_b = snap_up(column_a + width + channel, MACRO_STEP_X)
+    column_c = snap_up(column_b + width + back_gap, MACRO_STEP_X)
+    tile_x = snap_up(column_c + width + channel, MACRO_STEP_X)
     places = column(state[0:3], column_a, "MY")
     places += column(state[3:6], column_b, "R0")
     places += column(state[6:8], column_c, "MY")
@@ -134,7 +138,7 @@ def solve(query, settings, frozen=None):
         if frozen:
             die_width, die_height = frozen
         core = (margin, margin, die_width - margin, die_height - margin)
-        places, strip = place_macros(query["macros"], core, halo, settings["channel"])
+        places, strip = place_macros(query["macros"], core, halo, settings["channel"], settings["back_gap"])
         places = snap_places(places, core)
         boxes = [(max(x - halo, core[0]), max(y - halo, core[1]),
                   min(x + w + halo, core[2]), min(y + h + halo, core[3]))
@@ -200,6 +204,7 @@ def main():
         "aspect": float(os.environ["SLICE_ASPECT"]),
         "halo": float(os.environ["SLICE_MACRO_HALO"]),
         "channel": float(os.environ["SLICE_SRAM_CHANNEL"]),
+        "back_gap": float(os.environ["SLICE_SRAM_BACK_GAP"]),
         "margin": float(os.environ["SLICE_CORE_MARGIN"]),
         "pin_layers": os.environ["SLICE_PIN_LAYERS"].split(),
     }

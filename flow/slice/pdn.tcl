@@ -22,10 +22,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # halo, which otherwise reach their nearest ground strap only along the rail.
 set pitch $::env(SLICE_STRAP_PITCH)
 set m5_pitch $::env(SLICE_M5_PITCH)
+set m5_width $::env(SLICE_M5_WIDTH)
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing [expr {$m5_pitch / 2 - 0.120}] -pitch $m5_pitch -offset 1.2
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing [expr {$m5_pitch / 2 - $m5_width}] -pitch $m5_pitch -offset 1.2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing [expr {$pitch / 2 - 0.288}] -pitch $pitch -offset 1.2
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
