@@ -17,7 +17,7 @@ SLICE_PNR_ENV = env FLOW_COMMON=flow/common FLOW_LIBS="$(LIBS_SLOW)" FLOW_LEFS="
 SLICE_SETTINGS := flow/slice/config.mk flow/common/open.tcl
 
 .PHONY: slice-outline slice-synth slice-floorplan slice-pdn slice-scan slice-gpl slice-place slice-equiv slice-check slice-cts slice-route slice-eco slice-views slice-final slice-gate-arrivals \
-        slice-signoff slice-picture
+        slice-macro-leads slice-signoff slice-picture
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -215,6 +215,37 @@ slice-gate-arrivals: slice-final
 	     $(PNR) flow/slice/gate_arrivals.tcl
 	@$(PYTHON) flow/slice/gate_arrivals.py --slow $(SLICE_ARRIVAL_DIR)/slow.tsv --fast $(SLICE_ARRIVAL_DIR)/fast.tsv \
 	  --report $(SB)/reports/gate_arrivals.rpt
+
+# -----------------------------------------------------------------------------
+# Macro clock leads over their driving flops, timed as sign-off times them
+# -----------------------------------------------------------------------------
+# The extraction runs in OpenROAD, since the router's leaves out the via
+# resistances that sign-off's extraction counts.
+SLICE_LEADS_DIR  = $(SB)/reports/macro_leads
+SLICE_LEADS_SPEF = $(SLICE_LEADS_DIR)/final.spef
+SLICE_LEADS_ENV  = $(SLICE_PNR_ENV) STAGE_DB=$(SB)/final.odb LEADS_SPEF=$(SLICE_LEADS_SPEF)
+
+slice-macro-leads: slice-final
+	@mkdir -p $(SLICE_LEADS_DIR)
+	@$(STAGE) --name slice-leads-extract --stamp $(SLICE_LEADS_DIR)/extract.stamp --log $(SLICE_LOGS)/macro_leads_extract.log \
+	  --inputs $(SB)/final.def flow/slice/macro_leads.tcl $(ALL_LEFS) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
+	  --outputs $(SLICE_LEADS_SPEF) \
+	  -- env FLOW_LEFS="$(ALL_LEFS)" LEADS_DEF=$(SB)/final.def LEADS_SPEF=$(SLICE_LEADS_SPEF) \
+	     openroad -threads $(THREADS) -exit -no_init -no_splash flow/slice/macro_leads.tcl
+	@$(STAGE) --name slice-leads-slow --stamp $(SLICE_LEADS_DIR)/slow.stamp --log $(SLICE_LOGS)/macro_leads_slow.log \
+	  --inputs $(SB)/final.odb $(SLICE_LEADS_SPEF) flow/slice/macro_leads.tcl flow/common/sram_gates.tcl $(SLICE_SDC) \
+	           $(LIBS_SLOW) \
+	  --outputs $(SLICE_LEADS_DIR)/slow.tsv \
+	  -- $(SLICE_LEADS_ENV) LEADS_CORNER=slow LEADS_TSV=$(SLICE_LEADS_DIR)/slow.tsv \
+	     $(PNR) flow/slice/macro_leads.tcl
+	@$(STAGE) --name slice-leads-fast --stamp $(SLICE_LEADS_DIR)/fast.stamp --log $(SLICE_LOGS)/macro_leads_fast.log \
+	  --inputs $(SB)/final.odb $(SLICE_LEADS_SPEF) flow/slice/macro_leads.tcl flow/common/sram_gates.tcl $(SLICE_SDC) \
+	           $(LIBS_FAST) \
+	  --outputs $(SLICE_LEADS_DIR)/fast.tsv \
+	  -- $(SLICE_LEADS_ENV) FLOW_LIBS="$(LIBS_FAST)" LEADS_CORNER=fast LEADS_TSV=$(SLICE_LEADS_DIR)/fast.tsv \
+	     $(PNR) flow/slice/macro_leads.tcl
+	@$(PYTHON) flow/slice/macro_leads.py --slow $(SLICE_LEADS_DIR)/slow.tsv --fast $(SLICE_LEADS_DIR)/fast.tsv \
+	  --report $(SB)/reports/macro_leads.rpt --tsv $(SB)/reports/macro_leads.tsv
 
 # -----------------------------------------------------------------------------
 # Sign-off of the whole slice
