@@ -13,7 +13,8 @@ EXPECT_FAILURE   = $(SELFTEST) expect --name $(1) --message '$(2)' --log $(SELFT
         selftest-flat-timing selftest-clock-report selftest-cell-shares selftest-scan-judge \
         selftest-missing-inputs selftest-xcheck selftest-slice-workload selftest-floorplan-settings selftest-top-floorplan \
         selftest-cell-shares-db selftest-cell-models selftest-scan-cut selftest-scan-enable selftest-broadcast-stage \
-        selftest-nwell-taps selftest-gds-lef selftest-sram-monitor selftest-sram-monitor-netlist selftest-sram-monitor-counts
+        selftest-nwell-taps selftest-gds-lef selftest-sram-monitor selftest-sram-monitor-netlist selftest-sram-monitor-counts \
+        selftest-macro-leads selftest-spine-cut
 
 checks-selftest:
 	@$(MAKE) --no-print-directory -k checks-selftest-cases checks-selftest-layouts
@@ -158,7 +159,7 @@ selftest_needs = for file in $(1); do test -f $$file || { echo "$@: needs $$file
 checks-selftest-layouts:
 	@$(MAKE) --no-print-directory -k selftest-floorplan-settings selftest-top-floorplan selftest-cell-shares-db \
 	  selftest-scan-cut selftest-scan-enable selftest-broadcast-stage selftest-nwell-taps selftest-handoff-views \
-	  selftest-sram-monitor-netlist
+	  selftest-sram-monitor-netlist selftest-macro-leads selftest-spine-cut
 
 # Placed slice from make slice-gpl, with settings that miss the targets
 selftest-floorplan-settings:
@@ -174,6 +175,18 @@ selftest-floorplan-settings:
 	  $(PYTHON) scripts/check_floorplan.py --def $(SELFTEST_OUT)/floorplan/5_gpl.def \
 	  --plan $(SELFTEST_OUT)/floorplan/2_2_plan.json --chains $(SELFTEST_OUT)/floorplan/scan_chains.txt \
 	  --settings $(SELFTEST_CASES)/floorplan/utilization.mk
+	@$(SELFTEST) set-utilization --source $(SELFTEST_OUT)/floorplan/2_2_plan.json --value 0.528 \
+	  --out $(SELFTEST_OUT)/floorplan/first_start.json
+	@$(call EXPECT_FAILURE,floorplan-slice-first-start,utilization 52.8% is off the 65% target) \
+	  $(PYTHON) scripts/check_floorplan.py --def $(SELFTEST_OUT)/floorplan/5_gpl.def \
+	  --plan $(SELFTEST_OUT)/floorplan/first_start.json --chains $(SELFTEST_OUT)/floorplan/scan_chains.txt \
+	  --settings flow/slice/config.mk
+	@$(SELFTEST) set-utilization --source $(SELFTEST_OUT)/floorplan/2_2_plan.json --value 0.72 \
+	  --out $(SELFTEST_OUT)/floorplan/over_ir.json
+	@$(call EXPECT_FAILURE,floorplan-slice-over-ir,utilization 72.0% is over the IR bound of 71.4%) \
+	  $(PYTHON) scripts/check_floorplan.py --def $(SELFTEST_OUT)/floorplan/5_gpl.def \
+	  --plan $(SELFTEST_OUT)/floorplan/over_ir.json --chains $(SELFTEST_OUT)/floorplan/scan_chains.txt \
+	  --settings flow/slice/config.mk
 
 # Placed top from make top-place, with chunk_valid moved to the west edge
 selftest-top-floorplan:
@@ -243,6 +256,43 @@ selftest-sram-monitor-netlist: selftest-cell-models
 	  $(SRAM_MONITOR) --sets slice-final --slice-final $(SELFTEST_OUT)/sram_monitor_netlist/final.v \
 	  --slice-runs case=slice_follow,timing=tight --models $(CHECK_MODELS:$(CB)/%=$(SELFTEST_OUT)/%) \
 	  --out $(SELFTEST_OUT)/sram_monitor_netlist/check --report $(SELFTEST_OUT)/sram_monitor_netlist/check.rpt
+
+# Macro lead arrivals from make slice-macro-leads, once with the value tile's
+# clock pin moved 500 ps late at FF, once with a flop's arrival taken out
+# at SS and once without the FF corner
+SELFTEST_LEADS      = $(SLICE_BUILD)/reports/macro_leads
+SELFTEST_LEAD_MACRO = u_tile_bank.u_value_tile.u_macro
+SELFTEST_LEADS_RUN  = $(PYTHON) flow/slice/macro_leads.py --report $(SELFTEST_OUT)/macro_leads/leads.rpt \
+                      --tsv $(SELFTEST_OUT)/macro_leads/leads.tsv
+
+selftest-macro-leads:
+	@$(call selftest_needs,$(SELFTEST_LEADS)/slow.tsv $(SELFTEST_LEADS)/fast.tsv)
+	@rm -rf $(SELFTEST_OUT)/macro_leads && mkdir -p $(SELFTEST_OUT)/macro_leads
+	@awk -F'\t' -v OFS='\t' '$$1 == "macro" && $$2 == "$(SELFTEST_LEAD_MACRO)" { for (i = 3; i <= 6; i++) $$i += 500 } { print }' \
+	  $(SELFTEST_LEADS)/fast.tsv > $(SELFTEST_OUT)/macro_leads/late.tsv
+	@test "$$(diff $(SELFTEST_LEADS)/fast.tsv $(SELFTEST_OUT)/macro_leads/late.tsv | grep -c '^>')" = 1 \
+	  || { echo "$@: no macro moved"; exit 1; }
+	@$(call EXPECT_FAILURE,macro-leads-late-macro,^MISS FF u_tile_bank\.u_value_tile\.u_macro: nominal lead -[4-9][0-9][0-9]\.[0-9] ps) \
+	  $(SELFTEST_LEADS_RUN) --slow $(SELFTEST_LEADS)/slow.tsv --fast $(SELFTEST_OUT)/macro_leads/late.tsv
+	@awk -F'\t' -v OFS='\t' '!done && $$1 == "driver" { $$4 = "-"; $$5 = "-"; done = 1 } { print }' \
+	  $(SELFTEST_LEADS)/slow.tsv > $(SELFTEST_OUT)/macro_leads/no_arrival.tsv
+	@$(call EXPECT_FAILURE,macro-leads-no-arrival,^MISS SS \S+: no clk arrival. drives) \
+	  $(SELFTEST_LEADS_RUN) --slow $(SELFTEST_OUT)/macro_leads/no_arrival.tsv --fast $(SELFTEST_LEADS)/fast.tsv
+	@$(call EXPECT_FAILURE,macro-leads-no-corner,^macro_leads: no arrivals of corner fast) \
+	  $(SELFTEST_LEADS_RUN) --slow $(SELFTEST_LEADS)/slow.tsv --fast $(SELFTEST_OUT)/macro_leads/absent.tsv
+
+# Placed top whose global placement lost the trunk region
+selftest-spine-cut:
+	@$(call selftest_needs,$(TOP_BUILD)/6_place.def $(TOP_BUILD)/5_gpl.def $(TOP_SLICE_LEF))
+	@mkdir -p $(SELFTEST_OUT)/spine_cut
+	@awk '/^REGIONS [0-9]+ ;/ { $$2 -= 1; inside = 1 } /^END REGIONS/ { inside = 0 } \
+	  !(inside && $$1 == "-" && $$2 == "trunk")' $(TOP_BUILD)/5_gpl.def > $(SELFTEST_OUT)/spine_cut/5_gpl.def
+	@test "$$(grep -c '^ *- trunk (' $(SELFTEST_OUT)/spine_cut/5_gpl.def)" = 0 || { echo "$@: trunk region kept"; exit 1; }
+	@$(call EXPECT_FAILURE,spine-cut-no-trunk,^spine_cut: no region trunk in) \
+	  $(PYTHON) flow/top/spine_cut.py --def $(TOP_BUILD)/6_place.def --regions $(SELFTEST_OUT)/spine_cut/5_gpl.def \
+	  --slice-lef $(TOP_SLICE_LEF) --lefs $(ALL_LEFS) --layers $(TOP_MIN_LAYER)-$(TOP_MAX_LAYER) \
+	  --adjustment $(TOP_ROUTE_ADJUSTMENT) --report $(SELFTEST_OUT)/spine_cut/spine_cut.rpt
+	@rm -f $(SELFTEST_OUT)/spine_cut/5_gpl.def
 
 # Top and slice netlists with one more register before u_slice3's bcast_valid
 selftest-broadcast-stage:

@@ -15,7 +15,9 @@ TOP_SLICE_FAST_LIB ?= $(SLICE_BUILD)/gdr_slice_fast.lib
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-TOP_SPINE_WIDTH    := 64.0
+# Vertical nets at the trunk group's cross-section against the tracks that
+# the straps and the router's derating leave on M3, M5 and M7
+TOP_SPINE_WIDTH    := 46.4
 # Least channel between slices. The pair step is rounded up to 8.64 um, so
 # the channel stays between this and 11.34 um.
 TOP_CHANNEL        := 2.7
@@ -68,7 +70,7 @@ export TOP_CTS_STAGES TOP_SLICE_LATENCY TOP_SRAM_LEAD
 # -----------------------------------------------------------------------------
 # Routing and sign-off
 # -----------------------------------------------------------------------------
-TOP_ROUTE_ADJUSTMENT := 0.25
+TOP_ROUTE_ADJUSTMENT := 0.15
 # Input hold padding past the budget, for the reference register that each
 # timing session picks anew
 TOP_INPUT_HOLD_MARGIN := 30

@@ -28,9 +28,10 @@ DBU = 1000
 CHANNEL_LIMIT = 12.0
 MACRO_GAP = 2.16            # macro row to the top edge of pair 0
 MACRO_HALO = 2.0
+COLUMN_MARGIN = 8.0         # K SRAMs stand back from the spine edges
 SLICE_HALO = 1.08
-TRUNK_HEIGHT = 56.0
-STATION_INSET = 30.0        # pair station boxes keep clear of the trunk box
+TRUNK_HEIGHT = 124.0        # trunk group under half full before the tree
+STATION_INSET = 64.0        # pair station boxes keep clear of the trunk box
 
 # -----------------------------------------------------------------------------
 # Instances
@@ -54,14 +55,15 @@ MACRO_ROW = [
 ]
 
 # Spine groups and the registers they hold. The pair stations stand beside
-# their pair. The trunk stations, the swap-in buffer between the swap port
-# and the sequencer, and the core reset synchronizer, whose output reaches
-# both ends of the die in one cycle, stand at the middle of the spine. The
-# output unit and every cell on a port of the south edge sit at the south
-# end, next to their pins.
+# their pair. The trunk stations, the sequencer's launch register that
+# drives them, the swap-in buffer that feeds it, and the core reset
+# synchronizer, whose output reaches both ends of the die in one cycle,
+# stand at the middle of the spine. The swap-in buffer's read mux joins the
+# launch mux, so the two stay together. The output unit and every cell on a
+# port of the south edge sit at the south end, next to their pins.
 GROUPS = {
     "pair": r"^g_pair\\?\[{pair}\\?\]\.u_pair_(station|return)[./]",
-    "trunk": r"^(u_trunk_(station|return)[./]|u_swap_engine\.buffer|u_core_reset[./])",
+    "trunk": r"^(u_trunk_(station|return)[./]|u_sequencer\.bcast_(data_n|valid|ctrl)|u_swap_engine\.(buffer|read_pointer)|u_core_reset[./])",
     "south": r"^u_egress[./]",
 }
 SOUTH_REACH = 25.0          # south group up the spine beside pair 3
@@ -139,13 +141,13 @@ def main():
     x = spine_west
     for name, master, pattern, orient in reversed(MACRO_ROW[:center]):
         width = macro_sizes[master][0]
-        gap = MACRO_HALO if x < spine_west else 0.0
+        gap = MACRO_HALO if x < spine_west else COLUMN_MARGIN
         x = 0.0 if name.startswith("gram") else snap_down(x - width - gap, SITE_WIDTH)
         sites[name] = (master, pattern, x, orient)
     x = spine_east
     for name, master, pattern, orient in MACRO_ROW[center + 1:]:
         width = macro_sizes[master][0]
-        gap = MACRO_HALO if x > spine_east else 0.0
+        gap = MACRO_HALO if x > spine_east else COLUMN_MARGIN
         left = snap_down(die_width - width, SITE_WIDTH) if name.startswith("gram") else snap_up(x + gap, SITE_WIDTH)
         sites[name] = (master, pattern, left, orient)
         x = left + width
@@ -325,36 +327,83 @@ def main():
     emit("  foreach inst $members {")
     emit("    set member($inst) 1")
     emit("  }")
-    emit("  set fanin $members")
-    emit("  for {set depth 0} {$depth < 3} {incr depth} {")
-    emit("    set next {}")
-    emit("    foreach inst $fanin {")
-    emit("      foreach input [$inst getITerms] {")
-    emit("        if {![$input isInputSignal] || [$input getNet] eq \"NULL\"} {")
-    emit("          continue")
-    emit("        }")
-    emit("        set net [$input getNet]")
-    emit("        set driver \"\"")
-    emit("        set owned 1")
-    emit("        foreach iterm [$net getITerms] {")
-    emit("          if {[$iterm isOutputSignal]} {")
-    emit("            set driver [$iterm getInst]")
-    emit("          } elseif {![info exists member([$iterm getInst])]} {")
-    emit("            set owned 0")
+    emit("  # Fanin and fanout in turn, since each finds cells that the other can then own")
+    emit("  for {set pass 0} {$pass < 2} {incr pass} {")
+    emit("    set fanin $members")
+    emit("    for {set depth 0} {$depth < 3} {incr depth} {")
+    emit("      set next {}")
+    emit("      foreach inst $fanin {")
+    emit("        foreach input [$inst getITerms] {")
+    emit("          if {![$input isInputSignal] || [$input getNet] eq \"NULL\"} {")
+    emit("            continue")
+    emit("          }")
+    emit("          set net [$input getNet]")
+    emit("          set driver \"\"")
+    emit("          set owned 1")
+    emit("          foreach iterm [$net getITerms] {")
+    emit("            if {[$iterm isOutputSignal]} {")
+    emit("              set driver [$iterm getInst]")
+    emit("            } elseif {![info exists member([$iterm getInst])]} {")
+    emit("              set owned 0")
+    emit("            }")
+    emit("          }")
+    emit("          if {$driver eq \"\" || !$owned || [llength [$net getBTerms]] || [info exists member($driver)]} {")
+    emit("            continue")
+    emit("          }")
+    emit("          set master [$driver getMaster]")
+    emit("          if {![$master isSequential] && ![$master isBlock] && [$driver getGroup] eq \"NULL\"} {")
+    emit("            lappend members $driver")
+    emit("            set member($driver) 1")
+    emit("            lappend next $driver")
     emit("          }")
     emit("        }")
-    emit("        if {$driver eq \"\" || !$owned || [llength [$net getBTerms]] || [info exists member($driver)]} {")
-    emit("          continue")
-    emit("        }")
-    emit("        set master [$driver getMaster]")
-    emit("        if {![$master isSequential] && ![$master isBlock] && [$driver getGroup] eq \"NULL\"} {")
-    emit("          lappend members $driver")
-    emit("          set member($driver) 1")
-    emit("          lappend next $driver")
+    emit("      }")
+    emit("      set fanin $next")
+    emit("    }")
+    emit("    # Logic fed by the group alone, such as a read mux behind its registers")
+    emit("    set fanout $members")
+    emit("    for {set depth 0} {$depth < 6 && [llength $fanout]} {incr depth} {")
+    emit("      set next {}")
+    emit("      foreach inst $fanout {")
+    emit("        foreach output [$inst getITerms] {")
+    emit("          if {![$output isOutputSignal] || [$output getNet] eq \"NULL\"} {")
+    emit("            continue")
+    emit("          }")
+    emit("          foreach sink [[$output getNet] getITerms] {")
+    emit("            set gate [$sink getInst]")
+    emit("            if {[info exists member($gate)] || ![$sink isInputSignal]} {")
+    emit("              continue")
+    emit("            }")
+    emit("            set master [$gate getMaster]")
+    emit("            if {[$master isSequential] || [$master isBlock] || [$gate getGroup] ne \"NULL\"} {")
+    emit("              continue")
+    emit("            }")
+    emit("            set fed 1")
+    emit("            foreach input [$gate getITerms] {")
+    emit("              if {![$input isInputSignal] || [$input getNet] eq \"NULL\"} {")
+    emit("                continue")
+    emit("              }")
+    emit("              set driver \"\"")
+    emit("              foreach iterm [[$input getNet] getITerms] {")
+    emit("                if {[$iterm isOutputSignal]} {")
+    emit("                  set driver [$iterm getInst]")
+    emit("                }")
+    emit("              }")
+    emit("              if {$driver eq \"\" || ![info exists member($driver)]} {")
+    emit("                set fed 0")
+    emit("                break")
+    emit("              }")
+    emit("            }")
+    emit("            if {$fed} {")
+    emit("              lappend members $gate")
+    emit("              set member($gate) 1")
+    emit("              lappend next $gate")
+    emit("            }")
+    emit("          }")
     emit("        }")
     emit("      }")
+    emit("      set fanout $next")
     emit("    }")
-    emit("    set fanin $next")
     emit("  }")
     emit("  set count 0")
     emit("  foreach inst [lsort -unique $members] {")

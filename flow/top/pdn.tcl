@@ -48,8 +48,10 @@ add_pdn_connect -grid sram -layers {M4 M5}
 # -----------------------------------------------------------------------------
 # Slices
 # -----------------------------------------------------------------------------
-# Supply pins are the slice's own M6 straps, met by the M7 straps above
-define_pdn_grid -name slice -voltage_domains CORE -macro -cells {gdr_slice} -halo {0 0 0 0}
+# Supply pins are the slice's own M6 straps, met by the M7 straps above.
+# The spine's M6 straps stop 2 um short of the slices, where the router
+# reaches the slices' M6 pins; at the edge they shorted 92 of them.
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells {gdr_slice} -halo {2.0 0 2.0 0}
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen

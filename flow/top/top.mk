@@ -20,7 +20,7 @@ TOP_SETTINGS := flow/top/config.mk flow/common/open.tcl
 TOP_LIBS_FAST = $(LIBS_FAST) $(wildcard $(TOP_SLICE_FAST_LIB))
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-gpl top-place top-check top-cts top-route top-eco top-final \
-        top-power-sources top-signoff top-picture
+        top-power-sources top-signoff top-picture top-spine-cut
 
 # -----------------------------------------------------------------------------
 # Synthesis of the top's own logic, slices as hard blocks
@@ -184,6 +184,16 @@ top-signoff: top-final top-power-sources slice-views
 top-check: top-place slice-views
 	@$(PYTHON) flow/top/check_floorplan.py --def $(TB)/6_place.def --lef $(TOP_SLICE_LEF) \
 	  $(foreach lef,$(SRAM_LEFS),--lef $(lef))
+
+# -----------------------------------------------------------------------------
+# Vertical nets and tracks at the spine's cross-section below the trunk group
+# -----------------------------------------------------------------------------
+# Placement dissolves the spine groups, so their regions and members are
+# read from the global placement.
+top-spine-cut: top-place slice-views
+	@$(PYTHON) flow/top/spine_cut.py --def $(TB)/6_place.def --regions $(TB)/5_gpl.def \
+	  --slice-lef $(TOP_SLICE_LEF) --lefs $(ALL_LEFS) --layers $(TOP_MIN_LAYER)-$(TOP_MAX_LAYER) \
+	  --adjustment $(TOP_ROUTE_ADJUSTMENT) --report $(TB)/reports/spine_cut.rpt
 
 # -----------------------------------------------------------------------------
 # Pictures of the floorplan, the placement and the routed top
