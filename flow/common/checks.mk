@@ -24,7 +24,7 @@ CHECK_TOP_LAYOUT   = $(CHECK_TOP_DB) $(TOP_BUILD)/final.def
 CHECKS_SLICE := flat-timing-slice clock-report-slice sram-clocks-slice slice-gate-arrivals slice-macro-leads \
                 cell-shares-slice scan-shift-slice mutant19-proof
 CHECKS_TOP   := flat-timing-top clock-report-top sram-clocks-top cell-shares-top broadcast-latency scan-shift-top \
-                nwell-taps sram-monitor top-spine-cut mutant10-proof
+                nwell-taps sram-monitor top-spine-cut mutant10-proof mutant100-proof
 
 # Every check asked for runs in one make under -k, and the extraction and
 # cell models that several checks read are made before it starts. Two makes

@@ -24,7 +24,7 @@ checks-selftest:
 # -----------------------------------------------------------------------------
 checks-selftest-cases:
 	@$(MAKE) --no-print-directory -k selftest-flat-timing selftest-clock-report selftest-cell-shares \
-	  selftest-scan-judge selftest-missing-inputs selftest-xcheck selftest-slice-workload selftest-mutant19 selftest-mutant10 \
+	  selftest-scan-judge selftest-missing-inputs selftest-xcheck selftest-slice-workload selftest-mutant19 selftest-mutant10 selftest-mutant100 \
 	  selftest-gds-lef selftest-sram-monitor selftest-sram-monitor-counts
 
 # The judging steps write their reports beside their inputs, so every case
