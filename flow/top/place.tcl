@@ -28,6 +28,27 @@ set_max_fanout $::env(TOP_MAX_FANOUT) [current_design]
 # across the spine.
 buffer_ports -inputs -outputs
 
+# Later repairs must keep that buffer. Hold repair at the tree had put a
+# second buffer on out_ready's port net, and setup repair after routing then
+# removed both, which left the port driving logic. Each data port's net and
+# the buffer on it are held from here on; repairs buffer beyond them.
+set held_ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  if {[lsearch -exact {clk pclk} [$bterm getName]] >= 0} {
+    continue
+  }
+  set_dont_touch [get_nets [$net getName]]
+  foreach iterm [$net getITerms] {
+    set_dont_touch [get_cells [[$iterm getInst] getName]]
+  }
+  incr held_ports
+}
+puts "place: $held_ports port nets and their buffers held"
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
