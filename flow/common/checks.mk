@@ -139,9 +139,10 @@ broadcast-latency: checks-slice-extract checks-top-extract
 # Scan shift through every chain
 # -----------------------------------------------------------------------------
 # The cells' models are read from the Liberty of every flavour. The clock gate,
-# which read_liberty leaves out, has its own model in models/.
+# which read_liberty leaves out, has its own model in models/, in the flavour
+# that synthesis maps and in the SLVT one that the slice's tree stage uses.
 CHECK_CELL_LIBS = $(filter-out %fakeram_256x64.lib %fakeram7_64x256.lib %fakeram_256x128.lib,$(LIBS_SLOW))
-CHECK_MODELS    = $(CB)/cells/cells.v models/gdr_sram_access.sv models/ICGx1_ASAP7_75t_L.sv models/fakeram_256x64.sv \
+CHECK_MODELS    = $(CB)/cells/cells.v models/gdr_sram_access.sv models/ICGx1_ASAP7_75t_L.sv models/ICGx1_ASAP7_75t_SL.sv models/fakeram_256x64.sv \
                   models/fakeram7_64x256.sv models/fakeram_256x128.sv
 
 checks-cell-models:

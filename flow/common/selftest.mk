@@ -243,7 +243,7 @@ selftest-scan-enable: selftest-cell-models
 	  --report $(SELFTEST_OUT)/scan_enable/scan_shift.rpt'
 
 # Slice netlist whose gate in front of state set 0 SRAM 0 is always enabled
-SELFTEST_GATE_CELL = ICGx1_ASAP7_75t_L .u_state_bank\.u_state_set0_sram0\.u_clock_gate\.u_icg
+SELFTEST_GATE_CELL = $(SLICE_ICG_CLOCK_CELL) .u_state_bank\.u_state_set0_sram0\.u_clock_gate\.u_icg
 
 selftest-sram-monitor-netlist: selftest-cell-models
 	@$(call selftest_needs,$(SELFTEST_SLICE_NETLIST))
