@@ -30,9 +30,11 @@ buffer_ports -inputs -outputs
 
 # Later repairs must keep that buffer. Hold repair at the tree had put a
 # second buffer on out_ready's port net, and setup repair after routing then
-# removed both, which left the port driving logic. Each data port's net and
-# the buffer on it are held from here on; repairs buffer beyond them.
+# removed both, which left the port driving logic. Each data port's net that
+# meets only its buffer is held from here on, with that buffer, and repairs
+# buffer beyond them. The clock ports feed the tree and are left to it.
 set held_ports 0
+set unheld {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -41,12 +43,17 @@ foreach bterm [$block getBTerms] {
   if {[lsearch -exact {clk pclk} [$bterm getName]] >= 0} {
     continue
   }
-  set_dont_touch [get_nets [$net getName]]
-  foreach iterm [$net getITerms] {
-    set_dont_touch [get_cells [[$iterm getInst] getName]]
+  set iterms [$net getITerms]
+  set master [expr {[llength $iterms] == 1 ? [[[lindex $iterms 0] getInst] getMaster] : "NULL"}]
+  if {$master eq "NULL" || [$master isBlock] || ![string match BUF* [$master getName]]} {
+    lappend unheld [$bterm getName]
+    continue
   }
+  set_dont_touch [get_nets [$net getName]]
+  set_dont_touch [get_cells [[[lindex $iterms 0] getInst] getName]]
   incr held_ports
 }
+puts "place: ports without a buffer of their own, not held: [llength $unheld] ([join $unheld { }])"
 puts "place: $held_ports port nets and their buffers held"
 
 estimate_parasitics -placement
