@@ -344,9 +344,11 @@ selftest-handoff-views:
 	@$(call EXPECT_FAILURE,resolved-sdc-helper,helper.sdc:[0-9]+: still reads the helper) \
 	  $(SLICE_HANDOFF_SDC) check --mode func --source $(SLICE_SDC) --resolved $(SELFTEST_OUT)/handoff_views/helper.sdc \
 	  --out $(SELFTEST_OUT)/handoff_views
-	@sed -n '1,/^DIEAREA/{s/^DIEAREA .*/DIEAREA ( 0 0 ) ( 133056 160000 ) ;/;p}' $(SLICE_BUILD)/final.def \
+	@awk '/^DIEAREA/ { $$8 = $$8 + 430; print; exit } { print }' $(SLICE_BUILD)/final.def \
 	  > $(SELFTEST_OUT)/handoff_views/taller.def
-	@$(call EXPECT_FAILURE,outline-lib-die,^MISMATCH database die 21231.746 um2 against 21288.960 um2) \
+	@grep -q '^DIEAREA ( 0 0 ) ( [0-9]* [0-9]* ) ;$$' $(SELFTEST_OUT)/handoff_views/taller.def \
+	  || { echo "$@: no die area in $(SLICE_BUILD)/final.def"; exit 1; }
+	@$(call EXPECT_FAILURE,outline-lib-die,^MISMATCH database die [0-9.]+ um2 against [0-9.]+ um2) \
 	  $(SLICE_HANDOFF_ENV) $(HANDOFF_VIEWS) liberty --cell gdr_slice --def $(SELFTEST_OUT)/handoff_views/taller.def \
 	  --db $(SLICE_BUILD)/final.odb --libs $(call handoff_libs,$(SLICE_BUILD),gdr_slice) \
 	  --out $(SELFTEST_OUT)/handoff_views --pnr "$(PNR)"
