@@ -305,28 +305,48 @@ too, with slices placed on x steps of 1.728 um and y steps of 0.192 um.
 The top is a vertical spine with the four slice pairs on either side of it.
 The six top SRAMs do not fit side by side in the spine (a Gram SRAM is 33.25
 um wide and a Q or K SRAM 16.72 um), so they stand in one row across the
-north of the die above pair 0. The K SRAMs face the column above the spine,
-and the Q and Gram SRAMs face the outer channels. The spine beside the
-pairs holds no macro, so the pair stations and the clock taps have room at
-every slice's pin edge.
+north of the die above pair 0. The K SRAMs face the column above the spine
+and stand 8 um back from its edges, and the Q SRAMs stand back to back with
+them. The Gram SRAMs stand at the die edges and face the outer channels.
+The spine beside the pairs holds no macro, so the pair stations and the
+clock taps have room at every slice's pin edge.
 
-===============================  ====================
-Item                             Value
-===============================  ====================
-Die                              330.156 x 770.040 um
-Spine width                      64.044 um
-Channel between pairs            4.59 um (at most 12 um)
-North end region                 92.07 um, SRAM row, decay, solve and sequencer
-South end region                 25.92 um, output and swap port logic
-Spine utilization at placement   12.5%
-Routing layers                   M1 to M7 in the spine, M7 over the slices
-===============================  ====================
+The spine's width follows from its busiest cross-section, just south of
+the trunk group. It carries the broadcast (282 bits with its controls), the
+returns of pairs 2 and 3 (194 bits each), the trunk return (322 bits) and
+the swap-in words (258 bits), and the placed top puts 1,736 signal nets
+across that line, with the slices' local links. The spine's M3, M5 and M7
+tracks, less the straps, number 2,691 across 46.44 um, and 2,286 after the
+router's derating of 0.15. The narrower spine of about 42 um that the plan
+estimated overflowed at the trunk group in global routing (run record,
+revision C). The trunk group's box, 124 um tall, is 30% full before the
+tree.
 
-Chunk input, APB and the clocks enter at the north end, within the width of
-the spine. Output and swap leave at the south end. The spine is divided into
-groups: each pair station beside its pair, the trunk stations, the swap-in
-buffer and the core reset synchronizer at the middle, and the output unit
-with every register on a south port at the south end.
+=================================  ====================  ====================
+Item                               First floorplan       Revision C
+=================================  ====================  ====================
+Die                                330.156 x 770.040 um  298.728 x 736.020 um
+Die area                           254,234 um2           219,870 um2
+Spine width                        64.044 um             46.440 um
+Channel between pairs              4.59 um               4.05 um
+North end region                   92.07 um              92.07 um
+South end region                   25.92 um              25.92 um
+Spine utilization at placement     12.5%                 17.3%
+Router's derating in the top       0.25                  0.15
+=================================  ====================  ====================
+
+The north end region holds the SRAM row, the decay and solve logic and the
+sequencer, and the south end region the output and swap port logic. The
+top routes M1 to M7 in the spine and M7 over the slices, and channels
+between slices stay at most 12 um. Chunk input, APB and the clocks enter at
+the north end, within the width of the spine. Output and swap leave at the
+south end. The spine is divided into groups, each a placement region that
+also takes in the logic fed only by its registers: each pair station beside
+its pair, and at the middle the trunk stations, the sequencer's launch
+register that drives them, the swap-in buffer whose read mux feeds that
+register, and the core reset synchronizer. The output unit with every
+register on a south port sits at the south end. The spine's M6 straps stop
+2 um short of the slices, where the router reaches the slices' M6 pins.
 
 8 Clocks
 ========
@@ -341,9 +361,11 @@ built once and valid in both orientations. Its budget is 200 ps of latency
 with a 40 ps window at SS. Before revision B the routed slice measured 188
 ps at SS and 117 ps at FF, with 25 ps of skew. The top's leaves are delayed
 by the slice's measured latency, so that the top's flops and the slices'
-flops see the same edge, and every SRAM clock pin is clocked about 30 ps
-ahead of the flops that drive it, which eases hold at the SRAM inputs and
-gives the read path time. Insertion is limited to 600 ps (target 480 ps)
+flops see the same edge, and every SRAM clock pin is clocked ahead of the
+flops that drive it by the lead that the slice's window allows (section
+8.2), which eases hold at the SRAM inputs and gives the read path time.
+The slice's latency is the mean arrival at its flops, and its window
+spans every flop and SRAM clock pin. Insertion is limited to 600 ps (target 480 ps)
 from the ``clk`` pin to any flop or SRAM clock pin, and skew over both
 levels to 100 ps, shared as 40 ps in the slice, 40 ps in the top and 20 ps
 for the mirrored placements and OCV. ``pclk`` has its own small tree in the
@@ -391,11 +413,39 @@ Before global placement a script finds every macro and the gate that
 drives its clock pin by query, and fixes the gate beside that pin. The
 gate drives the pin through a buffer placed beside it, because the ICGx1
 cell alone gives the macro's 25 fF clock pin a slew of over 300 ps at SS,
-past the macro's limit of 227 ps. The macro clock pins keep a lead of up to
-30 ps over the flops that drive them, as far as the slice's 40 ps window
-allows, with the gate's and the buffer's delay inside that lead. Gate and
-buffer take about 55 ps at SS, so the gate clock pins are 70 to 90 ps
-ahead of those flops. A tree builder
+past the macro's limit of 227 ps. The gate's and the buffer's delay lie
+inside the macro pin's lead. They take about 50 ps at SS, so the gate
+clock pins are 69 to 77 ps ahead of the mean of the flops that drive
+their macro at SS.
+
+The lead is set by the slice's window, not by a fixed figure. The window
+of 40 ps at SS spans every flop and every macro clock pin, and the slice's
+flops alone spread over about 27 ps (173.8 to 201.1 ps at SS in revision
+C's routed slice). The tree stage therefore aims each macro pin at SS 30
+ps before the mean of the flops that drive its macro, but no earlier than
+33 ps before the slice's latest flop, which keeps 7 ps of the window for
+routing, and at FF at least 4 ps before the earliest of those flops. In
+revision C the pins come out 17.7 to 25.8 ps before the mean of their
+flops at SS and 7.9 to 14.0 ps at FF, with the window at 38.6 ps: this is
+the lead that the window allows, in place of the 30 ps first planned.
+Pins 30 ps before the mean would open the window to 42 to 48 ps.
+
+The lead is stated on nominal arrivals: midway between the early and late
+arrival, without derates, on the sign-off's extraction. On those arrivals
+every macro pin leads the earliest flop that drives it, by 5.9 to 22.0 ps
+at SS and 2.9 to 12.7 ps at FF in revision C. Sign-off's hold check at the
+macro inputs takes the macro pin's late arrival and the flop's early
+arrival, each with its 5% derate, the early and late pin capacitances and
+no credit for a common path, since the gate branch leaves the flop tree at
+the slice's clock port. On those arrivals the macro pin stands after its
+earliest flop, by up to 20.3 ps at SS and 13.0 ps at FF, and the hold
+paths into the macros are met with that. The lead therefore eases hold at
+the macro inputs; it does not remove the check. ``make
+slice-macro-leads`` reports both leads for each macro pin against its
+earliest and latest driving flop at SS and FF, and fails on a pin that
+stands after a driving flop on nominal arrivals.
+
+A tree builder
 that balanced the gate pins with the flops would put each macro pin about
 25 ps after its flops instead, which costs about 55 ps of hold at the 1,120
 SRAM inputs of a slice and as much of the read path. The gate branches are
@@ -571,8 +621,8 @@ Total                           112    \-      \-
 
 The monitor's ``clk`` flops have no clock gate of their own. They must not
 hang on the solve unit's gated leaf, whose gate stops in idle phases so
-that a completion would be missed, nor on an SRAM branch, which runs about
-30 ps early. They are sinks of the north end's ungated flop leaves, built
+that a completion would be missed, nor on an SRAM branch, which runs ahead of
+the flops (section 8.2). They are sinks of the north end's ungated flop leaves, built
 and delayed like the other top leaves. The ``pclk`` flops join the
 ``pclk`` tree. Every monitor flop is a scan flop, on chain 4 for ``clk``
 and on chain 5 for ``pclk``.
