@@ -16,6 +16,10 @@ come from the review of the plan's section on it, E5 to E11 from a review
 of its specification, and C6 from writing its RTL. Their results come from
 release 1.2. Revision B, the SRAM clock gates, was reviewed against the
 requirements and the rest of the plan, and B1 to B3 come from that review.
+Revision C, the area recovery, was reviewed against the requirements, the
+rest of the plan and release 1.3's floorplan, grid and RTL widths, and A1
+to A3 come from that review. Their results come from revision C's
+working-build sign-off run (revc-signoff-1) until its release run.
 Each row gives the failing case, its severity, the fix taken into the
 specification, the test or run that covers it, and its result.
 
@@ -256,3 +260,21 @@ The table lists every finding.
      - The gate branches are built from the project's own placed buffers and the tree builder runs on the flop leaves only. The window and the skew limit are judged at flop and macro clock pins, and the gates' lead is stated in the clock constraints.
      - The routed slice's gate arrival report (``make slice-gate-arrivals``), flat timing of gate and macro pin arrivals in both orientations, and the hold-buffer share.
      - passed in release 1.3: macro pins lead their earliest flops by 13.0 to 42.4 ps at SS and 4.3 to 41.9 ps at FF over 86 SRAMs, R0 and MY; hold buffers 4.37% (checks-11)
+   * - A1
+     - high
+     - The requirements give the slice a starting utilization of 53%, and the floorplan check held the placed slice to 53% within 1.5 points, so a shrunk slice failed the project's own check and read as a departure from the requirements.
+     - 53% is the starting utilization of the first floorplan, kept through release 1.3; revision C is the area recovery that follows it. The specification states revision C's utilization of 65% and its bounds (static drop and routing), the floorplan check takes 65% with its reason, and the locked outline figures stay as ceilings.
+     - Specification section 7.1. The floorplan check on the placed slice, and its self-tests on a slice placed at 52.8% and at 72%, over the IR bound of 71.4%.
+     - passed: 65.5% before the tree, ``make slice-check`` passes on the placed slice of revc-signoff-1's build, and both self-tests fail as required (selftest-3)
+   * - A2
+     - medium
+     - The slice's drop lies in its M5 straps, vias and rails and grows with row density, so 0.37% on VSS at 52.8% would reach about 0.48% at 68%, and denser M5 straps had raised the clock latency over the 200 ps budget in the first floorplan's trials.
+     - The drop is estimated from row density before the outline is fixed, the pitches stay and the M5 straps may widen, the latency is measured again against 200 ps, and above about 0.45% the utilization is lowered.
+     - The run record of revision C (estimate beside measured drop), the slice sign-off's ir item and the own latency and window figures.
+     - passed: estimate 0.457% at 65.2%, measured 0.39% on VDD and 0.30% on VSS; straps at 0.120 um, since 0.216 um pushed the window past 40 ps; latency 183.9 ps, window 38.6 ps at SS (revc-signoff-1)
+   * - A3
+     - medium
+     - The spine was sized from the south end's buses, but its busiest cross-section lies beside the trunk group, where the broadcast, two pair returns, the trunk return and the swap-in words cross, about 1,250 nets against about 1,690 tracks at 38 um.
+     - The spine's width comes from the nets counted at the trunk group against the tracks left on M3, M5 and M7, with the trunk group's box at no more than about 50% before the tree.
+     - ``make top-spine-cut`` on the placed top, the trial global routes and their congestion at the trunk group in the run record of revision C.
+     - passed: 46.44 um, 1,736 nets against 2,286 derated tracks, trunk group 30% full; global routing leaves 231 gcell edges over the derated capacity, each with free tracks, and detailed routing leaves no fault (revc-signoff-1); 42 um overflowed at the trunk group (revc-top-1 to 6)
