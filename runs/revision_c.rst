@@ -101,10 +101,11 @@ revc-slice-14  as 11, on 8 threads in the working build  173.8-201.1   38.6     
   stages). The FF leads rose to 7.9 ps and the window fell to 38.6 ps
   (revc-slice-11). Either change alone missed (revc-slice-7, 12), and
   aiming the SRAM pins later bought nothing (revc-slice-13).
-* The latest flop of the slice alone is 201.1 ps at SS, with the port
-  driven by the constraints' BUFx4. The slice's budget of 200 ps is
-  judged in the engine's flat timing, where the tap drives the port
-  (section 5).
+* The latest flop of the slice alone is 201.1 ps at SS in the flow's
+  report, with the port driven by the constraints' BUFx4. The slice's
+  budget of 200 ps is its latency, the mean over its flops: 183.9 ps. The
+  own checks' flat timing of the slice puts its flops at 169.0 to 196.0 ps
+  and its SRAM pins at 158.7 to 166.0 ps, a window of 37.3 ps (section 6).
 
 3 Spine cross-section
 =====================
@@ -132,6 +133,28 @@ derating of 0.25. The first placement put 3,310 nets across the line
   down the spine (revc-top-2), and a launch register fenced between the K
   SRAMs (revc-top-6) or beside pair 0 (revc-top-9) pulled the mux inputs
   and the swap-in buffer's outputs up the spine. Both were taken back.
+
+In the working-build sign-off run (revc-signoff-1, section 6) the cut
+counts 1,736 nets against 2,691 tracks left, or 2,286 after derating (0.76
+nets a derated track), and the trunk group's box is 30% full before the
+tree. Its first global route leaves 231 gcell edges over the derated
+capacity, by 239 tracks, and every one of them still has free tracks, so
+no net is left without a path. The router's congestion report lists 211
+of those edges, all of them but four on vertical tracks:
+
+===========================================  ======  ===================
+Where                                        Edges   Over by (tracks)
+===========================================  ======  ===================
+Top edge of the trunk group, y 397 to 410    173     1 to 3, 201 in all
+um, across the spine (x 126 to 171 um)
+Inside the trunk group's box                 33      1 each
+Elsewhere in the spine, north SRAM row and   5       1 each
+outer channels
+===========================================  ======  ===================
+
+The crowding lies where the launch register's mux takes its sources from
+the north end, as in the trials below, and detailed routing closes with no
+fault.
 
 4 Top floorplan trials
 ======================
@@ -162,7 +185,7 @@ revc-top-11    46.440    spine M6 straps 2 um from the slices   1,811       0.79
 * At 42 um the overflow stayed at the top of the trunk group, where the
   launch mux takes its sources from the north end. The spine was widened
   to 46.44 um, the most that keeps the engine under its 220,000 um2
-  target (298.728 x 736.020 um = 219,871 um2), and the K SRAMs stand 8 um
+  target (298.728 x 736.020 um = 219,870 um2), and the K SRAMs stand 8 um
   back from the spine so that the column above it is 62 um wide.
 * The router's derating in the top went from 0.25 to 0.15. At 0.20 seven
   gcell edges lacked free tracks; at 0.15 every edge over the adjusted
@@ -171,3 +194,106 @@ revc-top-11    46.440    spine M6 straps 2 um from the slices   1,811       0.79
   shorted 92 slice pins on M6 (189 faults, all on M6 at the two pin
   edges). Release 1.3's straps had stopped 2.4 um short. The slices' grid
   now keeps the spine's straps 2 um away.
+
+5 SRAM clock leads
+==================
+
+Release 1.3's sign-off put state SRAM 3 of set 1's clock pin 1.6 ps after
+its launching register at FF, where the own arrival report gave a lead of
+9.2 ps over the mean of that macro's flops. ``make slice-macro-leads``
+traced the difference on release 1.3's routed slice, one term at a time
+from the own report's figure to the sign-off's:
+
+=====================================================  ===========
+Term                                                   Lead (ps)
+=====================================================  ===========
+Own report: macro pin against the mean of its flops    +9.2
+Launching register later than that mean                +6.45
+Early and late pin capacitances                        -4.82
+Derates of 5% on early and late arrivals               -11.09
+Sign-off's extraction with via resistances             -1.29
+Credit for a common clock path (the gate branch        0
+leaves the flop tree at the slice's clock port)
+Sum, against sign-off's -1.6                           -1.55
+=====================================================  ===========
+
+The own report and the clock plan speak of nominal arrivals, midway
+between early and late, without derates; the sign-off's hold check takes
+the late macro pin against the early flop, with derates. The two figures
+answer different questions, and neither is wrong. On release 1.3's slice
+the least nominal lead over the earliest driving flop was 13.3 ps at SS
+and 2.8 ps at FF, and the least derated lead -14.6 ps at SS and -13.8 ps
+at FF. The specification now states the lead that the window allows and
+the basis of each figure (Gated delta-rule state engine: specification,
+section 8.2), and the report gives both leads for every macro pin against
+its earliest and its latest driving flop at SS and FF. It fails on a pin
+after a driving flop on nominal arrivals, and its self-test fails on a
+macro pin moved 500 ps late, on a missing arrival and on a missing corner.
+
+On revision C's routed slice (revc-signoff-1, section 6):
+
+==========  ======================  ======================  =====================
+Corner      Lead over the mean of   Nominal lead over the   Derated lead over the
+            the flops (own report)  earliest flop           earliest flop
+==========  ======================  ======================  =====================
+SS          17.7 to 25.8 ps         5.9 to 22.0 ps          -20.3 to -3.3 ps
+FF          7.9 to 14.0 ps          2.9 to 12.7 ps          -13.0 to -2.9 ps
+==========  ======================  ======================  =====================
+
+The least leads stand at state SRAM 0 of set 0, whose earliest flop is an
+address register. The sign-off's hold at the slice's macro inputs is met
+(the slice's worst hold is +9.0 ps at FF).
+
+6 Working-build sign-off
+========================
+
+Run revc-signoff-1 is one ``make -j4 signoff THREADS=8
+SIGNOFF_ARGS=--record`` in the working build, on an empty build folder,
+at commit dd34276. It is not the release run, which takes a fresh clone
+and has its own record. Two faults of the first pass were fixed before
+it:
+
+* The engine's electrical check failed: ``out_ready`` met logic without a
+  buffer. Port buffering at placement had given it one, hold repair at the
+  tree had put a second buffer on the port's net, and setup repair after
+  routing had removed both. Placement now holds each port's net and its
+  buffer where the port meets that buffer alone; the 16 unread write data
+  ports and ``test_mode``, which port buffering skips under case analysis,
+  are left free. A first try that held every port's net also held a
+  slice and stopped the tree stage (ODB-0370).
+* The own checks' netlist simulations had no model of the SLVT clock gate
+  that the slice's tree stage places, so the SRAM monitor's netlist runs
+  failed to elaborate. The model now stands beside the synthesized gate's.
+
+=================================================  ==============================
+Figure                                             revc-signoff-1
+=================================================  ==============================
+Slice verdict                                      SIGNOFF PASS, 29 passed
+Engine verdict                                     SIGNOFF OPEN on lvs alone (the
+                                                   n-well 'tool:' row, 5,648
+                                                   wells named)
+Slice setup at SS, hold at FF                      +40.3 ps, +9.0 ps
+Engine setup at SS, hold at FF                     +61.9 ps, +8.6 ps
+Flat timing, func: setup at SS, hold at FF         +29.5 ps, +9.2 ps
+Slice static drop, VDD and VSS                     0.39%, 0.30%
+Top static drop, VDD and VSS                       1.28%, 1.16%
+Power: slice, engine, top's share (8 slices less)  52.43, 476.64, 57.18 mW
+Slice latency at SS (mean of the flops)            183.9 ps
+Window over flops and SRAM pins at SS              38.6 ps (flow), 37.3 ps (flat)
+Insertion at SS and FF                             458.6 ps, 315.3 ps
+Skew over both levels at SS and FF                 80.9 ps, 62.7 ps
+SRAM pins on their earliest flops, SS and FF       8.0 to 45.6 ps, 4.3 to 44.7 ps
+Hold buffers: slice, top                           4.95%, 3.00% of cell area
+SLVT: slice, top                                   6.32%, 13.31% of cells
+Spine: width, utilization at placement             46.44 um, 17.3%
+Spine cut: nets, derated tracks                    1,736, 2,286
+Logic cells: slice, top, engine                    36,109, 59,167, 348,039
+=================================================  ==============================
+
+Skew over both levels rose from release 1.3's 58.0 ps to 80.9 ps at SS.
+The spread lies between the slices and at the top SRAMs: slices 4 to 7
+reach their flops 12 to 16 ps before slices 0 to 3, and the top SRAMs lead
+the top's flops by 29 to 46 ps on purpose, so the earliest sink is a top
+SRAM pin (377.8 ps) and the latest a flop in slice 2 (458.6 ps). The
+figure is within the limit of 100 ps. The own checks, ``make
+gds-repeat`` and the hand-off views pass in the same build.

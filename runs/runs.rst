@@ -655,6 +655,76 @@ area without macros. An empty cell was not measured in that run.
      -
      -
      -
+   * - revc-slice-1 to revc-slice-14
+     - slice
+     - a84fe57 with each trial's change
+     - routed; outline, strap and clock tree trials of revision C (runs/revision_c.rst, sections 1 and 2)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - revc-top-1 to revc-top-11
+     - top
+     - a84fe57 with each trial's change
+     - global route, and detailed route for revc-top-10 and 11; spine and trunk group trials (runs/revision_c.rst, sections 3 and 4)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - revc-signoff-1
+     - slice
+     - dd34276
+     - make -j4 signoff THREADS=8 SIGNOFF_ARGS=--record in the working build: sign-off PASS, 29 passed
+     - +40.3 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     -
+     - 0
+     - 5,549.6
+   * - revc-signoff-1
+     - top
+     - dd34276
+     - same run: engine sign-off OPEN on the n-well 'tool:' row alone, 29 passed
+     - +61.9 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     - 231 edges over the derated capacity, all with free tracks
+     - 0
+     - 8,566.9
+   * - revc-signoff-1
+     - both
+     - dd34276
+     - same run: own checks, all pass (flat setup +29.5 ps at SS, hold +9.2 ps at FF); hand-off 22 files
+     - +29.5 (flat)
+     - 0
+     - +9.2 (flat)
+     -
+     -
+     -
+   * - revc-gds-repeat-1
+     - top
+     - dd34276
+     - make gds-repeat in revc-signoff-1's build: two merges byte-identical
+     -
+     -
+     -
+     -
+     -
+     -
+   * - selftest-3
+     - both
+     - e8c419a
+     - make checks-selftest in revc-signoff-1's build: 47 cases fail as expected, the floorplan check at 52.8% and 72% among them; the outline view case first failed with release 1.3's fixed die and was fixed in e8c419a
+     -
+     -
+     -
+     -
+     -
+     -
 
 2 Records
 =========
@@ -677,6 +747,7 @@ Run record: change 1 as an ECO              change1-eco, change1-eco-a1 to a6b, 
 Run record: release 1.2                     slice-signoff-8 to change1-checks-2
 Run record: revision B, first pass          revb-power-quick to revb-handoff-1
 Run record: release 1.3                     slice-signoff-11 to selftest-2
+Run record: revision C, floorplan trials    revc-slice-1 to selftest-3
 Own checks on bad inputs: one run           the self-tests of the own checks
 ==========================================  ==========================================
 
@@ -687,6 +758,8 @@ Short excerpts of the last whole sign-off run of each level and of the own
 checks stand in ``runs/excerpts``, each headed by the run and commit that
 made it. ``runs/excerpts/change1_signoff.txt`` and
 ``runs/excerpts/change1_reports.txt`` are release 1.2's, from the changed
-engine of that release. ``runs/signoff.csv`` holds the figures that
+engine of that release. ``runs/excerpts/revc_signoff.txt`` is revision
+C's working-build run revc-signoff-1, which is not a release run.
+``runs/signoff.csv`` holds the figures that
 ``signoff run --record`` wrote in the last whole run of each level, which
 later runs are compared with.

@@ -1,20 +1,20 @@
 name,figure,value
 gdr_engine,bench_chunk_cycles,13334
 gdr_engine,bench_dot_width,8
-gdr_engine,cell_area_um2,8642.25
+gdr_engine,cell_area_um2,8566.87
 gdr_engine,chunk_cycle_width,106672
-gdr_engine,core_area_um2,254055
-gdr_engine,die_area_um2,254233
+gdr_engine,core_area_um2,219708
+gdr_engine,die_area_um2,219870
 gdr_engine,excepted_endpoints,244
 gdr_engine,exceptions,14
-gdr_engine,hold_slack_ns,0.011751
+gdr_engine,hold_slack_ns,0.008615
 gdr_engine,max_delays_ns,1.111
 gdr_engine,period_ns,1.111
-gdr_engine,power_mw,475.497
-gdr_engine,setup_slack_ns,0.035285
-gdr_engine,synth_cells,39825
+gdr_engine,power_mw,476.644
+gdr_engine,setup_slack_ns,0.061863
+gdr_engine,synth_cells,39766
 gdr_engine,timed_endpoints,52364
-gdr_engine,wire_length_um,1.56153e+06
+gdr_engine,wire_length_um,1.52956e+06
 gdr_engine_change1,bench_chunk_cycles,13334
 gdr_engine_change1,bench_dot_width,8
 gdr_engine_change1,cell_area_um2,8524.85
@@ -31,15 +31,15 @@ gdr_engine_change1,setup_slack_ns,0.072825
 gdr_engine_change1,synth_cells,39644
 gdr_engine_change1,timed_endpoints,52353
 gdr_engine_change1,wire_length_um,1.56909e+06
-gdr_slice,cell_area_um2,5488.44
-gdr_slice,core_area_um2,20604.3
-gdr_slice,die_area_um2,21231.7
+gdr_slice,cell_area_um2,5549.61
+gdr_slice,core_area_um2,18512.1
+gdr_slice,die_area_um2,19107
 gdr_slice,excepted_endpoints,0
 gdr_slice,exceptions,4
-gdr_slice,hold_slack_ns,0.007795
+gdr_slice,hold_slack_ns,0.009044
 gdr_slice,period_ns,1.111
-gdr_slice,power_mw,52.2435
-gdr_slice,setup_slack_ns,0.056587
+gdr_slice,power_mw,52.4321
+gdr_slice,setup_slack_ns,0.040339
 gdr_slice,synth_cells,29868
 gdr_slice,timed_endpoints,34118
-gdr_slice,wire_length_um,300474
+gdr_slice,wire_length_um,294848
