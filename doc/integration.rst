@@ -5,15 +5,22 @@ Gated delta-rule state engine: integration notes
 1 Design
 ========
 
-``gdr_engine`` is a hard macro of 330.156 x 770.040 um that holds its own
+``gdr_engine`` is a hard macro of 298.728 x 736.020 um that holds its own
 clock tree, scan chains and supply grid up to M7. It contains eight copies
-of the hardened slice ``gdr_slice`` (133.056 x 159.570 um, routed on M1 to
+of the hardened slice ``gdr_slice`` (126.144 x 151.470 um, routed on M1 to
 M6), four in R0 west of the spine and four in MY east of it, and the top's
 six SRAMs in a row across the north end. The chip places the engine as one
 block and reaches it through the ports of the interface document (Gated
 delta-rule state engine: ports and registers, section 2). Chunk input, APB
 and both clocks enter at the north edge within the width of the spine, and
 output and swap leave at the south edge.
+
+These are revision C's outlines, the area recovery of the main line, whose
+figures below come from its working-build sign-off run revc-signoff-1
+(commit dd34276) until its release run. Release 1.3's engine is 330.156 x
+770.040 um with slices of 133.056 x 159.570 um, and its views are built
+from that release's own commit, 0f2ab75. Pin order, pin layers and edges
+are the same in both; the pins' positions follow the new edges.
 
 All 1,132 signal pins are on M5, 357 at the north edge and 775 at the
 south edge. The engine blocks M1 to M7 over its whole outline, so the
@@ -83,10 +90,11 @@ the chip routes over the engine on M8 and M9 only.
 ==============  ======================  ===========================  ==========================
 Level           Outline (um)            Signal pins                  Supply pins
 ==============  ======================  ===========================  ==========================
-``gdr_slice``   133.056 x 159.570       426 at the east edge,        M6 straps
-                                        213 on M4 and 213 on M6
-``gdr_engine``  330.156 x 770.040       357 at the north edge and    M7 straps, 64 ``VDD`` and
-                                        775 at the south edge, M5    65 ``VSS``
+``gdr_slice``   126.144 x 151.470       426 at the east edge,        M6 straps, 30 ``VDD`` and
+                                        213 on M4 and 213 on M6;     30 ``VSS``
+                                        ``clk`` at y = 76.284 um
+``gdr_engine``  298.728 x 736.020       357 at the north edge and    M7 straps, 58 ``VDD`` and
+                                        775 at the south edge, M5    59 ``VSS``
 ==============  ======================  ===========================  ==========================
 
 The grid's short supply stubs where the M1, M2 and M6 rails meet the
@@ -174,11 +182,11 @@ Files                                               Area (um2)          Read by
 ==================================================  ==================  =======================================
 ``build/slice/gdr_slice_{slow,typ,fast}.lib``       sum of cell areas   the engine's flow and sign-off
 ``build/top/gdr_engine_{slow,typ,fast}.lib``        sum of cell areas   ``make top-views``
-``gdr_slice/gdr_slice_{slow,typ,fast}.lib``         21,231.746          the chip, from ``build/handoff``
-                                                    (133.056 x 159.570
+``gdr_slice/gdr_slice_{slow,typ,fast}.lib``         19,107.031          the chip, from ``build/handoff``
+                                                    (126.144 x 151.470
                                                     um)
-``gdr_engine/gdr_engine_{slow,typ,fast}.lib``       254,233.326         the chip, from ``build/handoff``
-                                                    (330.156 x 770.040
+``gdr_engine/gdr_engine_{slow,typ,fast}.lib``       219,869.781         the chip, from ``build/handoff``
+                                                    (298.728 x 736.020
                                                     um)
 ==================================================  ==================  =======================================
 
@@ -196,31 +204,33 @@ pin is at most 600 ps, with a target of 480 ps, and the skew over both
 levels is at most 100 ps. In shift mode both clocks run at 100 MHz.
 
 The table gives the insertion delay from the ``clk`` pin over both levels
-in release 1.3, measured by flat timing of the routed engine with every
-slice's parasitics in that release's own checks (run checks-11).
+in revision C, measured by flat timing of the routed engine with every
+slice's parasitics in the own checks of run revc-signoff-1.
 
 =============  =======  ========  ========  ========  ========
 Sinks          Count    SS min    SS max    FF min    FF max
 =============  =======  ========  ========  ========  ========
-``u_slice0``   7,908    406.0     441.9     281.9     303.4
-``u_slice1``   7,908    405.5     441.3     281.3     302.8
-``u_slice2``   7,908    406.7     442.6     282.8     304.3
-``u_slice3``   7,908    406.5     442.4     282.6     304.1
-``u_slice4``   7,908    395.6     431.5     272.2     293.6
-``u_slice5``   7,908    395.4     431.3     272.0     293.4
-``u_slice6``   7,908    394.4     430.2     271.1     292.5
-``u_slice7``   7,908    393.8     429.6     270.4     291.9
-top SRAMs      6        388.0     408.3     260.9     272.6
-top flops      11,029   405.8     446.0     274.1     309.7
-all            74,299   388.0     446.0     260.9     309.7
+``u_slice0``   7,908    418.2     455.5     289.0     312.3
+``u_slice1``   7,908    417.7     455.1     288.5     311.8
+``u_slice2``   7,908    421.3     458.6     292.0     315.3
+``u_slice3``   7,908    421.1     458.4     291.8     315.1
+``u_slice4``   7,908    406.1     443.5     277.6     300.9
+``u_slice5``   7,908    405.6     443.0     277.1     300.4
+``u_slice6``   7,908    405.3     442.6     277.1     300.4
+``u_slice7``   7,908    404.7     442.0     276.4     299.7
+top SRAMs      6        377.8     392.9     252.6     259.0
+top flops      11,029   418.1     445.6     281.5     308.4
+all            74,299   377.8     458.6     252.6     315.3
 =============  =======  ========  ========  ========  ========
 
 Times are in ps, midway between early and late arrival, with each slice's
-sinks counting its flops and its ten macro clock pins. In release 1.3 the
-skew over both levels was 58.0 ps at SS and 48.8 ps at FF, the slice alone
-inserted 154.3 to 190.1 ps at SS and 97.9 to 119.3 ps at FF, and hold
-buffers took 4.30% of the slice's cell area, 4.72% of the top's and 4.37%
-of the engine's.
+sinks counting its flops and its ten macro clock pins. In revision C the
+skew over both levels is 80.9 ps at SS and 62.7 ps at FF (release 1.3:
+58.0 and 48.8 ps), the slice alone inserts 158.7 to 196.0 ps at SS and
+100.4 to 123.7 ps at FF (154.3 to 190.1 and 97.9 to 119.3 ps), its mean
+latency at SS is 183.9 ps against its budget of 200 ps, and hold buffers
+take 4.95% of the slice's cell area, 3.00% of the top's and 4.63% of the
+engine's (4.30%, 4.72% and 4.37%).
 
 3.2 Gated SRAM clocks
 ---------------------
@@ -242,18 +252,25 @@ buffers of their own beside the flops' tree. The insertion limit, the skew
 limit and the slice's 40 ps window are judged at flop and macro clock pins,
 not at gate pins.
 
-The macro clock pins arrive ahead of the flops that drive them, so that
-the macros' inputs gain hold margin. The table gives the leads of release
-1.3 over the earliest such flop, from flat timing of the routed engine
-(run checks-11). Each gate's clock pin is about 55 ps ahead of its macro's
-at SS.
+The macro clock pins arrive ahead of the flops that drive them on nominal
+arrivals, midway between early and late without derates, so that the
+macros' inputs gain hold margin. The table gives revision C's leads over
+the earliest such flop, from flat timing of the routed engine (run
+revc-signoff-1), with release 1.3's in brackets. Each gate's clock pin is
+about 50 ps ahead of its macro's at SS. In the slice the lead is what its
+40 ps window allows (specification, section 8.2). With the sign-off's
+derates and early and late arrivals, a slice macro pin stands up to 20.3
+ps after its earliest flop at SS and 13.0 ps at FF, and the hold checks
+at the macro inputs are met with that.
 
-=====================================  ===============  ===============
-SRAMs                                  Lead at SS (ps)  Lead at FF (ps)
-=====================================  ===============  ===============
-80 in the slices, R0 and MY copies     13.0 to 16.7     4.3 to 7.7
-6 at the top                           22.5 to 42.4     30.6 to 41.9
-=====================================  ===============  ===============
+=====================================  ======================  ======================
+SRAMs                                  Lead at SS (ps)         Lead at FF (ps)
+=====================================  ======================  ======================
+80 in the slices, R0 and MY copies     8.0 to 21.1             4.3 to 12.4
+                                       (13.0 to 16.7)          (4.3 to 7.7)
+6 at the top                           29.0 to 45.6            28.3 to 44.7
+                                       (22.5 to 42.4)          (30.6 to 41.9)
+=====================================  ======================  ======================
 
 A macro that sees no edge keeps its read data, but no consumer of the
 engine relies on it (interface, section 8.4).
@@ -320,19 +337,19 @@ budget. SRAM power is counted at 3 mW for each 256x64 and 5 mW for each
 The table gives the power targets of each level on the sustained workload
 at TT. The slice and top targets add up to the engine's (8 x 60 + 70 =
 550 mW), so a slice that meets its own target cannot make the engine miss.
-The figures of release 1.3 (runs slice-signoff-11 and engine-signoff-13)
-and of release 1.2, whose SRAMs were clocked in every cycle, stand beside
-the targets. The slice runs on the slice workload and the engine on the
+The figures of revision C's working-build run (revc-signoff-1), of
+release 1.3 (runs slice-signoff-11 and engine-signoff-13) and of release
+1.2, whose SRAMs were clocked in every cycle, stand beside the targets. The slice runs on the slice workload and the engine on the
 engine workload. Every power figure rests on the kit's typical-only SRAM
 views, so each is an estimate.
 
-=====================================  ==============  ===========  ===========
-Level                                  Target          Release 1.3  Release 1.2
-=====================================  ==============  ===========  ===========
-``gdr_slice``, each copy               at most 60 mW   52.24 mW     75.86 mW
-Top's own share (engine less slices)   at most 70 mW   57.55 mW     71.5 mW
-``gdr_engine``                         at most 550 mW  475.50 mW    678.4 mW
-=====================================  ==============  ===========  ===========
+=====================================  ==============  ===========  ===========  ===========
+Level                                  Target          Revision C   Release 1.3  Release 1.2
+=====================================  ==============  ===========  ===========  ===========
+``gdr_slice``, each copy               at most 60 mW   52.43 mW     52.24 mW     75.86 mW
+Top's own share (engine less slices)   at most 70 mW   57.18 mW     57.55 mW     71.5 mW
+``gdr_engine``                         at most 550 mW  476.64 mW    475.50 mW    678.4 mW
+=====================================  ==============  ===========  ===========  ===========
 
 The saving is in the macros' clock pins, which now draw their Liberty
 energy only in the cycles in which their gates open. The drop assumption

@@ -14,8 +14,8 @@ hold closure.
 
 ![Routed engine: eight slices in mirrored pairs beside the spine, top SRAMs in a row at the north end](doc/layout.png)
 
-The picture is written by `make doc-picture` from the routed top of
-release 1.3's release run (commit 0f2ab75).
+The picture is written by `make doc-picture THREADS=8` from the routed top
+of revision C's working-build run revc-signoff-1 (commit dd34276).
 
 ## 1 Releases
 
@@ -28,42 +28,58 @@ an empty build folder; its record gives the run.
 | 1.1 | bc441d1 | resolved hand-off constraints, views with the die outline as area | runs/release_1_1.rst |
 | 1.2 | af005db | change 1, the chunk cycle monitor, as an ECO on release 1.1's routed top | runs/release_1_2.rst |
 | 1.3 | 0f2ab75 | revision B: a clock gate in front of every SRAM, both levels implemented again | runs/release_1_3.rst, runs/revision_b.rst |
+| 1.4 | pending | revision C: area recovery, both outlines shrunk, both levels implemented again | runs/revision_c.rst; release run not yet made |
 
-Release 1.2 stays buildable from af005db. On the main line change 1 is
-folded into the sources, and the chunk cycle monitor is an ordinary part
-of the APB registers (interface, section 6.3).
+Release 1.2 stays buildable from af005db and release 1.3 from 0f2ab75. On
+the main line change 1 is folded into the sources, and the chunk cycle
+monitor is an ordinary part of the APB registers (interface, section 6.3).
 
 ## 2 Results
 
-The table gives release 1.3's release run, one `make -j4 signoff
-THREADS=8 SIGNOFF_ARGS=--record` from a fresh clone of commit 0f2ab75 with
-an empty build folder: the whole `signoff run` of the slice
-(slice-signoff-11) and of the engine (engine-signoff-13), and the own
-checks and hand-off (checks-11). Release 1.2's figure is given in brackets
-where it moved (runs/release_1_2.rst). The layouts are byte-identical to
-those of revision B's first pass in the working build (runs/revision_b.rst).
+The main line is revision C, the area recovery that follows the first
+floorplan: the slice at 126.144 x 151.470 um and 65.5% utilization before
+the clock tree, and the engine at 298.728 x 736.020 um with a spine of
+46.44 um (Gated delta-rule state engine: specification, section 7). The
+table gives revision C's working-build run revc-signoff-1, one `make -j4
+signoff THREADS=8 SIGNOFF_ARGS=--record` in the working build on an empty
+build folder at commit dd34276: the whole `signoff run` of the slice and
+of the engine, and the own checks and hand-off. It is not a release run:
+release 1.4's run, from a fresh clone, is still to be made. Release 1.3's
+figure, from its release run, is given in brackets (runs/release_1_3.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, SS, flat over both levels | met | +38.4 ps (+53.1 ps) | checks-11 |
-| Hold, func, FF, flat over both levels | met | +8.0 ps (+8.9 ps) | checks-11 |
-| Setup and hold, shift, flat | met | +5,264.5 ps, +8.0 ps at FF | checks-11 |
-| Setup and hold, slice alone, both modes | met | +56.6 ps (+59.7 ps), +7.8 ps (+11.2 ps) | slice-signoff-11 |
-| Setup and hold, top with slice views, both modes | met | +35.3 ps (+72.8 ps) at SS, +11.8 ps (+9.6 ps) at FF | engine-signoff-13 |
-| Insertion delay, clk pin to any flop or SRAM | 600 ps | 446.0 ps at SS (450.8 ps), 309.7 ps at FF (314.2 ps) | checks-11 |
-| Skew over both levels | 100 ps | 58.0 ps at SS (53.0 ps), 48.8 ps at FF (39.7 ps) | checks-11 |
-| SRAM clock pins no later than their flops | every SRAM, SS and FF | 86 of 86, leads 13.0 to 42.4 ps at SS, 4.3 to 41.9 ps at FF | checks-11 |
-| Hold buffers | < 10% of cell area | 4.37% (4.23%); slice 4.30%, top 4.72% | checks-11 |
-| SLVT cells | 28% | 5.58% (5.54%); slice 5.00%, top 8.32% | checks-11 |
-| Static IR drop per rail | 3% (0.5% slice, 2.5% top) | slice 0.27% (VDD), 0.37% (VSS); top 1.22%, 1.18% (1.77%, 1.71%) | slice-signoff-11, engine-signoff-13 |
-| Slice power, slice workload, TT | 60 mW | 52.24 mW (75.86 mW) | slice-signoff-11 |
-| Top's own power, engine workload, TT | 70 mW | 57.55 mW (71.5 mW) | engine-signoff-13 less 8 x slice-signoff-11 |
-| Engine power, engine workload, TT | 550 mW | 475.5 mW (678.4 mW) | engine-signoff-13 |
-| SRAM clock gates | one per SRAM | 86 (10 in each slice, 6 at the top) | both runs |
-| Chunk cycles x dot width | 128,000 | 13,334 x 8 = 106,672 | engine-signoff-13 bench `workload` |
-| Broadcast latency | 4 cycles | 3 cycles to every slice | checks-11 |
-| Slice clock latency budget | 200 ps, 40 ps window | 154.3 to 190.1 ps at SS (162.8 to 188.1 ps) | checks-11 |
-| Die area | 21,232 um2 slice, 254,234 um2 engine | 21,232 um2, 254,233 um2 | both runs |
+| Setup, func, SS, flat over both levels | met | +29.5 ps (+38.4 ps) | revc-signoff-1, own checks |
+| Hold, func, FF, flat over both levels | met | +9.2 ps (+8.0 ps) | revc-signoff-1, own checks |
+| Setup and hold, shift, flat | met | +5,276.6 ps, +10.2 ps at FF (+5,264.5 ps, +8.0 ps) | revc-signoff-1, own checks |
+| Setup and hold, slice alone, both modes | met | +40.3 ps (+56.6 ps), +9.0 ps (+7.8 ps) | revc-signoff-1, slice |
+| Setup and hold, top with slice views, both modes | met | +61.9 ps (+35.3 ps) at SS, +8.6 ps (+11.8 ps) at FF | revc-signoff-1, engine |
+| Insertion delay, clk pin to any flop or SRAM | 600 ps | 458.6 ps at SS (446.0 ps), 315.3 ps at FF (309.7 ps) | revc-signoff-1, own checks |
+| Skew over both levels | 100 ps | 80.9 ps at SS (58.0 ps), 62.7 ps at FF (48.8 ps) | revc-signoff-1, own checks |
+| SRAM clock pins before their earliest flop, nominal arrivals | every SRAM, SS and FF | 86 of 86, leads 8.0 to 45.6 ps at SS (13.0 to 42.4 ps), 4.3 to 44.7 ps at FF (4.3 to 41.9 ps) | revc-signoff-1, own checks |
+| Hold buffers | < 10% of cell area | 4.63% (4.37%); slice 4.95%, top 3.00% | revc-signoff-1, own checks |
+| SLVT cells | 28% | 7.51% (5.58%); slice 6.32%, top 13.31% | revc-signoff-1, own checks |
+| Static IR drop per rail | 3% (0.5% slice, 2.5% top) | slice 0.39% (VDD), 0.30% (VSS) (0.27%, 0.37%); top 1.28%, 1.16% (1.22%, 1.18%) | revc-signoff-1, both levels |
+| Slice power, slice workload, TT | 60 mW | 52.43 mW (52.24 mW) | revc-signoff-1, slice |
+| Top's own power, engine workload, TT | 70 mW | 57.18 mW (57.55 mW) | engine less 8 x slice |
+| Engine power, engine workload, TT | 550 mW | 476.6 mW (475.5 mW) | revc-signoff-1, engine |
+| SRAM clock gates | one per SRAM | 86 (10 in each slice, 6 at the top) | both levels |
+| Chunk cycles x dot width | 128,000 | 13,334 x 8 = 106,672 | revc-signoff-1, engine bench `workload` |
+| Broadcast latency | 4 cycles | 3 cycles to every slice | revc-signoff-1, own checks |
+| Slice clock latency budget | 200 ps, 40 ps window | mean 183.9 ps; sinks 158.7 to 196.0 ps at SS, window 37.3 ps (154.3 to 190.1 ps) | revc-signoff-1, flow and own checks |
+| Die area, slice | 19,500 um2 (goal); 21,232 um2 locked ceiling | 19,107 um2 (21,232 um2) | revc-signoff-1, slice |
+| Die area, engine | 220,000 um2 (goal); 254,234 um2 locked ceiling | 219,870 um2 (254,233 um2) | revc-signoff-1, engine |
+| Slice utilization before the tree | IR bound 71.4% | 65.5% (52.8%) | slice floorplan |
+| Spine width, utilization at placement | reported | 46.44 um, 17.3% (64.044 um, 12.5%) | revc-signoff-1, top placement |
+| Channels between slices | 12 um | 4.05 um (4.59 um) | top floorplan |
+
+The slice's latency is the mean clock arrival at its flops; the window
+spans its flops and SRAM clock pins. The SRAM leads are nominal: midway
+between early and late arrival, without derates. With the sign-off's
+derates and early and late arrivals, a slice macro pin stands up to 20.3
+ps after its earliest flop at SS and 13.0 ps at FF, and the sign-off's
+hold checks at the macro inputs are met with that (runs/revision_c.rst,
+section 5).
 
 The power figures rest on the kit's typical-only SRAM views and are
 estimates. Each SRAM counts the drop assumption of 3 or 5 mW in full and
@@ -75,78 +91,69 @@ measured alone on the engine's workload.
 Cell counts are above the plan's estimates, which the specification
 corrects (Gated delta-rule state engine: specification, section 10). A
 slice synthesizes to 29,868 cells at a dot width of 8 (estimate 24,000,
-corrected to 30,000). Placed and routed, a slice holds 35,447 logic cells
-and the top 60,083, so the engine has 343,659 logic cells against the
-estimate of about 210,000.
+corrected to 30,000). Placed and routed in revision C, a slice holds 36,109
+logic cells and the top 59,167, so the engine has 348,039 logic cells
+against the estimate of about 210,000.
 
 ## 3 Status
 
-Release 1.3's release run (commit 0f2ab75) gave these verdicts:
+Revision C's working-build run revc-signoff-1 (commit dd34276) gave these
+verdicts:
 
 ```
 SIGNOFF PASS gdr_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 SIGNOFF OPEN gdr_engine (not signed off): 29 passed; open: lvs; not applicable: frozen, antenna, rebuilt, record
 ```
 
-The slice is signed off. The engine is open on its n-well 'tool:' row
-alone, which is the release's bar.
+Both levels look closed: the slice passes, and the engine is open on its
+n-well 'tool:' row alone, which is the release's bar. Release 1.4 is not
+yet released: its release run from a fresh clone is to come. The last
+release, 1.3 (commit 0f2ab75), gave the same two verdicts.
 
-Closed in release 1.3:
-- Change 1 folded into the sources; the testbench equals the locked one
-  (`signoff lock` passes).
-- Revision B's RTL, frozen at 0e82042: a clock gate in every SRAM wrapper,
-  86 in all.
-- Both levels implemented again from synthesis, routed with the timing
-  ECO stage, streamed, merged and checked: every own check passes, the
-  gates' branches are built from placed buffers beside the builder's flop
-  tree, and every macro clock pin arrives before the flops that drive it
-  at SS and FF, in every slice copy, R0 and MY (`make slice-gate-arrivals`,
-  `sram-clocks-slice`, `sram-clocks-top`).
-- The SRAM clock monitor (tb/gdr_sram_clock_monitor.sv) counts the edges
-  at every macro clock pin in each window, stops on an edge with `ce_in`
-  low or a missing edge outside reset and scan shift, and drives read data
-  unknown from the second cycle after each access. `make sram-monitor`
-  passes 64 runs on RTL and on the synthesized and routed netlists of both
-  levels. The sign-off's faults check catches a gate held open and a
-  swap-out that reads state data late, each by its message.
-- Slice and engine power within their goals in the sign-off configurations.
-- `make handoff` (resolved constraints read back within 0.1 ps), `make
-  gds-repeat` (two merges byte-identical) and `make checks-selftest` (36
-  cases at 0f2ab75) pass in the release build.
-- Coverage above 98% of lines and branches at both levels. Slice mutants
-  96.7% (all) and 85.0% (control), engine 90.0% and 90.0%.
-
-Added after the release run, on the main line:
-- The engine case `exp_ties` (an extra bench of the engine's sign-off)
-  fails on engine mutant 15, and `make mutant10-proof` proves that engine
-  mutant 10 changes no output.
-- `make sram-monitor` compares the edges of every slice SRAM in each window
-  with the access table, replaying the beats that the slice took through
-  the model, and fails on engine mutant 102.
-- `make checks-selftest` covers both, 39 cases in all.
+Closed since release 1.3, in the working build:
+- Both outlines shrunk from revision B's frozen RTL: the slice to 19,107
+  um2 at 65.5% before the tree, with the IR bound of 71.4%; the engine to
+  219,870 um2 with a spine of 46.44 um sized from 1,736 nets across the
+  trunk group against 2,286 derated tracks. The floorplan check takes 65%
+  and fails on slices placed at 52.8% and at 72%.
+- Both levels implemented again from synthesis through the timing ECO
+  stage, GDS and merge; every own check passes, `make gds-repeat` gives two
+  byte-identical merges, `make handoff` passes and `make checks-selftest`
+  passes 47 cases (selftest-3, commit e8c419a).
+- The SRAM clock lead: the specification states the lead that the slice's
+  window allows (17.7 to 25.8 ps before the mean of the driving flops at
+  SS), and `make slice-macro-leads` reports each macro pin against its
+  earliest and latest driving flop with the sign-off's early and late
+  arrivals at SS and FF, beside the nominal lead.
+- Engine mutant 100: `make mutant100-proof` proves by model checking that
+  the mutated state word register holds the original's value at every C
+  step that reads it, for beat streams with no compute row between the two
+  steps of a pair, and that the sequencer's launch register keeps that rule
+  for any inputs; its self-test fails on two variants that break it.
+- Release 1.3's findings on the engine's mutants 15 and 102: the case
+  `exp_ties` catches mutant 15, and `make sram-monitor` catches mutant
+  102.
 
 Open:
+- Release 1.4's release run, from a fresh clone of main's head.
 - `gdr_engine:lvs:wells` (signoff/pending): a fault of the sign-off
-  command ('tool:' row), tried again in the release run with the same
-  result. It names 5,656 untapped n-wells in the four MY slice copies,
-  which hold 2,928 wells. The own check `make nwell-taps` stands in and
-  finds 732 wells, every one tapped, in each of the eight copies.
+  command ('tool:' row), tried again in revc-signoff-1 with the same
+  result. It names 5,648 untapped n-wells in the four MY slice copies,
+  more than the 2,856 wells that those copies hold. The own check `make
+  nwell-taps` stands in and finds 714 wells, every one tapped, in each of
+  the eight copies.
 - The sign-off's design check refuses a bench that reaches inside the
   design, so the sign-off's own bench, gate-level runs and mutants run
   without the SRAM clock monitor, and the project's own `make bench-run`
   and `make sram-monitor` carry it. The sign-off's mutant draw of the slice
   set aside a gate held open (mutant 12) by its rule for a RAM's idle pins,
   without proof.
-- The macro clock pins lead their flops by less than the plan's 30 ps at
-  FF in the slices (4.3 to 7.7 ps in flat timing), since the slice's 40 ps
-  window limits the lead; two of the top's channels came out 15 ps earlier
-  than tuned (leads up to 46.7 ps), which raised the top's skew by about 7
-  ps.
-- Figures that moved from release 1.2, each within its limit: skew at FF
-  48.8 ps (39.7 ps), the slice's own hold at FF +7.8 ps (+11.2 ps), on a
-  state SRAM address input against the macro's 50 ps hold time, the
-  engine's setup at SS +35.3 ps (+72.8 ps), on a path from `out_ready`
-  into the output queue, and flat setup at SS +38.4 ps (+53.1 ps).
+- Skew over both levels rose to 80.9 ps at SS (58.0 ps in release 1.3),
+  within the limit of 100 ps: slices 4 to 7 reach their flops 12 to 16 ps
+  before slices 0 to 3, and the top SRAMs lead the top's flops by design.
+- On the sign-off's derated arrivals the slice's macro pins stand after
+  their earliest flops (up to 20.3 ps at SS); the hold checks at the macro
+  inputs carry that and are met, but the lead gives no hold margin there.
 - LVT is not the main flavour. Synthesis and repair chose RVT for most of
   the logic, and timing closes with that mix.
 - The SRAMs are black boxes with typical timing views only, so paths
@@ -154,18 +161,14 @@ Open:
   by their timing views.
 - Slice mutants 90, 91 and 104 (control) survive. They differ only under
   beat sequences that the rules of the slice boundary forbid (interface,
-  section 8.3), which is reasoning, not a proof. Slice mutant 20 (19 in
-  release 1.2's draw), in an adder of the dot-product tree, also survives
-  the bench; `make mutant19-proof` proves that it changes no output of that
-  adder between the two products that drive it.
-- The engine's draw in the release run left mutants 10 and 15 (all) and
-  100 and 102 (control) alive. A later draw of the engine alone
-  (engine-mutants-14) catches mutant 15 with `exp_ties`. Mutants 10 and
-  102 still survive the sign-off's draw, and only the own proof and
-  monitor cover them. Mutant 100 loads slice 0's state word register on
-  rows that do not use it. By reading of the RTL, not by proof, the load
-  is always overwritten before a C step reads it, so no output and no SRAM
-  access shows it, and no test sees it.
+  section 8.3), which is reasoning, not a proof. Slice mutant 20, in an
+  adder of the dot-product tree, also survives the bench; `make
+  mutant19-proof` proves that it changes no output of that adder between
+  the two products that drive it.
+- The engine's draw in revc-signoff-1 left mutant 10 (all) and mutants 100
+  and 102 (control) alive. The own proofs (`make mutant10-proof`, `make
+  mutant100-proof`) and the SRAM monitor cover them; the sign-off's draw
+  does not see those checks.
 - The project's own SDCs still source the sign-off command's procedures;
   only the handed-off copies are resolved.
 
