@@ -94,7 +94,9 @@
       "+test=apb_reset",
       "+test=apb_traffic",
       "+test=carry",
-      "+test=clamp"
+      "+test=clamp",
+      "+test=reset_link",
+      "+test=open_chunks"
     ]
   },
   "spec": "doc/plan.rst",

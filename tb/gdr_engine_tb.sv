@@ -97,6 +97,12 @@ module gdr_engine_tb;
 
   logic [31:0]  cycle;
 
+  logic         partner_out_credit;
+  logic         partner_in_valid;
+  logic [255:0] partner_in_data;
+  bit           link_probe;
+  logic         probe_on;
+
   gdr_engine dut (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -153,9 +159,9 @@ module gdr_engine_tb;
     .swap_link       (swap_link),
     .swap_out_valid  (swap_out_valid),
     .swap_out_data   (swap_out_data),
-    .swap_out_credit (swap_out_credit),
-    .swap_in_valid   (swap_in_valid),
-    .swap_in_data    (swap_in_data),
+    .swap_out_credit (partner_out_credit),
+    .swap_in_valid   (partner_in_valid),
+    .swap_in_data    (partner_in_data),
     .swap_in_credit  (swap_in_credit)
   );
 
@@ -176,12 +182,28 @@ module gdr_engine_tb;
     .clk            (clk),
     .cycle          (cycle),
     .rst_n          (rst_n),
+    .chunk_valid    (chunk_valid),
     .chunk_ready    (chunk_ready),
     .out_valid      (out_valid),
+    .out_ready      (out_ready),
     .swap_out_valid (swap_out_valid),
     .swap_in_credit (swap_in_credit),
     .swap_link      (swap_link)
   );
+
+  // --------------------------------------------------------------------------
+  // Swap port traffic while the link is down
+  // --------------------------------------------------------------------------
+  // With link_probe set, a swap-in word and a swap-out credit pulse sit on
+  // the port at every edge at which swap_link is sampled low. The probe
+  // follows swap_link without a register, so it is gone by the first edge
+  // at which swap_link is sampled high.
+  localparam logic [255:0] PROBE_WORD = {32{8'hA5}};
+
+  assign probe_on        = link_probe && swap_link !== 1'b1;
+  assign swap_out_credit = partner_out_credit | probe_on;
+  assign swap_in_valid   = partner_in_valid | probe_on;
+  assign swap_in_data    = probe_on ? PROBE_WORD : partner_in_data;
 
   // --------------------------------------------------------------------------
   // Clocks
@@ -1111,6 +1133,7 @@ module gdr_engine_tb;
     end
     reader_on = 0;
     hold_activity = 0;
+    link_probe = 0;
     access_end_ps = 0;
     apb_reset_end_ps = 0;
     core_reset_end_ps = 0;
@@ -1128,6 +1151,8 @@ module gdr_engine_tb;
     case (test_name)
       "backpressure", "core_reset", "apb_reset": case_name = "basic";
       "apb_traffic": case_name = "onechunk";
+      "reset_link": case_name = "basic";
+      "open_chunks": case_name = "accum100";
       default: case_name = test_name;
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -1141,6 +1166,12 @@ module gdr_engine_tb;
     repeat (RESET_CYCLES) @(posedge clk);
     $asserton;
     u_partner.powered = 1'b1;
+    case (test_name)
+      "reset_link":  arm_link_probe();
+      "open_chunks": open_stream();
+      default: begin
+      end
+    endcase
     @(posedge pclk);
     #(DRIVE_DELAY);
     presetn = 1'b1;
@@ -1159,6 +1190,8 @@ module gdr_engine_tb;
       "heads":        run_plain(1);
       "carry":        run_meetings(0);
       "clamp":        run_meetings(1);
+      "reset_link":   run_reset_link();
+      "open_chunks":  run_open_chunks();
       "accum100", "basic": run_plain(0);
       default: begin
         fail($sformatf("no test named %s", test_name));
@@ -1166,7 +1199,11 @@ module gdr_engine_tb;
       end
     endcase
 
-    final_checks();
+    if (test_name == "open_chunks") begin
+      open_final_checks();
+    end else begin
+      final_checks();
+    end
     finish_run();
   end
 
@@ -2007,6 +2044,206 @@ module gdr_engine_tb;
     // Any write clears CYCLES_MAX
     write_register(REG_CYCLES_MAX, 32'hFFFF_FFFF);
     check_monitor();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Link and first beat after a core reset
+  // --------------------------------------------------------------------------
+  localparam int LINK_WAIT = 16;
+
+  task automatic arm_link_probe();
+    if (swap_link !== 1'b0) begin
+      fail("swap_link is not low before the probe is armed");
+    end
+    link_probe = 1;
+  endtask
+
+  // Returns at the first edge at which swap_link is sampled high.
+  task automatic wait_link_up(output int link_cycle, output int probe_edges);
+    probe_edges = 0;
+    forever begin
+      @(posedge clk);
+      if (swap_link === 1'b1 || probe_edges >= LINK_WAIT) begin
+        break;
+      end
+      if (chunk_valid !== 1'b1 && u_driver.headers_accepted == 0) begin
+        fail("bench: no chunk header is waiting while swap_link is low");
+      end
+      probe_edges++;
+    end
+    link_cycle = cycle;
+    link_probe = 0;
+    if (swap_link !== 1'b1) begin
+      fail($sformatf("swap_link is still low %0d edges after the core reset", probe_edges));
+    end
+  endtask
+
+  task automatic check_link_up();
+    int released;
+    int link_cycle;
+    int probe_edges;
+    int waited;
+
+    // Called just after rst_n rises, when cycle already numbers the first
+    // edge of the released core.
+    released = cycle;
+    wait_link_up(link_cycle, probe_edges);
+    waited = 0;
+    while (u_driver.headers_accepted < 1 && waited < LINK_WAIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (u_driver.headers_accepted < 1) begin
+      fail("no chunk header moved after the core reset");
+    end else if (u_driver.header_cycle[0] != link_cycle) begin
+      fail($sformatf("the first header moved at edge %0d after the core reset and swap_link was first high at edge %0d",
+                     u_driver.header_cycle[0] - released + 1, link_cycle - released + 1));
+    end
+    $display("after the core reset: swap-in word and credit at %0d edges, swap_link high from edge %0d, first header at edge %0d",
+             probe_edges, link_cycle - released + 1, u_driver.header_cycle[0] - released + 1);
+    expect_errors(2'b00);
+  endtask
+
+  task automatic core_reset_with_probe();
+    claim_bus();
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    start_core_reset();
+    repeat (RESET_CYCLES) @(posedge clk);
+    arm_link_probe();
+    end_core_reset();
+    free_bus();
+  endtask
+
+  // Power-up reset, then a core reset while a state is swapped out
+  task automatic run_reset_link();
+    int waited;
+
+    check_link_up();
+
+    waited = 0;
+    while (!(u_partner.rx_in_state && u_partner.rx_count >= 1000) && waited < 8 * chunk_bound) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 8 * chunk_bound) begin
+      fail("no swap-out to interrupt");
+    end
+    $display("core reset during a swap-out, word %0d of head %h, %0d chunks complete", u_partner.rx_count,
+             u_partner.head_number[u_partner.rx_slot], u_checker.completions);
+    core_reset_with_probe();
+    check_link_up();
+
+    wait_done();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Headers held while three chunks are open
+  // --------------------------------------------------------------------------
+  // Chunk q's output stops with 4 - q words left. Its two successors fill the
+  // slots and the header of chunk q + 3 must then wait for chunk q's last
+  // word. The hold lasts two and a half chunk bounds, so that both
+  // successors are through phase C well before it ends.
+  localparam int OPEN_STREAM = 7;
+  localparam int OPEN_TRIALS = 4;
+
+  // The first chunks of one head end without last, so the head never
+  // leaves and device memory must keep its initial state.
+  task automatic open_stream();
+    if (chunk_total < OPEN_STREAM || !chunk_zero[0]) begin
+      fail($sformatf("case %s cannot start %0d chunks from zero state", case_name, OPEN_STREAM));
+      finish_run();
+    end
+    for (int c = 0; c < OPEN_STREAM; c++) begin
+      if (chunk_head[c] != chunk_head[0] || chunk_last[c]) begin
+        fail($sformatf("chunk %0d of case %s is not one of head %h without last", c, case_name, chunk_head[0]));
+      end
+    end
+    stream_length = OPEN_STREAM;
+    publish_stream();
+    u_partner.expect_unchanged({"tests/cases/", case_name}, head_total);
+  endtask
+
+  task automatic run_open_chunks();
+    int left;
+    int held;
+    int hold;
+    int waited;
+
+    hold = 5 * chunk_bound / 2;
+    for (int q = 0; q < OPEN_TRIALS; q++) begin
+      left = OPEN_TRIALS - q;
+      u_checker.hold_word = OUT_WORDS - left;
+      u_checker.hold_position = q;
+      waited = 0;
+      while (!(u_checker.position == q && u_checker.word == OUT_WORDS - left) && waited < 4 * chunk_bound) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (u_checker.position != q) begin
+        fail($sformatf("bench: the output of chunk %0d never reached word %0d", q, OUT_WORDS - left));
+      end
+
+      // Output held
+      held = cycle;
+      wait_cycle(held + hold);
+      if (u_driver.headers_accepted > q + 3) begin
+        fail($sformatf("the header of chunk %0d moved at cycle %0d with %0d words of chunk %0d to send",
+                       q + 3, u_driver.header_cycle[q + 3], left, q));
+      end else if (!(u_driver.position == q + 3 && u_driver.beat == 0 && chunk_valid === 1'b1)) begin
+        fail($sformatf("bench: the header of chunk %0d is not waiting after %0d cycles", q + 3, hold));
+      end
+      u_checker.hold_position = -1;
+
+      // Output released
+      waited = 0;
+      while (!(u_checker.completions > q && u_driver.headers_accepted > q + 3) && waited < 4 * chunk_bound) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (u_checker.completions <= q || u_driver.headers_accepted <= q + 3) begin
+        fail($sformatf("chunk %0d did not complete or the header of chunk %0d did not move", q, q + 3));
+      end else begin
+        if (u_driver.header_cycle[q + 3] <= u_checker.completion_cycle[q]) begin
+          fail($sformatf("the header of chunk %0d moved at cycle %0d, chunk %0d completed at cycle %0d",
+                         q + 3, u_driver.header_cycle[q + 3], q, u_checker.completion_cycle[q]));
+        end
+        $display("chunk %0d held at word %0d from cycle %0d: completed at %0d, header of chunk %0d at %0d",
+                 q, OUT_WORDS - left, held, u_checker.completion_cycle[q], q + 3, u_driver.header_cycle[q + 3]);
+      end
+    end
+
+    wait_done();
+    $display("at most %0d chunks open at once", u_monitor.open_most);
+  endtask
+
+  // The head never leaves, so its set stays active, valid and dirty, and
+  // busy is not judged.
+  task automatic open_final_checks();
+    logic [31:0] status;
+    logic [31:0] tag [0:1];
+    int          active;
+
+    void'(u_partner.compare_final());
+
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(REG_CONTROL, control_expected);
+    expect_errors(errors_expected[1:0]);
+    check_monitor();
+    expect_limit("");
+    expect_register(REG_CHUNKS, u_checker.completions);
+    expect_register(REG_SWAPS_OUT, 32'h0);
+    expect_register(REG_SWAPS_IN, 32'h0);
+    read_register(REG_STATUS, status);
+    read_register(REG_TAG0, tag[0]);
+    read_register(REG_TAG1, tag[1]);
+
+    active = status[2] ? 1 : 0;
+    if (status[1] !== 1'b1 || status[3 + active] !== 1'b1 || status[5 + active] !== 1'b1
+        || tag[active] !== {16'h0, chunk_head[0]}) begin
+      fail($sformatf("STATUS %h, TAG0 %h, TAG1 %h: the active set should hold head %h, dirty",
+                     status, tag[0], tag[1], chunk_head[0]));
+    end
   endtask
 
 endmodule

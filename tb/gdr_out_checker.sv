@@ -30,6 +30,8 @@ module gdr_out_checker (
   int           ready_percent;
   bit           ready_hold;
   int           hold_last_position;
+  int           hold_position;
+  int           hold_word;
   int           errors;
   int           mismatches;
   int           words_checked;
@@ -56,6 +58,8 @@ module gdr_out_checker (
     ready_percent = 100;
     ready_hold = 0;
     hold_last_position = -1;
+    hold_position = -1;
+    hold_word = OUT_WORDS;
     last_activity = 0;
     position = 0;
     word = 0;
@@ -151,8 +155,10 @@ module gdr_out_checker (
     end
 
     // The last word of the chunk at hold_last_position waits until the knob
-    // is cleared, so it moves at the second edge after that.
-    if (ready_hold || (position == hold_last_position && word == OUT_WORDS - 1)) begin
+    // is cleared, so it moves at the second edge after that. The words of
+    // the chunk at hold_position wait in the same way from hold_word on.
+    if (ready_hold || (position == hold_last_position && word == OUT_WORDS - 1)
+        || (position == hold_position && word >= hold_word)) begin
       out_ready <= 1'b0;
     end else begin
       out_ready <= (next_random() % 100) < ready_percent;

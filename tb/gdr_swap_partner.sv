@@ -222,6 +222,12 @@ module gdr_swap_partner (
     return differing;
   endfunction
 
+  // A run that ends with no chunk marked last leaves device memory as
+  // it was loaded.
+  task automatic expect_unchanged(input string folder, input int heads);
+    $readmemh({folder, "/mem_init.hex"}, final_memory, 0, heads * STATE_WORDS - 1);
+  endtask
+
   function automatic void new_epoch();
     for (int h = 0; h < MAX_HEADS; h++) begin
       commits_epoch[h] = 0;
