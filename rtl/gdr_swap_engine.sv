@@ -57,7 +57,6 @@ module gdr_swap_engine
   localparam logic [3:0] DEPTH  = 4'd8;
 
   // Port flops
-  logic        link_up;
   logic        out_word;
   logic        credit_pulse;
   logic        credit_shown;
@@ -99,17 +98,11 @@ module gdr_swap_engine
   // --------------------------------------------------------------------------
   // Link
   // --------------------------------------------------------------------------
-  // The port's control outputs are also gated by the reset itself, which
-  // can take one more edge to assert when it falls on a clock edge.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      link_up <= 1'b0;
-    end else begin
-      link_up <= 1'b1;
-    end
-  end
-
-  assign swap_link      = link_up & rst_n;
+  // The link follows the core reset itself, so it rises in the cycle in
+  // which the port's flops leave reset. The control outputs are also gated
+  // by the reset, which can take one more edge to assert when it falls on a
+  // clock edge.
+  assign swap_link      = rst_n;
   assign swap_out_valid = out_word & rst_n;
   assign swap_in_credit = credit_pulse & rst_n;
 
@@ -235,7 +228,7 @@ module gdr_swap_engine
   // that crosses the pulse on the wire is an overrun. held counts every
   // entry granted and not yet popped, so it never passes the depth.
   assign accept = arrival_valid & (partner_credits != 4'd0);
-  assign grant  = link_up & (held != DEPTH);
+  assign grant  = held != DEPTH;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -345,7 +338,7 @@ module gdr_swap_engine
   window_kept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     outstanding <= WINDOW);
   credit_owed : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    swap_out_credit |-> outstanding != 6'd0);
+    swap_out_credit && swap_link |-> outstanding != 6'd0);
   words_expected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     state_valid |-> inflight != 5'd0);
   take_requested : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
