@@ -172,6 +172,9 @@ module gdr_sequencer
   logic [2:0]  out_gap;
   logic [7:0]  words_owed;
   logic [6:0]  words_sent;
+  logic [1:0]  set_slot_free;
+  logic        chunk_sent;
+  logic [1:0]  chunks_open;
 
   logic        v_fill;
   logic        in_fill;
@@ -204,7 +207,7 @@ module gdr_sequencer
     .loaded_slot     (loaded_slot),
     .v_complete      (v_complete),
     .v_complete_slot (v_slot),
-    .slot_free       (slot_free),
+    .slot_free       (set_slot_free),
     .prep_start      (prep_start),
     .prep_slot       (prep_slot),
     .prep_busy       (prep_busy),
@@ -631,11 +634,30 @@ module gdr_sequencer
       if (word_sent) begin
         words_sent <= words_sent + 7'd1;
       end
-      chunk_done <= word_sent & (words_sent == 7'd127);
+      chunk_done <= chunk_sent;
     end
   end
 
   assign status_busy = sets_busy | drains_pending | (words_owed != 8'd0);
+
+  // --------------------------------------------------------------------------
+  // Open chunks
+  // --------------------------------------------------------------------------
+  // A slot frees at the end of its chunk's phase C, which can come while the
+  // last words of the chunk before still wait at the output. Headers are
+  // therefore also held while three chunks lie between their header and
+  // their last output word.
+  assign chunk_sent = word_sent & (words_sent == 7'd127);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chunks_open <= 2'd0;
+    end else begin
+      chunks_open <= chunks_open + {1'b0, header_valid} - {1'b0, chunk_sent};
+    end
+  end
+
+  assign slot_free = set_slot_free & {2{chunks_open != 2'd3}};
 
   // --------------------------------------------------------------------------
   // Assertions
@@ -725,6 +747,9 @@ module gdr_sequencer
       end
     end
   end
+
+  three_chunks_open : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    chunks_open == 2'd3 |-> !header_valid);
 
   // Broadcast rules on the launch register
   v_col_no_step : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
