@@ -32,6 +32,7 @@ COLUMN_MARGIN = 8.0         # K SRAMs stand back from the spine edges
 SLICE_HALO = 1.08
 TRUNK_HEIGHT = 124.0        # trunk group under half full before the tree
 STATION_INSET = 64.0        # pair station boxes keep clear of the trunk box
+EDGE_NET_PINS = 16          # south port nets of port logic, at most 5 pins today
 
 # -----------------------------------------------------------------------------
 # Instances
@@ -260,13 +261,15 @@ def main():
     emit("")
     emit("set block [ord::get_db_block]")
     emit("")
-    emit("# Cells on the ports of the south edge, also behind inverters and buffers")
+    emit("# Cells on the ports of the south edge, also behind inverters and buffers.")
+    emit("# A port on a wide internal net, such as swap_link on the core reset, has")
+    emit("# no port logic of its own, so that net is left out of the region.")
     emit("proc edge_cells {block} {")
     emit("  set found {}")
     emit("  set nets {}")
     emit("  foreach port [$block getBTerms] {")
     emit("    set net [$port getNet]")
-    emit("    if {$net ne \"NULL\" && ![$net isSpecial] && [[$port getBBox] yMin] == 0} {")
+    emit(f"    if {{$net ne \"NULL\" && ![$net isSpecial] && [[$port getBBox] yMin] == 0 && [llength [$net getITerms]] <= {EDGE_NET_PINS}}} {{")
     emit("      lappend nets $net")
     emit("    }")
     emit("  }")
