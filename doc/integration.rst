@@ -301,22 +301,31 @@ cycles of ``clk`` and an APB reset at least 4 cycles of ``pclk``.
 5 Latencies
 ===========
 
-The table gives the cycle counts that a system model needs. They are
-measured by the testbench and the broadcast check at a dot-product width
-of 8.
+The table gives the cycle counts that a system model needs. The chunk
+figures are measured by the testbench and the broadcast latency by the
+broadcast check, at a dot-product width of 8. The reset and APB figures
+follow from the synchronizers and the register handshake (Gated delta-rule
+state engine: interface, sections 6.3 and 7), with ``clk`` at 1.112 ns and
+``pclk`` at 5.004 ns, and the testbench's ``workload`` run measures the
+plain register access. The APB rows count the setup phase. Accesses
+started back to back end their setup phase one ``pclk`` edge after the
+previous access ended and take the longest, 8 cycles.
 
-=================================================  ===================
-Item                                               Value
-=================================================  ===================
-Chunk, steady state with swaps (``workload``)      13,334 cycles
-One-chunk head with both swaps (``onechunk``)      up to 14,496 cycles
-Broadcast, launch register to slice port register  3 cycles
-State swap of one head, each way                   2,048 words
-Swap-out window                                    32 words
-Swap-in credits                                    8 words
-Ports settled after ``rst_n`` is asserted          4 ``clk`` edges
-Longest APB access in the ``workload`` run         5 ``pclk`` cycles
-=================================================  ===================
+=========================================================  ======================
+Item                                                       Value
+=========================================================  ======================
+Chunk, steady state with swaps (``workload``)              13,334 cycles
+One-chunk head with both swaps (``onechunk``)              up to 14,496 cycles
+Broadcast, launch register to slice port register          3 cycles
+State swap of one head, each way                           2,048 words
+Swap-out window                                            32 words
+Swap-in credits                                            8 words
+Ports settled after ``rst_n`` is asserted                  4 ``clk`` edges
+First beat and ``swap_link`` high after ``rst_n`` rises    fifth ``clk`` edge
+APB access to a register, setup phase included             6 ``pclk`` cycles
+APB access to an address with no register                  2 ``pclk`` cycles
+APB access, setup ending 1 or 2 edges after the last       8 or 7 ``pclk`` cycles
+=========================================================  ======================
 
 6 Power
 =======

@@ -74,10 +74,12 @@ rising edge of ``clk``. ``chunk_valid`` may rise at any time and, once
 high, must hold with its data until the beat moves. ``chunk_ready`` can
 fall at any beat, for example while Q and K beats are written (at most one
 Q or K beat every two cycles) or while both chunk slots are full. At a
-header beat ``chunk_ready`` stays low while both slots are held, so at most
-three chunks lie between their header and their last output word. The
+header beat ``chunk_ready`` stays low while both slots are held, and while
+three chunks lie between their header and their last output word, so at
+most three do. The
 engine accepts no beat while the core is in reset, and the first beat can
-move in the first cycle after the core reset ends.
+move in the first cycle after the core reset ends (section 7 gives the
+edge).
 
 3.2 Chunk format
 ----------------
@@ -98,8 +100,8 @@ Beats       Contents
 293 to 420  V: beat 293 + v holds value column v, element i = V[i][v], BF16
 ==========  =========================================================================
 
-``zero`` starts the head from zero state, with no swap-in. It is read only
-when the head is not already on chip (section 5.3). ``last`` swaps the
+``zero`` starts the head from zero state, with no swap-in, whether or not
+the head is on chip (section 5.3). ``last`` swaps the
 head's state out after this chunk, so that device memory holds it. A head
 number is any 16-bit value.
 
@@ -141,7 +143,8 @@ returns them in the same order.
 -------------------------
 
 ``swap_link`` is low while the core is in reset and rises in the first
-cycle after the core reset ends. While it is low, the partner discards its
+cycle after the core reset ends, so it is first sampled high at the edge
+at which the first chunk beat can move (section 7). While it is low, the partner discards its
 credit counts and sends nothing, and any word or credit pulse on the port
 is ignored by the engine.
 
@@ -157,7 +160,11 @@ Swap-in uses credits granted by the engine. After ``swap_link`` rises the
 engine pulses ``swap_in_credit`` once for each of its 8 buffer entries,
 then once more each time an entry frees. The partner sends one word on
 ``swap_in_valid`` for each credit it holds. A word that arrives without a
-credit is dropped and sets ``ERRORS.overrun``.
+credit is dropped and sets ``ERRORS.overrun``. A swap-in credit may be used
+from the rising edge after the one at which its pulse is sampled, so a word
+at the pulse's own edge is an overrun. A swap-out credit and a swap-out
+word at the same edge leave the number of words sent and not credited
+unchanged.
 
 5.3 State sets and heads
 ------------------------
@@ -180,9 +187,12 @@ this order:
 Both sets are invalid after reset. When a set stops being active while its
 head is dirty, or after a chunk with ``last``, the engine sends that set's
 state as STATE with its head number. After a chunk with ``last`` the set
-stops being active. It stays valid and tagged but clean, so a later chunk
-of that head runs on it under rule 2 without a swap-in. A set's swap-out starts only after the last state write of its
-head's last chunk has landed. A REQUEST is sent only after the swap-out of
+stays active, valid and tagged, and its state is sent as STATE. A later
+chunk of that head runs on it under rule 1 once the swap-out has read the
+whole set, without waiting for the commit, and a new head takes the other
+set under rule 3. A set's dirty flag falls when its swap-out starts. A
+set's swap-out starts only after the last state write of its head's last
+chunk has landed. A REQUEST is sent only after the swap-out of
 the set it loads has been committed, so device memory never serves a
 stale head. A head that runs on a set clears a matching tag on the other.
 
@@ -208,11 +218,12 @@ for each head, every chunk after that head's last committed swap-out.
 
 Accesses follow APB with wait states. Every register is in the core domain,
 so each access waits for a handshake into the core and back. An access
-while the core is in reset, or pending when a core reset starts, ends with
-``apb_pslverr`` high and no effect. An address with no register ends with
-``apb_pslverr``, and so does an address that is not a multiple of four. A
-write to a read-only register ends without ``apb_pslverr`` and has no
-effect, except that any write clears CYCLES_MAX. Write data bits 15:0 reach
+while the core is in reset ends with ``apb_pslverr`` high and no effect,
+and an access pending when a core reset starts ends as section 7 gives. An
+address with no register ends with ``apb_pslverr``, and so does an address
+that is not a multiple of four. A write to a read-only register ends
+without ``apb_pslverr`` and has no effect, except that a write of any value
+to CYCLES_MAX clears it. Write data bits 15:0 reach
 the core for every register, and bits 31:16 are ignored. A reset of the APB
 domain alone aborts a pending access without effect on the core, and the
 core keeps running.
@@ -222,30 +233,44 @@ core keeps running.
 
 The table lists the registers. Reserved bits read as zero.
 
-=======  ============  ======  ==========  ============================================
-Offset   Name          Access  Reset       Fields
-=======  ============  ======  ==========  ============================================
-0x000    ID            RO      0x47445201  constant
-0x004    CONTROL       RW      0x00000001  bit 0 ``enable``: accept new chunk headers
-0x008    STATUS        RO      0           bit 0 busy, bit 1 link, bit 2 active set,
-                                           bits 3 and 4 set 0 and set 1 valid,
-                                           bits 5 and 6 set 0 and set 1 dirty
-0x00C    ERRORS        W1C     0           bit 0 ``head``, bit 1 ``overrun``, bit 2 ``slow``:
-                                           a chunk's count went above CYCLE_LIMIT
-0x010    CHUNKS        RO      0           chunks completed (all output words sent)
-0x014    SWAPS_OUT     RO      0           heads whose swap-out was committed
-0x018    SWAPS_IN      RO      0           heads loaded by swap-in
-0x01C    TAG0          RO      0           bits 15:0 head tag of set 0
-0x020    TAG1          RO      0           bits 15:0 head tag of set 1
-0x024    CYCLES_LAST   RO      0           bits 15:0 count of the last completed chunk
-0x028    CYCLES_MAX    RO      0           bits 15:0 largest CYCLES_LAST since the core
-                                           reset or the last clear, cleared by any write
-0x02C    CYCLE_LIMIT   RW      16,000      bits 15:0 limit for ``slow``
-=======  ============  ======  ==========  ============================================
+=======  ============  ======  ===================  ================================================
+Offset   Name          Access  Reset                Fields
+=======  ============  ======  ===================  ================================================
+0x000    ID            RO      0x47445201           constant
+0x004    CONTROL       RW      0x00000001           bit 0 ``enable``: accept new chunk headers
+0x008    STATUS        RO      0                    bit 0 busy, bit 1 link, bit 2 active set,
+                                                    bits 3 and 4 set 0 and set 1 valid,
+                                                    bits 5 and 6 set 0 and set 1 dirty
+0x00C    ERRORS        W1C     0                    bit 0 ``head``, bit 1 ``overrun``, bit 2 ``slow``:
+                                                    a chunk's count went above CYCLE_LIMIT
+0x010    CHUNKS        RO      0                    chunks completed (all output words sent)
+0x014    SWAPS_OUT     RO      0                    STATE transfers committed
+0x018    SWAPS_IN      RO      0                    STATE transfers loaded
+0x01C    TAG0          RO      0                    bits 15:0 head tag of set 0
+0x020    TAG1          RO      0                    bits 15:0 head tag of set 1
+0x024    CYCLES_LAST   RO      0                    bits 15:0 count of the last completed chunk
+0x028    CYCLES_MAX    RO      0                    bits 15:0 largest CYCLES_LAST since the core
+                                                    reset or the last write to CYCLES_MAX
+0x02C    CYCLE_LIMIT   RW      128,000 / DOT_WIDTH  bits 15:0 limit for ``slow``
+                               (16,000)
+=======  ============  ======  ===================  ================================================
 
 With ``enable`` low the engine finishes the chunk in progress and holds
 ``chunk_ready`` low at the next header. A write of ``enable`` that meets a
 header in the same cycle takes effect from the next header.
+
+STATUS.busy is high from a chunk header until that chunk's last output word
+has moved and its phase C has ended, and while a swap-out or swap-in is due
+or running. STATUS.link reads ``swap_link``. The other STATUS fields, TAG0
+and TAG1 follow the engine's own decisions on its sets, which no port event
+bounds.
+
+CHUNKS, SWAPS_OUT and the ``head`` and ``overrun`` bits change within 8
+cycles of their event at the ports: the 128th output word of a chunk, the
+credit of a STATE's last word, the STATE header on swap-in and the word
+without credit. SWAPS_IN counts a STATE when its last word leaves the
+swap-in buffer for the slices on a free beat of phase C, so its latency
+from the ports is not fixed.
 
 The reset value of CYCLE_LIMIT is 128,000 / DOT_WIDTH, which is the chunk
 bound at the built dot-product width of 8. ``slow``, CYCLES_LAST,
@@ -285,8 +310,8 @@ CYCLE_LIMIT, without waiting for the chunk to complete, so a chunk whose
 output is held back for good, or whose swap-out never gets its credits, is
 still reported. A chunk that waits for a swap-out whose credits never
 return is reported in the same way, but a stalled swap-out with no chunk
-after it shows only in SWAPS_OUT and STATUS. A chunk sets ``slow`` at most
-once. A chunk whose count
+after it shows as STATUS.busy staying high and SWAPS_OUT not counting it.
+A chunk sets ``slow`` at most once. A chunk whose count
 equals CYCLE_LIMIT when it completes is not slow, unless both are 65,535.
 
 The monitor sees each port event two cycles after its edge, so a chunk
@@ -298,9 +323,13 @@ chunk that first exceeds an unchanged limit at edge t therefore sets
 ``slow`` at t + 2.
 
 A register access takes effect at an edge W, the fifth rising edge of
-``clk`` after the rising edge of ``pclk`` that ends its setup phase. This
-holds when the previous access ended at least four ``pclk`` cycles earlier
-and no ``clk`` edge lies within 250 ps of that ``pclk`` edge at the ports.
+``clk`` after the rising edge of ``pclk`` that ends its setup phase, when
+the previous access ended at least four ``pclk`` cycles earlier. An access
+whose setup phase ends less than four ``pclk`` cycles after the previous
+access ended is taken when the handshake has returned, at the third or
+fourth rising edge of ``pclk`` after that end, and W is the fifth rising
+edge of ``clk`` after the edge that takes it. These edges hold when no
+``clk`` edge lies within 250 ps of the ``pclk`` edge at the ports.
 Otherwise, and in silicon, W can be one edge earlier or later. A read
 returns the values held just before W, and a write of CYCLE_LIMIT is in
 force from W + 1.
@@ -333,7 +362,8 @@ Resets
 ~~~~~~
 
 A core reset returns ``slow``, CYCLES_LAST, CYCLES_MAX and CYCLE_LIMIT to
-their reset values (CYCLE_LIMIT to 16,000) and drops the running count and
+their reset values (CYCLE_LIMIT to 128,000 / DOT_WIDTH, which is 16,000)
+and drops the running count and
 the waiting headers. A chunk cut by the reset is never counted, and the
 first chunk after it starts at its header. A reset of the APB domain alone
 changes none of them, and the count runs on. An access that it aborts has
@@ -348,7 +378,12 @@ drives synchronous resets and clock-gate enables, so that assertion is
 synchronous too. Each reset is also brought into the other domain through
 its own synchronizer. ``test_mode`` bypasses the synchronizers. A core
 reset lasts at least 16 cycles of ``clk``, and an APB reset at least 4
-cycles of ``pclk``.
+cycles of ``pclk``. ``pclk`` may stop, low, while no access is pending and
+while ``presetn`` is asserted. The core does not need it.
+
+The core reset ends at the ports with the fourth rising edge of ``clk``
+after ``rst_n`` rises. From the fifth, a chunk beat can move and
+``swap_link`` is sampled high.
 
 From the fourth rising edge of ``clk`` after ``rst_n`` is asserted until
 the reset ends, ``chunk_ready``, ``out_valid``, ``swap_out_valid``,
@@ -362,10 +397,12 @@ access takes effect (section 6.3) and no edge of one clock within 250 ps
 of an edge of the other.
 
 * A core reset clears every register of the core from the third rising
-  edge of ``clk`` after ``rst_n`` falls. A pending access ends with
-  ``apb_pslverr`` once the reset has crossed to ``pclk``, two rising
-  edges of ``pclk`` after ``rst_n`` falls, unless its acknowledge crossed
-  first, in which case it ends without error. Either way the registers
+  edge of ``clk`` after ``rst_n`` falls. An access pending when ``rst_n``
+  falls ends by the fourth rising edge of ``pclk`` after that, with
+  ``apb_pready`` high from the third at the latest. It ends without
+  ``apb_pslverr`` when its acknowledge reached ``pclk`` first, and with it
+  otherwise, even when the access took effect a few ``clk`` edges before
+  the registers were cleared. Either way the registers
   hold their reset values after the reset.
 * An APB reset alone aborts a pending access from the third rising edge of
   ``clk`` after ``presetn`` falls. A write whose W is that edge or earlier
@@ -376,6 +413,8 @@ of an edge of the other.
 * After an APB reset, the bridge takes no access before the sixth rising
   edge of ``pclk`` after ``presetn`` rises. An access offered earlier waits
   with ``apb_pready`` low and is then served.
+* When ``rst_n`` and ``presetn`` rise together, an access offered early
+  waits as after an APB reset and is served.
 
 8 Slice boundary
 ================
