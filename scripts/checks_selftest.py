@@ -5,6 +5,7 @@
 
 import argparse
 import json
+import os
 import re
 import subprocess
 import sys
@@ -173,6 +174,71 @@ def drop_taps(args):
     return 0
 
 
+def drop_top_taps(args):
+    """Replace the tap cells of one top-level well by their well alone."""
+    import klayout.db as db
+    from nwell_taps import read_layermap
+
+    layout = db.Layout()
+    try:
+        layout.read(args.source)
+    except RuntimeError as error:
+        fail(f"cannot read {args.source}: {error}")
+    top = layout.top_cell()
+    well_layer = layout.find_layer(*read_layermap(args.layermap)["well"])
+    if well_layer is None:
+        fail(f"{args.source} has no n-well layer")
+
+    # Top-level wells, the block copies left out
+    pattern = re.compile(re.escape(args.cell) + r"(\$\d+)?")
+    blocks = [cell.cell_index() for cell in layout.each_cell() if pattern.fullmatch(cell.name)]
+    shapes = db.RecursiveShapeIterator(layout, top, well_layer)
+    shapes.unselect_cells(blocks)
+    wells = db.Region(shapes).merged()
+
+    # Tap cells placed in the top, each with the well it draws
+    taps = [instance for instance in top.each_inst() if re.match(args.tap_cells, instance.cell.name)]
+    if not taps:
+        fail(f"{top.name} places no {args.tap_cells} cell")
+    drawn = {}
+    for instance in taps:
+        if instance.cell_index not in drawn:
+            drawn[instance.cell_index] = db.Region(instance.cell.begin_shapes_rec(well_layer))
+    tap_wells = [(instance, drawn[instance.cell_index].transformed(instance.cplx_trans)) for instance in taps]
+    tap_region = db.Region()
+    for _, well in tap_wells:
+        tap_region += well
+    tapped = wells.overlapping(tap_region)
+    if tapped.is_empty():
+        fail(f"no top-level well of {args.source} holds a tap cell")
+
+    # Chosen well and its tap cells
+    centre = top.bbox().center()
+    candidates = list(tapped.each())
+    if args.pick == "lowest":
+        chosen = min(candidates, key=lambda well: (well.bbox().bottom, well.bbox().left))
+    elif args.pick == "highest":
+        chosen = max(candidates, key=lambda well: (well.bbox().top, -well.bbox().left))
+    else:
+        chosen = min(candidates, key=lambda well: well.bbox().center().distance(centre))
+    inside = [instance for instance, well in tap_wells if not well.overlapping(db.Region(chosen)).is_empty()]
+
+    # Each of those tap cells is replaced by a cell that draws its well alone,
+    # so the well stays whole and only loses its contacts.
+    replaced = {}
+    for instance in inside:
+        if instance.cell_index not in replaced:
+            well_only = layout.create_cell(f"WELL_ONLY_{len(replaced)}")
+            well_only.shapes(well_layer).insert(drawn[instance.cell_index])
+            replaced[instance.cell_index] = well_only.cell_index()
+        instance.cell_index = replaced[instance.cell_index]
+    layout.write(args.out)
+    box = chosen.bbox()
+    print(f"well ({box.left * layout.dbu:.3f}, {box.bottom * layout.dbu:.3f}) to ({box.right * layout.dbu:.3f}, "
+          f"{box.top * layout.dbu:.3f}) um of {top.name}: {len(inside)} tap cells replaced by their well alone")
+    return 0
+
+
 def set_utilization(args):
     """Give a slice floorplan summary another utilization before the tree."""
     try:
@@ -239,6 +305,17 @@ def main():
     step.add_argument("--tap-cells", default="TAPCELL", help="regular expression matched at the start of a name")
     step.add_argument("--out", required=True)
     step.set_defaults(run=drop_taps)
+
+    step = steps.add_parser("drop-top-taps")
+    step.add_argument("--source", required=True)
+    step.add_argument("--cell", required=True, help="block whose copies are left out")
+    step.add_argument("--pick", choices=["lowest", "highest", "centre"], required=True,
+                      help="the lowest or highest top-level well with a tap, or the one nearest the die centre")
+    step.add_argument("--tap-cells", default="TAPCELL", help="regular expression matched at the start of a name")
+    step.add_argument("--layermap", default=os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
+                      "asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap"))
+    step.add_argument("--out", required=True)
+    step.set_defaults(run=drop_top_taps)
 
     step = steps.add_parser("set-utilization")
     step.add_argument("--source", required=True)

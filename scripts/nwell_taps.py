@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# nwell_taps.py : n-wells without a well tap, per slice copy
+# nwell_taps.py : n-wells without a tap, per slice copy and top
 # =============================================================================
 
 import argparse
@@ -82,6 +82,43 @@ def micron(layout, value):
     return f"{value * layout.dbu:.3f}"
 
 
+def span(layout, box):
+    return (f"({micron(layout, box.left)}, {micron(layout, box.bottom)}) to "
+            f"({micron(layout, box.right)}, {micron(layout, box.top)}) um")
+
+
+def show_point(layout, point, wells, taps):
+    spot = db.Region(db.Box(point.x / layout.dbu - 1, point.y / layout.dbu - 1,
+                            point.x / layout.dbu + 1, point.y / layout.dbu + 1))
+    for well in wells.interacting(spot).each():
+        places = sorted(tap.bbox().center().x for tap in taps.interacting(db.Region(well)).each())
+        print(f"      well at ({point.x:.3f}, {point.y:.3f}): {span(layout, well.bbox())}, {len(places)} taps at x = " +
+              ", ".join(micron(layout, place) for place in places))
+
+
+# -----------------------------------------------------------------------------
+# Parts of the top around the slice copies
+# -----------------------------------------------------------------------------
+AREAS = ["spine", "channel", "north end", "south end", "side"]
+
+
+def area_of(box, outlines):
+    """Name the part of the top that holds the centre of a well's box."""
+    centre = box.center()
+    middle = (min(outline.left for outline in outlines) + max(outline.right for outline in outlines)) / 2
+    west = [outline for outline in outlines if outline.center().x < middle]
+    east = [outline for outline in outlines if outline.center().x >= middle]
+    if centre.y > max(outline.top for outline in outlines):
+        return "north end"
+    if centre.y < min(outline.bottom for outline in outlines):
+        return "south end"
+    if west and east and max(outline.right for outline in west) <= centre.x <= min(outline.left for outline in east):
+        return "spine"
+    if min(outline.left for outline in outlines) <= centre.x <= max(outline.right for outline in outlines):
+        return "channel"
+    return "side"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
@@ -89,7 +126,7 @@ def main():
     parser.add_argument("--layermap", default=os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
                         "asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap"))
     parser.add_argument("--tap-cells", default="TAPCELL*")
-    parser.add_argument("--list", type=int, default=5, help="untapped wells listed per copy")
+    parser.add_argument("--list", type=int, default=5, help="untapped wells listed per copy and per part of the top")
     parser.add_argument("--point", action="append", default=[], metavar="X,Y",
                         help="print the well at this point (um, top coordinates) with its taps")
     args = parser.parse_args()
@@ -151,13 +188,12 @@ def main():
     print(f"nwell_taps: layers from {args.layermap}: " +
           ", ".join(f"{LAYERS[key][0]} {number}/{datatype}" for key, (number, datatype) in numbers.items()))
 
-    # Wells of each copy, joined with top-level wells across its outline
-    if around:
-        print(f"nwell_taps: {around['well'].count()} top-level n-wells, {around['taps'].count()} top-level taps")
+    # Wells of each copy, joined with top-level wells that touch its wells
     print(f"{'copy':<5} {'cell':<14} {'orient':<6} {'origin x, y (um)':>22} {'taps':>6} {'wells':>7} {'no tap':>7} "
           f"{'top wells joined':>17}")
-    totals = {"R0": [0, 0, 0], "MY": [0, 0, 0]}
+    totals = {"R0": [0, 0, 0, 0], "MY": [0, 0, 0, 0]}
     misses = []
+    joined_all = db.Region()
     for number, (cell, trans) in enumerate(copies, 1):
         wells, active, nselect = (flat(layout, cell, layers[key], trans) for key in ("well", "active", "nselect"))
         wells.merge()
@@ -167,6 +203,7 @@ def main():
         if around:
             joined = around["well"].interacting(outline).interacting(wells)
             taps += around["taps"].interacting(joined)
+            joined_all += joined
         joined_wells = (wells + joined).merged().interacting(wells)
         untapped = joined_wells.not_interacting(taps)
 
@@ -175,38 +212,56 @@ def main():
         print(f"{number:<5} {cell.name:<14} {orient:<6} {origin:>22} {taps.count():>6} {joined_wells.count():>7} "
               f"{untapped.count():>7} {joined.count():>17}")
         for well in list(untapped.each())[:args.list]:
-            box = well.bbox()
-            print(f"      untapped well ({micron(layout, box.left)}, {micron(layout, box.bottom)}) to "
-                  f"({micron(layout, box.right)}, {micron(layout, box.top)}) um")
+            print(f"      untapped well {span(layout, well.bbox())}")
         for point in points:
-            spot = db.Region(db.Box(point.x / layout.dbu - 1, point.y / layout.dbu - 1,
-                                    point.x / layout.dbu + 1, point.y / layout.dbu + 1))
-            for well in joined_wells.interacting(spot).each():
-                box = well.bbox()
-                centres = [tap.bbox().center() for tap in taps.interacting(db.Region(well)).each()]
-                print(f"      well at ({point.x:.3f}, {point.y:.3f}): ({micron(layout, box.left)}, "
-                      f"{micron(layout, box.bottom)}) to ({micron(layout, box.right)}, {micron(layout, box.top)}) um, "
-                      f"{len(centres)} taps at x = " +
-                      ", ".join(micron(layout, centre.x) for centre in sorted(centres, key=lambda c: c.x)))
-        total = totals.setdefault(orient, [0, 0, 0])
-        total[0] += 1
-        total[1] += joined_wells.count()
-        total[2] += untapped.count()
+            show_point(layout, point, joined_wells, taps)
+        total = totals.setdefault(orient, [0, 0, 0, 0])
+        for index, value in enumerate((1, joined_wells.count(), taps.count(), untapped.count())):
+            total[index] += value
         if joined_wells.is_empty():
             misses.append(f"copy {number} ({cell.name}, {orient} at {origin} um) has no n-well")
         elif not untapped.is_empty():
             misses.append(f"copy {number} ({cell.name}, {orient} at {origin} um): {untapped.count()} of "
                           f"{joined_wells.count()} n-wells without a tap")
 
-    # Summary by orientation
-    for orient, (count, wells, untapped) in sorted(totals.items(), key=lambda item: ORIENTS.index(item[0])):
-        print(f"{orient} copies: {count}, n-wells {wells}, without a tap {untapped}")
+    # Top-level wells that no copy took, by part of the top
+    areas = {}
+    if around:
+        own = around["well"].not_interacting(joined_all)
+        outlines = [cell.bbox().transformed(trans) for cell, trans in copies]
+        for well in own.each():
+            areas.setdefault(area_of(well.bbox(), outlines), db.Region()).insert(well)
+        if own.is_empty():
+            misses.append(f"top {top.name} has no n-well outside the slice copies")
+
+    # Summary by orientation, then the top level
+    for orient, (count, wells, taps, untapped) in sorted(totals.items(), key=lambda item: ORIENTS.index(item[0])):
+        print(f"{orient} copies: {count}, n-wells {wells}, taps {taps}, without a tap {untapped}")
+    if around:
+        joined_count = around["well"].interacting(joined_all).count()
+        print(f"top level: n-wells {own.count()}, taps {around['taps'].interacting(own).count()}, "
+              f"without a tap {own.not_interacting(around['taps']).count()}, "
+              f"{joined_count} more joined to copies and counted there")
+        for point in points:
+            show_point(layout, point, own, around["taps"])
+        for area in sorted(areas, key=AREAS.index):
+            wells = areas[area]
+            taps = around["taps"].interacting(wells)
+            untapped = wells.not_interacting(taps)
+            print(f"  {area + ':':<10} n-wells {wells.count():>5}, taps {taps.count():>5}, "
+                  f"without a tap {untapped.count()}")
+            for well in list(untapped.each())[:args.list]:
+                print(f"      untapped well {span(layout, well.bbox())}")
+            if not untapped.is_empty():
+                misses.append(f"top {top.name}, {area} {span(layout, untapped.bbox())}: {untapped.count()} of "
+                              f"{wells.count()} n-wells without a tap")
     print(f"nwell_taps: {time.time() - start:.1f} s")
     for miss in misses:
         print(f"FAIL {miss}")
     if misses:
         return 1
-    print(f"PASS every n-well of {len(copies)} {'copy' if len(copies) == 1 else 'copies'} has a tap")
+    judged = f"{len(copies)} {'copy' if len(copies) == 1 else 'copies'}"
+    print(f"PASS every n-well of {judged}{' and of the top level' if around else ''} has a tap")
     return 0
 
 

@@ -13,8 +13,8 @@ EXPECT_FAILURE   = $(SELFTEST) expect --name $(1) --message '$(2)' --log $(SELFT
         selftest-flat-timing selftest-clock-report selftest-cell-shares selftest-scan-judge \
         selftest-missing-inputs selftest-xcheck selftest-slice-workload selftest-floorplan-settings selftest-top-floorplan \
         selftest-cell-shares-db selftest-cell-models selftest-scan-cut selftest-scan-enable selftest-broadcast-stage \
-        selftest-nwell-taps selftest-gds-lef selftest-sram-monitor selftest-sram-monitor-netlist selftest-sram-monitor-counts \
-        selftest-macro-leads selftest-spine-cut
+        selftest-nwell-taps selftest-nwell-taps-top selftest-gds-lef selftest-sram-monitor selftest-sram-monitor-netlist \
+        selftest-sram-monitor-counts selftest-macro-leads selftest-spine-cut
 
 checks-selftest:
 	@$(MAKE) --no-print-directory -k checks-selftest-cases checks-selftest-layouts
@@ -158,8 +158,8 @@ selftest_needs = for file in $(1); do test -f $$file || { echo "$@: needs $$file
 
 checks-selftest-layouts:
 	@$(MAKE) --no-print-directory -k selftest-floorplan-settings selftest-top-floorplan selftest-cell-shares-db \
-	  selftest-scan-cut selftest-scan-enable selftest-broadcast-stage selftest-nwell-taps selftest-handoff-views \
-	  selftest-sram-monitor-netlist selftest-macro-leads selftest-spine-cut
+	  selftest-scan-cut selftest-scan-enable selftest-broadcast-stage selftest-nwell-taps selftest-nwell-taps-top \
+	  selftest-handoff-views selftest-sram-monitor-netlist selftest-macro-leads selftest-spine-cut
 
 # Placed slice from make slice-gpl, with settings that miss the targets
 selftest-floorplan-settings:
@@ -313,6 +313,17 @@ selftest-nwell-taps:
 	@$(call EXPECT_FAILURE,nwell-taps-mirrored-copy,^FAIL copy [0-9] .gdr_slice.1. MY at [0-9.]+. [0-9.]+ um.: [0-9]+ of [0-9]+ n-wells without a tap) \
 	  timeout $(CHECK_SECONDS) $(PYTHON) scripts/nwell_taps.py --gds $(SELFTEST_OUT)/nwell_taps/final.gds
 	@rm -f $(SELFTEST_OUT)/nwell_taps/final.gds
+
+# Merged engine GDS whose top-level well nearest the die centre, in the spine,
+# has every tap cell replaced by a cell that draws the tap's well alone
+selftest-nwell-taps-top:
+	@$(call selftest_needs,$(CHECK_TOP_GDS))
+	@mkdir -p $(SELFTEST_OUT)/nwell_taps_top
+	@$(SELFTEST) drop-top-taps --source $(CHECK_TOP_GDS) --cell gdr_slice --pick centre \
+	  --out $(SELFTEST_OUT)/nwell_taps_top/final.gds
+	@$(call EXPECT_FAILURE,nwell-taps-top-spine,^FAIL top gdr_engine. spine \([0-9.]+. [0-9.]+\) to \([0-9.]+. [0-9.]+\) um: 1 of [0-9]+ n-wells without a tap) \
+	  timeout $(CHECK_SECONDS) $(PYTHON) scripts/nwell_taps.py --gds $(SELFTEST_OUT)/nwell_taps_top/final.gds
+	@rm -f $(SELFTEST_OUT)/nwell_taps_top/final.gds
 
 # Hand-off views of the slice from make handoff: the resolved constraints once
 # with the late budget of bcast_valid raised from 200 ps to 1.5 ns, past the
