@@ -118,32 +118,76 @@ The table gives each case with the line its check printed.
      - ``XCHECK FAIL: 400 clk and 0 pclk samples with an unknown control output``
      - ae8b55e
    * - ``nwell_taps.py``
-     - merged engine GDS, MY copy at (330.156, 25.920) um placing a duplicate of the slice without its 3,409 tap cells
-     - ``FAIL copy 5 (gdr_slice$1, MY at 330.156, 25.920 um): 742 of 742 n-wells without a tap``
-     - after 498945c
+     - merged engine GDS, MY copy at (298.728, 25.920) um placing a duplicate of the slice without its 3,096 tap cells
+     - ``FAIL copy 5 (gdr_slice$1, MY at 298.728, 25.920 um): 724 of 724 n-wells without a tap``
+     - 1ad6599
+   * - ``nwell_taps.py``
+     - merged engine GDS, the five tap cells of the spine well at the die centre replaced by their well alone
+     - ``FAIL top gdr_engine, spine (128.196, 367.875) to (170.532, 368.145) um: 1 of 1145 n-wells without a tap``
+     - 1ad6599
    * - ``nwell_taps.py``
      - no GDS
      - ``nwell_taps: cannot read .../missing/none.gds: Unable to open file``
-     - after 498945c
+     - 1ad6599
 
 The n-well tap check, ``scripts/nwell_taps.py``, stands in for the n-well
 item of the engine's sign-off LVS, which names 5,648 untapped wells, all in
 the four MY slice copies. It is run by ``make nwell-taps`` within
 ``make checks-top``. It reads the merged engine GDS with KLayout, finds each
 placed copy of ``gdr_slice`` by its cell name, and flattens and merges the
-n-well of every copy in its placed orientation. A well is tapped where it
+n-well of every copy in its placed orientation. The top's own wells are
+flattened and merged with the copies left out, so they hold the wells of the
+top's cells and any well drawn in the top cell. A well is tapped where it
 holds n+ diffusion (Active under Nselect), which is how the ``TAPCELL``
 cells draw the contact, and the layer numbers are read by name from the
-kit's layer map. Top-level wells that touch a
-copy's outline are joined to that copy's wells. On the merged GDS of the
-last build, every copy, R0 and MY alike, holds 732 wells and 3,409 tap
-contacts, and no well lacks a tap (46 s). No top-level well touches a slice
-outline, and the slice's own GDS gives the same 732 wells (3 s). The wells
-that the sign-off names at x = 232.335 um are the centres of wells from
-198.180 to 266.490 um in the MY copies. Each of them holds six taps, at the
-mirror images of the taps of the R0 copies. The two rows above were run
-with ``make selftest-nwell-taps`` and ``make selftest-missing-inputs`` on
-the work tree after commit 498945c, before the check was committed.
+kit's layer map. A top-level well that touches a copy's wells is joined to
+them and judged with that copy. Every other top-level well is judged on its
+own and counted in the part of the top that holds the centre of its box
+(spine, channel, north end or south end). Each part with an untapped well
+gives one FAIL line with the count and extent of those wells in um.
+
+The table gives the check's counts on the merged GDS of the working build at
+commit 7d338a5, run with the check at commit 1ad6599.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Wells
+     - n-wells
+     - Taps
+     - Without a tap
+   * - each of the eight slice copies, R0 and MY
+     - 714
+     - 3,096
+     - 0
+   * - top level, spine
+     - 1,145
+     - 5,725
+     - 0
+   * - top level, north end
+     - 496
+     - 2,965
+     - 0
+   * - top level, south end
+     - 48
+     - 684
+     - 0
+   * - top level, all
+     - 1,689
+     - 9,374
+     - 0
+
+No top-level well touches the wells of a copy, and the channels hold no
+top-level well. The spine's wells run from x = 128.196 to 170.532 um, one
+for each pair of rows, between y = 26.055 and 644.085 um. The run took
+102 s, against 104 s on the same GDS for the check at commit 8cdc701, which
+judged the copies alone. The slice's own GDS gives the same 714 wells (5 s).
+On this GDS, the five points that sign-off run revc-signoff-1 names at
+x = 205.227 um lie in wells of MY copies from x = 173.664 to 236.790 um,
+each of which holds six taps. The three rows for ``nwell_taps.py`` above
+were run with ``make selftest-nwell-taps``, ``make selftest-nwell-taps-top``
+and ``make selftest-missing-inputs`` at commit 1ad6599 on the same GDS.
 
 2 Faults found in the checks
 ============================
@@ -192,3 +236,6 @@ only, so a session that writes a wrong but well-formed table is not
 covered. The whole ``make checks`` was not run. The layout cases were run
 on copies taken during the rebuild, so they are to be run again once
 ``build/checks`` holds the extracted netlists of both levels.
+
+No n-well self-test puts an untapped well in a channel or a top-level well
+against a copy's wells, because the engine's GDS holds neither.
