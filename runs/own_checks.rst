@@ -131,8 +131,8 @@ The table gives each case with the line its check printed.
      - 1ad6599
 
 The n-well tap check, ``scripts/nwell_taps.py``, stands in for the n-well
-item of the engine's sign-off LVS, which names 5,648 untapped wells, all in
-the four MY slice copies. It is run by ``make nwell-taps`` within
+item of the engine's sign-off LVS, which counts 5,648 untapped wells and
+prints the places of five. It is run by ``make nwell-taps`` within
 ``make checks-top``. It reads the merged engine GDS with KLayout, finds each
 placed copy of ``gdr_slice`` by its cell name, and flattens and merges the
 n-well of every copy in its placed orientation. The top's own wells are
