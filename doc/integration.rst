@@ -16,8 +16,8 @@ and both clocks enter at the north edge within the width of the spine, and
 output and swap leave at the south edge.
 
 These are revision C's outlines, the area recovery of the main line, whose
-figures below come from its working-build sign-off run revc-signoff-1
-(commit dd34276) until its release run. Release 1.3's engine is 330.156 x
+figures below come from its working-build sign-off run revc-signoff-2
+(commit 1cbb28c) until its release run. Release 1.3's engine is 330.156 x
 770.040 um with slices of 133.056 x 159.570 um, and its views are built
 from that release's own commit, 0f2ab75. Pin order, pin layers and edges
 are the same in both; the pins' positions follow the new edges.
@@ -205,31 +205,31 @@ levels is at most 100 ps. In shift mode both clocks run at 100 MHz.
 
 The table gives the insertion delay from the ``clk`` pin over both levels
 in revision C, measured by flat timing of the routed engine with every
-slice's parasitics in the own checks of run revc-signoff-1.
+slice's parasitics in the own checks of run revc-signoff-2.
 
 =============  =======  ========  ========  ========  ========
 Sinks          Count    SS min    SS max    FF min    FF max
 =============  =======  ========  ========  ========  ========
-``u_slice0``   7,908    418.2     455.5     289.0     312.3
-``u_slice1``   7,908    417.7     455.1     288.5     311.8
-``u_slice2``   7,908    421.3     458.6     292.0     315.3
-``u_slice3``   7,908    421.1     458.4     291.8     315.1
-``u_slice4``   7,908    406.1     443.5     277.6     300.9
-``u_slice5``   7,908    405.6     443.0     277.1     300.4
-``u_slice6``   7,908    405.3     442.6     277.1     300.4
-``u_slice7``   7,908    404.7     442.0     276.4     299.7
-top SRAMs      6        377.8     392.9     252.6     259.0
-top flops      11,029   418.1     445.6     281.5     308.4
-all            74,299   377.8     458.6     252.6     315.3
+``u_slice0``   7,908    431.2     468.5     299.5     322.8
+``u_slice1``   7,908    430.6     468.0     298.9     322.2
+``u_slice2``   7,908    433.3     470.6     301.3     324.6
+``u_slice3``   7,908    432.8     470.1     300.8     324.1
+``u_slice4``   7,908    417.1     454.5     286.9     310.2
+``u_slice5``   7,908    416.7     454.0     286.4     309.7
+``u_slice6``   7,908    416.7     454.0     286.7     310.0
+``u_slice7``   7,908    416.1     453.4     286.1     309.4
+top SRAMs      6        398.1     409.1     267.8     272.0
+top flops      11,030   431.3     463.5     292.2     320.8
+all            74,300   398.1     470.6     267.8     324.6
 =============  =======  ========  ========  ========  ========
 
 Times are in ps, midway between early and late arrival, with each slice's
 sinks counting its flops and its ten macro clock pins. In revision C the
-skew over both levels is 80.9 ps at SS and 62.7 ps at FF (release 1.3:
+skew over both levels is 72.5 ps at SS and 56.8 ps at FF (release 1.3:
 58.0 and 48.8 ps), the slice alone inserts 158.7 to 196.0 ps at SS and
 100.4 to 123.7 ps at FF (154.3 to 190.1 and 97.9 to 119.3 ps), its mean
 latency at SS is 183.9 ps against its budget of 200 ps, and hold buffers
-take 4.95% of the slice's cell area, 3.00% of the top's and 4.63% of the
+take 4.95% of the slice's cell area, 3.31% of the top's and 4.68% of the
 engine's (4.30%, 4.72% and 4.37%).
 
 3.2 Gated SRAM clocks
@@ -256,7 +256,7 @@ The macro clock pins arrive ahead of the flops that drive them on nominal
 arrivals, midway between early and late without derates, so that the
 macros' inputs gain hold margin. The table gives revision C's leads over
 the earliest such flop, from flat timing of the routed engine (run
-revc-signoff-1), with release 1.3's in brackets. Each gate's clock pin is
+revc-signoff-2), with release 1.3's in brackets. Each gate's clock pin is
 about 50 ps ahead of its macro's at SS. In the slice the lead is what its
 40 ps window allows (specification, section 8.2). With the sign-off's
 derates and early and late arrivals, a slice macro pin stands up to 20.3
@@ -268,7 +268,7 @@ SRAMs                                  Lead at SS (ps)         Lead at FF (ps)
 =====================================  ======================  ======================
 80 in the slices, R0 and MY copies     8.0 to 21.1             4.3 to 12.4
                                        (13.0 to 16.7)          (4.3 to 7.7)
-6 at the top                           29.0 to 45.6            28.3 to 44.7
+6 at the top                           35.8 to 47.0            41.2 to 45.7
                                        (22.5 to 42.4)          (30.6 to 41.9)
 =====================================  ======================  ======================
 
@@ -346,7 +346,7 @@ budget. SRAM power is counted at 3 mW for each 256x64 and 5 mW for each
 The table gives the power targets of each level on the sustained workload
 at TT. The slice and top targets add up to the engine's (8 x 60 + 70 =
 550 mW), so a slice that meets its own target cannot make the engine miss.
-The figures of revision C's working-build run (revc-signoff-1), of
+The figures of revision C's working-build run (revc-signoff-2), of
 release 1.3 (runs slice-signoff-11 and engine-signoff-13) and of release
 1.2, whose SRAMs were clocked in every cycle, stand beside the targets. The slice runs on the slice workload and the engine on the
 engine workload. Every power figure rests on the kit's typical-only SRAM
@@ -356,8 +356,8 @@ views, so each is an estimate.
 Level                                  Target          Revision C   Release 1.3  Release 1.2
 =====================================  ==============  ===========  ===========  ===========
 ``gdr_slice``, each copy               at most 60 mW   52.43 mW     52.24 mW     75.86 mW
-Top's own share (engine less slices)   at most 70 mW   57.18 mW     57.55 mW     71.5 mW
-``gdr_engine``                         at most 550 mW  476.64 mW    475.50 mW    678.4 mW
+Top's own share (engine less slices)   at most 70 mW   57.55 mW     57.55 mW     71.5 mW
+``gdr_engine``                         at most 550 mW  477.01 mW    475.50 mW    678.4 mW
 =====================================  ==============  ===========  ===========  ===========
 
 The saving is in the macros' clock pins, which now draw their Liberty

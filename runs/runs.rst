@@ -725,6 +725,86 @@ area without macros. An empty cell was not measured in that run.
      -
      -
      -
+   * - revc-top-12
+     - top
+     - 8cdc701 with the mends of ab220c8 and 9cb77b7
+     - global route failed (GRT-0116); the south region had taken the core reset's loads through swap_link (runs/top_mends.rst, section 2)
+     - -189.4 (tree)
+     - -49,692.7 (tree)
+     - +2.5 (tree)
+     - 6% of the die above what detailed routing fills
+     -
+     -
+   * - revc-top-13
+     - top
+     - 7d338a5
+     - routed and merged: south region takes port nets of 16 pins or fewer
+     - +37.2
+     - 0
+     - +8.8
+     - 167 edges over the derated capacity, all with free tracks
+     - 0
+     - 8,619.2
+   * - lvs-wells-1
+     - top
+     - 7d338a5
+     - signoff run --only lvs: 5,648 n-wells counted, five placed, all in MY copy wells; the own check finds 7,401 wells, all tapped (runs/top_mends.rst, section 3)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - revc-signoff-2
+     - slice
+     - 1cbb28c
+     - make -j4 signoff THREADS=8 SIGNOFF_ARGS=--record in the working build: sign-off PASS, 29 passed
+     - +40.3 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     -
+     - 0
+     - 5,549.6
+   * - revc-signoff-2
+     - top
+     - 1cbb28c
+     - same run: engine sign-off OPEN on the n-well 'tool:' row alone, 29 passed, 15 bench runs
+     - +32.5 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 167 edges over the derated capacity, all with free tracks
+     - 0
+     - 8,619.2
+   * - revc-signoff-2
+     - both
+     - 1cbb28c
+     - same run: own checks, all pass (flat setup +29.5 ps at SS, hold +7.5 ps at FF, skew 72.5 ps); hand-off 22 files
+     - +29.5 (flat)
+     - 0
+     - +7.5 (flat)
+     -
+     -
+     -
+   * - revc-gds-repeat-2
+     - top
+     - 1cbb28c
+     - make gds-repeat in revc-signoff-2's build: two merges byte-identical
+     -
+     -
+     -
+     -
+     -
+     -
+   * - selftest-4
+     - both
+     - 1cbb28c
+     - make checks-selftest in revc-signoff-2's build: 48 cases fail as expected, the spine n-well case among them
+     -
+     -
+     -
+     -
+     -
+     -
 
 2 Records
 =========
@@ -748,6 +828,7 @@ Run record: release 1.2                     slice-signoff-8 to change1-checks-2
 Run record: revision B, first pass          revb-power-quick to revb-handoff-1
 Run record: release 1.3                     slice-signoff-11 to selftest-2
 Run record: revision C, floorplan trials    revc-slice-1 to selftest-3
+Run record: revision C, mends of the top    revc-top-12 to selftest-4
 Own checks on bad inputs: one run           the self-tests of the own checks
 ==========================================  ==========================================
 
@@ -759,7 +840,7 @@ checks stand in ``runs/excerpts``, each headed by the run and commit that
 made it. ``runs/excerpts/change1_signoff.txt`` and
 ``runs/excerpts/change1_reports.txt`` are release 1.2's, from the changed
 engine of that release. ``runs/excerpts/revc_signoff.txt`` is revision
-C's working-build run revc-signoff-1, which is not a release run.
+C's working-build run revc-signoff-2, which is not a release run.
 ``runs/signoff.csv`` holds the figures that
 ``signoff run --record`` wrote in the last whole run of each level, which
 later runs are compared with.

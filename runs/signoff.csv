@@ -1,20 +1,20 @@
 name,figure,value
 gdr_engine,bench_chunk_cycles,13334
 gdr_engine,bench_dot_width,8
-gdr_engine,cell_area_um2,8566.87
+gdr_engine,cell_area_um2,8619.24
 gdr_engine,chunk_cycle_width,106672
 gdr_engine,core_area_um2,219708
 gdr_engine,die_area_um2,219870
 gdr_engine,excepted_endpoints,244
 gdr_engine,exceptions,14
-gdr_engine,hold_slack_ns,0.008615
+gdr_engine,hold_slack_ns,0.007846
 gdr_engine,max_delays_ns,1.111
 gdr_engine,period_ns,1.111
-gdr_engine,power_mw,476.644
-gdr_engine,setup_slack_ns,0.061863
-gdr_engine,synth_cells,39766
-gdr_engine,timed_endpoints,52364
-gdr_engine,wire_length_um,1.52956e+06
+gdr_engine,power_mw,477.007
+gdr_engine,setup_slack_ns,0.032548
+gdr_engine,synth_cells,39779
+gdr_engine,timed_endpoints,52368
+gdr_engine,wire_length_um,1.52748e+06
 gdr_engine_change1,bench_chunk_cycles,13334
 gdr_engine_change1,bench_dot_width,8
 gdr_engine_change1,cell_area_um2,8524.85

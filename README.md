@@ -15,7 +15,7 @@ hold closure.
 ![Routed engine: eight slices in mirrored pairs beside the spine, top SRAMs in a row at the north end](doc/layout.png)
 
 The picture is written by `make doc-picture THREADS=8` from the routed top
-of revision C's working-build run revc-signoff-1 (commit dd34276).
+of revision C's working-build run revc-signoff-2 (commit 1cbb28c).
 
 ## 1 Releases
 
@@ -39,38 +39,39 @@ monitor is an ordinary part of the APB registers (interface, section 6.3).
 The main line is revision C, the area recovery that follows the first
 floorplan: the slice at 126.144 x 151.470 um and 65.5% utilization before
 the clock tree, and the engine at 298.728 x 736.020 um with a spine of
-46.44 um (Gated delta-rule state engine: specification, section 7). The
-table gives revision C's working-build run revc-signoff-1, one `make -j4
-signoff THREADS=8 SIGNOFF_ARGS=--record` in the working build on an empty
-build folder at commit dd34276: the whole `signoff run` of the slice and
-of the engine, and the own checks and hand-off. It is not a release run:
-release 1.4's run, from a fresh clone, is still to be made. Release 1.3's
-figure, from its release run, is given in brackets (runs/release_1_3.rst).
+46.44 um (Gated delta-rule state engine: specification, section 7), with
+the two mends of the top's RTL that section 3 lists. The table gives
+revision C's working-build run revc-signoff-2, one `make -j4 signoff
+THREADS=8 SIGNOFF_ARGS=--record` in the working build at commit 1cbb28c:
+the whole `signoff run` of the slice and of the engine, and the own checks
+and hand-off (runs/top_mends.rst). It is not a release run: release 1.4's
+run, from a fresh clone, is still to be made. Release 1.3's figure, from
+its release run, is given in brackets (runs/release_1_3.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, SS, flat over both levels | met | +29.5 ps (+38.4 ps) | revc-signoff-1, own checks |
-| Hold, func, FF, flat over both levels | met | +9.2 ps (+8.0 ps) | revc-signoff-1, own checks |
-| Setup and hold, shift, flat | met | +5,276.6 ps, +10.2 ps at FF (+5,264.5 ps, +8.0 ps) | revc-signoff-1, own checks |
-| Setup and hold, slice alone, both modes | met | +40.3 ps (+56.6 ps), +9.0 ps (+7.8 ps) | revc-signoff-1, slice |
-| Setup and hold, top with slice views, both modes | met | +61.9 ps (+35.3 ps) at SS, +8.6 ps (+11.8 ps) at FF | revc-signoff-1, engine |
-| Insertion delay, clk pin to any flop or SRAM | 600 ps | 458.6 ps at SS (446.0 ps), 315.3 ps at FF (309.7 ps) | revc-signoff-1, own checks |
-| Skew over both levels | 100 ps | 80.9 ps at SS (58.0 ps), 62.7 ps at FF (48.8 ps) | revc-signoff-1, own checks |
-| SRAM clock pins before their earliest flop, nominal arrivals | every SRAM, SS and FF | 86 of 86, leads 8.0 to 45.6 ps at SS (13.0 to 42.4 ps), 4.3 to 44.7 ps at FF (4.3 to 41.9 ps) | revc-signoff-1, own checks |
-| Hold buffers | < 10% of cell area | 4.63% (4.37%); slice 4.95%, top 3.00% | revc-signoff-1, own checks |
-| SLVT cells | 28% | 7.51% (5.58%); slice 6.32%, top 13.31% | revc-signoff-1, own checks |
-| Static IR drop per rail | 3% (0.5% slice, 2.5% top) | slice 0.39% (VDD), 0.30% (VSS) (0.27%, 0.37%); top 1.28%, 1.16% (1.22%, 1.18%) | revc-signoff-1, both levels |
-| Slice power, slice workload, TT | 60 mW | 52.43 mW (52.24 mW) | revc-signoff-1, slice |
-| Top's own power, engine workload, TT | 70 mW | 57.18 mW (57.55 mW) | engine less 8 x slice |
-| Engine power, engine workload, TT | 550 mW | 476.6 mW (475.5 mW) | revc-signoff-1, engine |
+| Setup, func, SS, flat over both levels | met | +29.5 ps (+38.4 ps) | revc-signoff-2, own checks |
+| Hold, func, FF, flat over both levels | met | +7.5 ps (+8.0 ps) | revc-signoff-2, own checks |
+| Setup and hold, shift, flat | met | +5,253.7 ps, +10.2 ps at FF (+5,264.5 ps, +8.0 ps) | revc-signoff-2, own checks |
+| Setup and hold, slice alone, both modes | met | +40.3 ps (+56.6 ps), +9.0 ps (+7.8 ps) | revc-signoff-2, slice |
+| Setup and hold, top with slice views, both modes | met | +32.5 ps (+35.3 ps) at SS, +7.8 ps (+11.8 ps) at FF | revc-signoff-2, engine |
+| Insertion delay, clk pin to any flop or SRAM | 600 ps | 470.6 ps at SS (446.0 ps), 324.6 ps at FF (309.7 ps) | revc-signoff-2, own checks |
+| Skew over both levels | 100 ps | 72.5 ps at SS (58.0 ps), 56.8 ps at FF (48.8 ps) | revc-signoff-2, own checks |
+| SRAM clock pins before their earliest flop, nominal arrivals | every SRAM, SS and FF | 86 of 86, leads 8.0 to 47.0 ps at SS (13.0 to 42.4 ps), 4.3 to 45.7 ps at FF (4.3 to 41.9 ps) | revc-signoff-2, own checks |
+| Hold buffers | < 10% of cell area | 4.68% (4.37%); slice 4.95%, top 3.31% | revc-signoff-2, own checks |
+| SLVT cells | 28% | 7.40% (5.58%); slice 6.32%, top 12.66% | revc-signoff-2, own checks |
+| Static IR drop per rail | 3% (0.5% slice, 2.5% top) | slice 0.39% (VDD), 0.30% (VSS) (0.27%, 0.37%); top 1.28%, 1.16% (1.22%, 1.18%) | revc-signoff-2, both levels |
+| Slice power, slice workload, TT | 60 mW | 52.43 mW (52.24 mW) | revc-signoff-2, slice |
+| Top's own power, engine workload, TT | 70 mW | 57.55 mW (57.55 mW) | engine less 8 x slice |
+| Engine power, engine workload, TT | 550 mW | 477.0 mW (475.5 mW) | revc-signoff-2, engine |
 | SRAM clock gates | one per SRAM | 86 (10 in each slice, 6 at the top) | both levels |
-| Chunk cycles x dot width | 128,000 | 13,334 x 8 = 106,672 | revc-signoff-1, engine bench `workload` |
-| Broadcast latency | 4 cycles | 3 cycles to every slice | revc-signoff-1, own checks |
-| Slice clock latency budget | 200 ps, 40 ps window | mean 183.9 ps; sinks 158.7 to 196.0 ps at SS, window 37.3 ps (154.3 to 190.1 ps) | revc-signoff-1, flow and own checks |
-| Die area, slice | 19,500 um2 (goal); 21,232 um2 locked ceiling | 19,107 um2 (21,232 um2) | revc-signoff-1, slice |
-| Die area, engine | 220,000 um2 (goal); 254,234 um2 locked ceiling | 219,870 um2 (254,233 um2) | revc-signoff-1, engine |
+| Chunk cycles x dot width | 128,000 | 13,334 x 8 = 106,672 | revc-signoff-2, engine bench `workload` |
+| Broadcast latency | 4 cycles | 3 cycles to every slice | revc-signoff-2, own checks |
+| Slice clock latency budget | 200 ps, 40 ps window | mean 183.9 ps; sinks 158.7 to 196.0 ps at SS, window 37.3 ps (154.3 to 190.1 ps) | revc-signoff-2, flow and own checks |
+| Die area, slice | 19,500 um2 (goal); 21,232 um2 locked ceiling | 19,107 um2 (21,232 um2) | revc-signoff-2, slice |
+| Die area, engine | 220,000 um2 (goal); 254,234 um2 locked ceiling | 219,870 um2 (254,233 um2) | revc-signoff-2, engine |
 | Slice utilization before the tree | IR bound 71.4% | 65.5% (52.8%) | slice floorplan |
-| Spine width, utilization at placement | reported | 46.44 um, 17.3% (64.044 um, 12.5%) | revc-signoff-1, top placement |
+| Spine width, utilization at placement | reported | 46.44 um, 17.2% (64.044 um, 12.5%) | revc-signoff-2, top placement |
 | Channels between slices | 12 um | 4.05 um (4.59 um) | top floorplan |
 
 The slice's latency is the mean clock arrival at its flops; the window
@@ -92,12 +93,12 @@ Cell counts are above the plan's estimates, which the specification
 corrects (Gated delta-rule state engine: specification, section 10). A
 slice synthesizes to 29,868 cells at a dot width of 8 (estimate 24,000,
 corrected to 30,000). Placed and routed in revision C, a slice holds 36,109
-logic cells and the top 59,167, so the engine has 348,039 logic cells
+logic cells and the top 59,481, so the engine has 348,353 logic cells
 against the estimate of about 210,000.
 
 ## 3 Status
 
-Revision C's working-build run revc-signoff-1 (commit dd34276) gave these
+Revision C's working-build run revc-signoff-2 (commit 1cbb28c) gave these
 verdicts:
 
 ```
@@ -105,21 +106,37 @@ SIGNOFF PASS gdr_slice: 29 passed; not applicable: frozen, antenna, rebuilt, lev
 SIGNOFF OPEN gdr_engine (not signed off): 29 passed; open: lvs; not applicable: frozen, antenna, rebuilt, record
 ```
 
-Both levels look closed: the slice passes, and the engine is open on its
-n-well 'tool:' row alone, which is the release's bar. Release 1.4 is not
-yet released: its release run from a fresh clone is to come. The last
-release, 1.3 (commit 0f2ab75), gave the same two verdicts.
+The slice passes, and the engine is open on its n-well 'tool:' row alone,
+so the engine is not signed off. Release 1.4 is not released: its release
+run from a fresh clone is still to come. The last release, 1.3 (commit
+0f2ab75), gave the same two verdicts.
 
 Closed since release 1.3, in the working build:
 - Both outlines shrunk from revision B's frozen RTL: the slice to 19,107
   um2 at 65.5% before the tree, with the IR bound of 71.4%; the engine to
-  219,870 um2 with a spine of 46.44 um sized from 1,736 nets across the
-  trunk group against 2,286 derated tracks. The floorplan check takes 65%
-  and fails on slices placed at 52.8% and at 72%.
-- Both levels implemented again from synthesis through the timing ECO
-  stage, GDS and merge; every own check passes, `make gds-repeat` gives two
-  byte-identical merges, `make handoff` passes and `make checks-selftest`
-  passes 47 cases (selftest-3, commit e8c419a).
+  219,870 um2 with a spine of 46.44 um sized from the nets across the
+  trunk group (1,750 in revc-signoff-2) against 2,286 derated tracks. The
+  floorplan check takes 65% and fails on slices placed at 52.8% and at 72%.
+- Two mends of the top's RTL, each named by the test that failed before
+  it: `swap_link` now follows the core reset, so it is first high at the
+  edge at which the first chunk beat can move, the fifth `clk` edge after
+  `rst_n` rises (test `reset_link`), and a header is held while three
+  chunks are open (test `open_chunks`, with an open-chunk count in the port
+  monitor of every test). The top was implemented again from synthesis;
+  its south region now leaves out a port net of more than 16 pins, since
+  `swap_link` on the core reset had drawn the reset's loads to the south
+  end (runs/top_mends.rst). No ECO or metal change was needed, and the
+  chunk interval stays 13,334 cycles.
+- The own n-well check judges the top's own wells as well as the copies':
+  1,689 in the spine and end regions and 714 in each copy, every one
+  tapped, and a self-test that strips the taps of a spine well fails.
+- The interface states the edge at which the core reset ends at the ports,
+  STATUS.busy, the latency of the counters and error bits, the access
+  lengths of APB after a short gap, pclk stopping, and the other gaps that
+  the design answers.
+- Both levels built through the timing ECO stage, GDS and merge; every own
+  check passes, `make gds-repeat` gives two byte-identical merges, `make handoff` passes with 22
+  files and `make checks-selftest` passes 48 cases (selftest-4).
 - The SRAM clock lead: the specification states the lead that the slice's
   window allows (17.7 to 25.8 ps before the mean of the driving flops at
   SS), and `make slice-macro-leads` reports each macro pin against its
@@ -136,21 +153,27 @@ Closed since release 1.3, in the working build:
 
 Open:
 - Release 1.4's release run, from a fresh clone of main's head.
-- `gdr_engine:lvs:wells` (signoff/pending): a fault of the sign-off
-  command ('tool:' row), tried again in revc-signoff-1 with the same
-  result. It names 5,648 untapped n-wells in the four MY slice copies,
-  more than the 2,856 wells that those copies hold. The own check `make
-  nwell-taps` stands in and finds 714 wells, every one tapped, in each of
-  the eight copies.
+- `gdr_engine:lvs:wells` (signoff/pending), a 'tool:' row, tried again in
+  revc-signoff-2 with the same result. The command counts 5,648 untapped
+  n-wells and prints the places of five, all in wells of MY slice copies
+  that hold six taps each. It keeps no whole list, so the other 5,643
+  could not be placed, and the row still masks the whole item. The engine
+  holds 7,401 wells (2,856 in the MY copies, 1,689 of the top's own), so
+  the count cannot be wells of the MY copies alone. The own check `make
+  nwell-taps` stands in and judges all 7,401, every one tapped.
 - The sign-off's design check refuses a bench that reaches inside the
   design, so the sign-off's own bench, gate-level runs and mutants run
   without the SRAM clock monitor, and the project's own `make bench-run`
   and `make sram-monitor` carry it. The sign-off's mutant draw of the slice
   set aside a gate held open (mutant 12) by its rule for a RAM's idle pins,
   without proof.
-- Skew over both levels rose to 80.9 ps at SS (58.0 ps in release 1.3),
-  within the limit of 100 ps: slices 4 to 7 reach their flops 12 to 16 ps
+- Skew over both levels is 72.5 ps at SS (58.0 ps in release 1.3),
+  within the limit of 100 ps: slices 4 to 7 reach their flops about 15 ps
   before slices 0 to 3, and the top SRAMs lead the top's flops by design.
+- The engine's sign-off takes about 92 minutes in revc-signoff-2 (52 in
+  revc-signoff-1), and the CI's function checks take longer too, because
+  the mutants run the two new tests, the longest of the bench (about
+  93,000 and 200,000 cycles).
 - On the sign-off's derated arrivals the slice's macro pins stand after
   their earliest flops (up to 20.3 ps at SS); the hold checks at the macro
   inputs carry that and are met, but the lead gives no hold margin there.
@@ -165,7 +188,7 @@ Open:
   adder of the dot-product tree, also survives the bench; `make
   mutant19-proof` proves that it changes no output of that adder between
   the two products that drive it.
-- The engine's draw in revc-signoff-1 left mutant 10 (all) and mutants 100
+- The engine's draw in revc-signoff-2 left mutant 10 (all) and mutants 100
   and 102 (control) alive. The own proofs (`make mutant10-proof`, `make
   mutant100-proof`) and the SRAM monitor cover them; the sign-off's draw
   does not see those checks.
