@@ -306,26 +306,40 @@ figures are measured by the testbench and the broadcast latency by the
 broadcast check, at a dot-product width of 8. The reset and APB figures
 follow from the synchronizers and the register handshake (Gated delta-rule
 state engine: interface, sections 6.3 and 7), with ``clk`` at 1.112 ns and
-``pclk`` at 5.004 ns, and the testbench's ``workload`` run measures the
-plain register access. The APB rows count the setup phase. Accesses
-started back to back end their setup phase one ``pclk`` edge after the
-previous access ended and take the longest, 8 cycles.
+``pclk`` at 5.004 ns and no edge of one clock within 250 ps of an edge of
+the other. The APB rows count from the first cycle of the setup phase up to
+and including the edge at which ``apb_pready`` is sampled high.
 
-=========================================================  ======================
-Item                                                       Value
-=========================================================  ======================
-Chunk, steady state with swaps (``workload``)              13,334 cycles
-One-chunk head with both swaps (``onechunk``)              up to 14,496 cycles
-Broadcast, launch register to slice port register          3 cycles
-State swap of one head, each way                           2,048 words
-Swap-out window                                            32 words
-Swap-in credits                                            8 words
-Ports settled after ``rst_n`` is asserted                  4 ``clk`` edges
-First beat and ``swap_link`` high after ``rst_n`` rises    fifth ``clk`` edge
-APB access to a register, setup phase included             6 ``pclk`` cycles
-APB access to an address with no register                  2 ``pclk`` cycles
-APB access, setup ending 1 or 2 edges after the last       8 or 7 ``pclk`` cycles
-=========================================================  ======================
+The register and no-register rows hold when the previous access ended at
+least four ``pclk`` cycles earlier. A register access then takes 5 or 6
+cycles, as its setup phase ends at one or the other phase of ``pclk``
+against ``clk``; at a clock ratio of 4.5 the two phases alternate from one
+``pclk`` edge to the next, so about half of such accesses take each. After
+a shorter gap behind a register access, an access is taken as interface
+section 6.3 gives, so one to an address with no register can take up to 4
+cycles. A register access whose setup phase ends one ``pclk`` edge after
+the previous register access ended, as when accesses are made back to back,
+takes the longest, 8 cycles. In the engine's bench runs of run
+revc-signoff-2, the testbench's ``workload`` run, with ``clk`` at 1.111 ns
+and ``pclk`` at 5.000 ns and each setup phase ending four or more cycles
+after the previous access, reported a longest wait of 4 ``pclk`` cycles
+with ``apb_pready`` low, which is the 6-cycle register access.
+
+================================================================================  ======================
+Item                                                                              Value
+================================================================================  ======================
+Chunk, steady state with swaps (``workload``)                                     13,334 cycles
+One-chunk head with both swaps (``onechunk``)                                     up to 14,496 cycles
+Broadcast, launch register to slice port register                                 3 cycles
+State swap of one head, each way                                                  2,048 words
+Swap-out window                                                                   32 words
+Swap-in credits                                                                   8 words
+Ports settled after ``rst_n`` is asserted                                         4 ``clk`` edges
+First beat and ``swap_link`` high after ``rst_n`` rises                           fifth ``clk`` edge
+APB access to a register, setup phase included                                    5 or 6 ``pclk`` cycles
+APB access to an address with no register                                         2 ``pclk`` cycles
+APB register access, setup ending 1 or 2 edges after the previous one ended       8 or 7 ``pclk`` cycles
+================================================================================  ======================
 
 6 Power
 =======

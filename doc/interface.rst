@@ -328,7 +328,9 @@ the previous access ended at least four ``pclk`` cycles earlier. An access
 whose setup phase ends less than four ``pclk`` cycles after the previous
 access ended is taken when the handshake has returned, at the third or
 fourth rising edge of ``pclk`` after that end, and W is the fifth rising
-edge of ``clk`` after the edge that takes it. These edges hold when no
+edge of ``clk`` after the edge that takes it. Here the previous access is
+the last one that made the handshake: an access to an address with no
+register, or one made while the core is in reset, ends without it. These edges hold when no
 ``clk`` edge lies within 250 ps of the ``pclk`` edge at the ports.
 Otherwise, and in silicon, W can be one edge earlier or later. A read
 returns the values held just before W, and a write of CYCLE_LIMIT is in
