@@ -314,16 +314,15 @@ The register and no-register rows hold when the previous access ended at
 least four ``pclk`` cycles earlier. A register access then takes 5 or 6
 cycles, as its setup phase ends at one or the other phase of ``pclk``
 against ``clk``; at a clock ratio of 4.5 the two phases alternate from one
-``pclk`` edge to the next, so about half of such accesses take each. After
-a shorter gap behind a register access, an access is taken as interface
-section 6.3 gives, so one to an address with no register can take up to 4
-cycles. A register access whose setup phase ends one ``pclk`` edge after
-the previous register access ended, as when accesses are made back to back,
-takes the longest, 8 cycles. In the engine's bench runs of run
-revc-signoff-2, the testbench's ``workload`` run, with ``clk`` at 1.111 ns
-and ``pclk`` at 5.000 ns and each setup phase ending four or more cycles
-after the previous access, reported a longest wait of 4 ``pclk`` cycles
-with ``apb_pready`` low, which is the 6-cycle register access.
+``pclk`` edge to the next. After a shorter gap behind a register access, an
+access is taken as interface section 6.3 gives, so one to an address with
+no register can take up to 4 cycles. A register access whose setup phase
+ends one ``pclk`` edge after the previous register access ended, as when
+accesses are made back to back, takes the longest, 8 cycles. In run
+revc-signoff-2 the engine's ``workload`` bench run, with ``clk`` at
+1.111 ns, ``pclk`` at 5.000 ns and every setup phase ending four or more ``pclk``
+cycles after the previous access, reported a longest wait of 4 ``pclk``
+cycles with ``apb_pready`` low: the 6-cycle register access.
 
 ================================================================================  ======================
 Item                                                                              Value
