@@ -187,6 +187,8 @@ module gdr_engine_tb;
     .out_valid      (out_valid),
     .out_ready      (out_ready),
     .swap_out_valid (swap_out_valid),
+    .swap_out_kind  (swap_out_data[255:248]),
+    .swap_out_credit(swap_out_credit),
     .swap_in_credit (swap_in_credit),
     .swap_link      (swap_link)
   );
@@ -1057,6 +1059,17 @@ module gdr_engine_tb;
     end
   endtask
 
+  // The port monitor judges the pace of every STATE that the partner credits
+  // fast with no output word near it. The workload has such STATEs, so there
+  // the check must have run.
+  function automatic void pace_report();
+    $display("swap-out pace: %0d STATEs judged, %0d not judged", u_monitor.states_judged,
+             u_monitor.states_unjudged);
+    if (test_name == "workload" && u_monitor.states_judged == 0) begin
+      fail("the swap-out pace of no STATE was judged in the workload");
+    end
+  endfunction
+
   function automatic int bench_errors();
     return errors + u_driver.errors + u_checker.errors + u_partner.errors + u_apb.errors + u_monitor.errors;
   endfunction
@@ -1204,6 +1217,7 @@ module gdr_engine_tb;
     end else begin
       final_checks();
     end
+    pace_report();
     finish_run();
   end
 
