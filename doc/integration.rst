@@ -303,12 +303,15 @@ cycles of ``clk`` and an APB reset at least 4 cycles of ``pclk``.
 
 The table gives the cycle counts that a system model needs. The chunk
 figures are measured by the testbench and the broadcast latency by the
-broadcast check, at a dot-product width of 8. The reset and APB figures
-follow from the synchronizers and the register handshake (Gated delta-rule
-state engine: interface, sections 6.3 and 7), with ``clk`` at 1.112 ns and
-``pclk`` at 5.004 ns and no edge of one clock within 250 ps of an edge of
-the other. The APB rows count from the first cycle of the setup phase up to
-and including the edge at which ``apb_pready`` is sampled high.
+broadcast check, at a dot-product width of 8. The testbench checks the
+swap-out figure on every STATE whose credits come in time and near which no
+output word is offered (Gated delta-rule state engine: interface, section
+5.2); a DRAIN in the same beat as a SWAP_OUT adds a cycle. The reset and
+APB figures follow from the synchronizers and the register handshake (Gated
+delta-rule state engine: interface, sections 6.3 and 7), with ``clk`` at
+1.112 ns and ``pclk`` at 5.004 ns and no edge of one clock within 250 ps of
+an edge of the other. The APB rows count from the first cycle of the setup
+phase up to and including the edge at which ``apb_pready`` is sampled high.
 
 The register and no-register rows hold when the previous access ended at
 least four ``pclk`` cycles earlier. A register access then takes 5 or 6
@@ -332,6 +335,7 @@ One-chunk head with both swaps (``onechunk``)                                   
 Broadcast, launch register to slice port register                                 3 cycles
 State swap of one head, each way                                                  2,048 words
 Swap-out window                                                                   32 words
+STATE on swap-out, header to last word, each credit within 17 cycles of its word  2,058 cycles
 Swap-in credits                                                                   8 words
 Ports settled after ``rst_n`` is asserted                                         4 ``clk`` edges
 First beat and ``swap_link`` high after ``rst_n`` rises                           fifth ``clk`` edge

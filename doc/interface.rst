@@ -156,6 +156,17 @@ all credited. The partner must commit a head's state atomically: it
 collects the state in a spare buffer and replaces the stored state only
 when the last word has arrived. A REQUEST word is credited like any other.
 
+A STATE leaves at one word a cycle while the partner keeps up. When the
+partner pulses the credit of each word at most 17 rising edges of ``clk``
+after the edge at which that word moved, the first state word moves at the
+11th edge after the header and every later word at the next edge, so the
+last word moves at the 2,058th edge after the header. Credits that come
+later can hold the words back. The output's DRAIN commands and the
+swap-out's SWAP_OUT commands share the side field of the broadcast (section
+8.2), and a DRAIN that falls in a beat in which a SWAP_OUT is due delays
+the rest of the STATE by one cycle, so output words drained during a STATE
+can add one cycle each.
+
 Swap-in uses credits granted by the engine. After ``swap_link`` rises the
 engine pulses ``swap_in_credit`` once for each of its 8 buffer entries,
 then once more each time an entry frees. The partner sends one word on

@@ -147,6 +147,13 @@ Closed since release 1.3, in the working build:
   step that reads it, for beat streams with no compute row between the two
   steps of a pair, and that the sequencer's launch register keeps that rule
   for any inputs; its self-test fails on two variants that break it.
+- The swap-out pace: the port monitor of every engine test checks that a
+  STATE leaves at one word a cycle, its last word at the 2,058th edge after
+  its header, whenever each credit comes within 17 cycles of its word and
+  no output word is offered near the STATE (interface, section 5.2). At
+  commit c60051e the 13 bench runs, each by `make bench-run`, judge 22
+  STATEs and pass; with DRAIN and SWAP_OUT commands five cycles apart, the
+  fault `side_gap` of the engine's sign-off, 10 of the 13 runs fail.
 - Release 1.3's findings on the engine's mutants 15 and 102: the case
   `exp_ties` catches mutant 15, and `make sram-monitor` catches mutant
   102.
@@ -192,6 +199,11 @@ Open:
   and 102 (control) alive. The own proofs (`make mutant10-proof`, `make
   mutant100-proof`) and the SRAM monitor cover them; the sign-off's draw
   does not see those checks.
+- The swap-out pace is judged only on a STATE whose credits come in time
+  and near which no output word is offered: 22 of the 30 STATEs of the
+  bench runs at commit c60051e. The `heads` runs, whose partner skips credits, judge none,
+  and no run drains output words during a STATE, so the cycle that a DRAIN
+  in the beat of a SWAP_OUT costs is read from the RTL and not tested.
 - The project's own SDCs still source the sign-off command's procedures;
   only the handed-off copies are resolved.
 
