@@ -111,6 +111,14 @@ so the engine is not signed off. Release 1.4 is not released: its release
 run from a fresh clone is still to come. The last release, 1.3 (commit
 0f2ab75), gave the same two verdicts.
 
+The engine's bench has since gained the swap-out pace check (commit
+c60051e); the RTL, constraints and flow are unchanged since revc-signoff-2.
+Run pace-function-1, `signoff run signoff/gdr_engine.toml --only
+lock,design,bench,coverage,mutants,faults` at commit 9d1582a, passed all six
+checks: 15 bench runs (41 s in all, above the sign-off's aim of 40 s), the
+same mutant survivors 10, 100 and 102, and 4 of 4 faults. The other checks
+were not run again.
+
 Closed since release 1.3, in the working build:
 - Both outlines shrunk from revision B's frozen RTL: the slice to 19,107
   um2 at 65.5% before the tree, with the IR bound of 71.4%; the engine to
